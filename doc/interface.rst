@@ -1,0 +1,208 @@
+Interface
+=========
+
+This is what is seen at the ports and registers of ``vsc_top``. Every channel named
+valid/ready transfers a word in each cycle in which both are high at the rising edge of
+its clock. A valid, once raised, stays high with its data unchanged until the transfer.
+
+Ports
+-----
+
+=====================  ====  =====  =====================================================
+port                   dir   clock  function
+=====================  ====  =====  =====================================================
+``clk``                in           core clock, 150 MHz
+``rst_n``              in           core reset, active low, asynchronous assertion
+``hclk``               in           AHB-Lite clock, 60 MHz, asynchronous to ``clk``
+``ahb_hresetn``        in    hclk   AHB-Lite reset, active low, released synchronously
+``beam_data[63:0]``    in    clk    eight samples, sample ``8w + s`` in bits ``8s+7:8s``
+``beam_valid``         in    clk    word valid
+``beam_ready``         out   clk    word accepted when valid is high
+``beam_first``         in    clk    first word of a fan (beam 0, word 0)
+``beam_last``          in    clk    last word of a fan (beam 59, word 31)
+``motor_angle[15:0]``  in    clk    signed motor angle, 65,536 units a turn
+``motor_dir``          in    clk    0 while the angle rises, 1 while it falls
+``motor_valid``        in    clk    angle and direction valid this cycle
+``vs_rd_addr[23:0]``   out   clk    store read request: word address
+``vs_rd_valid``        out   clk    read request valid
+``vs_rd_ready``        in    clk    read request accepted
+``vs_rd_data[63:0]``   in    clk    read data
+``vs_rd_data_valid``   in    clk    read data valid
+``vs_rd_data_ready``   out   clk    read data accepted
+``vs_wr_addr[23:0]``   out   clk    store write: word address
+``vs_wr_data[63:0]``   out   clk    write data
+``vs_wr_mask[7:0]``    out   clk    byte mask, bit ``n`` enables bits ``8n+7:8n``
+``vs_wr_valid``        out   clk    write valid
+``vs_wr_ready``        in    clk    write accepted
+``ahb_hsel``           in    hclk   AHB-Lite slave select
+``ahb_haddr[15:0]``    in    hclk   byte address
+``ahb_htrans[1:0]``    in    hclk   transfer type
+``ahb_hwrite``         in    hclk   write
+``ahb_hsize[2:0]``     in    hclk   transfer size
+``ahb_hwdata[31:0]``   in    hclk   write data
+``ahb_hready``         in    hclk   previous transfer complete on the bus
+``ahb_hreadyout``      out   hclk   this slave's transfer complete
+``ahb_hrdata[31:0]``   out   hclk   read data
+``ahb_hresp``          out   hclk   1 for ERROR
+``ahb_irq``            out   hclk   interrupt, active high, level
+``scan_en``            in           scan shift enable, 0 in functional mode
+``scan_mode``          in           scan test mode, 0 in functional mode
+``scan_in[7:0]``       in           scan chain inputs
+``scan_out[7:0]``      out          scan chain outputs
+=====================  ====  =====  =====================================================
+
+Beam input
+----------
+
+A fan is 1,920 words, beam 0 word 0 to beam 59 word 31, beam-major. ``beam_ready`` is
+low while the core is in reset, and before a fan's first word while no frame slot is
+free; within a fan it stays high. The motor angle and direction of a fan are those of
+the first cycle in which ``beam_valid`` and ``beam_first`` are both high, whether or not
+the word is accepted in that cycle (the last ``motor_valid`` sample if ``motor_valid``
+is low then). A fan that is held back therefore keeps the angle at which it was
+presented. ``beam_first`` restarts the word count. A ``beam_last`` that does not fall on
+beam 59 word 31, or its absence there, sets ``FAN_ERR``; the fan still ends by count.
+
+Volume store
+------------
+
+The block issues at most one read and one write a cycle and relies on these rules of
+the store:
+
+* Read data returns in request order.
+* A read accepted after a write to the same address was accepted returns the written
+  data. Within one sweep no address is read or written twice, and the block issues no
+  read of a new sweep until every write of the old sweep has been accepted.
+* The store accepts writes without waiting for read data to be taken. A store that
+  queues reads and writes in one command queue must give writes their own room,
+  because the block lowers ``vs_rd_data_ready`` when its old-word queue is full and
+  raises it again only after its writes are accepted.
+* The store's controller is reset by ``rst_n`` together with the block, so no read
+  issued before a reset returns after it.
+
+The block is sized for a read accepted within 4 cycles and answered 24 to 40 cycles
+after acceptance; a slower store lowers the rate but loses no word. Write data is
+``vs_wr_data`` under ``vs_wr_mask``; masked-off bytes keep their old value.
+
+Resets
+------
+
+============================  =================================================================
+event                         effect
+============================  =================================================================
+``rst_n`` low                 Every ``clk`` register, the tiles and the settings copied by
+                              commits return to reset. Frames, tickets, parked words and
+                              queued reads and writes are dropped. ``beam_ready``,
+                              ``vs_rd_valid``, ``vs_wr_valid`` and ``vs_rd_data_ready``
+                              are low from the first ``clk`` edge of the assertion until
+                              three ``clk`` edges after release. The register file keeps
+                              its staging registers, and AHB-Lite transfers complete as
+                              usual: status reads return the last snapshot with
+                              ``CORE_RESET`` set, and a commit or tilt access waits
+                              (``COMMIT_BUSY``, ``TILT_BUSY``) until the core is out of
+                              reset and then completes. Settings must be committed again
+                              after a core reset.
+``ahb_hresetn`` low           The AHB-Lite side returns to reset: staging registers,
+                              interrupt status and enable, and the request side of the
+                              handshakes. The ``clk`` domain keeps running with the
+                              settings that it has. A commit in progress completes in the
+                              ``clk`` domain with the data that was held when it started,
+                              because the held data has no reset and changes only while
+                              no transfer can be in progress. The slave takes a transfer
+                              in the first ``hclk`` cycle after release.
+both                          Each side as above.
+============================  =================================================================
+
+Register map
+------------
+
+AHB-Lite, 32-bit registers at word addresses. Every transfer completes with no wait
+state, except an ERROR: a transfer with ``ahb_hsize`` other than 2, or to an address
+not listed, gets the two-cycle ERROR response and has no effect. Read-only registers
+ignore writes. Settings (``S``) are staging registers that take effect for the clk
+domain only through a commit, at the start of the next sweep.
+
+=======  ===============  ====  ====================================================  =======
+offset   name             kind  fields                                                reset
+=======  ===============  ====  ====================================================  =======
+0x000    CTRL             RW    0 ENABLE (S), 2 FRESH (S); write 1 to bit 1 COMMIT    0
+0x004    STATUS           RO    0 COMMIT_BUSY, 1 TILT_BUSY, 2 CORE_RESET, 3 FAN_ERR   --
+0x008    IRQ_STATUS       W1C   0 SWEEP_DONE, 1 FAN_ERR                               0
+0x00C    IRQ_ENABLE       RW    0 SWEEP_DONE, 1 FAN_ERR                               0
+0x010    VOL_NX           RW S  8:0, 1 to 504                                         368
+0x014    VOL_NY           RW S  8:0, 1 to 511                                         368
+0x018    VOL_NZ           RW S  8:0, 1 to 511                                         368
+0x01C    VOL_BASE         RW S  23:0 first word address                               0
+0x020    BEAM_B0          RW S  17:0 signed Q7.10                                     0
+0x024    BEAM_DB          RW S  9:0 Q0.10, 1 to 256                                   164
+0x028    COL_YC           RW S  15:0 Q10.6                                            11776
+0x02C    COL_ZOFF         RW S  15:0 Q10.6, at least 1                                6400
+0x030    RANGE_SC         RW S  15:0 Q4.12                                            1729
+0x034    RANGE_RO         RW S  17:0 signed Q9.8                                      25600
+0x038    BLEND_W          RW S  8:0, 0 to 256                                         128
+0x040    TILT_CTRL        RW    7:0 INDEX, 8 DIR, 9 WRITE; a write starts the access  0
+0x044    TILT_DATA        RW    write: data for a tilt write; read: data of the       0
+                                last completed tilt read
+0x050    LAT_MIN          RO    least round trip, tile ``t`` in bits ``8t+7:8t``       --
+0x054    LAT_MAX          RO    greatest round trip, tile ``t`` in bits ``8t+7:8t``    --
+0x058    FAN_COUNT        RO    15:0 fans completed                                   --
+0x05C    SWEEP_COUNT      RO    15:0 sweeps whose scanning has ended                  --
+0x060    WORD_COUNT       RO    31:0 words accepted by the store                      --
+=======  ===============  ====  ====================================================  =======
+
+Reads of RW registers return what was written, in the fields listed, and 0 elsewhere.
+STATUS bits 3 (and the counters) come from the last snapshot.
+
+Commit
+~~~~~~
+
+Writing 1 to ``CTRL.COMMIT`` copies the staging settings into a hold register and starts
+a transfer to the ``clk`` domain; ``COMMIT_BUSY`` is set until the ``clk`` domain has
+taken the set. A commit written while one is busy is ignored. The ``clk`` domain applies
+the set that it last took at the start of the next sweep, after every write of the old
+sweep has been accepted by the store, so a sweep in progress never changes. A commit
+also clears the latency monitor (LAT_MIN to 255 and LAT_MAX to 0 in every byte) when
+the ``clk`` domain takes it. ``FRESH`` applies to one sweep: the ``clk`` domain clears
+its copy when a sweep starts with it.
+
+Tilt table
+~~~~~~~~~~
+
+A write to ``TILT_CTRL`` starts an access to entry ``INDEX`` of ``u_tilt_fwd``
+(``DIR`` = 0) or ``u_tilt_rev`` (``DIR`` = 1): a write of ``TILT_DATA`` with
+``WRITE`` = 1, else a read. ``TILT_BUSY`` is set until it completes; a write to
+``TILT_CTRL`` while busy is ignored. In the ``clk`` domain the access waits for a cycle
+in which the frame geometry does not read the tables. A fan presented after the access
+completed uses the new entry; a fan presented before it uses the old one.
+
+Snapshots and interrupt
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The ``clk`` domain sends a snapshot of FAN_ERR, LAT_MIN, LAT_MAX, FAN_COUNT,
+SWEEP_COUNT, WORD_COUNT and the last tilt read data every time the previous one has
+been taken, about every 10 ``hclk`` cycles. IRQ_STATUS.SWEEP_DONE is set when a
+snapshot's SWEEP_COUNT differs from the previous one, and IRQ_STATUS.FAN_ERR when
+FAN_ERR rises. ``ahb_irq`` is the OR of IRQ_STATUS and IRQ_ENABLE.
+
+Requests that meet
+------------------
+
+==================================================  ============================================================
+case                                                outcome
+==================================================  ============================================================
+AHB-Lite write of a setting during a sweep          Only the staging register changes; the sweep keeps its set.
+Commit during a sweep                               Taken at once by the ``clk`` domain, applied at the next
+                                                    sweep's start.
+Two commits before a sweep start                    The later one wins.
+Tilt write and a fan's tilt read in one cycle       The read goes first; the write follows in the next free
+                                                    cycle.
+Store read of an address with a write pending       Cannot happen within a sweep; across sweeps the block waits
+                                                    for every old write to be accepted.
+Split word                                          The two halves reach the averager in consecutive cycles and
+                                                    are merged into one write with the OR of both masks.
+Result word and store return in one cycle           Both are taken: the result is blended or parked, the return
+                                                    enters the old-word queue.
+Park write and park read in one cycle               The write goes first; the read waits one cycle.
+Sweep change with words still in flight             The new sweep's first dispatch waits until the averager is
+                                                    empty.
+==================================================  ============================================================
