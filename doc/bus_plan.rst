@@ -85,7 +85,7 @@ bw     east   82      valid, mask 4, slot 2, beam 6, word 5, data 64
 sd     east   50      valid, cmd, tile 2, payload 46
 vr     west   73      valid, mask 8, data 64
 ctl    east   3       index 2 (a constant per site), reset 1
-scan   both   15      scan_en, scan_mode, scan_rst_n, 4 chains out, 4 back
+scan   both   11      scan_en, scan_mode, scan_rst_n, 4 chains out, 4 back
 =====  =====  ======  ===================================================
 
 Tracks

@@ -61,7 +61,10 @@ the first cycle in which ``beam_valid`` and ``beam_first`` are both high, whethe
 the word is accepted in that cycle (the last ``motor_valid`` sample if ``motor_valid``
 is low then). A fan that is held back therefore keeps the angle at which it was
 presented. ``beam_first`` restarts the word count. A ``beam_last`` that does not fall on
-beam 59 word 31, or its absence there, sets ``FAN_ERR``; the fan still ends by count.
+beam 59 word 31, or its absence there, a ``beam_first`` in the middle of a fan, or a
+fan's first word without ``beam_first``, each count a bad fan; the fan still ends by
+count, and a fan without ``beam_first`` takes the motor sample of its first word's
+acceptance.
 
 Volume store
 ------------
@@ -80,7 +83,7 @@ the store:
 * The store's controller is reset by ``rst_n`` together with the block, so no read
   issued before a reset returns after it.
 
-The block is sized for a read accepted within 4 cycles and answered 24 to 40 cycles
+The block is sized for a read accepted within 4 cycles and answered 16 to 26 cycles
 after acceptance; a slower store lowers the rate but loses no word. Write data is
 ``vs_wr_data`` under ``vs_wr_mask``; masked-off bytes keep their old value.
 
@@ -107,9 +110,12 @@ event                         effect
                               handshakes. The ``clk`` domain keeps running with the
                               settings that it has. A commit in progress completes in the
                               ``clk`` domain with the data that was held when it started,
-                              because the held data has no reset and changes only while
-                              no transfer can be in progress. The slave takes a transfer
-                              in the first ``hclk`` cycle after release.
+                              or, if the reset came before the ``clk`` domain saw the
+                              request, not at all; it is never taken in part, because the
+                              held data has no reset and changes only while no transfer
+                              can be in progress. ``COMMIT_BUSY`` reads 0 after the
+                              reset. The slave takes a transfer in the first ``hclk``
+                              cycle after release.
 both                          Each side as above.
 ============================  =================================================================
 
@@ -126,7 +132,8 @@ domain only through a commit, at the start of the next sweep.
 offset   name             kind  fields                                                reset
 =======  ===============  ====  ====================================================  =======
 0x000    CTRL             RW    0 ENABLE (S), 2 FRESH (S); write 1 to bit 1 COMMIT    0
-0x004    STATUS           RO    0 COMMIT_BUSY, 1 TILT_BUSY, 2 CORE_RESET, 3 FAN_ERR   --
+0x004    STATUS           RO    0 COMMIT_BUSY, 1 TILT_BUSY, 2 CORE_RESET,            --
+                                3 FAN_ERR (bad fans counted), 15:8 FAN_ERRORS
 0x008    IRQ_STATUS       W1C   0 SWEEP_DONE, 1 FAN_ERR                               0
 0x00C    IRQ_ENABLE       RW    0 SWEEP_DONE, 1 FAN_ERR                               0
 0x010    VOL_NX           RW S  8:0, 1 to 504                                         368
@@ -150,17 +157,22 @@ offset   name             kind  fields                                          
 0x060    WORD_COUNT       RO    31:0 words accepted by the store                      --
 =======  ===============  ====  ====================================================  =======
 
-Reads of RW registers return what was written, in the fields listed, and 0 elsewhere.
-STATUS bits 3 (and the counters) come from the last snapshot.
+Reads of RW registers return what was written, in the fields listed, and 0 elsewhere,
+except that a write outside a field's stated range is clamped into it (``VOL_NX`` 1 to
+504, ``VOL_NY`` and ``VOL_NZ`` at least 1, ``BEAM_DB`` 1 to 256, ``COL_ZOFF`` at least 1,
+``BLEND_W`` at most 256) and reads back clamped. ``FAN_ERRORS`` (a saturating count of
+bad fans), ``FAN_ERR`` and the counters come from the last snapshot.
 
 Commit
 ~~~~~~
 
 Writing 1 to ``CTRL.COMMIT`` copies the staging settings into a hold register and starts
 a transfer to the ``clk`` domain; ``COMMIT_BUSY`` is set until the ``clk`` domain has
-taken the set. A commit written while one is busy is ignored. The ``clk`` domain applies
+taken the set. A commit written while one is busy is ignored. A CTRL write that sets
+COMMIT together with ENABLE or FRESH commits the values that it writes. The ``clk`` domain applies
 the set that it last took at the start of the next sweep, after every write of the old
-sweep has been accepted by the store, so a sweep in progress never changes. A commit
+sweep has been accepted by the store, so a sweep in progress never changes. A set taken
+in the very cycle in which a sweep starts applies to the sweep after it. A commit
 also clears the latency monitor (LAT_MIN to 255 and LAT_MAX to 0 in every byte) when
 the ``clk`` domain takes it. ``FRESH`` applies to one sweep: the ``clk`` domain clears
 its copy when a sweep starts with it.
@@ -172,17 +184,21 @@ A write to ``TILT_CTRL`` starts an access to entry ``INDEX`` of ``u_tilt_fwd``
 (``DIR`` = 0) or ``u_tilt_rev`` (``DIR`` = 1): a write of ``TILT_DATA`` with
 ``WRITE`` = 1, else a read. ``TILT_BUSY`` is set until it completes; a write to
 ``TILT_CTRL`` while busy is ignored. In the ``clk`` domain the access waits for a cycle
-in which the frame geometry does not read the tables. A fan presented after the access
+in which the frame geometry does not read the tables. A read's data returns with the
+access's acknowledge, held stable until the ``hclk`` side has taken it, so
+``TILT_DATA`` holds the new entry once ``TILT_BUSY`` reads 0. A fan presented after the access
 completed uses the new entry; a fan presented before it uses the old one.
 
 Snapshots and interrupt
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-The ``clk`` domain sends a snapshot of FAN_ERR, LAT_MIN, LAT_MAX, FAN_COUNT,
-SWEEP_COUNT, WORD_COUNT and the last tilt read data every time the previous one has
-been taken, about every 10 ``hclk`` cycles. IRQ_STATUS.SWEEP_DONE is set when a
-snapshot's SWEEP_COUNT differs from the previous one, and IRQ_STATUS.FAN_ERR when
-FAN_ERR rises. ``ahb_irq`` is the OR of IRQ_STATUS and IRQ_ENABLE.
+The ``clk`` domain sends a snapshot of FAN_ERRORS, LAT_MIN, LAT_MAX, FAN_COUNT,
+SWEEP_COUNT and WORD_COUNT every time the previous one has been taken, about every 10
+``hclk`` cycles. IRQ_STATUS.SWEEP_DONE is set when a snapshot's SWEEP_COUNT differs from
+the previous snapshot's, and IRQ_STATUS.FAN_ERR when its FAN_ERRORS does. The first
+snapshot after either reset is only recorded, so a reset raises no interrupt. A W1C
+write and a set of the same bit in one cycle leave the bit set. ``ahb_irq`` is the OR of
+the bits set in both IRQ_STATUS and IRQ_ENABLE.
 
 Requests that meet
 ------------------
@@ -202,6 +218,8 @@ Split word                                          The two halves reach the ave
                                                     are merged into one write with the OR of both masks.
 Result word and store return in one cycle           Both are taken: the result is blended or parked, the return
                                                     enters the old-word queue.
+Blend ready while the write queue is full           The word is parked and dispatch stops until the park queue
+                                                    is empty.
 Park write and park read in one cycle               The write goes first; the read waits one cycle.
 Sweep change with words still in flight             The new sweep's first dispatch waits until the averager is
                                                     empty.

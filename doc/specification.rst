@@ -95,13 +95,23 @@ from ``theta_col``. A CORDIC in rotation mode gives each boundary's direction:
     c(j, k) = yv * C - zv * S                     (signed 48-bit)
 
 Column ``(j, k)`` is in the gap when ``c_lo(j, k) >= 0`` and ``c_hi(j, k) < 0``, with
-``(C, S)`` of ``th_lo`` and ``th_hi`` respectively. For fixed ``k``, ``c`` grows with
+``(C, S)`` of ``th_lo`` and ``th_hi`` respectively.
+
+Tilt corrections can make frame angles within a sweep step backwards, so a gap is cut
+to the angles that the sweep has not covered yet. The scan front ``F`` of a sweep
+starts at the frame angle of its first fan. A gap whose newer fan lies beyond ``F`` in
+the sweep's direction (greater for direction 0, smaller for direction 1) covers
+``[F, thB)`` for direction 0 or ``[thB, F)`` for direction 1 as ``[th_lo, th_hi)``, and
+``F`` moves to ``thB``; any other gap is skipped and ``F`` stays. In a sweep whose
+angles move one way, ``F`` equals ``thA``. ``f`` is still measured from ``thA`` towards
+``thB``, so it can leave 0 to 255 and is clamped. For fixed ``k``, ``c`` grows with
 ``j`` (``C > 0`` for frame angles within 90 degrees), so each row's members form one
 interval ``[j_lo(k), j_hi(k))`` clipped to ``[0, NY)``. How the hardware finds the
 interval is its own choice; the result must equal this definition. ``theta_col`` of a
 member column can fall just outside the gap through rounding, which the clamp of ``f``
-absorbs. Frame angles must lie within plus or minus 80 degrees (14,563 units);
-outside that range the voxel values are not specified, but the block keeps running.
+absorbs. A gap with either frame angle outside plus or minus 80 degrees (beyond
+14,563 units in magnitude) is skipped, so the walk always ends. Store addresses wrap
+modulo 2^24.
 
 Interpolation
 ~~~~~~~~~~~~~
@@ -162,7 +172,10 @@ Counts beam and word of the current fan and drives each accepted word onto the b
 write bus with its global beam, word, frame slot and tile mask (bit ``t`` set when
 ``15t <= beam <= 15t + 15``). ``beam_first`` restarts the count at beam 0 word 0. A fan
 ends with the count at beam 59 word 31; a ``beam_last`` elsewhere, or a missing
-``beam_last`` there, sets the sticky ``FAN_ERR`` status and the fan still ends by count.
+``beam_last`` there, counts a bad fan (``FAN_ERR``), and the fan still ends by count.
+A ``beam_first`` in the middle of a fan also counts a bad fan and restarts the fan in
+the same slot. A word without ``beam_first`` at the start of a fan counts a bad fan and
+starts the fan all the same, with the motor sample of its acceptance.
 ``beam_ready`` is low while the next fan's first word would need a frame slot that is
 not free, and while the core is in reset.
 
@@ -184,7 +197,13 @@ It tracks the three slots (free, filling, full) with each full slot's frame angl
 sweep number. A gap is ready when the two newest full fans belong to one sweep. Once the
 scheduler has finished a gap and its last word has returned, the older fan's slot is
 freed. When a fan completes in a new sweep, the last fan of the old sweep is freed as
-soon as no gap reads it.
+soon as no gap reads it. A fan counts as complete, and its gap as ready, two cycles
+after the top's beam-write station held its last word, so that every tile has written
+it before the gap's first segment reads it. The tilt tables hold no defined contents
+after power-up or reset; software writes them before the first fan.
+
+A sweep has ended when the first fan of the next sweep has completed and every gap of
+the old sweep has retired; ``SWEEP_COUNT`` then counts up, also for a sweep of one fan.
 
 Column scheduler
 ~~~~~~~~~~~~~~~~
@@ -207,25 +226,33 @@ as a split pair by walker ``t``, and walker ``t + 1`` starts at its next word.
 The arbiter dispatches at most one segment a cycle, round robin over the walkers, to a
 tile that is free: a tile is busy for ``T_SEG`` cycles after each segment dispatched to
 it, with ``T_SEG = max(ceil(8 / LANES), 4)``. A split pair goes only when both of its
-tiles are free in their cycles. A segment goes only when the averager has a credit for
-its word (below).
+tiles are free in their cycles. A segment goes only when the averager can take it
+(``avg_credit_ok``: two free credits, two free ticket entries and two free read request
+entries, so that a registered flag covers two dispatches, and an empty park queue).
+Holding dispatch while words are parked lets the park queue drain after a store stall
+instead of staying in the slower park mode. A row without member columns costs at most
+two cycles, and a column's CORDIC work overlaps the previous column's dispatching.
 
 Sweep averager
 ~~~~~~~~~~~~~~
 
 Each dispatch (or split pair) pushes a ticket with the word's store address, the
-dispatch cycle and the tile into the ticket queue (32 entries, registers), and, unless
-the sweep is fresh, a read of that address into the read request queue (4 entries),
-which drives ``vs_rd_``. Returned words enter the old-word queue (8 entries);
-``vs_rd_data_ready`` is high while it has room and the core is out of reset.
+dispatch cycle, the tile and a split flag into the ticket queue (36 entries, registers),
+and, unless the sweep is fresh, a read of that address into the read request queue (4
+entries), which drives ``vs_rd_``. Returned words enter the old-word queue (16
+entries); ``vs_rd_data_ready`` is high while it has room and the core is out of reset.
+A ticket is pushed in the cycle before its segment is held by the dispatch station and
+popped when its word (the first half of a split pair) is held by the input station.
 
 A result word arrives exactly 31 cycles after its dispatch (the round trip). The first
 half of a split pair waits one cycle in the merge register and is ORed with the second.
-A complete word then meets its ticket. If the park queue is empty and the old-word
-queue holds its old word, the word is blended at once (the register bypass). Otherwise
-it is parked: its data is written into ``u_park_data`` and its address and mask into
-``u_park_addr`` at the park queue's tail. The park queue drains in order as old words
-arrive; a park write (a result cannot wait) takes the cycle from a park read. Blended
+A complete word then meets its ticket. If the park queue is empty, the write queue has
+room and the old-word queue holds its old word (or the sweep is fresh, when no old word
+is needed and ``W`` counts as 256), the word is blended at once (the register bypass).
+Otherwise it is parked: its data is written into ``u_park_data`` and its address and
+mask into ``u_park_addr`` at the park queue's tail. The park queue drains in order
+whenever its head's old word is there (or the sweep is fresh) and the write queue has
+room; a park write (a result cannot wait) takes the cycle from a park read. Blended
 words go to the write queue (2 entries), which drives ``vs_wr_``.
 
 A credit is one of 256 places: a ticket in flight, a parked word, a blended word not yet
@@ -233,7 +260,8 @@ accepted by the store. The scheduler dispatches only with a free credit, so a re
 word always finds room and the result bus needs no back-pressure.
 
 The latency monitor keeps, for each tile, the least and greatest count from dispatch to
-arrival, which the fixed round trip makes 31 for every tile.
+arrival, which the fixed round trip makes 31 for every tile. Both halves of a split pair
+count, each against its own dispatch cycle and tile (the second half's are one more).
 
 Register file
 ~~~~~~~~~~~~~
@@ -252,7 +280,8 @@ Stations and index chain
 Each bus has one register stage per tile. The beam write and segment dispatch stations
 take the west inputs and drive the east outputs; the result station takes the OR of
 the east input and the tile's own result word and drives the west outputs (words never
-meet, see Round trip). ``east_ctl_index = west_ctl_index + 1``; the top ties tile 0's
+meet, see Round trip). The tile's result register holds zero data and zero mask in
+every cycle in which it holds no word, so the OR passes other tiles' words unchanged. ``east_ctl_index = west_ctl_index + 1``; the top ties tile 0's
 input to 0. The functional reset ``ctl_rst_n`` passes one station per tile.
 
 Latency equalizer
@@ -276,7 +305,9 @@ span at most 1.75 beam pitches. It needs range samples ``ri`` and ``ri + 1`` of 
 which lie in word ``m = ri >> 3`` and also in word ``m + 1`` when ``ri mod 8 = 7``. Each
 of the four SRAMs of slots A and B therefore reads its two beams of the window (even or
 odd) in words ``m`` and ``m + 1``: ``R = 4`` reads in four cycles, the same for every
-segment. The read data goes straight into a register at the SRAM pins; the neighbor
+segment. Reads of beams beyond the tile's sixteen (local beams 16 and 17) and of word 32
+wrap the address and their data is never used. The read data goes straight into a
+register at the SRAM pins; the neighbor
 select then picks the two samples of each beam into the window buffer (two buffers, so
 the next segment's reads overlap this segment's lanes).
 
@@ -316,19 +347,24 @@ does.
 Throughput
 ----------
 
-Each tile finishes one segment every ``T_SEG = 4`` cycles (at ``LANES = 2``), so four
-tiles take one segment a cycle. A 368-voxel row has 46 words and three split words, so
-49 segments take about 49 cycles, 7.5 voxels a cycle. The averager blends a word a
-cycle through the bypass, and parking only serves while the store lags; the sustained
-rate is set by the store and is 8 voxels a cycle at most. The goal is at least
-``2 * LANES`` voxels a cycle over a sweep, and at least 3.34 for 50-million-voxel
-volumes at ten sweeps a second at 150 MHz.
+Each tile finishes one segment every ``T_SEG = 4`` cycles (at ``LANES = 2``), so a
+tile delivers at most two voxels a cycle and four tiles take one segment a cycle. With
+``NX = 368`` and ``DB = 164`` a row has 46 words and three split words, and the walkers
+give tiles 0 to 3 12, 13, 13 and 11 segments, so a row takes at least 52 cycles, 7.1
+voxels a cycle. The goal is at least ``2 * LANES`` voxels a cycle over a sweep, and at
+least 3.34 for 50-million-voxel volumes at ten sweeps a second at 150 MHz. It holds for
+volumes that span all four sectors; a volume over fewer beams leaves tiles idle (at
+``DB = 82`` only tiles 0 and 1 work, 3.8 voxels a cycle).
 
 The averager's sizes follow from the store latency that the block is specified
-against: a read is accepted within 4 cycles and returns its word 24 to 40 cycles after
-acceptance. A read is issued at dispatch, so its word comes back 7 cycles before to
-9 cycles after its result. The old-word queue of 8 covers the early side at one word a
-cycle, and the park queue of 256 covers store stalls of up to 200 cycles at full rate.
+against: a read is accepted within 4 cycles and returns its word 16 to 26 cycles after
+acceptance. A read is issued at dispatch, so its word is back 16 to 30 cycles after
+dispatch, before its result at 31, and every word takes the bypass. The old-word queue
+of 16 covers the 15 cycles by which an old word can lead at one word a cycle. A store
+that answers later, or stalls, sends words to the park queue; dispatch then stops until
+the park queue is empty, so the block recovers at the cost of the stall and never loses
+a word. The park queue holds the 36 words that can be in flight when it starts to
+fill, with room to spare.
 
 Memories
 --------
@@ -366,3 +402,48 @@ Sizing parameter
 ----------------
 
 ``LANES`` in ``vsc_pkg`` sets the lanes per tile, 1 to 3, planned 2.
+
+Clock budget
+------------
+
+``clk`` enters at the southwest corner and runs east along a clock strip below the
+tiles to each tile's ``clk`` pin. The budget holds for the whole die at every corner:
+
+================================================================  ========
+figure                                                            limit
+================================================================  ========
+insertion, ``clk`` pin to any flop or SRAM, both levels           5.1 ns
+mean arrival of the five sites (top region, four tiles)           0.2 ns window
+registers within one site, from that site's mean                  0.15 ns
+SRAM clock ahead of its read-data registers                       0.1 to 0.3 ns
+skew between any two flops or SRAMs, both levels                  0.8 ns
+================================================================  ========
+
+The first three rows add up to 0.8 ns between any two sinks. The tile's port budgets
+(:doc:`budgets`) assume that the flop at the other end of a tile-to-tile path is clocked
+up to 0.5 ns early or late, plus 5% of the clock path that the two sites do not share.
+
+Power
+-----
+
+The static drop limit of 3% per rail is shared out: 2.0% inside a tile and 1.0% in the
+top's grid. Tiles have their grid on Metal5 and TopMetal1 with supply pins on
+TopMetal1; the top's TopMetal2 straps run the length of the die, are fed at both ends
+and join each tile's pins.
+
+Scan
+----
+
+Full scan in both domains with the kit's scan flop. Four chains run through the four
+tiles in series (``scan_in[3:0]`` into tile 0) and return westward through each tile's
+feedthrough to ``scan_out[3:0]``, with a lockup latch at each tile's chain outputs.
+``scan_in[7:4]`` and ``scan_out[7:4]`` carry the top's own chains, one of them for the
+``hclk`` registers alone; no chain mixes the two clocks, and none ends on a
+synchronizer's first stage.
+
+Floorplan
+---------
+
+The outline is a rectangle about three times as long as tall, with the top region at
+the west end and the four tiles in a row eastward. :doc:`floorplan` derives the sizes.
+

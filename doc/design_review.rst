@@ -1,0 +1,269 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had no part in it and got only
+the requirements and the plan. They worked concrete cases through it and reported the
+faults that they could show. The table keeps each failing case, its severity, the fix
+now in :doc:`specification` (or the reason for none) and the test or run that covers it.
+DR rows come from the review of the architecture plan, IR rows from a second reading of
+that plan, and SR rows from the review of this specification.
+
+Review of the plan
+------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 36 30 20
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - DR-1
+     - serious
+     - Single-port parking SRAMs carry at most 0.5 words a cycle, which is exactly
+       the 4 voxels a cycle goal with whole words and no stall.
+     - Reads are issued at dispatch, so the old word is usually back when its result
+       arrives and the word is blended through the register bypass. Parking serves
+       only while the store lags. Split pairs are merged into one word.
+     - Run ``workload`` (rate figure), run ``split_stall``, averager model.
+   * - DR-2
+     - serious
+     - One local-beam field on the beam bus writes beam 15, 30 or 45 into the wrong
+       place of one of its two tiles.
+     - The bus carries the 6-bit global beam and each tile subtracts ``15 * index``.
+       Tile 3 keeps beams 45 to 59.
+     - Run ``beam_boundary``.
+   * - DR-3
+     - serious
+     - One walk over a row's words keeps tiles 1 to 3 idle while tile 0 works.
+     - One walker per tile sector and a round-robin arbiter over free tiles.
+     - Run ``workload`` (rate figure).
+   * - DR-4
+     - serious
+     - A frame update overtakes segments waiting in tile 0's equalizer.
+     - The equalizer delays every command, in order, and a segment latches its
+       slots when its reads start.
+     - Run ``frame_change``, dispatch protocol model.
+   * - DR-5
+     - serious
+     - Two segments of one tile needing word and beam crossings ask one SRAM for more
+       reads than the cycles allow.
+     - Beam step at most a quarter pitch, so a segment spans at most four beams; every
+       segment makes ``R = 4`` reads per SRAM in its ``T_SEG = 4`` cycles.
+     - Tile assertion on the window, run ``footprint``, latency monitor (least equals
+       greatest).
+   * - DR-6
+     - serious
+     - Counting registers gives 33 cycles for tile 3 with ``Lt = 24``.
+     - Round trip ``9 + Lt`` between named registers, ``Lt = 22``, 31 cycles.
+     - Run ``workload`` (round-trip figures).
+   * - DR-7
+     - serious
+     - Site-to-site clock limits allowed 1.6 ns of skew against 0.8 ns.
+     - Whole-die clock budget: site means within 0.2 ns, registers within 0.15 ns of
+       their site mean, SRAM clocks 0.1 to 0.3 ns early.
+     - Flat timing across both levels (not run yet).
+   * - DR-8
+     - serious
+     - SRAM input hold of up to 1.4 ns at the slow corner was misread.
+     - Every SRAM input comes from a register, hold delay budgeted in the pin
+       channels at both corners.
+     - Hold at the SRAM pins after placement and in sign-off.
+   * - DR-9
+     - serious
+     - The 784.48 um SRAMs did not fit the top region or the tile.
+     - Tiles about 960 um wide, ``u_park_data`` rotated.
+     - Floorplan check in CI, sign-off macro checks.
+   * - DR-10
+     - serious
+     - A core reset with reads outstanding lets old returns be blended into new
+       words.
+     - The store's controller is reset with ``rst_n``; ``vs_rd_data_ready`` is low in
+       reset.
+     - Run ``rst_core``.
+   * - DR-11
+     - serious
+     - A synchronizer on the AHB-Lite reset loses a transfer in the first cycle
+       after release.
+     - ``ahb_hresetn`` is used directly.
+     - Run ``rst_ahb``.
+   * - DR-12
+     - serious
+     - A registered ``scan_en`` reaches tile 3 four cycles late.
+     - ``scan_en``, ``scan_mode`` and the test reset are buffered feedthroughs.
+     - Scan shift simulation (not run yet), sign-off timing in ``shift``.
+   * - DR-13
+     - not a fault
+     - Port budgets were taken from the ``clk`` pin.
+     - None. Budgets count from the mean arrival at the port registers.
+     - Sign-off clocks check.
+   * - DR-14
+     - minor
+     - Beam-write fields added up wrongly.
+     - 82 bits, see :doc:`bus_plan`.
+     - Bus plan.
+   * - DR-15
+     - serious
+     - Derate on the unshared clock path leaves top-to-tile hold about 0.3 ns short.
+     - Tile budgets include it, and station inputs carry hold delay.
+     - Flat timing, hold in all four sites (not run yet).
+   * - DR-16
+     - minor
+     - The first outline is 5.5% over the stated area.
+     - The outline follows from the cell count at RTL freeze.
+     - Cell counts and utilization in the floorplan document.
+
+Second reading of the plan
+--------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 36 30 20
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - IR-1
+     - serious
+     - A store with one in-order queue for reads and writes deadlocks: the block
+       holds read data back while the write that would free the queue waits.
+     - The interface requires the store to accept writes without waiting for read
+       data to be taken.
+     - Run ``split_stall`` with the single-queue store model, averager model.
+   * - IR-2
+     - serious
+     - A fan held back by ``beam_ready`` for thousands of cycles takes the motor
+       angle of its acceptance.
+     - The angle and direction are latched in the first cycle in which
+       ``beam_valid`` and ``beam_first`` are both high.
+     - Run ``held_fan``.
+   * - IR-3
+     - serious
+     - Settings committed for the next sweep are loaded while the old sweep's last
+       gap is still being scanned.
+     - Settings are applied at the new sweep's first gap, after the averager has
+       emptied, which is after the old sweep's last dispatch and last blend.
+     - Run ``regs`` (commit during a sweep), run ``two_sweeps``.
+   * - IR-4
+     - serious
+     - ``ahb_hresetn`` clears the held settings while the ``clk`` domain captures
+       them.
+     - The held data has no reset and changes only while no transfer can be in
+       progress; the reset clears the request side only.
+     - Run ``rst_ahb``.
+
+Review of the specification
+---------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 36 30 20
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - SR-1
+     - serious
+     - With the store answering 35 cycles after acceptance (inside the first stated
+       24 to 40), every word is parked, and each then costs a park write and a park
+       read: 0.493 words a cycle, 3.94 voxels a cycle.
+     - The store is specified at 16 to 26 cycles after acceptance, so old words lead
+       their results and every word takes the bypass. The old-word queue grows to 16.
+       Dispatch stops while words are parked, so the park queue drains after a stall.
+     - Run ``workload`` (rate at the stated latency), run ``split_stall``, averager
+       model.
+   * - SR-2
+     - serious
+     - Dispatch gated by credits alone overflows the 4-entry read request queue while
+       ``vs_rd_ready`` is low.
+     - ``avg_credit_ok`` also needs two free read request entries.
+     - Run ``split_stall`` (read request stalls).
+   * - SR-3
+     - serious
+     - A bypass blend with the 2-entry write queue full loses the word.
+     - A word is blended only with room in the write queue, otherwise parked.
+     - Run ``split_stall`` (short and long write stalls).
+   * - SR-4
+     - serious
+     - In a fresh sweep no old word ever arrives, so parked words never drain.
+     - A fresh word needs no old word: it takes the bypass or drains at once.
+     - Run ``two_sweeps`` (fresh first sweep longer than 256 words).
+   * - SR-5
+     - serious
+     - A tilt table that makes frame angles step back gives overlapping gaps, and an
+       address is read and written twice in one sweep.
+     - A gap covers only the angles beyond the sweep's scan front; a gap that does not
+       advance it is skipped.
+     - Reference model; directed fans with a non-monotonic tilt (not run yet).
+   * - SR-6
+     - serious
+     - A volume over half the beams leaves two tiles idle, 3.8 voxels a cycle.
+     - The rate goal is stated for volumes that span all four sectors; the workload
+       uses one.
+     - Run ``workload``.
+   * - SR-7
+     - serious
+     - ``TILT_BUSY`` cleared before the read data's snapshot arrived returns the old
+       entry.
+     - The read data travels with the access's acknowledge.
+     - Run ``regs`` (read back at once after each write).
+   * - SR-8
+     - serious
+     - The specification lacked the floorplan, clock and port budgets, the IR split,
+       the scan plan and the bus tracks.
+     - Sections Clock budget, Power, Scan and Floorplan, with :doc:`budgets` and
+       :doc:`floorplan`; tracks in :doc:`bus_plan`.
+     - Floorplan check in CI, flat timing (not run yet).
+   * - SR-9
+     - minor
+     - The rate figure of 7.5 voxels a cycle ignored the uneven sectors.
+     - Corrected to 7.1 (tiles 1 and 2 take 13 segments a row).
+     - Run ``workload``.
+   * - SR-10
+     - minor
+     - A split pair's second half is not measured, or measured as 32.
+     - Each half is measured against its own dispatch cycle and tile.
+     - Run ``workload`` and ``split_stall`` (least equals greatest).
+   * - SR-11
+     - minor
+     - A result register that keeps its last word corrupts words passing through the
+       OR at the result station.
+     - The result register holds zero when it holds no word.
+     - Run ``beam_boundary`` (alternating tiles).
+   * - SR-12
+     - minor
+     - The scan group was counted as 15 wires.
+     - 11 wires.
+     - Bus plan.
+   * - SR-13
+     - minor
+     - An ``ahb_hresetn`` right after a commit starts can come before the ``clk``
+       domain sees the request.
+     - The commit is then taken whole or not at all, and ``COMMIT_BUSY`` reads 0.
+     - Run ``rst_ahb``.
+   * - SR-14
+     - minor
+     - The first snapshot after a reset differs from the last one and raises
+       ``SWEEP_DONE``.
+     - The first snapshot after either reset is only recorded.
+     - Runs ``rst_core`` and ``rst_ahb``.
+   * - SR-15
+     - minor
+     - A sticky bad-fan flag raises one interrupt for all later bad fans.
+     - The snapshot carries a count of bad fans, and each change raises the
+       interrupt.
+     - Run ``regs`` (not run yet for two bad fans).
+
+The review also listed behaviour that the specification had left open. Each is now
+settled in :doc:`specification` or :doc:`interface`: the ticket queue's push and pop
+cycles, the two cycles between a fan's last word and its gap, window reads beyond the
+tile, clamping of out-of-range settings, address wrap, gaps beyond 80 degrees, fans
+started or restarted without ``beam_first``, a commit in the same write as ENABLE or
+FRESH, a W1C against a set, a commit taken at a sweep start, when a sweep ends, the
+scheduler's cycles per row, and the tilt tables' contents after reset.
