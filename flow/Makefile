@@ -1,0 +1,77 @@
+FLOW_MAKEFILE := $(abspath $(lastword $(MAKEFILE_LIST)))
+PROJECT_DIR := $(abspath $(dir $(FLOW_MAKEFILE))/..)
+include $(PROJECT_DIR)/tools/pnr.mk
+
+export PROJECT_DIR
+export FLOW_BUILD ?= $(PROJECT_DIR)/build/flow
+NUM_CORES ?= 4
+
+ORFS = $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(PROJECT_DIR)/flow/$(1)/config.mk \
+       WORK_HOME=$(FLOW_BUILD)/$(1) NUM_CORES=$(NUM_CORES)
+RESULTS = $(FLOW_BUILD)/$(1)/results/ihp-sg13g2/$(1)/base
+
+TILE_NETLIST ?= $(PROJECT_DIR)/build/vsc_tile/synth/vsc_tile.v
+TOP_NETLIST ?= $(PROJECT_DIR)/build/vsc_top/synth/vsc_top.v
+export TILE_NETLIST TOP_NETLIST
+
+.PHONY: all tile top tile-abstract repair images check clean
+all:
+	$(MAKE) -f $(FLOW_MAKEFILE) tile
+	$(MAKE) -f $(FLOW_MAKEFILE) tile-abstract
+	$(MAKE) -f $(FLOW_MAKEFILE) top
+	$(MAKE) -f $(FLOW_MAKEFILE) images
+	$(MAKE) -f $(FLOW_MAKEFILE) check
+
+# the netlist comes from synthesis and is handed to the flow as its own result; the
+# stages run anew each time, since the flow does not see changes to the hooks
+define run_to_place
+	mkdir -p $(call RESULTS,$(1))
+	cp $(2) $(call RESULTS,$(1))/1_2_yosys.v
+	cp $(PROJECT_DIR)/flow/constraints/$(1).sdc $(call RESULTS,$(1))/1_2_yosys.sdc
+	$(call ORFS,$(1)) do-1_synth do-floorplan do-place
+	$(call ORFS,$(1)) 3_place.odb.def
+endef
+
+tile:
+	$(call run_to_place,vsc_tile,$(TILE_NETLIST))
+
+# timing views one corner a session: with both loaded, the fast view takes the slow
+# clock-to-output and hides hold at the top; the driving cells come out of the
+# constraints, since the model would count the clock port's into every arc
+tile-abstract:
+	cp $(call RESULTS,vsc_tile)/3_place.odb $(call RESULTS,vsc_tile)/3_9_abstract.odb
+	grep -v '^set_driving_cell' $(call RESULTS,vsc_tile)/3_place.sdc > $(call RESULTS,vsc_tile)/3_9_abstract.sdc
+	$(call ORFS,vsc_tile) ABSTRACT_SOURCE=3_9_abstract CORNERS=slow do-generate_abstract
+	cp $(call RESULTS,vsc_tile)/vsc_tile_slow.lib $(FLOW_BUILD)/vsc_tile/vsc_tile_slow.lib
+	$(call ORFS,vsc_tile) ABSTRACT_SOURCE=3_9_abstract CORNERS=fast do-generate_abstract
+	cp $(call RESULTS,vsc_tile)/vsc_tile_fast.lib $(FLOW_BUILD)/vsc_tile/vsc_tile_fast.lib
+	cp $(call RESULTS,vsc_tile)/vsc_tile.lef $(FLOW_BUILD)/vsc_tile/vsc_tile.lef
+
+top:
+	$(call run_to_place,vsc_top,$(TOP_NETLIST))
+
+# setup and hold repair on the placed layouts, to show what placement leaves to the
+# later stages; the flow's next stage starts from 3_place, not from this
+repair:
+	$(call ORFS,vsc_tile) do-3_6_place_repair_timing
+	$(call ORFS,vsc_top) do-3_6_place_repair_timing
+
+# pictures for the documents: drawn by openroad from the DEF, cut to a small palette
+PDK_ROOT ?= /opt/pdk
+export PDK_ROOT
+define draw
+	QT_QPA_PLATFORM=offscreen DEF=$(call RESULTS,$(1))/3_place.odb.def IMAGE=$(FLOW_BUILD)/$(1).full.png \
+	  IMAGE_WIDTH=$(2) BLOCK_LEFS="$(3)" openroad -no_init -exit $(PROJECT_DIR)/flow/scripts/save_image.tcl
+	convert $(FLOW_BUILD)/$(1).full.png -colors 32 PNG8:$(FLOW_BUILD)/$(1).png
+endef
+
+images:
+	$(call draw,vsc_tile,700,)
+	$(call draw,vsc_top,1600,$(FLOW_BUILD)/vsc_tile/vsc_tile.lef)
+
+check:
+	python3 $(PROJECT_DIR)/flow/scripts/check_floorplan.py vsc_tile $(call RESULTS,vsc_tile)/3_place.odb.def
+	python3 $(PROJECT_DIR)/flow/scripts/check_floorplan.py vsc_top $(call RESULTS,vsc_top)/3_place.odb.def
+
+clean:
+	rm -rf $(FLOW_BUILD)/vsc_tile $(FLOW_BUILD)/vsc_top

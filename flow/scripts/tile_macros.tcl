@@ -1,0 +1,34 @@
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+set channel [expr {round($::env(PLAN_CHANNEL) * $dbu)}]
+set gap [expr {round($::env(PLAN_GAP) * $dbu)}]
+
+# one pair per frame slot from the north edge down, flush with the east edge: the odd
+# sram on top with its pins down, the even one below it mirrored so that the pins face
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {![$master isBlock]} {
+    continue
+  }
+  if {![regexp {u_beam_s([0-9])_(even|odd)} [$inst getName] -> slot parity]} {
+    utl::error FLW 901 "[$inst getName] is no beam store sram"
+  }
+  set width [$master getWidth]
+  set height [$master getHeight]
+  set pair_top [expr {[$core yMax] - $slot * (2 * $height + $channel + $gap)}]
+  if {$parity eq "odd"} {
+    set y [expr {$pair_top - $height}]
+    $inst setOrient R0
+  } else {
+    set y [expr {$pair_top - 2 * $height - $channel}]
+    $inst setOrient MX
+  }
+  $inst setLocation [expr {[$core xMax] - $width}] $y
+  $inst setPlacementStatus FIRM
+  puts [format "macros: %s %s at %.3f %.3f" [$inst getName] [$inst getOrient] \
+    [expr {double([$core xMax] - $width) / $dbu}] [expr {double($y) / $dbu}]]
+}
+
+
+source [file join [file dirname [info script]] sram_registers.tcl]

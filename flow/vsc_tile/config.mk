@@ -1,0 +1,58 @@
+export DESIGN_NAME = vsc_tile
+export PLATFORM = ihp-sg13g2
+
+PDK_ROOT ?= /opt/pdk
+SRAM_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+SRAM = RM_IHPSG13_1P_256x64_c2_bm_bist
+HOOKS = $(PROJECT_DIR)/flow/scripts
+
+# inputs
+export SYNTH_NETLIST_FILES = $(TILE_NETLIST)
+export SDC_FILE = $(PROJECT_DIR)/flow/constraints/vsc_tile.sdc
+export MODE = func
+
+# views
+export ADDITIONAL_LEFS = $(SRAM_DIR)/lef/$(SRAM).lef
+export ADDITIONAL_GDS = $(SRAM_DIR)/gds/$(SRAM).gds
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+                        $(SRAM_DIR)/lib/$(SRAM)_slow_1p08V_125C.lib
+export FAST_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+                        $(SRAM_DIR)/lib/$(SRAM)_fast_1p32V_m55C.lib
+export LIB_FILES = $(SLOW_LIB_FILES)
+
+# floorplan
+export PRE_FLOORPLAN_TCL = $(HOOKS)/tile_outline.tcl
+export PLAN_UTILIZATION = 0.62
+export PLAN_GROWTH = 1.10
+export PLAN_MARGIN = 4.8 3.78
+export PLAN_COLUMN = 150.24
+export PLAN_CHANNEL = 75.6
+export PLAN_GAP = 7.56
+export PLAN_SOUTH_MIN = 75.6
+export MAKE_TRACKS = $(HOOKS)/tracks.tcl
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = Metal5
+export FASTROUTE_TCL = $(HOOKS)/fastroute.tcl
+
+# scan flops, before the grid
+export POST_FLOORPLAN_TCL = $(HOOKS)/scan_swap.tcl
+export SCAN_FLOP = sg13g2_sdfrbp_1
+export SCAN_SWAP_PATTERN = sg13g2_dfrbp*
+
+# macros, keep-outs and pins
+export MACRO_PLACEMENT_TCL = $(HOOKS)/tile_macros.tcl
+export MACRO_PLACE_HALO = 9.6 3.78
+export PLAN_STRIP_FILL = 0.5
+export POST_MACRO_PLACE_TCL = $(HOOKS)/tile_pins.tcl
+export PIN_LAYER = Metal5
+export PIN_PITCH = 0.84
+export TAPCELL_TCL = $(HOOKS)/rows.tcl
+
+# power grid
+export PDN_TCL = $(HOOKS)/tile_pdn.tcl
+export SRAM_STRAPS = 2.0 2.0 28.0 8.0
+
+# placement
+export PLACE_DENSITY_LB_ADDON = 0.1
+export POST_DETAIL_PLACE_TCL = $(HOOKS)/place_report.tcl

@@ -1,0 +1,68 @@
+export DESIGN_NAME = vsc_top
+export PLATFORM = ihp-sg13g2
+
+PDK_ROOT ?= /opt/pdk
+SRAM_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+SRAM64 = RM_IHPSG13_1P_256x64_c2_bm_bist
+SRAM32 = RM_IHPSG13_1P_256x32_c2_bm_bist
+TILE = $(FLOW_BUILD)/vsc_tile/vsc_tile
+HOOKS = $(PROJECT_DIR)/flow/scripts
+
+# inputs
+export SYNTH_NETLIST_FILES = $(TOP_NETLIST)
+export SDC_FILE = $(PROJECT_DIR)/flow/constraints/vsc_top.sdc
+export MODE = func
+
+# views, the tile's from its abstract
+export ADDITIONAL_LEFS = $(SRAM_DIR)/lef/$(SRAM64).lef $(SRAM_DIR)/lef/$(SRAM32).lef $(TILE).lef
+export ADDITIONAL_GDS = $(SRAM_DIR)/gds/$(SRAM64).gds $(SRAM_DIR)/gds/$(SRAM32).gds
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+                        $(SRAM_DIR)/lib/$(SRAM64)_slow_1p08V_125C.lib \
+                        $(SRAM_DIR)/lib/$(SRAM32)_slow_1p08V_125C.lib \
+                        $(TILE)_slow.lib
+export FAST_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+                        $(SRAM_DIR)/lib/$(SRAM64)_fast_1p32V_m55C.lib \
+                        $(SRAM_DIR)/lib/$(SRAM32)_fast_1p32V_m55C.lib \
+                        $(TILE)_fast.lib
+export LIB_FILES = $(SLOW_LIB_FILES)
+
+# floorplan
+export PRE_FLOORPLAN_TCL = $(HOOKS)/top_outline.tcl
+export PLAN_UTILIZATION = 0.62
+export PLAN_GROWTH = 1.10
+export PLAN_MARGIN = 4.8 3.78
+export PLAN_CLOCK_STRIP = 26.46
+export PLAN_TILE_CHANNEL = 20.16
+export PLAN_PARK_CHANNEL = 40.32
+export PLAN_STATIONS = 45.12
+export PLAN_AVERAGER = 120.96
+export PLAN_BEAM_BAND = 90.72
+export PLAN_TILT_CHANNEL = 60.48
+export MAKE_TRACKS = $(HOOKS)/tracks.tcl
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = Metal5
+export FASTROUTE_TCL = $(HOOKS)/fastroute.tcl
+
+# scan flops, before the grid
+export POST_FLOORPLAN_TCL = $(HOOKS)/scan_swap.tcl
+export SCAN_FLOP = sg13g2_sdfrbp_1
+export SCAN_SWAP_PATTERN = sg13g2_dfrbp*
+
+# macros, keep-outs and pins
+export MACRO_PLACEMENT_TCL = $(HOOKS)/top_macros.tcl
+export MACRO_PLACE_HALO = 10.08 3.78
+export PLAN_STRIP_FILL = 0.5
+export POST_MACRO_PLACE_TCL = $(HOOKS)/top_pins.tcl
+export TAPCELL_TCL = $(HOOKS)/rows.tcl
+
+# power grid
+export PDN_TCL = $(HOOKS)/top_pdn.tcl
+export SRAM_STRAPS = 2.0 2.0 28.0 8.0
+
+# placement
+export PLACE_DENSITY = 0.70
+export POST_DETAIL_PLACE_TCL = $(HOOKS)/place_report.tcl
+
+# clock tree
+export PRE_CTS_TCL = $(HOOKS)/open_strip.tcl
