@@ -2,21 +2,11 @@ package vsc_pkg;
 
   // sizing
   localparam int LANES = 2;
-  localparam int TILES = 4;
   localparam int T_SEG = ((8 + LANES - 1) / LANES > 4) ? (8 + LANES - 1) / LANES : 4;
-
-  // fan and tile geometry
-  localparam int BEAMS = 60;
-  localparam int WORDS_PER_BEAM = 32;
-  localparam int BEAMS_PER_SECTOR = 15;
 
   // round trip
   localparam int LT = 22;
   localparam int ROUND_TRIP = 9 + LT;
-
-  // bus widths
-  localparam int SD_PAYLOAD_W = 46;
-  localparam int ADDR_W = 24;
 
   // sd_cmd values
   localparam logic SD_SEGMENT = 1'b0;

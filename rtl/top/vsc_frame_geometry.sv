@@ -348,13 +348,14 @@ module vsc_frame_geometry (
     end
   end
 
-  // three slots hold at most one ready gap and one gap in progress
+  // three slots hold at most one ready gap and one gap in progress; a gap may be
+  // taken in the cycle in which the previous one retires
   always_ff @(posedge clk) begin
     if (complete && !done_new_sweep && newest_valid) begin
       assert (!pending_valid || gap_take);
     end
     if (gap_take) begin
-      assert (pending_valid && !active_valid);
+      assert (pending_valid && (!active_valid || gap_retire));
     end
     if (gap_retire) begin
       assert (active_valid);
