@@ -76,10 +76,11 @@ the store:
 * A read accepted after a write to the same address was accepted returns the written
   data. Within one sweep no address is read or written twice, and the block issues no
   read of a new sweep until every write of the old sweep has been accepted.
-* The store accepts writes without waiting for read data to be taken. A store that
-  queues reads and writes in one command queue must give writes their own room,
-  because the block lowers ``vs_rd_data_ready`` when its old-word queue is full and
-  raises it again only after its writes are accepted.
+* The store accepts writes without waiting for read data to be taken. The block lowers
+  ``vs_rd_data_ready`` when its old-word queue is full and raises it again only after
+  its writes are accepted, so a store that queues reads and writes in one in-order
+  command queue must either keep at least one entry that a read cannot take or accept
+  a read only when it has room for that read's data.
 * The store's controller is reset by ``rst_n`` together with the block, so no read
   issued before a reset returns after it.
 

@@ -194,10 +194,13 @@ plus the signed low half of ``tilt[dir][index]``, from ``u_tilt_fwd`` (direction
 entry are stored and read back over AHB-Lite but not used.
 
 It tracks the three slots (free, filling, full) with each full slot's frame angle and
-sweep number. A gap is ready when the two newest full fans belong to one sweep. Once the
-scheduler has finished a gap and its last word has returned, the older fan's slot is
-freed. When a fan completes in a new sweep, the last fan of the old sweep is freed as
-soon as no gap reads it. A fan counts as complete, and its gap as ready, two cycles
+sweep number. When a fan completes after a full fan of the same sweep, the gap between
+them becomes pending; gaps are scanned in fan order, and a gap stays pending until the
+scheduler takes it. Slots are freed in fan order: the oldest full fan is freed once a
+newer fan has completed and, if that fan is of the same sweep, once the gap between
+them has been scanned and its last word has returned. A gap without words therefore
+waits behind the words of the gap before it. A gap is a sweep's first when its older
+fan has fan index 0. A fan counts as complete, and its gap as ready, two cycles
 after the top's beam-write station held its last word, so that every tile has written
 it before the gap's first segment reads it. The tilt tables hold no defined contents
 after power-up or reset; software writes them before the first fan.
@@ -246,13 +249,17 @@ popped when its word (the first half of a split pair) is held by the input stati
 
 A result word arrives exactly 31 cycles after its dispatch (the round trip). The first
 half of a split pair waits one cycle in the merge register and is ORed with the second.
-A complete word then meets its ticket. If the park queue is empty, the write queue has
-room and the old-word queue holds its old word (or the sweep is fresh, when no old word
-is needed and ``W`` counts as 256), the word is blended at once (the register bypass).
+A complete word then meets its ticket. If no word is parked or being read from the park
+memories, the write path has room and the old-word queue already holds its old word (or
+the sweep is fresh, when no old word is needed and ``W`` counts as 256), the word is
+blended at once (the register bypass). A store return in the same cycle is not seen by
+that decision.
 Otherwise it is parked: its data is written into ``u_park_data`` and its address and
 mask into ``u_park_addr`` at the park queue's tail. The park queue drains in order
 whenever its head's old word is there (or the sweep is fresh) and the write queue has
-room; a park write (a result cannot wait) takes the cycle from a park read. Blended
+room for it and for every park read in flight; a park read takes its old word from the
+old-word queue when it is issued; a park write (a result cannot wait) takes the cycle
+from a park read. Blended
 words go to the write queue (2 entries), which drives ``vs_wr_``.
 
 A credit is one of 256 places: a ticket in flight, a parked word, a blended word not yet

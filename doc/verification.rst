@@ -1,0 +1,181 @@
+Verification
+============
+
+The block is verified at the top level against a reference model that was written from
+:doc:`specification` and :doc:`interface` alone. A self-checking testbench drives
+``vsc_top`` through its ports, plays the volume store, and compares the store's final
+contents with the model's. Every run reads one case folder from ``tests/cases/``, and
+the case format is described in ``tests/cases/README.rst``.
+
+Reference model
+---------------
+
+``model/vsc_model.py`` (Python 3, standard library only) follows the specification's
+integer arithmetic bit for bit: both CORDIC modes with their register widths, ``INVG``,
+gap membership from ``c(j, k)`` with the scan front, ``r`` and ``f`` per column, the
+sector table and segments, the seven blends per voxel and the averaging with the byte
+mask and ``FRESH``. Above the arithmetic it models what decides which words are written
+and with which settings:
+
+* frame angles from the motor angle and the low half of the tilt entry, sweeps from the
+  direction, fan indices saturating at 255;
+* gaps between consecutive fans of a sweep, each cut by the scan front;
+* staging registers with their field masks and clamps, commits applied at a sweep's
+  first gap, ``FRESH`` used by one sweep, and both resets.
+
+Within a sweep no address is written twice, so the final contents do not depend on the
+order of the writes, and the model checks that every case keeps this rule.
+``python3 -m model.selftest`` compares the CORDIC with ``atan2`` and ``hypot``, the
+arithmetic tables with their definitions, the blends at their end points and the
+sector table of the reset geometry. ``python3 -m model.vsc_model tests/cases/NAME``
+prints a case's settings, sector table, segments per column and gaps.
+
+``model/gen_cases.py`` writes every case folder and then runs the model on the files
+that it wrote to add the expected results.
+
+Testbench
+---------
+
+``tb/vsc_tb.sv`` instantiates ``vsc_top`` as ``dut`` and runs the case named by
+``+test=NAME``. ``clk`` has the period of ``+period_ns`` (6.666 ns when it is not
+given) and ``hclk`` 16.666 ns, started 3.217 ns into the run, so the two clocks have no
+fixed phase. The testbench drives its inputs on falling edges and takes the block's
+outputs at rising edges, which keeps it free of races in both simulators.
+
+=========================  ================================================================
+module                     function
+=========================  ================================================================
+``vsc_tb_ahb_master``      AHB-Lite transfers with the response checked: no wait state on
+                           OKAY, the two-cycle ERROR response, no unknown read data, and a
+                           write followed at once by a read of the same address
+``vsc_tb_beam_driver``     fans from the case's pattern, with random idle cycles between
+                           words, the motor sample given either in the presentation cycle or
+                           a few cycles earlier, and the motor inputs changed in every
+                           cycle in which a first word is held back
+``vsc_tb_store``           volume store: reads answered in order after the case's latency,
+                           random ``vs_rd_ready`` and ``vs_wr_ready`` stalls, the variant with
+                           one command queue, reset with ``rst_n``; checks each write
+                           against the model's addresses and gap order
+``vsc_tb_monitor``         interface rules on every ``clk`` and ``hclk`` edge
+=========================  ================================================================
+
+The store of the single command queue holds up to 32 commands, of which at most 24 may
+be reads, so that writes always have room. It executes two commands a cycle in order
+and has room for 16 read words in its return path, so it stops executing reads while
+``vs_rd_data_ready`` is low and the writes behind them wait in the queue.
+
+Checks
+~~~~~~
+
+Every run checks:
+
+* the final contents of every address in ``expected.txt`` and the number of writes;
+* every write is to an address that the model writes, at most as often, and no write of
+  a gap follows a write of a later gap;
+* no write while a read of the same address is outstanding, and no empty byte mask;
+* ``vs_rd_valid`` and ``vs_wr_valid`` stay high with their address, data and mask
+  unchanged until accepted;
+* ``beam_ready`` stays high from a fan's first accepted word to its last;
+* ``beam_ready``, ``vs_rd_valid``, ``vs_wr_valid`` and ``vs_rd_data_ready`` are low from
+  the first ``clk`` edge of a core reset until three edges after its release;
+* no unknown bit on a control output after its domain's reset, nor on the address,
+  data or mask of a valid request (meaningful in the four-state simulator only);
+* every read request has been answered and taken at the end.
+
+A watchdog ends a run that makes no progress for 40,000 cycles or runs past a limit
+set from the case's size. The last line is ``BENCH PASS``, or ``BENCH FAIL`` followed
+by an ``$error``.
+
+Runs
+----
+
+==================  =====================================================  ===================
+run                 stimulus and checks                                    covers
+==================  =====================================================  ===================
+``workload``        One sweep of five fans, ``NX = 368`` with the reset    DR-1, DR-3, DR-6,
+                    beam step (three split words a row), about 56          SR-1, SR-6, SR-9,
+                    columns a gap so that scanning outlasts loading, the   SR-10
+                    store at 16 to 26 cycles with short stalls. Prints
+                    ``FIGURE voxels_per_kcycle`` over the sweep's writes,
+                    ``FIGURE lanes``, and the least and greatest round
+                    trip over the four tiles from ``LAT_MIN`` and
+                    ``LAT_MAX``. Fails below ``2000 * LANES``, or when
+                    the round trips differ or exceed 32.
+``two_sweeps``      A fresh forward sweep of 2,400 words, then a reverse   IR-3, SR-4, SR-5
+                    sweep blended with ``BLEND_W = 77``. ``B0`` is
+                    negative and the row runs past beam 59, so masks
+                    are partial at both ends. One tilt entry steps the
+                    reverse sweep back, and the scan front skips that
+                    gap.
+``beam_boundary``   A distinct pattern in every beam and rows across all   DR-2, SR-11,
+                    60 beams, so voxels lie on both sides of beams 15,     ``split_at_every
+                    30 and 45 and every row has three split pairs. Three   _boundary``
+                    gaps, each scanned longer than a fan loads, so frame
+                    updates follow split pairs at once.
+``frame_change``    All segments in tile 0 (``NX = 240``, ``DB = 64``),    DR-4
+                    each gap longer than a fan load, so a gap's frame
+                    update follows the last segments of the previous
+                    gap while they wait in tile 0's equalizer.
+``footprint``       ``DB = 256`` from a beam fraction of 0.68 (four        DR-5
+                    beams a segment) and every column at ``ri`` 7, 127
+                    or 247, so every segment needs words ``m`` and
+                    ``m + 1``, in three sweeps.
+``split_stall``     One split word per column, the single-queue store,     DR-1, IR-1, SR-2,
+                    write stalls of up to 400 cycles and read request      SR-3, SR-10
+                    stalls of up to 12 cycles.
+``rst_core``        ``rst_n`` for one edge after 512 writes with reads     DR-10, DR-11,
+                    outstanding, every tile busy and split pairs in        SR-14,
+                    flight. The store is reset with it. The tilt tables    ``reset_mid_flight``
+                    and a fresh commit are written again and every fan
+                    is sent again; a beam word and an AHB-Lite read are
+                    offered in the first cycle after the release.
+``rst_ahb``         ``ahb_hresetn`` during traffic and during a commit     DR-11, IR-4, SR-13,
+                    whose request the ``clk`` domain has seen. The next    SR-14
+                    sweep uses that commit. A write and a read in the
+                    first ``hclk`` cycle after release, staging
+                    registers back at reset values, ``COMMIT_BUSY`` 0,
+                    and no interrupt from the first snapshot.
+``regs``            Reset values, ERROR responses (unlisted addresses,     IR-3, SR-7, SR-15
+                    ``hsize`` other than 2) without effect, every field
+                    and clamp, a write read back in the next cycle,
+                    read-only registers, tilt entries read back as
+                    soon as ``TILT_BUSY`` clears, a tilt rewrite during
+                    a sweep, two commits during a sweep of which the
+                    later is applied at the next sweep, two fans
+                    without ``beam_last`` (``FAN_ERRORS`` 1 then 2 and
+                    an interrupt for each), ``SWEEP_DONE``, the
+                    counters and the latency monitor.
+``held_fan``        Gaps longer than a fan load, so fans wait at           IR-2
+                    ``beam_ready`` while the motor inputs change every
+                    cycle.
+``gap_order``       A long write stall at a sweep change: the new          ``pending_gap
+                    sweep's first gap waits for the averager while the     _overtaken``,
+                    next fan completes. The gap after it has               ``empty_gap
+                    ``G = 0``, and every segment reads beams 0 and 1 at    _release``
+                    range word 0, which the next fan writes first.
+``first_write_race``  Small gaps in tile 3 only, at beams 57 to 59 and     ``first_fan_write
+                    range word 31, so each gap's first segment reads the   _race``
+                    newer fan's last words as early as the scheduler
+                    sends it.
+==================  =====================================================  ===================
+
+The names in the last column are review findings of :doc:`design_review` and
+counterexample cases of :doc:`protocol_models`.
+
+Not checked
+-----------
+
+* The exact cycle of a dispatch, a frame update or a slot release is not observed,
+  because the testbench sees only the ports. Races between them show as wrong voxel
+  values, which the cases above are built to expose.
+* Write order within a gap is free, because the arbiter's order depends on tile
+  occupancy, so only the order of gaps is checked.
+* The motor sample of a fan presented while the core is still in reset is not
+  specified, so the motor inputs are held steady until that fan's first word is
+  accepted.
+* A ``beam_first`` in the middle of a fan and a first word without ``beam_first`` are
+  not driven.
+* Frame angles beyond 80 degrees, settings outside their ranges in a committed set,
+  ``ENABLE`` clear and store address wrap are not driven.
+* ``scan_en`` and ``scan_mode`` are held at 0; scan is checked by the scan shift
+  simulation.
