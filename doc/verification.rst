@@ -72,6 +72,8 @@ Every run checks:
 * the final contents of every address in ``expected.txt`` and the number of writes;
 * every write is to an address that the model writes, at most as often, and no write of
   a gap follows a write of a later gap;
+* in a sweep that reads the store, every write is to the address of the oldest read not
+  yet written, so the words leave in dispatch order;
 * no write while a read of the same address is outstanding, and no empty byte mask;
 * ``vs_rd_valid`` and ``vs_wr_valid`` stay high with their address, data and mask
   unchanged until accepted;
@@ -89,75 +91,92 @@ by an ``$error``.
 Runs
 ----
 
-==================  =====================================================  ===================
-run                 stimulus and checks                                    covers
-==================  =====================================================  ===================
-``workload``        One sweep of five fans, ``NX = 368`` with the reset    DR-1, DR-3, DR-6,
-                    beam step (three split words a row), about 56          SR-1, SR-6, SR-9,
-                    columns a gap so that scanning outlasts loading, the   SR-10
-                    store at 16 to 26 cycles with short stalls. Prints
-                    ``FIGURE voxels_per_kcycle`` over the sweep's writes,
-                    ``FIGURE lanes``, and the least and greatest round
-                    trip over the four tiles from ``LAT_MIN`` and
-                    ``LAT_MAX``. Fails below ``2000 * LANES``, or when
-                    the round trips differ or exceed 32.
-``two_sweeps``      A fresh forward sweep of 2,400 words, then a reverse   IR-3, SR-4, SR-5
-                    sweep blended with ``BLEND_W = 77``. ``B0`` is
-                    negative and the row runs past beam 59, so masks
-                    are partial at both ends. One tilt entry steps the
-                    reverse sweep back, and the scan front skips that
-                    gap.
-``beam_boundary``   A distinct pattern in every beam and rows across all   DR-2, SR-11,
-                    60 beams, so voxels lie on both sides of beams 15,     ``split_at_every
-                    30 and 45 and every row has three split pairs. Three   _boundary``
-                    gaps, each scanned longer than a fan loads, so frame
-                    updates follow split pairs at once.
-``frame_change``    All segments in tile 0 (``NX = 240``, ``DB = 64``),    DR-4
-                    each gap longer than a fan load, so a gap's frame
-                    update follows the last segments of the previous
-                    gap while they wait in tile 0's equalizer.
-``footprint``       ``DB = 256`` from a beam fraction of 0.68 (four        DR-5
-                    beams a segment) and every column at ``ri`` 7, 127
-                    or 247, so every segment needs words ``m`` and
-                    ``m + 1``, in three sweeps.
-``split_stall``     One split word per column, the single-queue store,     DR-1, IR-1, SR-2,
-                    write stalls of up to 400 cycles and read request      SR-3, SR-10
-                    stalls of up to 12 cycles.
-``rst_core``        ``rst_n`` for one edge after 512 writes with reads     DR-10, DR-11,
-                    outstanding, every tile busy and split pairs in        SR-14,
-                    flight. The store is reset with it. The tilt tables    ``reset_mid_flight``
-                    and a fresh commit are written again and every fan
-                    is sent again; a beam word and an AHB-Lite read are
-                    offered in the first cycle after the release.
-``rst_ahb``         ``ahb_hresetn`` during traffic and during a commit     DR-11, IR-4, SR-13,
-                    whose request the ``clk`` domain has seen. The next    SR-14
-                    sweep uses that commit. A write and a read in the
-                    first ``hclk`` cycle after release, staging
-                    registers back at reset values, ``COMMIT_BUSY`` 0,
-                    and no interrupt from the first snapshot.
-``regs``            Reset values, ERROR responses (unlisted addresses,     IR-3, SR-7, SR-15
-                    ``hsize`` other than 2) without effect, every field
-                    and clamp, a write read back in the next cycle,
-                    read-only registers, tilt entries read back as
-                    soon as ``TILT_BUSY`` clears, a tilt rewrite during
-                    a sweep, two commits during a sweep of which the
-                    later is applied at the next sweep, two fans
-                    without ``beam_last`` (``FAN_ERRORS`` 1 then 2 and
-                    an interrupt for each), ``SWEEP_DONE``, the
-                    counters and the latency monitor.
-``held_fan``        Gaps longer than a fan load, so fans wait at           IR-2
-                    ``beam_ready`` while the motor inputs change every
-                    cycle.
-``gap_order``       A long write stall at a sweep change: the new          ``pending_gap
-                    sweep's first gap waits for the averager while the     _overtaken``,
-                    next fan completes. The gap after it has               ``empty_gap
-                    ``G = 0``, and every segment reads beams 0 and 1 at    _release``
-                    range word 0, which the next fan writes first.
-``first_write_race``  Small gaps in tile 3 only, at beams 57 to 59 and     ``first_fan_write
-                    range word 31, so each gap's first segment reads the   _race``
-                    newer fan's last words as early as the scheduler
-                    sends it.
-==================  =====================================================  ===================
+The twelve runs together take about 3 seconds in Verilator.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 60 24
+
+   * - run
+     - stimulus and checks
+     - covers
+   * - ``workload``
+     - One sweep of five fans, ``NX = 368`` with the reset beam step (three split words a
+       row), about 56 columns a gap so that scanning outlasts loading. The store answers
+       in 16 to 26 cycles, ``vs_rd_ready`` stalls for 1 to 3 cycles with a chance of 6% a
+       cycle and ``vs_wr_ready`` for 1 to 2 cycles with 0.5%. Prints
+       ``FIGURE voxels_per_kcycle`` over the sweep's writes, ``FIGURE lanes``, and the
+       least and greatest round trip over the four tiles from ``LAT_MIN`` and
+       ``LAT_MAX``. Fails below ``2000 * LANES``, or when the round trips differ or
+       exceed 32.
+     - DR-1, DR-3, DR-6, SR-1, SR-6, SR-9, SR-10
+   * - ``two_sweeps``
+     - A fresh forward sweep of 2,400 words, then a reverse sweep blended with
+       ``BLEND_W = 77``. ``B0`` is negative and the row runs past beam 59, so masks are
+       partial at both ends. One tilt entry steps the reverse sweep back, and the scan
+       front skips that gap and narrows the next. The store answers in 16 to 40
+       cycles, so some old words come after their results and the words behind them
+       find theirs.
+     - IR-3, SR-4, SR-5, ``bypass_after_park``
+   * - ``beam_boundary``
+     - A distinct pattern in every beam and rows across all 60 beams, so voxels lie on
+       both sides of beams 15, 30 and 45 and every row has three split pairs. Three gaps,
+       each scanned longer than a fan loads, so frame updates follow split pairs.
+     - DR-2, SR-11, ``split_at_every_boundary``
+   * - ``frame_change``
+     - All segments in tile 0 (``NX = 240``, ``DB = 64``), each gap longer than a fan
+       load, so a gap's frame update can follow the last segments of the previous gap
+       while they wait in tile 0's equalizer.
+     - DR-4
+   * - ``footprint``
+     - ``DB = 256`` from a beam fraction of 0.68 (four beams a segment) and every column
+       at ``ri`` 7, 127 or 247, so every segment needs words ``m`` and ``m + 1``, in
+       three sweeps.
+     - DR-5
+   * - ``split_stall``
+     - A sweep of one split word per column, then a sweep of 30-word rows with three
+       split words, so that many reads are in flight. The single-queue store, write
+       stalls of up to 400 cycles, read request stalls of up to 12 cycles, and
+       ``vs_rd_ready`` held low for 150 cycles in the second sweep. The block holds read
+       data back while its writes wait.
+     - DR-1, IR-1, SR-2, SR-3, SR-10, ``read_request_stall``, ``write_stall_bypass``,
+       ``shared_store_queue``
+   * - ``rst_core``
+     - ``rst_n`` low for half a cycle between two edges, after 512 writes with at least
+       12 reads outstanding, every tile busy and split pairs in flight. The store is
+       reset with it. The tilt tables and a fresh commit are written again and every fan
+       is sent again. A beam word and an AHB-Lite read are offered in the first cycle
+       after the release.
+     - DR-10, DR-11, SR-14, ``short_reset_in_flight``
+   * - ``rst_ahb``
+     - ``ahb_hresetn`` during traffic and during a commit whose request the ``clk``
+       domain has seen. The next sweep uses that commit. A write in the first ``hclk``
+       cycle after release with its read-back in the next, staging registers back at
+       reset values, ``COMMIT_BUSY`` 0, and no interrupt from the first snapshot although
+       ``SWEEP_COUNT`` is 1.
+     - DR-11, IR-4, SR-13, SR-14
+   * - ``regs``
+     - Reset values, ERROR responses (unlisted addresses, ``hsize`` other than 2) without
+       effect, every field and clamp, a write read back in the next cycle, read-only
+       registers, tilt entries read back as soon as ``TILT_BUSY`` clears, a tilt rewrite
+       during a sweep, two commits during a sweep of which the later is applied at the
+       next sweep, two fans without ``beam_last`` (``FAN_ERRORS`` 1 then 2 and an
+       interrupt for each), ``SWEEP_DONE``, a sweep with ``ENABLE`` clear, the counters
+       and the latency monitor.
+     - IR-3, SR-7, SR-15
+   * - ``held_fan``
+     - Gaps longer than a fan load, so fans wait at ``beam_ready`` while the motor inputs
+       change every cycle.
+     - IR-2
+   * - ``gap_order``
+     - A long write stall at a sweep change, so the new sweep's first gap waits for the
+       averager while the next fan completes. The gap after it has ``G = 0``, and every
+       segment reads beams 0 and 1 at range word 0, which the next fan writes first.
+     - ``pending_gap_overtaken``, ``empty_gap_release``
+   * - ``first_write_race``
+     - Small gaps in tile 3 only, at beams 57 to 59 and range word 31, so that each gap's
+       first segment reads the newer fan's last words as early as the scheduler sends it.
+     - ``first_segment_after_fan``
 
 The names in the last column are review findings of :doc:`design_review` and
 counterexample cases of :doc:`protocol_models`.
@@ -167,15 +186,21 @@ Not checked
 
 * The exact cycle of a dispatch, a frame update or a slot release is not observed,
   because the testbench sees only the ports. Races between them show as wrong voxel
-  values, which the cases above are built to expose.
-* Write order within a gap is free, because the arbiter's order depends on tile
-  occupancy, so only the order of gaps is checked.
+  values, which the cases above are built to expose, but only where the design lets
+  them meet: a scheduler that waits for a gap's last word before it takes the next
+  gap never sends a frame update behind a waiting segment, and ``frame_change`` then
+  checks only that the gaps follow each other correctly.
+* In a fresh sweep no read shows the dispatch order, so only the order of gaps is
+  checked there.
+* ``shared_store_deadlock`` is not run. A store whose reads may take every queue entry
+  must hang the block, and recovering from that would need a second core reset and a
+  run of its own.
 * The motor sample of a fan presented while the core is still in reset is not
   specified, so the motor inputs are held steady until that fan's first word is
   accepted.
 * A ``beam_first`` in the middle of a fan and a first word without ``beam_first`` are
   not driven.
-* Frame angles beyond 80 degrees, settings outside their ranges in a committed set,
-  ``ENABLE`` clear and store address wrap are not driven.
+* Frame angles beyond 80 degrees, settings outside their ranges in a committed set
+  and store address wrap are not driven.
 * ``scan_en`` and ``scan_mode`` are held at 0; scan is checked by the scan shift
   simulation.

@@ -1,0 +1,151 @@
+module vsc_tb_beam_driver (
+  input  logic        clk,
+  input  logic        abort,
+  input  logic        beam_ready,
+  output logic [63:0] beam_data,
+  output logic        beam_valid,
+  output logic        beam_first,
+  output logic        beam_last,
+  output logic [15:0] motor_angle,
+  output logic        motor_dir,
+  output logic        motor_valid
+);
+
+  timeunit 1ns;
+  timeprecision 1ps;
+
+  localparam int WORDS = 1920;
+
+  logic [7:0] c0 = 8'd0;
+  logic [7:0] c1 = 8'd0;
+  logic [7:0] c2 = 8'd0;
+  logic [7:0] c3 = 8'd0;
+  int bubble_permille = 0;
+  int held_cycles = 0;
+  int held_fans = 0;
+  int words_sent = 0;
+  logic ready_seen = 1'b0;
+
+  // inputs change on falling edges and beam_ready is taken at rising edges
+  always @(posedge clk) begin
+    ready_seen <= beam_ready;
+  end
+
+  initial begin
+    beam_data = '0;
+    beam_valid = 1'b0;
+    beam_first = 1'b0;
+    beam_last = 1'b0;
+    motor_angle = '0;
+    motor_dir = 1'b0;
+    motor_valid = 1'b0;
+  end
+
+  function automatic logic [7:0] sample(input int number, input int beam, input int range_index);
+    int value;
+    value = int'(c0) * number + int'(c1) * beam + int'(c2) * range_index;
+    value += int'(c3) * ((beam * range_index) >> 4);
+    return value[7:0];
+  endfunction
+
+  function automatic logic [63:0] fan_word(input int number, input int index);
+    logic [63:0] data;
+    int beam;
+    int word;
+    beam = index / 32;
+    word = index % 32;
+    for (int s = 0; s < 8; s++) begin
+      data[8 * s +: 8] = sample(number, beam, 8 * word + s);
+    end
+    return data;
+  endfunction
+
+  task automatic scramble_motor();
+    motor_valid = 1'($urandom_range(0, 1));
+    motor_angle = 16'($urandom);
+    motor_dir = 1'($urandom_range(0, 1));
+  endtask
+
+  task automatic stop();
+    beam_valid = 1'b0;
+    beam_first = 1'b0;
+    beam_last = 1'b0;
+    motor_valid = 1'b0;
+  endtask
+
+  // one fan, where steady starts at once and keeps the motor sample until the first word goes
+  task automatic send_fan(input int number, input logic [15:0] angle, input logic direction,
+                          input int last_word, input bit steady, output bit aborted);
+    int wait_cycles;
+    aborted = 1'b0;
+    if (!steady) begin
+      @(negedge clk);
+    end
+
+    // motor sample, either in the presentation cycle or a few cycles before it
+    motor_valid = 1'b1;
+    motor_angle = angle;
+    motor_dir = direction;
+    if (!steady && $urandom_range(0, 1) == 1) begin
+      @(negedge clk);
+      repeat ($urandom_range(0, 3)) begin
+        motor_valid = 1'b0;
+        motor_angle = 16'($urandom);
+        motor_dir = 1'($urandom_range(0, 1));
+        @(negedge clk);
+      end
+      motor_valid = 1'b0;
+      motor_angle = 16'($urandom);
+      motor_dir = 1'($urandom_range(0, 1));
+    end
+
+    for (int index = 0; index < WORDS; index++) begin
+      beam_valid = 1'b1;
+      beam_first = (index == 0);
+      beam_last = (index == last_word);
+      beam_data = fan_word(number, index);
+      wait_cycles = 0;
+      forever begin
+        @(negedge clk);
+        if (abort) begin
+          stop();
+          aborted = 1'b1;
+          return;
+        end
+        if (ready_seen) begin
+          break;
+        end
+        wait_cycles++;
+        if (index == 0 && !steady) begin
+          scramble_motor();
+        end
+      end
+      words_sent++;
+      if (index == 0) begin
+        if (wait_cycles > 0) begin
+          held_fans++;
+        end
+        if (wait_cycles > held_cycles) begin
+          held_cycles = wait_cycles;
+        end
+      end
+      scramble_motor();
+      if (bubble_permille > 0 && index < WORDS - 1 && $urandom_range(0, 999) < bubble_permille) begin
+        beam_valid = 1'b0;
+        beam_first = 1'b0;
+        beam_last = 1'b0;
+        beam_data = 64'($urandom) << 32 | 64'($urandom);
+        repeat ($urandom_range(1, 4)) begin
+          @(negedge clk);
+          if (abort) begin
+            stop();
+            aborted = 1'b1;
+            return;
+          end
+        end
+      end
+    end
+    stop();
+  endtask
+
+endmodule
