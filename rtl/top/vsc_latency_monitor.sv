@@ -35,11 +35,13 @@ module vsc_latency_monitor (
       lat_min <= {4{8'd255}};
       lat_max <= '0;
     end else if (sample_valid) begin
-      if (sample < lat_min[8*sample_tile +: 8]) begin
-        lat_min[8*sample_tile +: 8] <= sample;
-      end
-      if (sample > lat_max[8*sample_tile +: 8]) begin
-        lat_max[8*sample_tile +: 8] <= sample;
+      for (int tile_index = 0; tile_index < 4; tile_index++) begin
+        if (sample_tile == 2'(tile_index) && sample < lat_min[8*tile_index +: 8]) begin
+          lat_min[8*tile_index +: 8] <= sample;
+        end
+        if (sample_tile == 2'(tile_index) && sample > lat_max[8*tile_index +: 8]) begin
+          lat_max[8*tile_index +: 8] <= sample;
+        end
       end
     end
   end

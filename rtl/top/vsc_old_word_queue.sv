@@ -43,6 +43,6 @@ module vsc_old_word_queue (
 
   assign head = entry[read_index];
 
-  assert property (@(posedge clk) disable iff (!rst_n) push |-> count != 5'd16);
+  assert property (@(posedge clk) disable iff (!rst_n) !(push) || (count != 5'd16));
 
 endmodule

@@ -53,7 +53,7 @@ module vsc_park_queue (
   end
 
   assert property (@(posedge clk) disable iff (!rst_n) !(write && read));
-  assert property (@(posedge clk) disable iff (!rst_n) read |-> waiting);
-  assert property (@(posedge clk) disable iff (!rst_n) write |-> count != 9'd256);
+  assert property (@(posedge clk) disable iff (!rst_n) !(read) || (waiting));
+  assert property (@(posedge clk) disable iff (!rst_n) !(write) || (count != 9'd256));
 
 endmodule

@@ -355,12 +355,12 @@ module vsc_sweep_averager
   end
 
   // a result word always meets its ticket, and the halves of a pair are adjacent
-  assert property (@(posedge clk) disable iff (!rst_n) in_vr_valid |-> ticket_valid);
-  assert property (@(posedge clk) disable iff (!rst_n) merge_valid |-> in_vr_valid);
-  assert property (@(posedge clk) disable iff (!rst_n) tkt_valid |-> ticket_count != 6'd36);
-  assert property (@(posedge clk) disable iff (!rst_n) read_push |-> !read_valid[3] || read_pop);
-  assert property (@(posedge clk) disable iff (!rst_n) old_pop |-> old_count != 5'd0);
-  assert property (@(posedge clk) disable iff (!rst_n) blend_load |-> !blend_valid || blend_push);
+  assert property (@(posedge clk) disable iff (!rst_n) !(in_vr_valid) || (ticket_valid));
+  assert property (@(posedge clk) disable iff (!rst_n) !(merge_valid) || (in_vr_valid));
+  assert property (@(posedge clk) disable iff (!rst_n) !(tkt_valid) || (ticket_count != 6'd36));
+  assert property (@(posedge clk) disable iff (!rst_n) !(read_push) || (!read_valid[3] || read_pop));
+  assert property (@(posedge clk) disable iff (!rst_n) !(old_pop) || (old_count != 5'd0));
+  assert property (@(posedge clk) disable iff (!rst_n) !(blend_load) || (!blend_valid || blend_push));
   assert property (@(posedge clk) disable iff (!rst_n) writes_pending <= 3'(WRITE_ROOM));
   assert property (@(posedge clk) disable iff (!rst_n) credits <= 9'd256);
 
