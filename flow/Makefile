@@ -14,7 +14,7 @@ TILE_NETLIST ?= $(PROJECT_DIR)/build/vsc_tile/synth/vsc_tile.v
 TOP_NETLIST ?= $(PROJECT_DIR)/build/vsc_top/synth/vsc_top.v
 export TILE_NETLIST TOP_NETLIST
 
-.PHONY: all tile top tile-abstract repair images check clean
+.PHONY: all tile tile-layout tile-cts tile-grt tile-route tile-finish top tile-abstract repair images check clean
 all:
 	$(MAKE) -f $(FLOW_MAKEFILE) tile
 	$(MAKE) -f $(FLOW_MAKEFILE) tile-abstract
@@ -35,16 +35,45 @@ endef
 tile:
 	$(call run_to_place,vsc_tile,$(TILE_NETLIST))
 
-# timing views one corner a session: with both loaded, the fast view takes the slow
-# clock-to-output and hides hold at the top; the driving cells come out of the
-# constraints, since the model would count the clock port's into every arc
+# the placed tile on to the gds; global routing stops the run while it overflows
+tile-layout:
+	$(MAKE) -f $(FLOW_MAKEFILE) tile-cts
+	$(MAKE) -f $(FLOW_MAKEFILE) tile-grt
+	$(MAKE) -f $(FLOW_MAKEFILE) tile-route
+	$(MAKE) -f $(FLOW_MAKEFILE) tile-finish
+
+# each stage leaves its database; overflow and slack are judged at global route before the
+# detailed route starts
+tile-cts:
+	$(call ORFS,vsc_tile) do-cts
+
+tile-grt:
+	$(call ORFS,vsc_tile) do-5_1_grt
+
+tile-route:
+	$(call ORFS,vsc_tile) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+# the final step writes the def that sign-off reads, and the gds is merged from it
+tile-finish:
+	$(call ORFS,vsc_tile) do-finish
+	$(call ORFS,vsc_tile) do-gds
+
+# timing views one corner a session: with several loaded, the fast view takes the slow
+# clock-to-output and hides hold at the top. The driving cells come out of the constraints,
+# since the model would count the clock port's into every arc, and so does the case analysis,
+# so that one view serves both of the top's modes. The views follow the placed tile until
+# the routed one stands (TILE_VIEW_STAGE=6_final).
+TILE_VIEW_STAGE ?= 3_place
+TILE_VIEW = $(firstword $(subst _, ,$(TILE_VIEW_STAGE)))_9_abstract
+
 tile-abstract:
-	cp $(call RESULTS,vsc_tile)/3_place.odb $(call RESULTS,vsc_tile)/3_9_abstract.odb
-	grep -v '^set_driving_cell' $(call RESULTS,vsc_tile)/3_place.sdc > $(call RESULTS,vsc_tile)/3_9_abstract.sdc
-	$(call ORFS,vsc_tile) ABSTRACT_SOURCE=3_9_abstract CORNERS=slow do-generate_abstract
-	cp $(call RESULTS,vsc_tile)/vsc_tile_slow.lib $(FLOW_BUILD)/vsc_tile/vsc_tile_slow.lib
-	$(call ORFS,vsc_tile) ABSTRACT_SOURCE=3_9_abstract CORNERS=fast do-generate_abstract
-	cp $(call RESULTS,vsc_tile)/vsc_tile_fast.lib $(FLOW_BUILD)/vsc_tile/vsc_tile_fast.lib
+	cp $(call RESULTS,vsc_tile)/$(TILE_VIEW_STAGE).odb $(call RESULTS,vsc_tile)/$(TILE_VIEW).odb
+	grep -v -e '^set_driving_cell' -e '^set_case_analysis' $(call RESULTS,vsc_tile)/$(TILE_VIEW_STAGE).sdc \
+	  > $(call RESULTS,vsc_tile)/$(TILE_VIEW).sdc
+	if [ -f $(call RESULTS,vsc_tile)/$(TILE_VIEW_STAGE).spef ]; then \
+	  cp $(call RESULTS,vsc_tile)/$(TILE_VIEW_STAGE).spef $(call RESULTS,vsc_tile)/$(TILE_VIEW).spef; fi
+	$(foreach corner,slow typ fast,$(call ORFS,vsc_tile) ABSTRACT_SOURCE=$(TILE_VIEW) CORNERS=$(corner) do-generate_abstract \
+	  && cp $(call RESULTS,vsc_tile)/vsc_tile_$(corner).lib $(FLOW_BUILD)/vsc_tile/vsc_tile_$(corner).lib;)
 	cp $(call RESULTS,vsc_tile)/vsc_tile.lef $(FLOW_BUILD)/vsc_tile/vsc_tile.lef
 
 top:

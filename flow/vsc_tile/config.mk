@@ -19,6 +19,8 @@ export SLOW_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
                         $(SRAM_DIR)/lib/$(SRAM)_slow_1p08V_125C.lib
 export FAST_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
                         $(SRAM_DIR)/lib/$(SRAM)_fast_1p32V_m55C.lib
+export TYP_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+                       $(SRAM_DIR)/lib/$(SRAM)_typ_1p20V_25C.lib
 export LIB_FILES = $(SLOW_LIB_FILES)
 
 # floorplan
@@ -53,6 +55,30 @@ export TAPCELL_TCL = $(HOOKS)/rows.tcl
 export PDN_TCL = $(HOOKS)/tile_pdn.tcl
 export SRAM_STRAPS = 2.0 2.0 28.0 8.0
 
-# placement
+# placement: east ports served from the logic column, then the chains stitched by location
 export PLACE_DENSITY_LB_ADDON = 0.1
+export POST_GLOBAL_PLACE_TCL = $(HOOKS)/tile_global_place.tcl
+export PORT_BUFFER_PATTERN = sg13g2_buf_*
+export SCAN_FLOP_PATTERN = sg13g2_sdfrbp_*
+export SCAN_BAND = 26.46
+export SCAN_BUFFER = sg13g2_buf_2
+export SCAN_LOCKUP = sg13g2_dllrq_1
+export SCAN_TIE_HIGH = sg13g2_tiehi
+export SCAN_TIE_LOW = sg13g2_tielo
+export SCAN_CLOCK = clk
 export POST_DETAIL_PLACE_TCL = $(HOOKS)/place_report.tcl
+
+# clock tree, leaves within the kit's fanout of 8; the builder would spend skew on timing
+# unless bounded, and a site's registers must stay within 0.15 ns of its mean
+export CTS_CLUSTER_SIZE = 8
+export CTS_MAX_SKEW = 0.2
+export CTS_ARGS = -sink_clustering_size $(CTS_CLUSTER_SIZE) -max_skew $(CTS_MAX_SKEW)
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(HOOKS)/tile_cts.tcl
+export CONSTRAINTS = $(SDC_FILE)
+export HOLD_SLACK_MARGIN = 0.1
+
+# routing and finish
+export PRE_GLOBAL_ROUTE_TCL = $(HOOKS)/tile_route_layers.tcl
+export CHANNEL_ADJUSTMENT = 0.05
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
