@@ -1,0 +1,121 @@
+GATESYN ?= gatesyn
+LAYPNR ?= laypnr
+POPPY ?= poppy
+EQCHECK ?= eqcheck
+
+THREADS ?= 4
+BUILD ?= build
+SIGNOFF_DIR ?= /opt/signoff
+PDK_ROOT ?= /opt/pdk
+
+# kit views
+KIT_REF = $(PDK_ROOT)/ihp-sg13g2/libs.ref
+CELL_LIB_SLOW = $(KIT_REF)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+SRAM_LIBS_SLOW = $(KIT_REF)/sg13g2_sram/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_slow_1p08V_125C.lib \
+                 $(KIT_REF)/sg13g2_sram/lib/RM_IHPSG13_1P_256x32_c2_bm_bist_slow_1p08V_125C.lib
+TECH_LEF = $(KIT_REF)/sg13g2_stdcell/lef/sg13g2_tech.lef
+SRAM_MODELS = $(KIT_REF)/sg13g2_sram/verilog/RM_IHPSG13_1P_256x64_c2_bm_bist.v \
+              $(KIT_REF)/sg13g2_sram/verilog/RM_IHPSG13_1P_256x32_c2_bm_bist.v \
+              $(KIT_REF)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v
+
+# sources by level
+COMMON_RTL = rtl/common/vsc_pkg.sv $(filter-out rtl/common/vsc_pkg.sv,$(wildcard rtl/common/*.sv))
+TILE_RTL = $(COMMON_RTL) $(wildcard rtl/tile/*.sv)
+TOP_RTL = $(TILE_RTL) $(wildcard rtl/top/*.sv)
+
+TILE_NETLIST = $(BUILD)/vsc_tile/synth/vsc_tile.v
+TOP_NETLIST = $(BUILD)/vsc_top/synth/vsc_top.v
+
+# synthesis
+SYNTH_ENV = MODE=func \
+            SYNTH_CELL_LIB=$(CELL_LIB_SLOW) \
+            SYNTH_MACRO_LIBS="$(SRAM_LIBS_SLOW)" \
+            SYNTH_TECH_LEF=$(TECH_LEF) \
+            SYNTH_SDC_DIR=$(SIGNOFF_DIR) \
+            SYNTH_THREADS=$(THREADS)
+
+.PHONY: synth synth-tile synth-top
+synth: synth-tile synth-top
+synth-tile: $(TILE_NETLIST)
+synth-top: $(TOP_NETLIST)
+
+$(TILE_NETLIST): $(TILE_RTL) flow/constraints/vsc_tile.sdc tools/synth.tcl
+	mkdir -p $(@D)
+	$(SYNTH_ENV) SYNTH_TOP=vsc_tile SYNTH_OUT=$(@D) SYNTH_BLACKBOXES= SYNTH_RESETS=west_ctl_rst_n \
+	  SYNTH_FILES="$(TILE_RTL)" SYNTH_SDC=flow/constraints/vsc_tile.sdc \
+	  $(GATESYN) tools/synth.tcl >$(@D)/synth.log 2>&1 || (tail -n 20 $(@D)/synth.log; exit 1)
+
+# the top keeps the hardened tile as a box
+$(TOP_NETLIST): $(TOP_RTL) flow/constraints/vsc_top.sdc tools/synth.tcl
+	mkdir -p $(@D)
+	$(SYNTH_ENV) SYNTH_TOP=vsc_top SYNTH_OUT=$(@D) SYNTH_BLACKBOXES=vsc_tile SYNTH_RESETS="rst_n ahb_hresetn" \
+	  SYNTH_FILES="$(TOP_RTL)" SYNTH_SDC=flow/constraints/vsc_top.sdc \
+	  $(GATESYN) tools/synth.tcl >$(@D)/synth.log 2>&1 || (tail -n 20 $(@D)/synth.log; exit 1)
+
+# equivalence of each netlist with its rtl; the checker refuses linked paths and inputs in its
+# own folder, so it runs in the real folder with the inputs one level below
+EQ_LIBS = $(CELL_LIB_SLOW) $(SRAM_LIBS_SLOW)
+EQ_WALL_S ?= 3600
+
+define eqcheck_level
+	rm -rf $(BUILD)/$(1)/eqcheck
+	mkdir -p $(BUILD)/$(1)/eqcheck/in
+	$(GATESYN) ref --top $(1) $(foreach lib,$(EQ_LIBS),--lib $(lib)) $(foreach box,$(3),--blackbox $(box)) \
+	  --findings $(BUILD)/$(1)/eqcheck/in/findings.txt -o $(BUILD)/$(1)/eqcheck/in/ref.v $(2)
+	cp $(BUILD)/$(1)/synth/$(1).v $(BUILD)/$(1)/eqcheck/in/net.v
+	cp -r $(BUILD)/$(1)/synth/stages $(BUILD)/$(1)/eqcheck/in/stages
+	printf '%s\n' \
+	  "input_paths:" \
+	  "  - ['in/ref.v', 'in/ref.v.boxes']" \
+	  "  - ['in/net.v', 'in/ref.v.boxes']" \
+	  "verilog_design1_top: $(1)" \
+	  "verilog_design2_top: $(1)" \
+	  "liberty_files: [$(call yaml_list,$(EQ_LIBS))]" \
+	  "mode: replace" \
+	  "golden_x: free" \
+	  "coarse_cells: true" \
+	  "clock: [$(call yaml_list,$(4))]" \
+	  $(5) \
+	  "hints: ['in/stages']" \
+	  "threads: $(THREADS)" \
+	  "budget_wall_s: $(EQ_WALL_S)" \
+	  "report_json: report.json" \
+	  "log_file: eqcheck.log" \
+	  >$(BUILD)/$(1)/eqcheck/job.yaml
+	cd $$(realpath $(BUILD)/$(1)/eqcheck) && $(EQCHECK) --config job.yaml
+endef
+
+empty =
+space = $(empty) $(empty)
+comma = ,
+yaml_list = $(subst $(space),$(comma)$(space),$(foreach word,$(1),'$(word)'))
+
+.PHONY: eqcheck eqcheck-tile eqcheck-top
+eqcheck: eqcheck-tile eqcheck-top
+
+# scan mode is static in use, and its reset mux would otherwise count as a possible pulse on every clear
+eqcheck-tile: $(TILE_NETLIST)
+	$(call eqcheck_level,vsc_tile,$(TILE_RTL),,clk,"constants: {west_scan_mode: 0}")
+
+# two clocks need the pulse rule off, which leaves glitches and crossings to other checks, and both
+# resets are named so that registers without a reset start from states that the rtl can reach
+eqcheck-top: $(TOP_NETLIST)
+	$(call eqcheck_level,vsc_top,$(TOP_RTL),vsc_tile,clk hclk,$(EQ_TOP_JOB))
+
+EQ_TOP_JOB = "constants: {scan_mode: 0}" "control_rule: off" "reset: {rst_n: 0$(comma) ahb_hresetn: 0}" "reset_cycles: 4"
+
+# simulation of the rtl with the kit's memory models; the kit's clock gate model is built of
+# primitives, so SIM_MODELS names a behavioural one kept in the build folder
+BENCH_TOP ?= vsc_tb
+BENCH_FILES ?= $(wildcard tb/*.sv)
+SIM_MODELS ?=
+SEED ?= 1
+
+.PHONY: sim
+sim:
+	$(POPPY) sim -D FUNCTIONAL $(SRAM_MODELS) $(SIM_MODELS) $(TOP_RTL) $(BENCH_FILES) --top $(BENCH_TOP) --seed $(SEED)
+
+# layout of both levels from the synthesized netlists
+.PHONY: layout
+layout: $(TILE_NETLIST) $(TOP_NETLIST)
+	$(MAKE) -f flow/Makefile OPENROAD_EXE=$(shell command -v $(LAYPNR))
