@@ -174,7 +174,7 @@ write bus with its global beam, word, frame slot and tile mask (bit ``t`` set wh
 ends with the count at beam 59 word 31; a ``beam_last`` elsewhere, or a missing
 ``beam_last`` there, counts a bad fan (``FAN_ERR``), and the fan still ends by count.
 A ``beam_first`` in the middle of a fan also counts a bad fan and restarts the fan in
-the same slot. A word without ``beam_first`` at the start of a fan counts a bad fan and
+the same slot, with the motor sample latched when the restarting word is presented. A word without ``beam_first`` at the start of a fan counts a bad fan and
 starts the fan all the same, with the motor sample of its acceptance.
 ``beam_ready`` is low while the next fan's first word would need a frame slot that is
 not free, and while the core is in reset.
@@ -388,7 +388,7 @@ top ``u_park_addr``           RM_IHPSG13_1P_256x32_c2_bm_bist   1      address a
 Every SRAM sits behind a wrapper (``vsc_sram_256x64``, ``vsc_sram_256x32``) that ties
 ``A_DLY`` to 1, the bit mask high and the BIST pins off. Read data is registered at the
 pins with no logic between, and every address, data and enable pin is driven from a
-register.
+register (the read enable through one inverter of the write enable).
 
 Clocks and reset
 ----------------
@@ -408,7 +408,15 @@ pipeline while they are idle.
 Sizing parameter
 ----------------
 
-``LANES`` in ``vsc_pkg`` sets the lanes per tile, 1 to 3, planned 2.
+``LANES`` in ``vsc_pkg`` sets the lanes per tile, 1 to 3, and is 2. The trial netlists
+have 11,935 cells in a tile (2,536 flops) and 29,180 at the top, 76,900 in all, against
+estimates of 24,000 a tile, 20,000 at the top and 116,000 in all. A third lane would
+bring the tile nearer its estimate, but ``T_SEG`` stays at 4 because every segment makes
+four reads per SRAM, so the rate would not change and the lane would serve no function.
+One lane cannot meet the round trip (``T_SEG`` of 8 needs ``Lt`` of about 26), and the
+tile's RTL stops at elaboration for it. The top is larger than its estimate because of
+the averager's register queues (the ticket queue alone is about 4,900 cells) and the
+column scheduler's geometry datapath.
 
 Clock budget
 ------------

@@ -21,7 +21,9 @@ and with which settings:
   direction, fan indices saturating at 255;
 * gaps between consecutive fans of a sweep, each cut by the scan front;
 * staging registers with their field masks and clamps, commits applied at a sweep's
-  first gap, ``FRESH`` used by one sweep, and both resets.
+  first gap, ``FRESH`` used by one sweep, and both resets;
+* the bad fans that a case's steps make (``beam_last`` off its word, restarts, a first
+  word without ``beam_first``), so that reads of ``STATUS`` can expect ``FAN_ERRORS``.
 
 Within a sweep no address is written twice, so the final contents do not depend on the
 order of the writes, and the model checks that every case keeps this rule.
@@ -51,7 +53,9 @@ module                     function
 ``vsc_tb_beam_driver``     fans from the case's pattern, with random idle cycles between
                            words, the motor sample given either in the presentation cycle or
                            a few cycles earlier, and the motor inputs changed in every
-                           cycle in which a first word is held back
+                           cycle in which a first word is held back; on request a fan that
+                           is restarted within its words, a fan without ``beam_first``, or a
+                           fan that begins with a run of first words
 ``vsc_tb_store``           volume store: reads answered in order after the case's latency,
                            random ``vs_rd_ready`` and ``vs_wr_ready`` stalls, the variant with
                            one command queue, reset with ``rst_n``; checks each write
@@ -91,7 +95,7 @@ by an ``$error``.
 Runs
 ----
 
-The twelve runs together take about 3 seconds in Verilator.
+The twelve runs together take about 4 seconds in Verilator.
 
 .. list-table::
    :header-rows: 1
@@ -111,12 +115,20 @@ The twelve runs together take about 3 seconds in Verilator.
        exceed 32.
      - DR-1, DR-3, DR-6, SR-1, SR-6, SR-9, SR-10
    * - ``two_sweeps``
-     - A fresh forward sweep of 2,400 words, then a reverse sweep blended with
-       ``BLEND_W = 77``. ``B0`` is negative and the row runs past beam 59, so masks are
-       partial at both ends. One tilt entry steps the reverse sweep back, and the scan
-       front skips that gap and narrows the next. The store answers in 16 to 40
-       cycles, so some old words come after their results and the words behind them
-       find theirs.
+     - A fresh forward sweep of 2,400 words, a reverse sweep blended with
+       ``BLEND_W = 77``, a third sweep forward again and a short fourth one. In the first
+       three ``B0`` is negative and the row runs past beam 59, so masks are partial at
+       both ends. One tilt entry steps the reverse sweep back, and the scan front skips
+       that gap and narrows the next. In the third sweep the tilt entries give frame
+       angles -455, -5, 430, 200, 330 and 700, so two gaps are skipped and the last is
+       cut to [430, 700) with ``f`` measured from 330. Its first two gaps pair a boundary
+       just below or just above angle 0 with one about 450 units away, so the remainder
+       of ``S / C`` at one boundary exceeds ``C`` at the other. A row walker that mixed up
+       the two boundaries' remainders would misplace the rows' boundaries. The fourth
+       sweep scans a small volume at frame angles from 8,500 down to 7,900, around 45
+       degrees, where ``S / C`` lies on both sides of 1 and the boundaries move by 0 or
+       1 from row to row. The store answers in 16 to 40 cycles, so some old words come
+       after their results and the words behind them find theirs.
      - IR-3, SR-4, SR-5, ``bypass_after_park``
    * - ``beam_boundary``
      - A distinct pattern in every beam and rows across all 60 beams, so voxels lie on
@@ -125,8 +137,9 @@ The twelve runs together take about 3 seconds in Verilator.
      - DR-2, SR-11, ``split_at_every_boundary``
    * - ``frame_change``
      - All segments in tile 0 (``NX = 240``, ``DB = 64``), each gap longer than a fan
-       load, so a gap's frame update can follow the last segments of the previous gap
-       while they wait in tile 0's equalizer.
+       load and each on another pair of slots, so a tile that kept the previous gap's
+       slots would read the wrong fans. See Not checked for the timing that this run
+       cannot create.
      - DR-4
    * - ``footprint``
      - ``DB = 256`` from a beam fraction of 0.68 (four beams a segment) and every column
@@ -166,7 +179,15 @@ The twelve runs together take about 3 seconds in Verilator.
      - IR-3, SR-7, SR-15
    * - ``held_fan``
      - Gaps longer than a fan load, so fans wait at ``beam_ready`` while the motor inputs
-       change every cycle.
+       change every cycle. Four bad fans follow. The third fan is presented at another
+       angle and restarted by a ``beam_first`` after 700 words. The fourth comes without
+       ``beam_first`` and waits at ``beam_ready``, with the fan's motor sample driven only
+       while ``beam_ready`` is high. The fifth begins with 40 first words in consecutive
+       cycles, and a tilt write to the sixth fan's entry is started with the first of them,
+       so the write reaches the frame geometry while every cycle presents a fan (about 11
+       of the 40 cycles in). The write must wait, complete and move the sixth fan, and it
+       is read back. The sixth fan carries ``beam_last`` on word 1,000.
+       ``FAN_ERRORS`` must count 42.
      - IR-2
    * - ``gap_order``
      - A long write stall at a sweep change, so the new sweep's first gap waits for the
@@ -186,21 +207,52 @@ Not checked
 
 * The exact cycle of a dispatch, a frame update or a slot release is not observed,
   because the testbench sees only the ports. Races between them show as wrong voxel
-  values, which the cases above are built to expose, but only where the design lets
-  them meet: a scheduler that waits for a gap's last word before it takes the next
-  gap never sends a frame update behind a waiting segment, and ``frame_change`` then
-  checks only that the gaps follow each other correctly.
+  values, but only where the design lets them meet. The scheduler retires a gap one
+  round trip after its last dispatch and takes the next gap only then, so no frame
+  update ever reaches a tile while one of its segments waits in the equalizer or the
+  lanes. A tile that reads its slots from the last frame update instead of latching
+  them with each segment therefore passes every top-level run, ``frame_change``
+  included, and no stimulus at the ports can show the difference. Only a bench of the
+  tile alone, which can send a frame update right behind a segment, can check it.
 * In a fresh sweep no read shows the dispatch order, so only the order of gaps is
   checked there.
-* ``shared_store_deadlock`` is not run. A store whose reads may take every queue entry
-  must hang the block, and recovering from that would need a second core reset and a
-  run of its own.
+* ``shared_store_deadlock`` of :doc:`protocol_models` is covered by the protocol model
+  only. A store whose reads may take every entry of its one command queue must hang the
+  block, and recovering from that would need a second core reset and a run of its own.
+  ``split_stall`` runs the single-queue store that keeps room for writes.
 * The motor sample of a fan presented while the core is still in reset is not
   specified, so the motor inputs are held steady until that fan's first word is
   accepted.
-* A ``beam_first`` in the middle of a fan and a first word without ``beam_first`` are
-  not driven.
 * Frame angles beyond 80 degrees, settings outside their ranges in a committed set
   and store address wrap are not driven.
 * ``scan_en`` and ``scan_mode`` are held at 0; scan is checked by the scan shift
   simulation.
+
+Mutants
+-------
+
+The sign-off's mutant check inserts one fault at a time into the RTL and runs the
+benches on each. With the runs above 29 of the 30 whole-design mutants (one more is
+proven equivalent) and all 20 control mutants are caught. These faults are caught only
+by stimulus made for them:
+
+=====================================================  ================  =========================
+fault                                                  run               fails on
+=====================================================  ================  =========================
+row walker's ``S / C`` step takes the other remainder  ``two_sweeps``    gap order of the writes
+restart of a fan not counted as bad                    ``held_fan``      ``FAN_ERRORS``
+fan start only with ``beam_first``                     ``held_fan``      store contents, gap order
+tilt access lost when it meets a presentation          ``held_fan``      ``TILT_BUSY`` stays set
+=====================================================  ================  =========================
+
+Tile 3's reset station with its asynchronous reset removed (``station_rst_n`` stuck at 1
+in ``vsc_tile_stations.sv``) survives, and no run at the ports can catch it. The station
+still passes the reset on, one clock edge late, because it copies the low
+``west_ctl_rst_n`` at the next edge. In that edge tile 3 runs one more cycle while tile
+2's result station is already held in reset, so any word that tile 3 sends is dropped,
+and tile 3 keeps nothing across the reset that a segment reads before it is written
+again (every slot is free after a core reset and is written in full before a gap reads
+it). ``rst_core`` asserts ``rst_n`` while all nine stages of tile 3's lane pipeline hold
+voxels (with other seeds a segment also waits in its equalizer). Built with the fault,
+that run gave the same value on every output port of ``vsc_top`` at every ``clk`` and
+``hclk`` edge as the correct design, with four seeds.

@@ -83,6 +83,17 @@ class Builder:
         self.staging = True
         self.steps.append(Step(len(self.fans), kind, list(args)))
 
+    def restart(self, word):
+        self.step("g", f"{word:x}")
+
+    def no_first(self):
+        self.step("n")
+
+    def tilt_during_restarts(self, direction, index, value, words):
+        self.write("TILT_DATA", value)
+        control = TILT_WRITE | direction << 8 | index
+        self.step("c", f"{BY_NAME['TILT_CTRL'].offset:04x}", f"{control:08x}", f"{words:x}")
+
     def read(self, offset, value, mask=FULL, poll=False):
         if isinstance(value, int):
             value = f"{value & FULL:08x}"
@@ -183,6 +194,18 @@ def two_sweeps():
     case.commit(ENABLE | FRESH)
     case.sweep([-420, -250, -80, 90], 0)
     case.sweep([120, -30, -70, -190, -400], 1)
+
+    # forward again at frame angles -455, -5, 430, 200, 330 and 700, where the first two gaps
+    # need the row fix-up at either boundary and the last gap starts at the scan front
+    for index, value in enumerate([0, -5, 0, -300, -200, 0]):
+        case.tilt(0, index, value & 0xFFFF)
+    case.sweep([-455, 0, 430, 500, 530, 700], 0)
+
+    # a small volume near 45 degrees, where S / C lies on both sides of 1 and the
+    # boundaries move by 0 or 1 from row to row
+    case.settings(nx=64, nz=8, vol_base=0x028000, b0=10 * 1024 + 100, yc=0, zoff=3840, ro=2000)
+    case.commit(ENABLE)
+    case.sweep([8494, 8248, 7990, 7906], 1)
     case.store = (16, 40, 150, 3, 150, 3, 0)
     return case
 
@@ -422,8 +445,23 @@ def held_fan():
     case.settings(nx=240, ny=96, nz=16, vol_base=0x090000, b0=2 * 1024 + 10, db=120,
                   yc=3072, zoff=14000, sc=1729, ro=25600, blend_w=128)
     case.tilt_table(0, 5, -2, 1)
+    case.tilt(0, 5, 0x0190)
     case.commit(ENABLE | FRESH)
-    case.sweep([-300, -170, -40, 90, 220], 0)
+    case.sweep([-300, -170], 0)
+
+    # bad fans: a restart within the fan, a first word without beam_first, a run of
+    # restarts during which a tilt write must wait, and beam_last within the fan
+    case.restart(700)
+    case.fan(-40, 0)
+    case.no_first()
+    case.fan(90, 0)
+    case.tilt_during_restarts(0, 5, 0xFFF7, 40)
+    case.fan(220, 0)
+    case.step("l", f"{1000:x}")
+    case.fan(350, 0)
+    case.read(STATUS, "fan_errors", 0xFF08, poll=True)
+    case.write("TILT_CTRL", 0x005)
+    case.read(BY_NAME["TILT_DATA"].offset, 0xFFF7)
     return case
 
 

@@ -8,6 +8,7 @@ SECTOR_BEAMS = 15
 BEAM_LIMIT = 59 * 1024
 RANGE_LIMIT = 255 * 256
 ANGLE_LIMIT = 14563
+LAST_WORD = 1919
 ADDRESS_BITS = 24
 
 
@@ -443,6 +444,7 @@ class Block:
         self.tilt = [[None] * 256, [None] * 256]
         self.tilt_read = 0
         self.fan_number = 0
+        self.fan_errors = 0
 
     def ahb_reset(self):
         self.staging = {r.name: r.reset for r in REGISTERS}
@@ -541,6 +543,15 @@ class Block:
                 continue
             if step.kind in ("w", "x"):
                 self.ahb_write(int(step.args[0], 16), int(step.args[1], 16))
+            elif step.kind == "c":
+                # a run of n first words restarts the fan n - 1 times
+                self.ahb_write(int(step.args[0], 16), int(step.args[1], 16))
+                self.fan_errors += int(step.args[2], 16) - 1
+            elif step.kind in ("g", "n"):
+                self.fan_errors += 1
+            elif step.kind == "l":
+                if int(step.args[0], 16) != LAST_WORD:
+                    self.fan_errors += 1
             elif step.kind == "h":
                 self.ahb_reset()
             elif step.kind == "s":
@@ -551,8 +562,10 @@ class Block:
                 assert self.writes >= int(step.args[0], 16), \
                     f"step waits for {step.args[0]} writes, model has {self.writes:x}"
             elif step.kind in ("r", "p"):
+                errors = min(self.fan_errors, 255)
                 counts = {"writes": self.writes, "fans": self.fan_number,
-                          "sweeps": self.sweeps_ended}
+                          "sweeps": self.sweeps_ended,
+                          "fan_errors": errors << 8 | (8 if errors else 0)}
                 if step.args[1] in counts:
                     step.args[1] = f"{counts[step.args[1]]:x}"
                 offset = int(step.args[0], 16)

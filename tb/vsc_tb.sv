@@ -82,6 +82,11 @@ module vsc_tb;
   int reset_cycles = 1;
   bit measure = 1'b0;
   int next_last_word = NORMAL_LAST;
+  int next_restart_word = 0;
+  bit next_no_first = 1'b0;
+  int next_storm_words = 1;
+  logic [15:0] collide_address;
+  logic [31:0] collide_data;
 
   int errors = 0;
   longint cycle = 0;
@@ -472,6 +477,13 @@ module vsc_tb;
         "h": ahb_reset_pulse();
         "i": poll_irq(steps[n].a[0]);
         "l": next_last_word = int'(steps[n].a);
+        "g": next_restart_word = int'(steps[n].a);
+        "n": next_no_first = 1'b1;
+        "c": begin
+          collide_address = steps[n].a[15:0];
+          collide_data = steps[n].b;
+          next_storm_words = int'(steps[n].c);
+        end
         "t": u_store.hold_writes = int'(steps[n].a);
         "u": u_store.hold_reads = int'(steps[n].a);
         "d": begin
@@ -485,9 +497,20 @@ module vsc_tb;
     end
   endtask
 
+  // a register write that starts while a run of first words keeps the tilt tables busy
+  task automatic collide_write();
+    wait (u_beam.storm_started || abort);
+    if (!abort) begin
+      write_register(collide_address, collide_data, 1'b1);
+    end
+  endtask
+
   // fans from position first on, each preceded by its steps
   task automatic run_fans(input int first, input bit replay, output bit aborted);
     int last_word;
+    int restart_word;
+    bit no_first;
+    int storm_words;
     aborted = 1'b0;
     for (int n = first; n < fan_angle.size(); n++) begin
       if (!(replay && n == 0)) begin
@@ -498,8 +521,23 @@ module vsc_tb;
         return;
       end
       last_word = next_last_word;
+      restart_word = next_restart_word;
+      no_first = next_no_first;
+      storm_words = next_storm_words;
       next_last_word = NORMAL_LAST;
-      u_beam.send_fan(n, fan_angle[n], fan_dir[n], last_word, 1'b0, aborted);
+      next_restart_word = 0;
+      next_no_first = 1'b0;
+      next_storm_words = 1;
+      if (storm_words > 1) begin
+        u_beam.storm_started = 1'b0;
+        fork
+          u_beam.send_fan(n, fan_angle[n], fan_dir[n], last_word, 1'b0, restart_word, no_first, storm_words,
+                          aborted);
+          collide_write();
+        join
+      end else begin
+        u_beam.send_fan(n, fan_angle[n], fan_dir[n], last_word, 1'b0, restart_word, no_first, 1, aborted);
+      end
       if (aborted) begin
         return;
       end
@@ -539,7 +577,7 @@ module vsc_tb;
     u_store.clear_counts();
     rst_n = 1'b1;
     fork
-      u_beam.send_fan(0, fan_angle[0], fan_dir[0], NORMAL_LAST, 1'b1, aborted);
+      u_beam.send_fan(0, fan_angle[0], fan_dir[0], NORMAL_LAST, 1'b1, 0, 1'b0, 1, aborted);
       begin
         u_ahb.read(STATUS, value);
         run_regs(regs_after);

@@ -15,6 +15,9 @@ module vsc_tb_beam_driver (
   timeprecision 1ps;
 
   localparam int WORDS = 1920;
+  localparam int HOLD = 0;
+  localparam int SCRAMBLE = 1;
+  localparam int ON_READY = 2;
 
   logic [7:0] c0 = 8'd0;
   logic [7:0] c1 = 8'd0;
@@ -24,6 +27,7 @@ module vsc_tb_beam_driver (
   int held_cycles = 0;
   int held_fans = 0;
   int words_sent = 0;
+  bit storm_started = 1'b0;
   logic ready_seen = 1'b0;
 
   // inputs change on falling edges and beam_ready is taken at rising edges
@@ -66,6 +70,12 @@ module vsc_tb_beam_driver (
     motor_dir = 1'($urandom_range(0, 1));
   endtask
 
+  task automatic motor_sample(input logic [15:0] angle, input logic direction);
+    motor_valid = 1'b1;
+    motor_angle = angle;
+    motor_dir = direction;
+  endtask
+
   task automatic stop();
     beam_valid = 1'b0;
     beam_first = 1'b0;
@@ -73,20 +83,88 @@ module vsc_tb_beam_driver (
     motor_valid = 1'b0;
   endtask
 
-  // one fan, where steady starts at once and keeps the motor sample until the first word goes
+  // one word, offered until accepted, with the motor inputs changed while it waits by the rule
+  task automatic offer(input logic [63:0] data, input bit first, input bit last, input int rule,
+                       input logic [15:0] angle, input logic direction, output int wait_cycles,
+                       output bit aborted);
+    beam_valid = 1'b1;
+    beam_first = first;
+    beam_last = last;
+    beam_data = data;
+    wait_cycles = 0;
+    aborted = 1'b0;
+    forever begin
+      @(negedge clk);
+      if (abort) begin
+        stop();
+        aborted = 1'b1;
+        return;
+      end
+      if (ready_seen) begin
+        words_sent++;
+        return;
+      end
+      wait_cycles++;
+
+      // beam_ready is a register, so its level now is what the next edge takes
+      if (rule == SCRAMBLE || (rule == ON_READY && !beam_ready)) begin
+        scramble_motor();
+      end else if (rule == ON_READY) begin
+        motor_sample(angle, direction);
+      end
+    end
+  endtask
+
+  task automatic bubble(output bit aborted);
+    aborted = 1'b0;
+    if (bubble_permille > 0 && $urandom_range(0, 999) < bubble_permille) begin
+      beam_valid = 1'b0;
+      beam_first = 1'b0;
+      beam_last = 1'b0;
+      beam_data = 64'($urandom) << 32 | 64'($urandom);
+      repeat ($urandom_range(1, 4)) begin
+        @(negedge clk);
+        if (abort) begin
+          stop();
+          aborted = 1'b1;
+          return;
+        end
+      end
+    end
+  endtask
+
+  // one fan, where steady starts at once and keeps the motor sample until the first word goes;
+  // restart_word, no_first and storm_words make the bad fans
   task automatic send_fan(input int number, input logic [15:0] angle, input logic direction,
-                          input int last_word, input bit steady, output bit aborted);
+                          input int last_word, input bit steady, input int restart_word,
+                          input bit no_first, input int storm_words, output bit aborted);
     int wait_cycles;
+    int rule;
     aborted = 1'b0;
     if (!steady) begin
       @(negedge clk);
     end
 
+    // abandoned start, presented at another angle and carrying another fan's data
+    if (restart_word > 0) begin
+      motor_sample(angle ^ 16'h0155, direction);
+      for (int index = 0; index < restart_word; index++) begin
+        offer(fan_word(number + 1, index), index == 0, 1'b0, steady ? HOLD : SCRAMBLE, angle, direction,
+              wait_cycles, aborted);
+        if (aborted) begin
+          return;
+        end
+        scramble_motor();
+        bubble(aborted);
+        if (aborted) begin
+          return;
+        end
+      end
+    end
+
     // motor sample, either in the presentation cycle or a few cycles before it
-    motor_valid = 1'b1;
-    motor_angle = angle;
-    motor_dir = direction;
-    if (!steady && $urandom_range(0, 1) == 1) begin
+    motor_sample(angle, direction);
+    if (!steady && restart_word == 0 && !no_first && storm_words <= 1 && $urandom_range(0, 1) == 1) begin
       @(negedge clk);
       repeat ($urandom_range(0, 3)) begin
         motor_valid = 1'b0;
@@ -98,29 +176,29 @@ module vsc_tb_beam_driver (
       motor_angle = 16'($urandom);
       motor_dir = 1'($urandom_range(0, 1));
     end
+    if (steady || restart_word > 0 || storm_words > 1) begin
+      rule = HOLD;
+    end else if (no_first) begin
+      rule = ON_READY;
+    end else begin
+      rule = SCRAMBLE;
+    end
+
+    // every first word of a run is a new presentation, so the motor inputs stay put
+    for (int n = 1; n < storm_words; n++) begin
+      offer(fan_word(number, 0), 1'b1, 1'b0, rule, angle, direction, wait_cycles, aborted);
+      if (aborted) begin
+        return;
+      end
+      storm_started = 1'b1;
+    end
 
     for (int index = 0; index < WORDS; index++) begin
-      beam_valid = 1'b1;
-      beam_first = (index == 0);
-      beam_last = (index == last_word);
-      beam_data = fan_word(number, index);
-      wait_cycles = 0;
-      forever begin
-        @(negedge clk);
-        if (abort) begin
-          stop();
-          aborted = 1'b1;
-          return;
-        end
-        if (ready_seen) begin
-          break;
-        end
-        wait_cycles++;
-        if (index == 0 && !steady) begin
-          scramble_motor();
-        end
+      offer(fan_word(number, index), index == 0 && !no_first, index == last_word, index == 0 ? rule : HOLD,
+            angle, direction, wait_cycles, aborted);
+      if (aborted) begin
+        return;
       end
-      words_sent++;
       if (index == 0) begin
         if (wait_cycles > 0) begin
           held_fans++;
@@ -130,18 +208,10 @@ module vsc_tb_beam_driver (
         end
       end
       scramble_motor();
-      if (bubble_permille > 0 && index < WORDS - 1 && $urandom_range(0, 999) < bubble_permille) begin
-        beam_valid = 1'b0;
-        beam_first = 1'b0;
-        beam_last = 1'b0;
-        beam_data = 64'($urandom) << 32 | 64'($urandom);
-        repeat ($urandom_range(1, 4)) begin
-          @(negedge clk);
-          if (abort) begin
-            stop();
-            aborted = 1'b1;
-            return;
-          end
+      if (index < WORDS - 1) begin
+        bubble(aborted);
+        if (aborted) begin
+          return;
         end
       end
     end
