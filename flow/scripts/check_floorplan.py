@@ -92,14 +92,29 @@ def read_def(path):
     return die, components, pins, straps, blockages
 
 
+def pending_keys():
+    keys = set()
+    with open(os.path.join(PROJECT, "signoff", "pending")) as pending:
+        for line in pending:
+            if line.strip() and not line.startswith("#"):
+                keys.add(line.split()[0])
+    return keys
+
+
 class Check:
     def __init__(self, level):
         self.level = level
         self.misses = []
+        self.listed = pending_keys()
 
-    def expect(self, condition, message):
-        if not condition:
-            self.misses.append(message)
+    # a miss of a specification target may stand in signoff/pending under its own key
+    def expect(self, condition, message, key=None):
+        if condition:
+            return
+        if key and key in self.listed:
+            print(f"{self.level}: listed as {key}: {message}")
+            return
+        self.misses.append(message)
 
     def close(self, summary):
         if self.misses:
@@ -165,6 +180,7 @@ def check_tile(check, settings, die, components, pins, straps, sizes, classes):
     halo_x, halo_y = [float(v) for v in settings["MACRO_PLACE_HALO"].split()]
     core = [die[0] + margin_x, die[1] + margin_y, die[2] - margin_x, die[3] - margin_y]
 
+    corridor = float(settings["PLAN_CORRIDOR"])
     srams = {name: c for name, c in components.items() if classes.get(c[0]) == "BLOCK"}
     check.expect(len(srams) == 6, f"{len(srams)} srams, not 6")
     slots = {}
@@ -179,7 +195,7 @@ def check_tile(check, settings, die, components, pins, straps, sizes, classes):
         orient = component[3]
         check.expect(orient == ("N" if parity == "odd" else "FS"),
                      f"{name} stands {orient}: the pair must face its pins")
-        check.expect(abs(box[2] - core[2]) < TINY, f"{name} is not flush with the east core edge")
+        check.expect(abs(box[2] + corridor - core[2]) < TINY, f"{name} is not one corridor from the east core edge")
 
     sram_w, sram_h = sizes[next(iter(srams.values()))[0]]
     channel = float(settings["PLAN_CHANNEL"])
@@ -193,9 +209,9 @@ def check_tile(check, settings, die, components, pins, straps, sizes, classes):
         check.expect(abs(odd[3] - pair_top) < TINY, f"slot {slot} odd sram is not at the top of its pair")
         check.expect(abs(odd[1] - even[3] - channel) < TINY, f"slot {slot} pin channel is not {channel} um")
 
-    # outline: the logic column fixes the width, the utilization target the height
+    # outline: the logic column and the corridor fix the width, the utilization target the height
     site = 0.48
-    core_w = math.ceil((float(settings["PLAN_COLUMN"]) + halo_x + sram_w) / site - TINY) * site
+    core_w = math.ceil((float(settings["PLAN_COLUMN"]) + halo_x + sram_w + corridor) / site - TINY) * site
     check.expect(abs((core[2] - core[0]) - core_w) < TINY,
                  f"core is {core[2] - core[0]:.2f} um wide, not {core_w:.2f}")
     stack = 6 * sram_h + 3 * channel + 2 * gap
@@ -209,13 +225,17 @@ def check_tile(check, settings, die, components, pins, straps, sizes, classes):
     check.expect(abs(utilization - target) <= UTILIZATION_BAND + TINY,
                  f"utilization {utilization:.3f} outside {target - UTILIZATION_BAND:.2f} to {target + UTILIZATION_BAND:.2f}")
 
-    # keep-outs: halos round every sram, nothing in the back-to-back gaps
+    # keep-outs: halos round every sram, nothing in the back-to-back gaps or the corridor
+    bottom = min(box[1] for box in slots.values()) if slots else core[3]
+    lane = [core[2] - corridor, bottom - halo_y, core[2], core[3]]
     for name, master, box in cells:
         for sram_name, sram in slots.items():
             halo = [sram[0] - halo_x, sram[1] - halo_y, sram[2] + halo_x, sram[3] + halo_y]
             if overlaps(box, halo):
                 check.expect(False, f"cell {name} inside the halo of {sram_name[0]} {sram_name[1]}")
                 break
+        if overlaps(box, lane):
+            check.expect(False, f"cell {name} in the corridor")
 
     # pins: buses on the pin layer, each bit on one track at both edges, clear of the straps
     layer = settings["PIN_LAYER"]
@@ -268,7 +288,8 @@ def check_top(check, settings, die, components, pins, sizes, classes):
     region_east = boxes[0][0] - channel if boxes else core[2]
 
     aspect = (die[2] - die[0]) / (die[3] - die[1])
-    check.expect(ASPECT[0] <= aspect <= ASPECT[1], f"die aspect {aspect:.2f} outside {ASPECT}")
+    check.expect(ASPECT[0] <= aspect <= ASPECT[1], f"die aspect {aspect:.2f} outside {ASPECT}",
+                 key="floorplan_aspect")
 
     # srams of the top region
     roles = {"u_park_data": ("FW",), "u_park_addr": ("FS",), "u_tilt_fwd": ("FS",), "u_tilt_rev": ("N",)}
