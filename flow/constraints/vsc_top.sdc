@@ -24,13 +24,19 @@ set_timing_derate -late -net_delay 1.05
 
 # test controls
 if {$mode eq "shift"} {
+  set scan_mode_value 1
   # scan mode stays high through shift and capture, while scan enable switches between them and is timed
   set_case_analysis 1 [get_ports scan_mode]
 } else {
+  set scan_mode_value 0
   # functional mode takes the synchronized reset and the tiles' station resets
   set_case_analysis 0 [get_ports scan_mode]
   # scan muxes pass functional data
   set_case_analysis 0 [get_ports scan_en]
+}
+foreach tile {1 2 3} {
+  # the tiles' timing views carry no constant through their scan mode feedthroughs
+  set_case_analysis $scan_mode_value [get_pins u_tile_$tile/west_scan_mode]
 }
 
 # site index
@@ -87,6 +93,12 @@ set_output_delay {*}$clk_outside -min 0.0 [get_ports scan_out*]
 set_max_delay -ignore_clock_latency $clk_period -from [get_ports rst_n]
 # hold is left to the synchronizer
 set_false_path -hold -from [get_ports rst_n]
+if {$mode ne "shift"} {
+  # the test reset feedthrough reaches a tile's registers only through its reset mux, which scan mode
+  # (held at 0 here) switches to the station chain, so in functional mode no register depends on it;
+  # shift times it at 40 ns
+  set_false_path -through [get_pins u_tile_*/west_scan_rst_n]
+}
 
 # hclk to clk
 # commit and tilt requests pass two-flop synchronizers and their data waits in held registers, so each

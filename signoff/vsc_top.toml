@@ -1,0 +1,98 @@
+include = "signoff/vsc_top.limits.toml"
+design = "design.json"
+
+[vars]
+tile_views = "build/flow/vsc_tile"
+
+[files]
+synth = "build/vsc_top/synth/vsc_top.v"
+def = "build/flow/vsc_top/results/ihp-sg13g2/vsc_top/base/6_final.def"
+gds = "build/flow/vsc_top/results/ihp-sg13g2/vsc_top/base/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["flow/constraints/vsc_top.sdc"]
+vars = { MODE = "func" }
+
+[[mode]]
+name = "shift"
+sdc = ["flow/constraints/vsc_top.sdc"]
+vars = { MODE = "shift" }
+
+# the specification's budgets hold in shift too, and scan ports take a share of either period
+[[timing.port]]
+name = "beam_*"
+modes = ["shift"]
+input_ns = [0.0, 2.7]
+output_ns = [0.0, 2.7]
+
+[[timing.port]]
+name = "motor_*"
+modes = ["shift"]
+input_ns = [0.0, 3.0]
+
+[[timing.port]]
+name = "vs_*"
+modes = ["shift"]
+input_ns = [0.0, 3.6]
+output_ns = [0.0, 3.6]
+
+[[timing.port]]
+name = "ahb_*"
+modes = ["shift"]
+input_ns = [0.0, 7.5]
+output_ns = [0.0, 7.5]
+
+[[timing.port]]
+name = "scan_*"
+input_pct = [0, 20]
+output_pct = [0, 10]
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
+
+[[macro]]
+name = "vsc_tile"
+lef = "$tile_views/vsc_tile.lef"
+gds = "build/flow/vsc_tile/results/ihp-sg13g2/vsc_tile/base/6_final.gds"
+lib = { slow = "$tile_views/vsc_tile_slow.lib", typical = "$tile_views/vsc_tile_typ.lib", fast = "$tile_views/vsc_tile_fast.lib" }
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regfile.u_commit_crossing.req", "u_regfile.u_commit_crossing.ack", "u_regfile.u_commit_crossing.engaged",
+        "u_regfile.u_tilt_crossing.req", "u_regfile.u_tilt_crossing.ack", "u_regfile.u_tilt_crossing.engaged",
+        "u_regfile.u_snapshot_crossing.req", "u_regfile.u_snapshot_crossing.ack"]
+reason = "request, acknowledge and engaged flags of the four-phase handshakes, each into a two-flop synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_reset_sync.stage2"]
+modes = ["func"]
+reason = "the released core reset reaches the AHB-Lite side as CORE_RESET through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regfile.u_commit_crossing.data_held", "u_regfile.u_tilt_crossing.data_held",
+        "u_regfile.u_snapshot_crossing.data_held", "u_regfile.tilt_read_data"]
+reason = "held words that change only while no transfer is in progress, taken on the synchronized request or acknowledge"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+modes = ["func"]
+reason = "asserted at any time and released through the two-flop reset synchronizer"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+modes = ["shift"]
+reason = "scan mode drives every reset straight from the pin, which the tester holds high while it shifts"
+
+[[inserted]]
+hold = { scan_en = 0, scan_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops, chain stitching and the lockup latches at the chain outputs are added after placement"
