@@ -187,3 +187,25 @@ In ``func`` scan enable and scan mode are constant and nothing beyond the tile r
 chains or the test reset. Their inputs take 3.0 ns and their outputs 0.5 ns, which keeps the
 feedthroughs below 2.97 ns and the lockup latch path below 6.666 - 0.2 - 3.333 - 0.5 =
 2.63 ns.
+
+Exceptions
+----------
+
+Every exception in the constraint files, and why it is true.
+
+==================================================  ==================================================
+exception                                           reason
+==================================================  ==================================================
+``set_max_delay`` from ``rst_n``, hold false        asynchronous assertion, release through the reset
+                                                    synchronizer; bounded to one core period
+``set_max_delay`` between ``hclk`` and ``clk``,     four-phase handshakes with held data, bounded to
+hold false                                          one period of the receiving clock
+case analysis on ``scan_mode``, ``scan_en``         constant in each mode by definition of the modes
+case analysis on ``u_tile_*/west_ctl_index``        the site index is tied at the top and incremented
+                                                    by each tile, a constant of each site
+case analysis on ``u_tile_*/west_scan_mode``        the tiles' timing views carry no constant through
+                                                    the scan mode feedthrough
+false path through ``u_tile_*/west_scan_rst_n``     with scan mode at 0 each tile's reset mux takes
+in ``func``                                         the station chain, so no register depends on the
+                                                    test reset; ``shift`` times it at 40 ns
+==================================================  ==================================================
