@@ -330,7 +330,8 @@ module vsc_top
   assign chain_scan_mode[0] = scan_mode;
   assign chain_scan_rst_n[0] = rst_n;
   assign chain_scan_out[0] = scan_in[3:0];
-  assign scan_out[3:0] = chain_scan_ret[0];
+  // outside scan mode the chains toggle with functional data; the gate keeps that off the pins
+  assign scan_out[3:0] = chain_scan_ret[0] & {4{scan_mode}};
   assign scan_out[7:4] = 4'd0;
 
   // east end of the chain
