@@ -1,12 +1,16 @@
 # volume scan converter: build, check and sign-off entry points
+.DEFAULT_GOAL := all
 include tools/tools.mk
+include tests/scan/scan.mk
+include tests/xcheck/xcheck.mk
+include tools/checks.mk
 
 SIGNOFF ?= signoff
 JOBS ?= 4
 PYTHON ?= python3
 TOP_EQ_WALL_S ?= 600
 
-.PHONY: all test ci model model-selftest cases bench early layout-checks equivalence signoff clean
+.PHONY: all test ci model model-selftest cases bench early layout-checks equivalence scan-sim xcheck signoff clean
 
 all: synth layout
 
@@ -49,6 +53,15 @@ test ci: model-selftest bench
 equivalence:
 	$(MAKE) eqcheck-tile
 	$(MAKE) eqcheck-top EQ_WALL_S=$(TOP_EQ_WALL_S) || { grep -q '^eqcheck_vsc_top ' signoff/pending && echo "eqcheck_vsc_top: no proof, listed in signoff/pending"; }
+
+# scan shift through the tile's stitched chains, with one capture cycle
+scan-sim: $(SCAN_WORK)/scan_sim
+	$(SCAN_WORK)/scan_sim +verilator+rand+reset+2 +verilator+seed+$(SCAN_SEED) >$(SCAN_WORK)/scan_sim.log 2>&1 \
+	  || (grep -e SCAN -e Error $(SCAN_WORK)/scan_sim.log; exit 1)
+	grep SCAN $(SCAN_WORK)/scan_sim.log
+
+# no unknown control output of the top after both resets, in the rtl and the synthesized top
+xcheck: xcheck-rtl xcheck-netlist
 
 signoff:
 	$(SIGNOFF) run signoff/vsc_tile.toml -j $(JOBS)

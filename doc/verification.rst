@@ -256,3 +256,106 @@ it). ``rst_core`` asserts ``rst_n`` while all nine stages of tile 3's lane pipel
 voxels (with other seeds a segment also waits in its equalizer). Built with the fault,
 that run gave the same value on every output port of ``vsc_top`` at every ``clk`` and
 ``hclk`` edge as the correct design, with four seeds.
+
+Scan shift simulation
+---------------------
+
+``make scan-sim`` shifts patterns through the stitched chains of the tile's netlist in
+Verilator. The router writes the netlist from the tile's clock tree database
+(``SCAN_DB``, by default ``4_cts.odb`` of the tile's flow results) into
+``build/scan/vsc_tile.v``. The cells are modeled from the kit's typical Liberty, which
+Yosys reads and writes back as Verilog. The clock gate, which the Liberty gives only as a
+state table, is a latch model written into the build folder, and the SRAMs are the kit's
+models with ``FUNCTIONAL``.
+
+``tests/scan/trace_chains.py`` traces each chain from ``west_scan_in[n]``, from each
+flop's ``Q`` through buffers and delay cells to the next flop's ``SCD``, and through the
+lockup latch to the output port where it ends. It counts the flops, and it lists the flops
+whose data input is an input port behind buffers alone and whose clock is not gated, so
+that their captured value is known. The testbench (``tests/scan/scan_tb.sv``) includes
+what the trace found and runs in scan mode with the test reset high:
+
+===========  ==========  =========  ===================================================
+step         cycles      scan_en    check
+===========  ==========  =========  ===================================================
+shift        2 L         1          from cycle L on, each ``east_scan_out[n]`` is the
+                                    bit shifted into ``west_scan_in[n]`` L cycles before
+capture      1           0          the ports that feed known flops are set to the
+                                    complement of what a shift would leave in them
+shift        2 L         1          the known flops come out with their captured value,
+                                    then the new pattern after exactly L cycles
+===========  ==========  =========  ===================================================
+
+L is the chain's flop count. The lockup latch is open while the clock is low, so it delays
+the last bit by half a cycle and adds no cycle. ``east_scan_ret`` is driven from
+``east_scan_out``, and ``west_scan_ret`` must equal it in every cycle, as must the
+``scan_en``, ``scan_mode`` and ``scan_rst_n`` feedthroughs. Before shifting, the testbench
+fails if any scan flop lies on no chain, or if a chain ends at another chain's output, has
+no lockup latch or inverts. A distinct random pattern goes into each chain.
+
+On the clock tree database of the current tile layout the run took 55 seconds, most of it
+the Verilator build:
+
+=====  =====  ============  ===============
+chain  flops  lockup latch  known captures
+=====  =====  ============  ===============
+0      630    1             0
+1      630    1             0
+2      630    1             30
+3      631    1             103
+=====  =====  ============  ===============
+
+The 133 known flops are the beam write and segment dispatch stations and the reset
+station. After the capture 1,269 of the 2,521 flops held a value other than a pure shift
+would have left.
+
+``make scan-sim-broken`` checks the testbench itself. It swaps the ``SCD`` connections of
+the middle flops of chains 0 and 1 in a copy of the netlist (``build/scan/broken``), so
+each chain runs on into the other's second half, and it passes only if ``scan-sim`` fails
+on that copy. It failed with 1,204 mismatches, two of them because chains 0 and 1 ended at
+each other's outputs and the rest in the shifted bits.
+
+The simulation has no delays, so hold across the lockup latch and between tiles is left to
+the timing checks. The captured value is checked for the 133 known flops only, and flops
+behind a clock gate keep their value in the capture cycle whatever their enable. The top's
+chains and the path through four tiles at the top are not simulated.
+
+Four-state reset check
+----------------------
+
+``make xcheck`` runs ``tests/xcheck/xcheck_tb.sv`` in the four-state simulator twice, on
+the RTL of ``vsc_top`` and on the synthesized top (``build/vsc_top/synth/vsc_top.v``,
+which keeps the tile's RTL and takes the kit's cell models without timing). The netlist is
+simulated as it stands, so ``make synth-top`` must run first after an RTL change. Both
+resets start unknown and are asserted 1 ns into the run. ``rst_n`` is released 1 ns after
+the fourth ``hclk`` edge and ``ahb_hresetn`` 1 ns after the next one. The inputs are held
+idle:
+
+====================================================  =======
+inputs                                                value
+====================================================  =======
+``beam_valid``, ``motor_valid``, ``ahb_hsel``         0
+``vs_rd_data_valid``, ``scan_en``, ``scan_mode``      0
+``vs_rd_ready``, ``vs_wr_ready``, ``ahb_hready``      1
+``ahb_htrans``                                        IDLE
+``ahb_hsize``                                         2
+every data and address input                          0
+====================================================  =======
+
+From the release of the later reset, ``beam_ready``, ``vs_rd_valid``, ``vs_wr_valid``,
+``vs_rd_data_ready`` and ``scan_out`` are read at every falling edge of ``clk``, and
+``ahb_hreadyout``, ``ahb_hresp`` and ``ahb_irq`` at every falling edge of ``hclk``, for
+400 ``clk`` cycles (160 ``hclk`` cycles). An X or Z bit in any of them is an error. Both
+runs passed, the RTL in 0.2 seconds and the netlist in 0.4.
+
+``make xcheck-bad`` runs the RTL check on a copy of ``vsc_frame_geometry.sv`` in
+``build/xcheck/bad`` whose reset branch no longer clears ``beam_ready``, and passes only
+if the simulator reports ``beam_ready`` unknown. It did so in all 400 ``clk`` cycles and
+exited with 1.
+
+The check covers reset and idle only. The address and data outputs are not checked, since
+they may be unknown while their valid is low. An unknown condition of an ``if`` takes the
+``else`` branch in the RTL, which can hide an unknown register there, and the gates of the
+netlist can resolve an unknown that the RTL keeps, so the two runs can disagree. The
+netlist with the ``beam_ready`` flop's reset removed passes, because the synthesized logic
+loads a known value into that flop while the core is still in reset.
