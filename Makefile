@@ -47,6 +47,8 @@ test ci: model-selftest bench
 	$(MAKE) layout
 	$(MAKE) early
 	$(MAKE) layout-checks
+	$(MAKE) scan-sim SCAN_DB=$(BUILD)/flow/vsc_tile/results/ihp-sg13g2/vsc_tile/base/3_place.odb
+	$(MAKE) xcheck
 	$(MAKE) equivalence
 
 # the tile must prove equal; the top's proof has not closed yet and stands in signoff/pending
