@@ -52,38 +52,40 @@ $(TOP_NETLIST): $(TOP_RTL) flow/constraints/vsc_top.sdc tools/synth.tcl
 	  SYNTH_FILES="$(TOP_RTL)" SYNTH_SDC=flow/constraints/vsc_top.sdc \
 	  $(GATESYN) tools/synth.tcl >$(@D)/synth.log 2>&1 || (tail -n 20 $(@D)/synth.log; exit 1)
 
-# equivalence of each netlist with its rtl; the checker refuses linked paths and inputs in its
-# own folder, so it runs in the real folder with the inputs one level below
+# equivalence of a netlist with its rtl in the folder given; the checker refuses linked paths and
+# inputs in its own folder, so it runs in the real folder with the inputs one level below
 EQ_LIBS = $(CELL_LIB_SLOW) $(SRAM_LIBS_SLOW)
 EQ_WALL_S ?= 3600
 
-define eqcheck_level
-	rm -rf $(BUILD)/$(1)/eqcheck
-	mkdir -p $(BUILD)/$(1)/eqcheck/in
-	$(GATESYN) ref --top $(1) $(foreach lib,$(EQ_LIBS),--lib $(lib)) $(foreach box,$(3),--blackbox $(box)) \
-	  --findings $(BUILD)/$(1)/eqcheck/in/findings.txt -o $(BUILD)/$(1)/eqcheck/in/ref.v $(2)
-	cp $(BUILD)/$(1)/synth/$(1).v $(BUILD)/$(1)/eqcheck/in/net.v
-	cp -r $(BUILD)/$(1)/synth/stages $(BUILD)/$(1)/eqcheck/in/stages
+define eqcheck_job
+	rm -rf $(1)
+	mkdir -p $(1)/in
+	$(GATESYN) ref --top $(2) $(foreach lib,$(EQ_LIBS),--lib $(lib)) $(foreach box,$(5),--blackbox $(box)) \
+	  $(foreach port,$(8),--remove-port $(port)) --findings $(1)/in/findings.txt -o $(1)/in/ref.v $(4)
+	cp $(3) $(1)/in/net.v
+	cp -r $(BUILD)/$(2)/synth/stages $(1)/in/stages
 	printf '%s\n' \
 	  "input_paths:" \
 	  "  - ['in/ref.v', 'in/ref.v.boxes']" \
 	  "  - ['in/net.v', 'in/ref.v.boxes']" \
-	  "verilog_design1_top: $(1)" \
-	  "verilog_design2_top: $(1)" \
+	  "verilog_design1_top: $(2)" \
+	  "verilog_design2_top: $(2)" \
 	  "liberty_files: [$(call yaml_list,$(EQ_LIBS))]" \
 	  "mode: replace" \
 	  "golden_x: free" \
 	  "coarse_cells: true" \
-	  "clock: [$(call yaml_list,$(4))]" \
-	  $(5) \
+	  "clock: [$(call yaml_list,$(6))]" \
+	  $(7) \
 	  "hints: ['in/stages']" \
 	  "threads: $(THREADS)" \
 	  "budget_wall_s: $(EQ_WALL_S)" \
 	  "report_json: report.json" \
 	  "log_file: eqcheck.log" \
-	  >$(BUILD)/$(1)/eqcheck/job.yaml
-	cd $$(realpath $(BUILD)/$(1)/eqcheck) && $(EQCHECK) --config job.yaml
+	  >$(1)/job.yaml
+	cd $$(realpath $(1)) && $(EQCHECK) --config job.yaml
 endef
+
+eqcheck_level = $(call eqcheck_job,$(BUILD)/$(1)/eqcheck,$(1),$(BUILD)/$(1)/synth/$(1).v,$(2),$(3),$(4),$(5))
 
 empty =
 space = $(empty) $(empty)
@@ -103,6 +105,38 @@ eqcheck-top: $(TOP_NETLIST)
 	$(call eqcheck_level,vsc_top,$(TOP_RTL),vsc_tile,clk hclk,$(EQ_TOP_JOB))
 
 EQ_TOP_JOB = "constants: {scan_mode: 0}" "control_rule: off" "reset: {rst_n: 0$(comma) ahb_hresetn: 0}" "reset_cycles: 4"
+
+# placed tile, written from the router's database, with scan enable and scan mode held at 0; the
+# chain outputs, which the rtl ties to 0, are taken off both sides, so the lockup latches that drive
+# them go unread
+EQ_PLACED = $(BUILD)/eq_placed/vsc_tile
+TILE_PLACED_DB ?= $(BUILD)/flow/vsc_tile/results/ihp-sg13g2/vsc_tile/base/3_place.odb
+TILE_PLACED_NETLIST ?= $(EQ_PLACED)/placed.v
+EQ_PLACED_JOB = "constants: {west_scan_en: 0$(comma) west_scan_mode: 0}"
+
+$(EQ_PLACED)/placed.v: $(TILE_PLACED_DB) tests/scan/write_netlist.tcl
+	mkdir -p $(@D)
+	SCAN_DB=$(TILE_PLACED_DB) SCAN_NETLIST=$@ $(LAYPNR) -exit tests/scan/write_netlist.tcl >$(@D)/write_netlist.log 2>&1 \
+	  || (cat $(@D)/write_netlist.log; exit 1)
+
+.PHONY: eqcheck-tile-placed
+eqcheck-tile-placed: $(TILE_PLACED_NETLIST) $(TILE_NETLIST)
+	mkdir -p $(EQ_PLACED)
+	sed -e '/^ *east_scan_out,$$/d' -e 's/^ output \(\[3:0\] east_scan_out;\)$$/ wire \1/' $(TILE_PLACED_NETLIST) >$(EQ_PLACED)/net.v
+	if grep -q -e '^ *east_scan_out[,)]' -e 'output .*east_scan_out' $(EQ_PLACED)/net.v; then \
+	  echo "east_scan_out is still a port of $(EQ_PLACED)/net.v"; exit 1; fi
+	$(call eqcheck_job,$(EQ_PLACED)/eqcheck,vsc_tile,$(EQ_PLACED)/net.v,$(TILE_RTL),,clk,$(EQ_PLACED_JOB),east_scan_out)
+
+# passes only when the check finds the fault in a copy where one and gate on the result packer's
+# data is an or gate
+.PHONY: eqcheck-tile-placed-bad
+eqcheck-tile-placed-bad: $(TILE_PLACED_NETLIST)
+	mkdir -p $(EQ_PLACED)/bad
+	perl -0pe 's/ sg13g2_and2_1( \S+ \(\.A\([^)]*\),\n *\.B\(\\u_packer\.data_q\[)/ sg13g2_or2_1$$1/' \
+	  $(TILE_PLACED_NETLIST) >$(EQ_PLACED)/bad/vsc_tile.v
+	if cmp -s $(TILE_PLACED_NETLIST) $(EQ_PLACED)/bad/vsc_tile.v; then echo "no gate was changed"; exit 1; fi
+	-$(MAKE) eqcheck-tile-placed EQ_PLACED=$(EQ_PLACED)/bad TILE_PLACED_NETLIST=$(EQ_PLACED)/bad/vsc_tile.v
+	grep -q '"exit_code": *1,' $(EQ_PLACED)/bad/eqcheck/report.json
 
 # simulation of the rtl with the kit's memory models; the kit's clock gate model is built of
 # primitives, so SIM_MODELS names a behavioural one kept in the build folder
