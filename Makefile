@@ -51,9 +51,11 @@ test ci: model-selftest bench
 	$(MAKE) xcheck
 	$(MAKE) equivalence
 
-# the tile must prove equal; the top's proof has not closed yet and stands in signoff/pending
+# the tile must prove equal after synthesis and after placement, where CI's layout ends; the
+# top's proof has not closed yet and stands in signoff/pending
 equivalence:
 	$(MAKE) eqcheck-tile
+	$(MAKE) eqcheck-tile-placed
 	$(MAKE) eqcheck-top EQ_WALL_S=$(TOP_EQ_WALL_S) || { grep -q '^eqcheck_vsc_top ' signoff/pending && echo "eqcheck_vsc_top: no proof, listed in signoff/pending"; }
 
 # scan shift through the tile's stitched chains, with one capture cycle

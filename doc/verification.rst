@@ -257,6 +257,17 @@ voxels (with other seeds a segment also waits in its equalizer). Built with the 
 that run gave the same value on every output port of ``vsc_top`` at every ``clk`` and
 ``hclk`` edge as the correct design, with four seeds.
 
+Equivalence
+-----------
+
+The equivalence checker proves the tile's synthesized and placed netlists and the top's
+synthesized netlist equal to the RTL, with scan enable and scan mode held at 0. The
+placed tile is the last netlist of the layout in CI and carries the stitched scan chains.
+Its chain outputs are tied to 0 in the RTL, so they are left out of the comparison on
+both sides, and the chains are checked by the scan shift simulation below. The top's
+proof has not closed yet. The jobs and their results are described in
+``tools/README.rst``.
+
 Scan shift simulation
 ---------------------
 
