@@ -28,8 +28,8 @@ module vsc_tb;
   // clocks and resets
   logic clk = 1'b0;
   logic hclk = 1'b0;
-  logic rst_n = 1'b0;
-  logic ahb_hresetn = 1'b0;
+  logic rst_n = 1'b1;
+  logic ahb_hresetn = 1'b1;
   real period_ns = 6.666;
 
   // dut ports
@@ -693,7 +693,9 @@ module vsc_tb;
     watchdog_cycles = 200000 + 6000 * fan_angle.size() + 120 * expected_writes;
     u_beam.bubble_permille = measure ? 0 : 20;
 
-    // both resets
+    // both resets, asserted by an edge at time 0 so that a start from any state is cleared
+    rst_n = 1'b0;
+    ahb_hresetn = 1'b0;
     repeat (10) begin
       @(posedge clk);
     end

@@ -1,6 +1,9 @@
 module vsc_beam_store (
   input  logic                  clk,
   input  logic                  rst_n,
+  // the block's reset pin, so that no assertion judges the first edge before the
+  // station chain has reset the tile
+  input  logic                  pin_rst_n,
   input  logic [1:0]            index,
 
   input  logic                  write_valid,
@@ -125,6 +128,6 @@ module vsc_beam_store (
   );
 
   // the written slot is never read
-  assert property (@(posedge clk) disable iff (!rst_n) (write_hit & read_hit) == '0);
+  assert property (@(posedge clk) disable iff (!rst_n || !pin_rst_n) (write_hit & read_hit) == '0);
 
 endmodule

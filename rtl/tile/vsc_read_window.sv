@@ -2,6 +2,9 @@ module vsc_read_window (
   input  logic                      clk,
   input  logic                      window_clk,
   input  logic                      rst_n,
+  // the block's reset pin, so that no assertion judges the first edge before the
+  // station chain has reset the tile
+  input  logic                      pin_rst_n,
   input  logic [1:0]                index,
 
   input  logic                      command_valid,
@@ -253,12 +256,12 @@ module vsc_read_window (
 
   // segment checks
   for (genvar gap = 1; gap < vsc_pkg::T_SEG; gap++) begin : g_spacing
-    assert property (@(posedge clk) disable iff (!rst_n) !(segment_start && $past(segment_start, gap)));
+    assert property (@(posedge clk) disable iff (!rst_n || !pin_rst_n) !(segment_start && $past(segment_start, gap)));
   end
 
-  assert property (@(posedge clk) disable iff (!rst_n) !(segment_start && command_payload[31:24] == 8'hff));
+  assert property (@(posedge clk) disable iff (!rst_n || !pin_rst_n) !(segment_start && command_payload[31:24] == 8'hff));
 
-  assert property (@(posedge clk) disable iff (!rst_n)
+  assert property (@(posedge clk) disable iff (!rst_n || !pin_rst_n)
     !segment_start || (32'(command_payload[15:0]) + 32'(command_payload[45:43]) * 32'(frame_db)) >> 10
                       <= 32'(segment_gb0) + 32'd2);
 

@@ -162,6 +162,7 @@ module vsc_tile (
   vsc_beam_store u_beam_store (
     .clk          (clk),
     .rst_n        (rst_n),
+    .pin_rst_n    (west_scan_rst_n),
     .index        (west_ctl_index),
     .write_valid  (east_bw_valid),
     .write_mask   (east_bw_mask),
@@ -187,6 +188,7 @@ module vsc_tile (
     .clk             (clk),
     .window_clk      (window_clk),
     .rst_n           (rst_n),
+    .pin_rst_n       (west_scan_rst_n),
     .index           (west_ctl_index),
     .command_valid   (command_valid),
     .command_cmd     (command_cmd),

@@ -101,6 +101,6 @@ module vsc_tile_stations (
   end
 
   // words of two tiles never share a cycle
-  assert property (@(posedge clk) disable iff (!rst_n) !(east_vr_valid && result_valid));
+  assert property (@(posedge clk) disable iff (!rst_n || !scan_rst_n) !(east_vr_valid && result_valid));
 
 endmodule

@@ -299,10 +299,10 @@ module vsc_column_unit (
   // rho stays below 2^18 for every register setting, and the 25 division steps end
   // within the two rotations
   always_ff @(posedge clk) begin
-    if (product_take) begin
+    if (rst_n && product_take) begin
       assert (cordic_x[23:18] == 6'd0);
     end
-    if (setup_done) begin
+    if (rst_n && setup_done) begin
       assert (!reciprocal_busy);
     end
   end

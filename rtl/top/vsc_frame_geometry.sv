@@ -351,13 +351,13 @@ module vsc_frame_geometry (
   // three slots hold at most one ready gap and one gap in progress; a gap may be
   // taken in the cycle in which the previous one retires
   always_ff @(posedge clk) begin
-    if (complete && !done_new_sweep && newest_valid) begin
+    if (rst_n && complete && !done_new_sweep && newest_valid) begin
       assert (!pending_valid || gap_take);
     end
-    if (gap_take) begin
+    if (rst_n && gap_take) begin
       assert (pending_valid && (!active_valid || gap_retire));
     end
-    if (gap_retire) begin
+    if (rst_n && gap_retire) begin
       assert (active_valid);
     end
   end
