@@ -19,44 +19,60 @@ between 60% and 64%.
 Tile
 ----
 
-The six ``RM_IHPSG13_1P_256x64_c2_bm_bist`` (784.48 x 118.78 um) stand in the north-east
-corner as three pairs, slot 0 at the north edge. In each pair the odd SRAM is on top in R0
-with its pins on its south edge, and the even SRAM is below it mirrored (MX), so that both
-face their pins across a 75.6 um channel. The channel holds the slot's read registers,
-neighbor select and input hold delay. The pairs stand back to back with a 7.56 um gap that
-holds no rows. The stack is flush with the north and east core edges.
+The six ``RM_IHPSG13_1P_256x64_c2_bm_bist`` (784.48 x 118.78 um) stand under the north
+edge as three pairs, slot 0 at the top. In each pair the odd SRAM is on top in R0 with its
+pins on its south edge, and the even SRAM is below it mirrored (MX), so that both face their
+pins across a 75.6 um channel. The channel holds the slot's read registers, neighbor select
+and input hold delay. The pairs stand back to back with a 7.56 um gap that holds no rows.
 
-A logic column of 150.24 um runs along the west edge beside the stack and holds the
-stations and the write path. The southern part under the stack spans the full width and
-holds the lanes, the latency equalizer and the result packer, with ``clk`` in the middle
-of the south edge.
+The SRAMs obstruct Metal1 to Metal4, so no upright wire crosses the stack. A logic column of
+150.24 um runs along the west edge beside the stack and holds the stations and the write
+path. A corridor of 60.48 um east of the stack holds no rows and carries wires only, so that
+every channel opens at both ends and the channels reach the southern part on both sides of
+the stack. The southern part under the stack spans the full width and holds the lanes, the
+latency equalizer and the result packer, with ``clk`` in the middle of the south edge.
 
 =====================================  =============================================  ==========
 item                                   arithmetic                                     um
 =====================================  =============================================  ==========
-core width                             150.24 + 9.6 + 784.48, up to whole sites       944.64
+core width                             150.24 + 9.6 + 784.48 + 60.48, up to whole     1,005.12
+                                       sites
 stack height                           6 x 118.78 + 3 x 75.6 + 2 x 7.56               954.60
 cell area with scan flops                                                             260,800 um2
 placed cell area                       260,800 x 1.10                                 286,880 um2
 SRAM area                              6 x 784.48 x 118.78                            559,083 um2
-core height                            (286,880 / 0.62 + 559,083) / 944.64,           1,084.86
-                                       up to whole rows of 3.78
-southern part                          1,084.86 - 954.60                              130.26
-die                                    core + 4.8 each side, + 3.78 top and bottom    954.24 x 1,092.42
+core height by area                    (286,880 / 0.62 + 559,083) / 1,005.12          1,016.59
+core height by the stack               954.60 + 75.6                                  1,030.20
+core height                            the larger, up to whole rows of 3.78           1,031.94
+southern part                          1,031.94 - 954.60                              77.34
+utilization                            286,880 / (1,005.12 x 1,031.94 - 559,083)      60.0%
+die                                    core + 4.8 each side, + 3.78 top and bottom    1,014.72 x 1,039.50
 =====================================  =============================================  ==========
 
-The tile's width is fixed by the SRAM and the logic column; a larger netlist makes the
-southern part taller. The southern part must keep at least 75.6 um.
+The tile's width is fixed by the SRAM, the logic column and the corridor. At this netlist
+the southern part's minimum of 75.6 um sets the height, and the utilization lies at the
+lower end of its band. A larger netlist makes the southern part taller.
 
 Keep-outs and placement
 ~~~~~~~~~~~~~~~~~~~~~~~
 
 Rows are cut 9.6 um beside and 3.78 um above and below every SRAM, which also empties the
-gap between pairs. The registers whose pins join an SRAM's pins directly are kept to a
-strip along that SRAM's pin edge, so that read data is registered at the pins. A strip is
-as deep as its registers need at 50% fill, past the halo's rows (18.9 to 30.2 um here),
-and the placer keeps other cells out of it. The rest of the channel takes the neighbor
-select and, once hold is repaired, the inputs' delay cells.
+gap between pairs, and they end at the corridor's west edge beside the stack. The registers
+whose pins join an SRAM's pins directly are kept to a strip along that SRAM's pin edge, so
+that read data is registered at the pins. The tie cells of the SRAM's constant pins join the
+strip. A strip is as deep as its registers need at 50% fill, past the halo's rows (18.9 to
+30.2 um here), and the placer keeps other cells out of it.
+
+Each slot's neighbor select is the logic that only that slot's read registers feed (about
+160 cells a slot). It is kept to a band in the middle of the slot's channel, as deep as it
+needs at 50% fill, so that 32 selected bits rather than 128 read bits leave the channel.
+The rest of the channel takes other logic and, once hold is repaired, the inputs' delay
+cells.
+
+The east pins are reached along Metal5 over the stack. The buffers of the east outputs
+stand at the logic column's east side on their pins' tracks. Those of the east inputs stand
+at the east end of the nearest channel, so that no Metal5 run across the stack ends on a
+gate (antenna rule), and they drive the run to the stations.
 
 Power grid
 ~~~~~~~~~~
@@ -78,22 +94,22 @@ needs at the utilization target, or as its macros need, whichever is more.
 =====================================  =============================================  ==========
 item                                   arithmetic                                     um
 =====================================  =============================================  ==========
-core height                            clock strip 26.46 + tile 1,092.42              1,118.88
+core height                            clock strip 26.46 + tile 1,039.50              1,065.96
 cell area with scan flops                                                             595,912 um2
 placed cell area                       595,912 x 1.10                                 655,504 um2
 SRAM area                              93,181 + 3 x 416.64 x 118.78                   241,646 um2
-top region width by area               (655,504 / 0.62 + 241,646) / 1,118.88          1,160.90
+top region width by area               (655,504 / 0.62 + 241,646) / 1,065.96          1,218.53
 top region width by macros             118.78 + 40.32 + 416.64 + 45.12                620.86
-top region width                       the larger, up to whole sites                  1,161.12
-die width                              4.8 + 1,161.12 + 4 x (20.16 + 954.24)          5,088.48
+top region width                       the larger, up to whole sites                  1,218.72
+die width                              4.8 + 1,218.72 + 4 x (20.16 + 1,014.72)        5,388.00
                                        + 20.16 + 4.8
-die height                             3.78 + 1,118.88 + 3.78                         1,126.44
+die height                             3.78 + 1,065.96 + 3.78                         1,073.52
 =====================================  =============================================  ==========
 
 The die should be about three times as long as it is tall, and the check allows 2.5 to 4.
-At these sizes it is 4.5: the top region grows with the top's cells and the die's height
-shrinks with the tile's, so a tile netlist this small against a top this large breaks the
-target. The tiles are placed in R0 from
+At these sizes it is 5.0: the top region grows with the top's cells, the die's height
+shrinks with the tile's, and the tile's corridor adds 60.48 um to each tile, so a tile
+netlist this small against a top this large breaks the target. The tiles are placed in R0 from
 the tiles' own abstract (LEF and one Liberty view per corner), flush with the north core
 edge and standing on the clock strip. The channels are 20.16 um wide, hold no rows and
 carry only the straight bus wires between facing pins. One more channel east of
@@ -153,13 +169,13 @@ LEF sizes, and exits 1 on any miss:
 ======================  ============================================================
 item                    rule
 ======================  ============================================================
-outline                 tile core width and stack as above, room for the southern
-                        part; top tiles in a row on the strip, one channel (at most
+outline                 tile core width and stack as above, the stack one corridor
+                        from the east core edge, room for the southern part; top tiles in a row on the strip, one channel (at most
                         30 um) apart, the last one channel from the east core edge,
                         die aspect 2.5 to 4
 utilization             tile 60% to 64%; top region at most 64%
-keep-outs               no cell in an SRAM's halo, on a tile or in a tile channel; only
-                        buffers and inverters in the clock strip
+keep-outs               no cell in an SRAM's halo, in the tile's corridor, on a tile or
+                        in a tile channel; only buffers and inverters in the clock strip
 orientation             odd SRAMs R0 and even ones MX at the top of their pair; top
                         macros as in the table above
 pins                    tile buses on Metal5, each west pin on the track of its east

@@ -14,7 +14,8 @@ TILE_NETLIST ?= $(PROJECT_DIR)/build/vsc_tile/synth/vsc_tile.v
 TOP_NETLIST ?= $(PROJECT_DIR)/build/vsc_top/synth/vsc_top.v
 export TILE_NETLIST TOP_NETLIST
 
-.PHONY: all tile tile-layout tile-cts tile-grt tile-route tile-finish top tile-abstract repair images check clean
+.PHONY: all tile tile-layout tile-cts tile-grt tile-route tile-finish top top-layout top-cts top-grt top-route \
+        top-finish top-clock tile-abstract repair images top-image check clean
 all:
 	$(MAKE) -f $(FLOW_MAKEFILE) tile
 	$(MAKE) -f $(FLOW_MAKEFILE) tile-abstract
@@ -79,6 +80,33 @@ tile-abstract:
 top:
 	$(call run_to_place,vsc_top,$(TOP_NETLIST))
 
+# the placed top on to the gds, in the same stages as the tile; the tiles' gds is merged in
+top-layout:
+	$(MAKE) -f $(FLOW_MAKEFILE) top-cts
+	$(MAKE) -f $(FLOW_MAKEFILE) top-grt
+	$(MAKE) -f $(FLOW_MAKEFILE) top-route
+	$(MAKE) -f $(FLOW_MAKEFILE) top-finish
+
+top-cts:
+	$(call ORFS,vsc_top) do-cts
+
+top-grt:
+	$(call ORFS,vsc_top) do-5_1_grt
+
+top-route:
+	$(call ORFS,vsc_top) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+top-finish:
+	$(call ORFS,vsc_top) do-finish
+	$(call ORFS,vsc_top) do-gds
+
+# arrivals per site and the worst slacks, one corner a session
+TOP_CLOCK_STAGE ?= 4_1_cts
+top-clock:
+	$(foreach corner,slow fast,echo "source $(PROJECT_DIR)/flow/scripts/top_clock_session.tcl" \
+	  | $(call ORFS,vsc_top) CORNERS=$(corner) GUI_TIMING=0 open_$(TOP_CLOCK_STAGE).odb \
+	  | grep -e '^clock:' -e '^timing:' | tee $(FLOW_BUILD)/vsc_top/clock_$(TOP_CLOCK_STAGE)_$(corner).txt;)
+
 # setup and hold repair on the placed layouts, to show what placement leaves to the
 # later stages; the flow's next stage starts from 3_place, not from this
 repair:
@@ -97,6 +125,12 @@ endef
 images:
 	$(call draw,vsc_tile,700,)
 	$(call draw,vsc_top,1600,$(FLOW_BUILD)/vsc_tile/vsc_tile.lef)
+
+# the routed top, from the def that sign-off reads
+top-image:
+	QT_QPA_PLATFORM=offscreen DEF=$(call RESULTS,vsc_top)/6_final.def IMAGE=$(FLOW_BUILD)/vsc_top_routed.full.png \
+	  IMAGE_WIDTH=2400 BLOCK_LEFS="$(FLOW_BUILD)/vsc_tile/vsc_tile.lef" openroad -no_init -exit $(PROJECT_DIR)/flow/scripts/save_image.tcl
+	convert $(FLOW_BUILD)/vsc_top_routed.full.png -colors 32 PNG8:$(FLOW_BUILD)/vsc_top_routed.png
 
 check:
 	python3 $(PROJECT_DIR)/flow/scripts/check_floorplan.py vsc_tile $(call RESULTS,vsc_tile)/3_place.odb.def

@@ -8,8 +8,11 @@ first_placement      placement      0.00      0.00      --         --        -- 
                                     -0.96     -1.56                                    top 655,504 um2
 tile_clock_skew      clock tree     -0.06     --        +0.07      --        --     307,602 um2
 tile_channel_mouths  global route   -0.025    -0.1      +0.08      1,385     --     309,141 um2
+tile_corridor        GDS            +0.01     0.0       +0.02      0         0      307,915 um2
 ===================  =============  ========  ========  =========  ========  =====  ===========
 
 Slacks are those of the repair after the clock tree, on placement parasitics, at both
-corners. Overflow is the global router's total congestion. Cell area is the placer's
-movable area after the tree, SRAMs aside.
+corners, except for a run that reached the GDS, whose slacks are the final report's on
+extracted wires. Overflow is the global router's total congestion, and DRC the detailed
+router's count. Cell area is the placer's movable area after the tree, SRAMs aside. Sign-off
+reads tile_corridor at -0.48 ns of setup and -0.075 ns of hold, on its own RC corners.

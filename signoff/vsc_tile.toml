@@ -110,6 +110,10 @@ load_ff = 10
 [[macro]]
 name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
 
+# the bench runs the whole top, whose parking and tilt memories are the smaller macro
+[[macro]]
+name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
+
 [[allow]]
 what = "latch"
 names = ["scan_lockup_*"]

@@ -227,7 +227,7 @@ def check_tile(check, settings, die, components, pins, straps, sizes, classes):
 
     # keep-outs: halos round every sram, nothing in the back-to-back gaps or the corridor
     bottom = min(box[1] for box in slots.values()) if slots else core[3]
-    lane = [core[2] - corridor, bottom - halo_y, core[2], core[3]]
+    lane = [core[2] - corridor, bottom, core[2], core[3]]
     for name, master, box in cells:
         for sram_name, sram in slots.items():
             halo = [sram[0] - halo_x, sram[1] - halo_y, sram[2] + halo_x, sram[3] + halo_y]

@@ -60,7 +60,11 @@ foreach output [$block getBTerms] {
   $output disconnect
   set driven [add_net "[plain [$output getName]]_driven"]
   $output connect $driven
-  set tail [add_cell $buffer "feed_[plain [$output getName]]" [port_point $output]]
+
+  # a lone buffer stands at its input port, so that the long wire across the tile is driven
+  # and meets no gate at its far end (antenna rule)
+  set point [port_point [expr {$source eq $net ? $input : $output}]]
+  set tail [add_cell $buffer "feed_[plain [$output getName]]" $point]
   [$tail findITerm A] connect $source
   [$tail findITerm X] connect $driven
   incr feedthroughs

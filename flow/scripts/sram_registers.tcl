@@ -59,6 +59,23 @@ foreach inst [$block getInsts] {
   foreach register $registers {
     $region addInst $register
   }
-  puts [format "macros: %d registers of %s in a strip %.2f um deep" [llength $registers] [$inst getName] \
-    [expr {double($depth) / $dbu}]]
+
+  # tie cells of the sram's constant pins join the strip too
+  set ties 0
+  set tie_masters [list [lindex $::env(TIEHI_CELL_AND_PORT) 0] [lindex $::env(TIELO_CELL_AND_PORT) 0]]
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$iterm isOutputSignal]} {
+      continue
+    }
+    foreach other [$net getITerms] {
+      set tie [$other getInst]
+      if {[[$tie getMaster] getName] in $tie_masters && [$tie getRegion] eq "NULL"} {
+        $region addInst $tie
+        incr ties
+      }
+    }
+  }
+  puts [format "macros: %d registers and %d tie cells of %s in a strip %.2f um deep" [llength $registers] $ties \
+    [$inst getName] [expr {double($depth) / $dbu}]]
 }

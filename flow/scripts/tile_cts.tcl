@@ -6,8 +6,17 @@ set_propagated_clock [all_clocks]
 # scan enable stays free in the flow, so that the shift paths get hold repair as well
 unset_case_analysis [get_ports west_scan_en]
 
+source [file join [file dirname [info script]] sram_clock_lead.tcl]
+
 estimate_parasitics -placement
 repair_timing_helper
+
+# station inputs carry about 0.75 ns of hold delay in the packed logic column, where the
+# repair may stop short rather than spend setup; hold is then bought first and setup won back
+if {[sta::worst_slack -min] < 0.0} {
+  repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -allow_setup_violations -match_cell_footprint
+  repair_timing -setup -setup_margin 0 -match_cell_footprint
+}
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

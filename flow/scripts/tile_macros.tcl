@@ -3,9 +3,10 @@ set dbu [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]
 set channel [expr {round($::env(PLAN_CHANNEL) * $dbu)}]
 set gap [expr {round($::env(PLAN_GAP) * $dbu)}]
+set corridor [expr {round($::env(PLAN_CORRIDOR) * $dbu)}]
 
-# one pair per frame slot from the north edge down, flush with the east edge: the odd
-# sram on top with its pins down, the even one below it mirrored so that the pins face
+# one pair per frame slot from the north edge down, one corridor short of the east edge: the
+# odd sram on top with its pins down, the even one below it mirrored so that the pins face
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {![$master isBlock]} {
@@ -24,11 +25,12 @@ foreach inst [$block getInsts] {
     set y [expr {$pair_top - 2 * $height - $channel}]
     $inst setOrient MX
   }
-  $inst setLocation [expr {[$core xMax] - $width}] $y
+  set x [expr {[$core xMax] - $corridor - $width}]
+  $inst setLocation $x $y
   $inst setPlacementStatus FIRM
   puts [format "macros: %s %s at %.3f %.3f" [$inst getName] [$inst getOrient] \
-    [expr {double([$core xMax] - $width) / $dbu}] [expr {double($y) / $dbu}]]
+    [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
 }
 
-
 source [file join [file dirname [info script]] sram_registers.tcl]
+source [file join [file dirname [info script]] channel_select.tcl]

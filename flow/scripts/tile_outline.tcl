@@ -9,10 +9,11 @@ set sram_h [expr {double([$sram getHeight]) / $dbu}]
 set sram_area [expr {$count * $sram_w * $sram_h}]
 set stack_h [expr {$count * $sram_h + $pairs * $::env(PLAN_CHANNEL) + ($pairs - 1) * $::env(PLAN_GAP)}]
 
-# outline: logic column beside the stack, southern part from the utilization target
+# outline: logic column beside the stack, a routing corridor east of it, southern part from
+# the utilization target
 lassign $::env(PLAN_MARGIN) margin_x margin_y
 lassign $::env(MACRO_PLACE_HALO) halo_x halo_y
-set core_w [expr {$::env(PLAN_COLUMN) + $halo_x + $sram_w}]
+set core_w [expr {$::env(PLAN_COLUMN) + $halo_x + $sram_w + $::env(PLAN_CORRIDOR)}]
 set core_w [expr {int(ceil($core_w * $dbu / $site_w)) * $site_w}]
 set core_h [expr {($placed / $::env(PLAN_UTILIZATION) + $sram_area) * $dbu / $core_w}]
 set core_h [expr {max($core_h, $stack_h + $::env(PLAN_SOUTH_MIN))}]
@@ -22,7 +23,8 @@ set core_h [expr {double($core_h) / $dbu}]
 set south_h [expr {$core_h - $stack_h}]
 set utilization [expr {$placed / ($core_w * $core_h - $sram_area)}]
 
-puts [format "outline: %d srams of %.2f x %.2f um, stack %.2f um tall" $count $sram_w $sram_h $stack_h]
+puts [format "outline: %d srams of %.2f x %.2f um, stack %.2f um tall, corridor %.2f um" $count $sram_w $sram_h \
+  $stack_h $::env(PLAN_CORRIDOR)]
 puts [format "outline: core %.2f x %.2f um, southern part %.2f um, utilization %.3f" \
   $core_w $core_h $south_h $utilization]
 

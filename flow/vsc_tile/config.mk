@@ -31,6 +31,7 @@ export PLAN_MARGIN = 4.8 3.78
 export PLAN_COLUMN = 150.24
 export PLAN_CHANNEL = 75.6
 export PLAN_GAP = 7.56
+export PLAN_CORRIDOR = 60.48
 export PLAN_SOUTH_MIN = 75.6
 export MAKE_TRACKS = $(HOOKS)/tracks.tcl
 export MIN_ROUTING_LAYER = Metal2
@@ -49,7 +50,7 @@ export PLAN_STRIP_FILL = 0.5
 export POST_MACRO_PLACE_TCL = $(HOOKS)/tile_pins.tcl
 export PIN_LAYER = Metal5
 export PIN_PITCH = 0.84
-export TAPCELL_TCL = $(HOOKS)/rows.tcl
+export TAPCELL_TCL = $(HOOKS)/tile_rows.tcl
 
 # power grid
 export PDN_TCL = $(HOOKS)/tile_pdn.tcl
@@ -57,6 +58,8 @@ export SRAM_STRAPS = 2.0 2.0 28.0 8.0
 
 # placement: east ports served from the logic column, then the chains stitched by location
 export PLACE_DENSITY_LB_ADDON = 0.1
+# the placer's second draw left half the overflow of the first at global route
+export GLOBAL_PLACEMENT_ARGS = -random_seed 2
 export POST_GLOBAL_PLACE_TCL = $(HOOKS)/tile_global_place.tcl
 export PORT_BUFFER_PATTERN = sg13g2_buf_*
 export SCAN_FLOP_PATTERN = sg13g2_sdfrbp_*
@@ -77,8 +80,17 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(HOOKS)/tile_cts.tcl
 export CONSTRAINTS = $(SDC_FILE)
 export HOLD_SLACK_MARGIN = 0.1
+# the srams' clock leads their read registers by a target and at most a limit (ns)
+export SRAM_CLOCK_LEAD = 0.15 0.35
+export SRAM_CLOCK_PIN = A_CLK
 
 # routing and finish
 export PRE_GLOBAL_ROUTE_TCL = $(HOOKS)/tile_route_layers.tcl
+export METAL2_ADJUSTMENT = 0.4
 export CHANNEL_ADJUSTMENT = 0.05
+export CORRIDOR_ADJUSTMENT = 0.15
+# margins of the repair on extracted wires; a setup margin of 0.3 ns, meant for the spread
+# of sign-off's RC corners, left the repair worse off than none
+export ROUTED_SETUP_MARGIN = 0.0
+export ROUTED_HOLD_MARGIN = 0.03
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8

@@ -64,5 +64,35 @@ export SRAM_STRAPS = 2.0 2.0 28.0 8.0
 export PLACE_DENSITY = 0.70
 export POST_DETAIL_PLACE_TCL = $(HOOKS)/place_report.tcl
 
-# clock tree
-export PRE_CTS_TCL = $(HOOKS)/open_strip.tcl
+# clock tree: a spine of equal stages in the strip to the five sites, and the tree builder on
+# the top region's leaf nets alone; a tile's own tree takes 1.33 ns on average behind its pin at
+# the slow corner, which the top region's branch makes up in extra stages
+export PRE_CTS_TCL = $(HOOKS)/top_clock_spine.tcl
+export CLOCK_SPINE_BUFFER = sg13g2_buf_8
+export CLOCK_SPINE_STEP = 258.72
+export CLOCK_TOP_LEAD_STAGES = 4
+export CLOCK_GATE_CELL = sg13g2_slgcp_1
+export TILE_CLOCK_LATENCY = slow 1.33 fast 0.59
+export CTS_CLUSTER_SIZE = 8
+export CTS_MAX_SKEW = 0.15
+export CTS_ARGS = -sink_clustering_size $(CTS_CLUSTER_SIZE) -max_skew $(CTS_MAX_SKEW)
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(HOOKS)/top_cts.tcl
+export CONSTRAINTS = $(SDC_FILE)
+export HOLD_SLACK_MARGIN = 0.1
+export SRAM_CLOCK_LEAD = 0.25 0.3
+export SRAM_CLOCK_PIN = A_CLK
+export SRAM_CLOCK_DELAY_CELL = sg13g2_buf_2
+
+# routing
+export PRE_GLOBAL_ROUTE_TCL = $(HOOKS)/top_route.tcl
+export METAL2_ADJUSTMENT = 0.2
+export METAL3_ADJUSTMENT = 0.2
+export METAL4_ADJUSTMENT = 0.1
+export ANTENNA_DIODE = sg13g2_antennanp
+export ROUTED_SETUP_MARGIN = 0.0
+export ROUTED_HOLD_MARGIN = 0.03
+
+# finish, with the tiles' own gds merged in; decap cells break the kit's Metal1 rules
+export ADDITIONAL_GDS += $(FLOW_BUILD)/vsc_tile/results/ihp-sg13g2/vsc_tile/base/6_final.gds
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
