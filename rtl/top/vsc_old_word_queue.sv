@@ -13,8 +13,20 @@ module vsc_old_word_queue (
   logic [3:0]  write_index;
   logic [3:0]  read_index;
   logic [4:0]  count_next;
+  logic [4:0]  count_up;
+  logic [4:0]  count_down;
 
-  assign count_next = count + {4'd0, push} - {4'd0, pop};
+  // both steps ready before the late pop decision selects one
+  assign count_up = count + 5'd1;
+  assign count_down = count - 5'd1;
+
+  always_comb begin
+    case ({push, pop})
+      2'b10: count_next = count_up;
+      2'b01: count_next = count_down;
+      default: count_next = count;
+    endcase
+  end
 
   // ready is registered and low in reset, so the store sees no room until the core runs
   always_ff @(posedge clk or negedge rst_n) begin

@@ -13,6 +13,12 @@ module vsc_park_queue (
   logic [7:0] tail;
   logic [7:0] head;
   logic [8:0] count;
+  logic [8:0] count_up;
+  logic [8:0] count_down;
+
+  // both steps ready before the late park decision selects one
+  assign count_up = count + 9'd1;
+  assign count_down = count - 9'd1;
 
   // count covers the words not yet read, and reading follows each read to the data register
   always_ff @(posedge clk or negedge rst_n) begin
@@ -28,7 +34,11 @@ module vsc_park_queue (
       if (read) begin
         head <= head + 8'd1;
       end
-      count <= count + {8'd0, write} - {8'd0, read};
+      if (write) begin
+        count <= count_up;
+      end else if (read) begin
+        count <= count_down;
+      end
       reading <= {reading[1:0], read};
     end
   end
