@@ -10,7 +10,7 @@ JOBS ?= 4
 PYTHON ?= python3
 TOP_EQ_WALL_S ?= 600
 
-.PHONY: all test ci model model-selftest cases bench early layout-checks equivalence scan-sim xcheck signoff clean
+.PHONY: all test ci scan-sim-placed model model-selftest cases bench early layout-checks equivalence scan-sim xcheck signoff clean
 
 all: synth layout
 
@@ -42,14 +42,19 @@ layout-checks:
 	$(PYTHON) flow/scripts/check_stage.py vsc_tile $(call STAGE_DIRS,vsc_tile) signoff/pending
 	$(PYTHON) flow/scripts/check_stage.py vsc_top $(call STAGE_DIRS,vsc_top) signoff/pending
 
-# what CI runs on every landing: the layout goes as far as the levels now route
-test ci: model-selftest bench
-	$(MAKE) layout
-	$(MAKE) early
-	$(MAKE) layout-checks
+# what CI runs on every landing: the layout goes as far as the levels now route; the
+# steps stop at the first failure and the last line counts them
+CI_STEPS = model-selftest bench layout early layout-checks scan-sim-placed xcheck equivalence
+test ci:
+	@passed=0; \
+	for step in $(CI_STEPS); do \
+	  echo "test: step $$step"; \
+	  if $(MAKE) $$step; then passed=$$((passed + 1)); else echo "test: $$passed passed, 1 failed"; exit 1; fi; \
+	done; \
+	echo "test: $$passed passed, 0 failed"
+
+scan-sim-placed:
 	$(MAKE) scan-sim SCAN_DB=$(BUILD)/flow/vsc_tile/results/ihp-sg13g2/vsc_tile/base/3_place.odb
-	$(MAKE) xcheck
-	$(MAKE) equivalence
 
 # the tile must prove equal after synthesis and after placement, where CI's layout ends; the
 # top's proof has not closed yet and stands in signoff/pending
