@@ -15,7 +15,7 @@ proc top_driven {net} {
 }
 
 foreach tile [$block getInsts] {
-  if {![string match u_tile_* [$tile getName]]} {
+  if {[[$tile getMaster] getName] ne "vsc_tile"} {
     continue
   }
   foreach pin [$tile getITerms] {

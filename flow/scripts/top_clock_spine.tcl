@@ -68,8 +68,7 @@ proc stages {length} {
 set clock_net [[$block findBTerm clk] getNet]
 set tiles {}
 foreach iterm [$clock_net getITerms] {
-  set inst [$iterm getInst]
-  if {[string match u_tile_* [$inst getName]]} {
+  if {[[[$iterm getInst] getMaster] getName] eq "vsc_tile"} {
     lappend tiles $iterm
   }
 }

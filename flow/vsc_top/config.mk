@@ -82,13 +82,13 @@ export CONSTRAINTS = $(SDC_FILE)
 export HOLD_SLACK_MARGIN = 0.1
 export SRAM_CLOCK_LEAD = 0.25 0.3
 export SRAM_CLOCK_PIN = A_CLK
-export SRAM_CLOCK_DELAY_CELL = sg13g2_buf_2
+export SCAN_PORT_BUFFER = sg13g2_buf_4
 
 # routing
 export PRE_GLOBAL_ROUTE_TCL = $(HOOKS)/top_route.tcl
 export METAL2_ADJUSTMENT = 0.2
 export METAL3_ADJUSTMENT = 0.2
-export METAL4_ADJUSTMENT = 0.1
+export METAL4_ADJUSTMENT = 0.05
 export ANTENNA_DIODE = sg13g2_antennanp
 export ROUTED_SETUP_MARGIN = 0.0
 export ROUTED_HOLD_MARGIN = 0.03
