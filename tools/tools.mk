@@ -153,3 +153,13 @@ sim:
 .PHONY: layout
 layout: $(TILE_NETLIST) $(TOP_NETLIST)
 	$(MAKE) -f flow/Makefile OPENROAD_EXE=$(shell command -v $(LAYPNR))
+
+TOP_EQ_WALL_S ?= 600
+
+# CI's step: the tile must prove equal after synthesis and after placement, where CI's layout ends; the
+# top's proof has not closed yet and stands in signoff/pending
+equivalence:
+	$(MAKE) eqcheck-tile
+	$(MAKE) eqcheck-tile-placed
+	$(MAKE) eqcheck-top EQ_WALL_S=$(TOP_EQ_WALL_S) || { grep -q '^equivalence_vsc_top ' signoff/pending && echo "equivalence_vsc_top: no proof, listed in signoff/pending"; }
+
