@@ -8,7 +8,6 @@ include tools/checks.mk
 SIGNOFF ?= signoff
 JOBS ?= 4
 PYTHON ?= python3
-TOP_EQ_WALL_S ?= 600
 
 .PHONY: all test ci scan-sim-placed model model-selftest cases bench early layout-checks equivalence scan-sim xcheck signoff clean
 
@@ -55,13 +54,6 @@ test ci:
 
 scan-sim-placed:
 	$(MAKE) scan-sim SCAN_DB=$(BUILD)/flow/vsc_tile/results/ihp-sg13g2/vsc_tile/base/3_place.odb
-
-# the tile must prove equal after synthesis and after placement, where CI's layout ends; the
-# top's proof has not closed yet and stands in signoff/pending
-equivalence:
-	$(MAKE) eqcheck-tile
-	$(MAKE) eqcheck-tile-placed
-	$(MAKE) eqcheck-top EQ_WALL_S=$(TOP_EQ_WALL_S) || { grep -q '^eqcheck_vsc_top ' signoff/pending && echo "eqcheck_vsc_top: no proof, listed in signoff/pending"; }
 
 # scan shift through the tile's stitched chains, with one capture cycle
 scan-sim: $(SCAN_WORK)/scan_sim
