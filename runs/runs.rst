@@ -9,7 +9,7 @@ first_placement      placement      0.00      0.00      --         --        -- 
 tile_clock_skew      clock tree     -0.06     --        +0.07      --        --     307,602 um2
 tile_channel_mouths  global route   -0.025    -0.1      +0.08      1,385     --     309,141 um2
 tile_corridor        GDS            +0.01     0.0       +0.02      0         0      307,915 um2
-top_clock_spine      GDS            +0.137    0.0       +0.072     1         0      top 721,373 um2
+top_clock_spine      GDS            +0.140    0.0       +0.082     9         0      top 720,634 um2
 tile_signoff_first   sign-off       -0.482    -29.09    -0.075     0         0      312,579 um2
 ===================  =============  ========  ========  =========  ========  =====  ===========
 
