@@ -135,3 +135,14 @@ Open points
   than 0.15 ns from the site mean, which the top cannot change.
 - Beside the repair's buffers, the strip also holds the four diodes at the tiles' clock
   pins and a few that the router's antenna repair put on the buffered bus nets.
+
+Spine names
+-----------
+
+The first routed top gave each spine buffer's output net the buffer's own name. The
+netlist that sign-off writes from the layout then held a cell and a wire of one name,
+which its netlist reader refuses, so the equivalence, structure, crossings, power and
+gate simulation checks could not run, and 41 spine nets were reported without
+parasitics. The nets now take the suffix ``_clock``, and the top was taken again from
+the clock tree to the GDS in the same settings (0 router violations, 0 antenna
+violations).

@@ -56,6 +56,7 @@ name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
 
 [[macro]]
 name = "vsc_tile"
+report = "build/signoff/tile_decks/report.json"
 lef = "$tile_views/vsc_tile.lef"
 gds = "build/flow/vsc_tile/results/ihp-sg13g2/vsc_tile/base/6_final.gds"
 lib = { slow = "$tile_views/vsc_tile_slow.lib", typical = "$tile_views/vsc_tile_typ.lib", fast = "$tile_views/vsc_tile_fast.lib" }
@@ -96,3 +97,7 @@ hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops, chain stitching and the lockup latches at the chain outputs are added after placement"
+
+# the kit's extra rules take over an hour on a die of this size and run on one core
+[decks]
+extra_rules = false

@@ -25,7 +25,7 @@ proc spine_buffer {name point input} {
   $inst setLocation $x [expr {[$core yMin] + $row * $row_h}]
   $inst setPlacementStatus PLACED
   [$inst findITerm A] connect $input
-  set output [odb::dbNet_create $block $name]
+  set output [odb::dbNet_create $block ${name}_clock]
   $output setSigType CLOCK
   [$inst findITerm X] connect $output
   return $output
