@@ -11,6 +11,7 @@ tile_channel_mouths  global route   -0.025    -0.1      +0.08      1,385     -- 
 tile_corridor        GDS            +0.01     0.0       +0.02      0         0      307,915 um2
 top_clock_spine      GDS            +0.140    0.0       +0.082     9         0      top 720,634 um2
 tile_signoff_first   sign-off       -0.482    -29.09    -0.075     0         0      312,579 um2
+top_signoff_first    sign-off       +0.139    0.0       +0.052     --        0      726,930 um2
 ===================  =============  ========  ========  =========  ========  =====  ===========
 
 Slacks are those of the repair after the clock tree, on placement parasitics, at both

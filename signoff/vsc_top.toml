@@ -77,8 +77,16 @@ reason = "the released core reset reaches the AHB-Lite side as CORE_RESET throug
 [[crossing]]
 scheme = "qualified"
 from = ["u_regfile.u_commit_crossing.data_held", "u_regfile.u_tilt_crossing.data_held",
-        "u_regfile.u_snapshot_crossing.data_held", "u_regfile.tilt_read_data"]
+        "u_regfile.u_snapshot_crossing.data_held", "u_regfile.u_snapshot_crossing.first",
+        "u_regfile.tilt_read_data"]
 reason = "held words that change only while no transfer is in progress, taken on the synchronized request or acknowledge"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+to = ["u_tile_*.west_scan_rst_n"]
+modes = ["func"]
+reason = "the test reset feedthrough into the tiles, which scan mode alone selects; in functional mode each tile's reset mux takes its station chain"
 
 [[crossing]]
 scheme = "reset"
@@ -101,3 +109,8 @@ reason = "scan flops, chain stitching and the lockup latches at the chain output
 # the kit's extra rules take over an hour on a die of this size and run on one core
 [decks]
 extra_rules = false
+
+[[allow]]
+what = "unread_input"
+names = ["ahb_htrans[0]"]
+reason = "a register slave treats sequential and non-sequential transfers alike, so only htrans[1] tells a transfer from idle or busy"
