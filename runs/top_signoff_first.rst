@@ -19,6 +19,8 @@ Lines from the reports:
     PASS  gatesim      24 of 24 items passed
     PASS  crossings    10 of 10 items passed
     PASS  ir           2 of 2 items passed
+    PASS  drc          3 of 3 items passed, 1255 s
+    PASS  lvs          12 of 12 items passed, 1590 s
     fail capacitance/func/slow_1p08V_125C: 2 pins over; worst u_tile_0/east_bw_data[63] 311 fF
          (at most 300), u_tile_1/east_bw_data[63] 308.7 fF (at most 300)
     fail constant_output: 4 constant outputs not listed under [[allow]] what = "constant_output":
@@ -41,3 +43,8 @@ tiles, which functional mode never selects and which now has an entry of its own
 ``ahb_htrans[0]`` is listed as an unread input, since a register slave treats sequential
 and non-sequential transfers alike. The top's own scan chains are not stitched yet, so
 its scan ports ``scan_in[7:4]`` and ``scan_out[7:4]`` still stand as the RTL ties them.
+
+DRC ran the kit's main rules only: the extra rules, which run on one core, were left
+out on the top (``[decks] extra_rules = false``), and density was not checked. The tile
+inside the top is a black box there, covered by its own deck run, which passed with
+the extra rules (``build/signoff/tile_decks``).
