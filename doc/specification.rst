@@ -462,3 +462,14 @@ Floorplan
 The outline is a rectangle about three times as long as tall, with the top region at
 the west end and the four tiles in a row eastward. :doc:`floorplan` derives the sizes.
 
+
+RTL freeze
+----------
+
+The RTL is frozen at commit ``39c1eed`` (averager queues), the last change under
+``rtl/``. The first full pass through layout and sign-off at both levels called for no
+change to it: every miss it found lies in the layout or the constraints. From the freeze
+on, an RTL change needs a reason from a report, a review finding or a failing test, and
+the commit that makes it names that reason. Coverage of lines and branches is measured
+in CI on every landing by the sign-off command's coverage check, at 90% or more each, and
+no line or branch is excluded.
