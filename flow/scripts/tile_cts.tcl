@@ -7,20 +7,6 @@ set_propagated_clock [all_clocks]
 unset_case_analysis [get_ports west_scan_en]
 
 source [file join [file dirname [info script]] sram_clock_lead.tcl]
-source [file join [file dirname [info script]] clock_leaves.tcl]
-source [file join [file dirname [info script]] corner_rc.tcl]
-
-# the repair took the buffers off some ports and left a pin that drives 1,300 um of wire
-set port_buffers {}
-foreach port [get_ports *] {
-  foreach pin [get_pins -quiet -of_objects [get_nets -quiet -of_objects $port]] {
-    if {[string match $::env(PORT_BUFFER_PATTERN) [get_property [get_cells -of_objects $pin] ref_name]]} {
-      lappend port_buffers [get_cells -of_objects $pin]
-    }
-  }
-}
-set_dont_touch $port_buffers
-puts "ports: [llength $port_buffers] port buffers kept"
 
 estimate_parasitics -placement
 repair_timing_helper

@@ -1,5 +1,3 @@
-source [file join [file dirname [info script]] corner_rc.tcl]
-
 # the channels between sram pairs open west to the logic column and east to the corridor, and
 # every wire of their registers leaves on Metal3 or Metal5 through those mouths: both layers
 # keep most of their tracks

@@ -76,14 +76,10 @@ export POST_DETAIL_PLACE_TCL = $(HOOKS)/place_report.tcl
 export CTS_CLUSTER_SIZE = 8
 export CTS_MAX_SKEW = 0.2
 export CTS_ARGS = -sink_clustering_size $(CTS_CLUSTER_SIZE) -max_skew $(CTS_MAX_SKEW)
-# registers further than this from their leaf buffer (um) move to a nearer leaf or get a copy
-export CLOCK_LEAF_REACH = 120
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(HOOKS)/tile_cts.tcl
 export CONSTRAINTS = $(SDC_FILE)
 export HOLD_SLACK_MARGIN = 0.1
-# estimates before routing take sign-off's capacitance spread per corner
-export RC_CORNER_SCALE = slow 1.12 fast 0.88
 # the srams' clock leads their read registers by a target and at most a limit (ns)
 export SRAM_CLOCK_LEAD = 0.15 0.35
 export SRAM_CLOCK_PIN = A_CLK
@@ -93,12 +89,8 @@ export PRE_GLOBAL_ROUTE_TCL = $(HOOKS)/tile_route_layers.tcl
 export METAL2_ADJUSTMENT = 0.4
 export CHANNEL_ADJUSTMENT = 0.05
 export CORRIDOR_ADJUSTMENT = 0.15
-# margins of the repair on extracted wires, which it reads at nominal capacitance: sign-off's
-# fast corner took 0.095 ns off the station inputs' hold; a setup margin of 0.3 ns left the
-# repair worse off than none, so most of the setup spread is met before routing
-export ROUTED_SETUP_MARGIN = 0.1
-export ROUTED_HOLD_MARGIN = 0.1
-# leaves that reach registers 300 to 440 um away gave 242 ps of clock-pin slew at typical
-# against 150; the routed tree is evened out to this slew at the slow corner (ns)
-export ROUTED_CLOCK_SLEW = 0.16
+# margins of the repair on extracted wires; a setup margin of 0.3 ns, meant for the spread
+# of sign-off's RC corners, left the repair worse off than none
+export ROUTED_SETUP_MARGIN = 0.0
+export ROUTED_HOLD_MARGIN = 0.03
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8

@@ -1,0 +1,80 @@
+Tile closure tries
+==================
+
+Run ``tile_signoff_first`` left the routed tile of run ``tile_corridor`` with four
+sign-off misses: setup -0.482 ns (``u_read_window.fill_q`` to ``window_q``), hold
+-0.075 ns on the station inputs, 242 ps of clock-pin slew at typical, and three ports
+without a buffer. Thirteen layouts from the same netlist tried to close them. None was
+better than ``tile_corridor`` once it reached routing, so the tile layout and its flow
+settings stay as they were, and the misses stay in ``signoff/pending``.
+
+Causes found
+------------
+
+- Clock-pin slew. The tree builder left registers 300 to 440 um from their leaf buffer
+  where the rows beside them were full (one leaf at y = 570 um drove registers at
+  y = 850 to 873 um). The clustering diameter option of the tree step did not change
+  this: with it, a register still sat 428 um from its leaf.
+- Ports. After the tree, repair took the buffers off three output ports, and on the
+  input side ``west_bw_data[63]`` went straight from its pin on the west edge to a hold
+  delay cell 1,300 um away. The tile's view then gives that pin 211 fF, which the top
+  reads as 311 fF on the driving tile's output.
+- Setup and hold at sign-off. Sign-off times the slow corner at 1.12 and the fast
+  corner at 0.88 times the extracted capacitance. The station paths cross the tile on
+  long wires and need about 0.7 ns of hold delay at the fast corner, so their delay
+  moves with the capacitance more than any other path's: a layout whose repair read
+  1.12 at both corners left them at -0.44 ns of hold at sign-off.
+
+Layouts
+-------
+
+Slacks after the tree and after routing are the flow's (setup and hold, ns); sign-off
+slacks are setup at the slow corner and hold at the fast corner.
+
+=====  ===============================================  ==============  ==============  ===============
+run    change from ``tile_corridor``                    after the tree  after routing   sign-off
+=====  ===============================================  ==============  ==============  ===============
+E1     tree clusters at most 60 um across               -0.10, +0.06    not run         --
+E2     estimates at 1.12 and 0.88 times the             -0.16, +0.08    -0.32, hold     --
+       capacitance per corner                                           -0.47 routed
+E3     every port keeps a buffer (repair setting)       -0.10, +0.10    -0.49, -0.41    -0.719, -0.451
+V1     E1, E2 and E3                                    -2.02, +0.05    stopped         --
+C1     E2, E3, clock tree evened out after routing      -0.33, +0.07    -0.19, -0.53    stopped
+T1     E2, registers moved to nearer leaves, port       +0.03, +0.13    +1.10, +0.11    +0.708, +0.094
+       buffers fixed                                                                    (not valid)
+T3     T1 mended, west input buffers at their pins      -1.54, +0.08    stopped         --
+T3b    T1 mended                                        -0.75, +0.06    stopped         --
+T4     nearer leaves and leaf buffers moved, E3,        -0.46, +0.01    -0.33, -0.03    --
+       nominal estimates
+T5     T4 with E2                                       -0.75, +0.10    hold -0.52      stopped
+R1     repair after routing on rules with 1.12 times    --              -0.41 (at 1.12)  -0.491, -0.438
+       the capacitance, margins 0.05 and 0.1
+T7     nearer leaves (registers only) and E3            -0.15, +0.10    -0.385, -0.41   --
+=====  ===============================================  ==============  ==============  ===============
+
+T1's figures are not valid. Its leaf script treated a clock buffer as a register and hung
+it on its own output net, which made a loop through the window clock gate's leaf. The
+window registers were then unclocked, so their paths went untimed in the flow and at
+sign-off alike, and its slack, clocks and electrical checks passed on that account. The
+equivalence check of the routed netlist found the loop:
+
+::
+
+    Verdict: REJECTED (exit 3): combinational-loop the candidate alone has a loop of gates, through clknet_leaf_1_clk
+
+The script was mended (only flops' clock pins move, and a leaf that feeds a buffer, a
+clock gate or an SRAM is left alone), and T3 to T7 ran with it.
+
+With the registers near their leaves the clock-pin slew fell to 95 ps in T1, but moving
+registers and leaf buffers after the tree upset its balance, and every such run ended
+with the station inputs missing setup and hold together after routing, by 0.3 to 0.5 ns
+each. Kept port buffers had the same outcome without any change to the tree. The
+station paths need a different floorplan or budget, which this pass did not reach.
+
+Not done
+--------
+
+An engineering change on the routed ``tile_corridor`` database with sign-off's own
+corner parasitics, which the flow reads in one corner only, was not tried. No run was
+taken to a whole sign-off run. The station inputs' 0.7 ns hold budget
+(:doc:`../doc/budgets`) was not revisited.
