@@ -4,8 +4,9 @@ Tile closure tries
 Run ``tile_signoff_first`` left the routed tile of run ``tile_corridor`` with four
 sign-off misses: setup -0.482 ns (``u_read_window.fill_q`` to ``window_q``), hold
 -0.075 ns on the station inputs, 242 ps of clock-pin slew at typical, and three ports
-without a buffer. Thirteen layouts from the same netlist tried to close them. None was
-better than ``tile_corridor`` once it reached routing, so the tile layout and its flow
+without a buffer. Thirteen layouts from the same netlist and one engineering change on the routed
+database tried to close them. None was better than ``tile_corridor`` at routing or
+sign-off, so the tile layout and its flow
 settings stay as they were, and the misses stay in ``signoff/pending``.
 
 Causes found
@@ -71,10 +72,27 @@ with the station inputs missing setup and hold together after routing, by 0.3 to
 each. Kept port buffers had the same outcome without any change to the tree. The
 station paths need a different floorplan or budget, which this pass did not reach.
 
+Engineering change at sign-off's corners
+----------------------------------------
+
+A scripted change on the routed ``tile_corridor`` database read the open extractor's
+parasitics of the routed tile at 1.12 and 0.88 times their capacitance, per corner, and
+timed them in the layout tool. It then read setup -0.483 ns and hold -0.023 ns, where the
+same tool on its own extraction (with the same scaling, as in the flat timing) reads
+-0.155 ns. The layout tool's extraction reads the channel paths 0.33 ns faster than
+sign-off's, which is why every repair in the flow stops short of sign-off on them.
+
+The change added a buffer at every port that met logic (92 ports, the three that sign-off
+names among them), repaired setup and hold, and routed 1,231 nets again. Sign-off then
+passed the electrical check but read setup -2.615 ns on the station inputs behind the new
+buffers, -0.836 ns on ``fill_q`` to ``window_q``, hold -0.074 ns and 275 ps of clock-pin
+slew. The buffers were placed after the repair, which therefore never saw them, and the
+repair's own estimates of changed nets were far from the extractor's. It was not kept.
+
 Not done
 --------
 
-An engineering change on the routed ``tile_corridor`` database with sign-off's own
-corner parasitics, which the flow reads in one corner only, was not tried. No run was
-taken to a whole sign-off run. The station inputs' 0.7 ns hold budget
-(:doc:`../doc/budgets`) was not revisited.
+The change with the port buffers placed at their pins before the repair, and with the
+open extractor run again between rounds, was not tried. No run was taken to a whole
+sign-off run. The station inputs' 0.7 ns hold budget (:doc:`../doc/budgets`) was not
+revisited.
