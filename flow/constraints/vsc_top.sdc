@@ -81,11 +81,17 @@ set_input_delay {*}$hclk_outside -min 0.0 $ahb_inputs
 set_output_delay {*}$hclk_outside -max 7.5 $ahb_outputs
 set_output_delay {*}$hclk_outside -min 0.0 $ahb_outputs
 
-# scan
-set_input_delay {*}$clk_outside -max [expr {0.2 * $clk_period}] [get_ports {scan_en scan_mode scan_in*}]
-set_input_delay {*}$clk_outside -min 0.0 [get_ports {scan_en scan_mode scan_in*}]
-set_output_delay {*}$clk_outside -max [expr {0.1 * $clk_period}] [get_ports scan_out*]
-set_output_delay {*}$clk_outside -min 0.0 [get_ports scan_out*]
+# scan; chain 7 holds the hclk registers alone
+set clk_scan_in [get_ports {scan_en scan_mode scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
+set clk_scan_out [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
+set_input_delay {*}$clk_outside -max [expr {0.2 * $clk_period}] $clk_scan_in
+set_input_delay {*}$clk_outside -min 0.0 $clk_scan_in
+set_output_delay {*}$clk_outside -max [expr {0.1 * $clk_period}] $clk_scan_out
+set_output_delay {*}$clk_outside -min 0.0 $clk_scan_out
+set_input_delay {*}$hclk_outside -max [expr {0.2 * $hclk_period}] [get_ports {scan_in[7]}]
+set_input_delay {*}$hclk_outside -min 0.0 [get_ports {scan_in[7]}]
+set_output_delay {*}$hclk_outside -max [expr {0.1 * $hclk_period}] [get_ports {scan_out[7]}]
+set_output_delay {*}$hclk_outside -min 0.0 [get_ports {scan_out[7]}]
 
 # core reset
 # rst_n is asserted at any time and released through a two-flop synchronizer, or in scan mode is held

@@ -25,6 +25,10 @@ export FAST_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
                         $(SRAM_DIR)/lib/$(SRAM64)_fast_1p32V_m55C.lib \
                         $(SRAM_DIR)/lib/$(SRAM32)_fast_1p32V_m55C.lib \
                         $(TILE)_fast.lib
+export TYP_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+                       $(SRAM_DIR)/lib/$(SRAM64)_typ_1p20V_25C.lib \
+                       $(SRAM_DIR)/lib/$(SRAM32)_typ_1p20V_25C.lib \
+                       $(TILE)_typ.lib
 export LIB_FILES = $(SLOW_LIB_FILES)
 
 # floorplan
@@ -60,8 +64,23 @@ export TAPCELL_TCL = $(HOOKS)/rows.tcl
 export PDN_TCL = $(HOOKS)/top_pdn.tcl
 export SRAM_STRAPS = 2.0 2.0 28.0 8.0
 
-# placement
+# placement, then the top's own chains stitched by location, three on clk and one for the
+# hclk registers alone
 export PLACE_DENSITY = 0.70
+export POST_GLOBAL_PLACE_TCL = $(HOOKS)/top_scan_stitch.tcl
+export SCAN_CHAINS = 4 clk 5 clk 6 clk 7 hclk
+export SCAN_FLOP_PATTERN = sg13g2_sdfrbp_*
+export SCAN_CLOCK_GATE_PATTERN = sg13g2_slgcp_*
+export SCAN_END_AVOID = *_sync.*
+# bands of eight rows; with seven, the clock tree left the gated registers up to 0.23 ns behind
+# the top region's mean
+export SCAN_BAND = 30.24
+export SCAN_BUFFER = sg13g2_buf_2
+export SCAN_LOCKUP = sg13g2_dllrq_1
+export SCAN_OUTPUT_GATE = sg13g2_and2_1
+export SCAN_TIE_HIGH = sg13g2_tiehi
+export SCAN_TIE_LOW = sg13g2_tielo
+export PORT_BUFFER_PATTERN = sg13g2_buf_*
 export POST_DETAIL_PLACE_TCL = $(HOOKS)/place_report.tcl
 
 # clock tree: a spine of equal stages in the strip to the five sites, and the tree builder on

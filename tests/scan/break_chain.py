@@ -20,15 +20,21 @@ def main():
     parser.add_argument("netlist")
     parser.add_argument("models", nargs="+")
     parser.add_argument("--out", required=True)
+    parser.add_argument("--part", action="append", default=[])
+    parser.add_argument("--scan-in", default="west_scan_in")
+    parser.add_argument("--chains", nargs=2, type=int, default=[0, 1])
     args = parser.parse_args()
 
-    # the middle flops of chains 0 and 1 swap their scan inputs, so each chain runs on
-    # into the other's second half
-    netlist = Netlist(args.netlist, args.models)
+    # the middle flops of two chains swap their scan inputs, so each chain runs on into the
+    # other's second half
+    netlist = Netlist(args.netlist, args.models, args.part)
     victims = []
-    for chain in (0, 1):
-        flops = trace_chain(netlist, chain)[0]
+    for chain in args.chains:
+        flops = trace_chain(netlist, chain, args.scan_in)[0]
         victims.append(flops[len(flops) // 2])
+    for name in victims:
+        if "/" in name:
+            sys.exit(f"break_chain: {name} lies in a block, not in {args.netlist}")
 
     with open(args.netlist) as handle:
         text = handle.read()

@@ -8,7 +8,9 @@ LOCKUP = re.compile(r"sg13g2_dllrq_\d+$")
 CLOCK_GATE = re.compile(r"sg13g2_slgcp_\d+$")
 BUFFER = re.compile(r"sg13g2_(buf|dlygate\w*)_\d+$")
 INVERTER = re.compile(r"sg13g2_inv_\d+$")
+MODE_GATE = re.compile(r"sg13g2_and2_\d+$")
 TIE = {"sg13g2_tielo": 0, "sg13g2_tiehi": 1}
+MODE_PORT = "scan_mode"
 
 IDENT = r"(?:\\\S+|[A-Za-z_][\w$]*(?:\[\d+\])?)"
 
@@ -39,8 +41,10 @@ def read_pin_directions(paths):
 def read_netlist(path):
     with open(path) as handle:
         text = handle.read()
+    module = re.search(r"module\s+(\w+)", text).group(1)
     body = text[text.index(");") + 2:text.rindex("endmodule")]
     ports = {}
+    widths = {}
     instances = {}
     aliases = {}
     for statement in body.split(";"):
@@ -53,6 +57,7 @@ def read_netlist(path):
             if high is None:
                 ports[name] = direction
             else:
+                widths[name] = (int(high), int(low))
                 for bit in range(int(low), int(high) + 1):
                     ports[f"{name}[{bit}]"] = direction
             continue
@@ -67,32 +72,95 @@ def read_netlist(path):
             sys.exit(f"trace_chains: cannot read '{statement[:80]}'")
         master, name, pins = match.groups()
         connections = {}
-        for pin, net in re.findall(rf"\.(\w+)\(\s*({IDENT})?\s*\)", pins):
-            if net:
-                connections[pin] = net_name(net)
+        for pin, nets in re.findall(rf"\.(\w+)\(\s*(\{{[^}}]*\}}|{IDENT})?\s*\)", pins):
+            if nets.startswith("{"):
+                connections[pin] = [net_name(net) for net in nets[1:-1].split(",")]
+            elif nets:
+                connections[pin] = [net_name(nets)]
         instances[net_name(name)] = (master, connections)
-    return ports, instances, aliases
+    return module, ports, widths, instances, aliases
+
+
+def pin_bits(pin, nets, widths):
+    """Pin bits of a connection, paired with their nets; a bus comes most significant first."""
+    if pin in widths:
+        high, low = widths[pin]
+        bits = [f"{pin}[{bit}]" for bit in range(high, low - 1, -1)]
+        if len(nets) == 1 and len(bits) > 1:
+            nets = [f"{nets[0]}[{bit}]" for bit in range(high, low - 1, -1)]
+        return list(zip(bits, nets))
+    if len(nets) == 1:
+        return [(pin, nets[0])]
+    return [(f"{pin}[{len(nets) - 1 - index}]", net) for index, net in enumerate(nets)]
 
 
 class Netlist:
-    def __init__(self, path, model_paths):
-        self.ports, self.instances, aliases = read_netlist(path)
+    def __init__(self, path, model_paths, part_paths=()):
+        _, self.ports, _, top_instances, aliases = read_netlist(path)
+        parts = {}
+        for part_path in part_paths:
+            module, *part = read_netlist(part_path)
+            parts[module] = part
+        self.parent = {}
+
+        # instances of a part are taken apart into its cells, named below the instance
+        instances = {}
+        for name, (master, connections) in top_instances.items():
+            if master not in parts:
+                bits = [pair for pin, nets in connections.items() for pair in pin_bits(pin, nets, {})]
+                instances[name] = (master, dict(bits))
+                continue
+            part_ports, part_widths, part_instances, part_aliases = parts[master]
+            outside = {}
+            for pin, nets in connections.items():
+                outside.update(pin_bits(pin, nets, part_widths))
+
+            def inside(net, name=name, outside=outside):
+                return outside.get(net, f"{name}/{net}")
+
+            for cell, (cell_master, cell_connections) in part_instances.items():
+                bits = [pair for pin, nets in cell_connections.items() for pair in pin_bits(pin, nets, {})]
+                instances[f"{name}/{cell}"] = (cell_master, {pin: inside(net) for pin, net in bits})
+            for port, source in part_aliases.items():
+                self.join(inside(port), inside(source))
+        for port, source in aliases.items():
+            self.join(port, source)
+
         outputs = read_pin_directions(model_paths)
+        self.instances = {}
         self.driver = {}
         self.loads = defaultdict(list)
-        for name, (master, connections) in self.instances.items():
+        for name, (master, connections) in instances.items():
             if master not in outputs:
                 sys.exit(f"trace_chains: no model for {master}")
+            connections = {pin: self.find(net) for pin, net in connections.items()}
+            self.instances[name] = (master, connections)
             for pin, net in connections.items():
-                if pin in outputs[master]:
+                if pin.split("[")[0] in outputs[master]:
                     self.driver[net] = (name, pin)
                 else:
                     self.loads[net].append((name, pin))
-        for port, source in aliases.items():
-            self.loads[source].append((None, port))
         for port, direction in self.ports.items():
             if direction == "output":
-                self.loads[port].append((None, port))
+                self.loads[self.find(port)].append((None, port))
+
+    def find(self, net):
+        root = net
+        while root in self.parent:
+            root = self.parent[root]
+        while net != root:
+            self.parent[net], net = root, self.parent[net]
+        return root
+
+    def join(self, first, second):
+        first = self.find(first)
+        second = self.find(second)
+        if first == second:
+            return
+        if first in self.ports:
+            self.parent[second] = first
+        else:
+            self.parent[first] = second
 
     def master(self, name):
         return self.instances[name][0]
@@ -119,14 +187,20 @@ class Netlist:
                     pending.append((self.pin(name, "X"), inverted))
                 elif INVERTER.match(master) and pin == "A":
                     pending.append((self.pin(name, "Y"), not inverted))
+                elif MODE_GATE.match(master) and pin in ("A", "B"):
+                    other = self.pin(name, "B" if pin == "A" else "A")
+                    if self.backward(other) == (MODE_PORT, False):
+                        pending.append((self.pin(name, "X"), inverted))
         return reached
 
     def backward(self, net):
         """Source of a net through buffers and inverters: a port bit, a constant or None."""
         inverted = False
+        seen = set()
         while net not in self.ports:
-            if net not in self.driver:
+            if net not in self.driver or net in seen:
                 return None, inverted
+            seen.add(net)
             name, _ = self.driver[net]
             master = self.master(name)
             if master in TIE:
@@ -140,8 +214,33 @@ class Netlist:
                 return None, inverted
         return net, inverted
 
-    def clock_is_gated(self, net):
+    def clock_root(self, net):
+        """Clock port behind a clock pin, through buffers, inverters and clock gates."""
+        seen = set()
         while net not in self.ports:
+            if net not in self.driver:
+                return None
+            if net in seen:
+                sys.exit(f"trace_chains: clock net {net} drives itself")
+            seen.add(net)
+            name, _ = self.driver[net]
+            master = self.master(name)
+            if CLOCK_GATE.match(master):
+                net = self.pin(name, "CLK")
+            elif BUFFER.match(master) or INVERTER.match(master):
+                net = self.pin(name, "A")
+            else:
+                return None
+        return net
+
+    def clock_is_gated(self, net):
+        seen = set()
+        while net not in self.ports:
+            if net not in self.driver:
+                return True
+            if net in seen:
+                sys.exit(f"trace_chains: clock net {net} drives itself")
+            seen.add(net)
             name, _ = self.driver[net]
             master = self.master(name)
             if CLOCK_GATE.match(master):
@@ -152,8 +251,8 @@ class Netlist:
         return False
 
 
-def trace_chain(netlist, chain):
-    net = f"west_scan_in[{chain}]"
+def trace_chain(netlist, chain, scan_in="west_scan_in"):
+    net = netlist.find(f"{scan_in}[{chain}]")
     flops = []
     inversions = []
     lockups = 0
@@ -184,16 +283,22 @@ def main():
     parser.add_argument("netlist")
     parser.add_argument("models", nargs="+")
     parser.add_argument("--out", required=True)
+    parser.add_argument("--part", action="append", default=[],
+                        help="netlist of a block whose instances are traced through")
+    parser.add_argument("--scan-in", default="west_scan_in")
+    parser.add_argument("--held", nargs="*", default=[],
+                        help="ports that the testbench holds, so no capture from them is known")
     args = parser.parse_args()
 
-    netlist = Netlist(args.netlist, args.models)
+    netlist = Netlist(args.netlist, args.models, args.part)
     scan_flops = {name for name, (master, _) in netlist.instances.items() if SCAN_FLOP.match(master)}
-    chain_count = sum(1 for port in netlist.ports if port.startswith("west_scan_in["))
+    chain_count = sum(1 for port in netlist.ports if port.startswith(f"{args.scan_in}["))
 
-    chains = [trace_chain(netlist, chain) for chain in range(chain_count)]
+    chains = [trace_chain(netlist, chain, args.scan_in) for chain in range(chain_count)]
     chained = set()
     for flops, *_ in chains:
         chained.update(flops)
+    clocks = [{netlist.clock_root(netlist.pin(name, "CLK")) for name in flops} for flops, *_ in chains]
 
     # flops whose capture the testbench can predict: data straight from a port or a tie,
     # on the free-running clock
@@ -203,7 +308,7 @@ def main():
             if netlist.clock_is_gated(netlist.pin(name, "CLK")):
                 continue
             source, inverted = netlist.backward(netlist.pin(name, "D"))
-            if source is None or source == "clk" or "scan" in str(source):
+            if source is None or source == "clk" or "scan" in str(source) or source in args.held:
                 continue
             known.append((chain, position, source, inverted, name))
 
@@ -219,6 +324,8 @@ def main():
         + ", ".join(re.search(r"\[(\d+)\]", end).group(1) for _, _, _, end, _ in chains) + "};",
         "localparam int chain_inversions [chain_count] = '{"
         + ", ".join(str(sum(inversions) + int(tail)) for _, inversions, _, _, tail in chains) + "};",
+        "localparam int chain_clocks [chain_count] = '{"
+        + ", ".join(str(len(roots)) for roots in clocks) + "};",
         f"localparam int known_count = {len(known)};",
         "localparam int known_chain [known_count] = '{"
         + ", ".join(str(item[0]) for item in known) + "};",
@@ -251,7 +358,9 @@ def main():
         handle.write("\n".join(lines) + "\n")
 
     for chain, (flops, inversions, lockups, end, tail) in enumerate(chains):
-        print(f"chain {chain}: west_scan_in[{chain}] -> {len(flops)} flops, {lockups} lockup latch -> {end}")
+        roots = ", ".join(sorted(str(root) for root in clocks[chain]))
+        print(f"chain {chain}: {args.scan_in}[{chain}] -> {len(flops)} flops on {roots}, "
+              f"{lockups} lockup latch -> {end}, last {flops[-1] if flops else 'none'}")
     print(f"scan flops {len(scan_flops)}, on chains {len(chained)}, known captures {len(known)}")
 
 
