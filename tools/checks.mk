@@ -1,9 +1,17 @@
 # stitched tile netlist for the scan shift simulation, from the router's database
 SCAN_DB ?= $(BUILD)/flow/vsc_tile/results/ihp-sg13g2/vsc_tile/base/4_cts.odb
 
-$(BUILD)/scan/vsc_tile.v: $(SCAN_DB) tests/scan/write_netlist.tcl
+$(SCAN_BUILD)/vsc_tile.v: $(SCAN_DB) tests/scan/write_netlist.tcl
 	mkdir -p $(@D)
 	SCAN_DB=$(SCAN_DB) SCAN_NETLIST=$@ $(LAYPNR) -exit tests/scan/write_netlist.tcl >$(@D)/write_netlist.log 2>&1 \
+	  || (cat $(@D)/write_netlist.log; exit 1)
+
+# placed top for the top's scan shift simulation, from the router's database
+SCAN_TOP_DB ?= $(BUILD)/flow/vsc_top/results/ihp-sg13g2/vsc_top/base/3_place.odb
+
+$(BUILD)/scan_top/placed/vsc_top.v: $(SCAN_TOP_DB) tests/scan/write_netlist.tcl
+	mkdir -p $(@D)
+	SCAN_DB=$(SCAN_TOP_DB) SCAN_NETLIST=$@ $(LAYPNR) -exit tests/scan/write_netlist.tcl >$(@D)/write_netlist.log 2>&1 \
 	  || (cat $(@D)/write_netlist.log; exit 1)
 
 # four-state reset check of the top
