@@ -9,7 +9,7 @@ SIGNOFF ?= signoff
 JOBS ?= 4
 PYTHON ?= python3
 
-.PHONY: all test ci scan-sim-placed model model-selftest cases bench early layout-checks equivalence scan-sim xcheck signoff clean
+.PHONY: all test ci handoff scan-sim-placed scan-sim-routed scan-sim-top-placed model model-selftest cases bench early layout-checks equivalence scan-sim xcheck signoff clean
 
 all: synth layout
 
@@ -41,9 +41,10 @@ layout-checks:
 	$(PYTHON) flow/scripts/check_stage.py vsc_tile $(call STAGE_DIRS,vsc_tile) signoff/pending
 	$(PYTHON) flow/scripts/check_stage.py vsc_top $(call STAGE_DIRS,vsc_top) signoff/pending
 
-# what CI runs on every landing: the layout goes as far as the levels now route; the
-# steps stop at the first failure and the last line counts them
-CI_STEPS = model-selftest bench layout early layout-checks scan-sim-placed xcheck equivalence
+# what CI runs on every landing: both levels to the gds, then the checks on the routed
+# layouts; the steps stop at the first failure and the last line counts them
+CI_STEPS = model-selftest bench layout early layout-checks scan-sim-routed scan-sim-top xcheck equivalence \
+           flat-timing
 test ci:
 	@passed=0; \
 	for step in $(CI_STEPS); do \
@@ -55,6 +56,13 @@ test ci:
 scan-sim-placed:
 	$(MAKE) scan-sim SCAN_DB=$(BUILD)/flow/vsc_tile/results/ihp-sg13g2/vsc_tile/base/3_place.odb
 
+scan-sim-routed:
+	$(MAKE) scan-sim SCAN_DB=$(BUILD)/flow/vsc_tile/results/ihp-sg13g2/vsc_tile/base/6_final.odb SCAN_BUILD=$(BUILD)/scan_routed
+
+# the top's chains on its placed netlist, in a work folder of its own
+scan-sim-top-placed: $(BUILD)/scan_top/placed/vsc_top.v
+	$(MAKE) scan-sim-top SCAN_TOP_NETLIST=$(BUILD)/scan_top/placed/vsc_top.v SCAN_TOP_WORK=$(BUILD)/scan_top/placed/sim
+
 # scan shift through the tile's stitched chains, with one capture cycle
 scan-sim: $(SCAN_WORK)/scan_sim
 	$(SCAN_WORK)/scan_sim +verilator+rand+reset+2 +verilator+seed+$(SCAN_SEED) >$(SCAN_WORK)/scan_sim.log 2>&1 \
@@ -64,9 +72,32 @@ scan-sim: $(SCAN_WORK)/scan_sim
 # no unknown control output of the top after both resets, in the rtl and the synthesized top
 xcheck: xcheck-rtl xcheck-netlist
 
-signoff:
-	$(SIGNOFF) run signoff/vsc_tile.toml -j $(JOBS)
-	$(SIGNOFF) run signoff/vsc_top.toml -j $(JOBS)
+# hand-off views of both levels, as an integrator takes them
+HANDOFF = $(BUILD)/handoff
+FINAL = $(BUILD)/flow/$(1)/results/ihp-sg13g2/$(1)/base/6_final
+handoff: layout
+	$(MAKE) -f flow/Makefile views NUM_CORES=$(THREADS)
+	$(foreach level,vsc_tile vsc_top,mkdir -p $(HANDOFF)/$(level) && \
+	  cp $(call FINAL,$(level)).gds $(HANDOFF)/$(level)/$(level).gds && \
+	  cp $(call FINAL,$(level)).v $(HANDOFF)/$(level)/$(level).v && \
+	  cp $(call FINAL,$(level)).spef $(HANDOFF)/$(level)/$(level).spef && \
+	  cp $(call FINAL,$(level)).sdc $(HANDOFF)/$(level)/$(level).sdc && \
+	  cp $(BUILD)/flow/$(level)/$(level).lef $(foreach corner,slow typ fast,$(BUILD)/flow/$(level)/$(level)_$(corner).lib) \
+	    $(HANDOFF)/$(level)/ &&) true
+	ls -l $(HANDOFF)/*
+
+# every level from the committed files, the sign-off command on the tile and then the top, and
+# the project's own checks; a level that does not pass does not stop the others, and the target
+# fails at the end if any did
+SIGNOFF_ARGS ?=
+OWN_CHECKS = layout-checks scan-sim-routed scan-sim-top flat-timing xcheck equivalence
+signoff: handoff
+	@failed=""; \
+	$(SIGNOFF) run signoff/vsc_tile.toml -j $(JOBS) --out $(BUILD)/signoff/vsc_tile $(SIGNOFF_ARGS) || failed="$$failed vsc_tile"; \
+	$(SIGNOFF) run signoff/vsc_top.toml -j $(JOBS) --out $(BUILD)/signoff/vsc_top $(SIGNOFF_ARGS) || failed="$$failed vsc_top"; \
+	for check in $(OWN_CHECKS); do $(MAKE) $$check || failed="$$failed $$check"; done; \
+	if [ -n "$$failed" ]; then echo "signoff: not passed:$$failed"; exit 1; fi; \
+	echo "signoff: every level and check passed"
 
 clean:
 	rm -rf $(BUILD)/vsc_tile $(BUILD)/vsc_top $(BUILD)/flow $(BUILD)/signoff

@@ -15,13 +15,56 @@ TOP_NETLIST ?= $(PROJECT_DIR)/build/vsc_top/synth/vsc_top.v
 export TILE_NETLIST TOP_NETLIST
 
 .PHONY: all tile tile-layout tile-cts tile-grt tile-route tile-finish top top-layout top-cts top-grt top-route \
-        top-finish top-clock tile-abstract repair images top-image check clean
-all:
+        top-finish top-clock tile-abstract top-abstract repair images top-image check clean
+all: routed images check
+
+# both levels to the gds and the hand-off views. Each stage runs again when the content of its
+# inputs changes: a stamp holds their digest and is rewritten only when that changes
+STAMP = python3 $(PROJECT_DIR)/flow/scripts/stamp.py
+STAMPS = $(FLOW_BUILD)/stamps
+OTHER_LEVEL = $(if $(filter vsc_tile,$(1)),top,tile)
+LEVEL_INPUTS = $(PROJECT_DIR)/flow/$(1)/config.mk $(PROJECT_DIR)/flow/constraints/$(1).sdc \
+               $(filter-out $(PROJECT_DIR)/flow/scripts/$(OTHER_LEVEL)_% $(PROJECT_DIR)/flow/scripts/flat_timing%, \
+                 $(wildcard $(PROJECT_DIR)/flow/scripts/*.tcl)) \
+               $(wildcard $(PROJECT_DIR)/tools/*.tcl) $(PROJECT_DIR)/tools/pnr.mk
+TILE_RESULTS = $(call RESULTS,vsc_tile)
+TOP_RESULTS = $(call RESULTS,vsc_top)
+TILE_VIEWS = $(foreach corner,slow typ fast,$(FLOW_BUILD)/vsc_tile/vsc_tile_$(corner).lib) $(FLOW_BUILD)/vsc_tile/vsc_tile.lef
+TOP_VIEWS = $(foreach corner,slow typ fast,$(FLOW_BUILD)/vsc_top/vsc_top_$(corner).lib) $(FLOW_BUILD)/vsc_top/vsc_top.lef
+
+.PHONY: routed views FORCE
+routed: $(TOP_RESULTS)/6_final.gds
+views: $(TILE_VIEWS) $(TOP_VIEWS)
+
+$(STAMPS)/vsc_tile.place: FORCE
+	@$(STAMP) $@ $(TILE_NETLIST) $(call LEVEL_INPUTS,vsc_tile)
+$(TILE_RESULTS)/3_place.odb: $(STAMPS)/vsc_tile.place
 	$(MAKE) -f $(FLOW_MAKEFILE) tile
-	$(MAKE) -f $(FLOW_MAKEFILE) tile-abstract
+
+$(STAMPS)/vsc_tile.route: $(TILE_RESULTS)/3_place.odb FORCE
+	@$(STAMP) $@ $< $(call LEVEL_INPUTS,vsc_tile)
+$(TILE_RESULTS)/6_final.gds: $(STAMPS)/vsc_tile.route
+	$(MAKE) -f $(FLOW_MAKEFILE) tile-layout
+
+$(STAMPS)/vsc_tile.views: $(TILE_RESULTS)/6_final.gds FORCE
+	@$(STAMP) $@ $(TILE_RESULTS)/6_final.odb $(TILE_RESULTS)/6_final.sdc $(TILE_RESULTS)/6_final.spef
+$(TILE_VIEWS) &: $(STAMPS)/vsc_tile.views
+	$(MAKE) -f $(FLOW_MAKEFILE) tile-abstract TILE_VIEW_STAGE=6_final
+
+$(STAMPS)/vsc_top.place: $(TILE_VIEWS) FORCE
+	@$(STAMP) $@ $(TOP_NETLIST) $(TILE_VIEWS) $(TILE_RESULTS)/6_final.gds $(call LEVEL_INPUTS,vsc_top)
+$(TOP_RESULTS)/3_place.odb: $(STAMPS)/vsc_top.place
 	$(MAKE) -f $(FLOW_MAKEFILE) top
-	$(MAKE) -f $(FLOW_MAKEFILE) images
-	$(MAKE) -f $(FLOW_MAKEFILE) check
+
+$(STAMPS)/vsc_top.route: $(TOP_RESULTS)/3_place.odb FORCE
+	@$(STAMP) $@ $< $(TILE_VIEWS) $(TILE_RESULTS)/6_final.gds $(call LEVEL_INPUTS,vsc_top)
+$(TOP_RESULTS)/6_final.gds: $(STAMPS)/vsc_top.route
+	$(MAKE) -f $(FLOW_MAKEFILE) top-layout
+
+$(STAMPS)/vsc_top.views: $(TOP_RESULTS)/6_final.gds FORCE
+	@$(STAMP) $@ $(TOP_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.sdc $(TOP_RESULTS)/6_final.spef
+$(TOP_VIEWS) &: $(STAMPS)/vsc_top.views
+	$(MAKE) -f $(FLOW_MAKEFILE) top-abstract
 
 # the netlist comes from synthesis and is handed to the flow as its own result; the
 # stages run anew each time, since the flow does not see changes to the hooks
@@ -67,15 +110,21 @@ tile-finish:
 TILE_VIEW_STAGE ?= 3_place
 TILE_VIEW = $(firstword $(subst _, ,$(TILE_VIEW_STAGE)))_9_abstract
 
+define abstract
+	cp $(call RESULTS,$(1))/$(2).odb $(call RESULTS,$(1))/$(3).odb
+	grep -v -e '^set_driving_cell' -e '^set_case_analysis' $(call RESULTS,$(1))/$(2).sdc > $(call RESULTS,$(1))/$(3).sdc
+	if [ -f $(call RESULTS,$(1))/$(2).spef ]; then cp $(call RESULTS,$(1))/$(2).spef $(call RESULTS,$(1))/$(3).spef; fi
+	$(foreach corner,slow typ fast,$(call ORFS,$(1)) ABSTRACT_SOURCE=$(3) CORNERS=$(corner) do-generate_abstract \
+	  && cp $(call RESULTS,$(1))/$(1)_$(corner).lib $(FLOW_BUILD)/$(1)/$(1)_$(corner).lib &&) true
+	cp $(call RESULTS,$(1))/$(1).lef $(FLOW_BUILD)/$(1)/$(1).lef
+endef
+
 tile-abstract:
-	cp $(call RESULTS,vsc_tile)/$(TILE_VIEW_STAGE).odb $(call RESULTS,vsc_tile)/$(TILE_VIEW).odb
-	grep -v -e '^set_driving_cell' -e '^set_case_analysis' $(call RESULTS,vsc_tile)/$(TILE_VIEW_STAGE).sdc \
-	  > $(call RESULTS,vsc_tile)/$(TILE_VIEW).sdc
-	if [ -f $(call RESULTS,vsc_tile)/$(TILE_VIEW_STAGE).spef ]; then \
-	  cp $(call RESULTS,vsc_tile)/$(TILE_VIEW_STAGE).spef $(call RESULTS,vsc_tile)/$(TILE_VIEW).spef; fi
-	$(foreach corner,slow typ fast,$(call ORFS,vsc_tile) ABSTRACT_SOURCE=$(TILE_VIEW) CORNERS=$(corner) do-generate_abstract \
-	  && cp $(call RESULTS,vsc_tile)/vsc_tile_$(corner).lib $(FLOW_BUILD)/vsc_tile/vsc_tile_$(corner).lib;)
-	cp $(call RESULTS,vsc_tile)/vsc_tile.lef $(FLOW_BUILD)/vsc_tile/vsc_tile.lef
+	$(call abstract,vsc_tile,$(TILE_VIEW_STAGE),$(TILE_VIEW))
+
+# the top's own views, for an integrator who places the converter as one block
+top-abstract:
+	$(call abstract,vsc_top,6_final,6_9_abstract)
 
 top:
 	$(call run_to_place,vsc_top,$(TOP_NETLIST))
