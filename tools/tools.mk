@@ -4,6 +4,8 @@ POPPY ?= poppy
 EQCHECK ?= eqcheck
 
 THREADS ?= 4
+# synthesis keeps its own count, so that its netlist does not follow the threads of other steps
+SYNTH_THREADS ?= 4
 BUILD ?= build
 SIGNOFF_DIR ?= /opt/signoff
 PDK_ROOT ?= /opt/pdk
@@ -32,21 +34,29 @@ SYNTH_ENV = MODE=func \
             SYNTH_MACRO_LIBS="$(SRAM_LIBS_SLOW)" \
             SYNTH_TECH_LEF=$(TECH_LEF) \
             SYNTH_SDC_DIR=$(SIGNOFF_DIR) \
-            SYNTH_THREADS=$(THREADS)
+            SYNTH_THREADS=$(SYNTH_THREADS)
 
 .PHONY: synth synth-tile synth-top
 synth: synth-tile synth-top
 synth-tile: $(TILE_NETLIST)
 synth-top: $(TOP_NETLIST)
 
-$(TILE_NETLIST): $(TILE_RTL) flow/constraints/vsc_tile.sdc tools/synth.tcl
+# synthesis runs again when the content of its inputs changes, not their dates
+STAMP = python3 flow/scripts/stamp.py
+.PHONY: FORCE
+$(BUILD)/stamps/vsc_tile.synth: FORCE
+	@$(STAMP) $@ $(TILE_RTL) flow/constraints/vsc_tile.sdc tools/synth.tcl --value '$(SYNTH_ENV)'
+$(BUILD)/stamps/vsc_top.synth: FORCE
+	@$(STAMP) $@ $(TOP_RTL) flow/constraints/vsc_top.sdc tools/synth.tcl --value '$(SYNTH_ENV)'
+
+$(TILE_NETLIST): $(BUILD)/stamps/vsc_tile.synth
 	mkdir -p $(@D)
 	$(SYNTH_ENV) SYNTH_TOP=vsc_tile SYNTH_OUT=$(@D) SYNTH_BLACKBOXES= SYNTH_RESETS=west_ctl_rst_n \
 	  SYNTH_FILES="$(TILE_RTL)" SYNTH_SDC=flow/constraints/vsc_tile.sdc \
 	  $(GATESYN) tools/synth.tcl >$(@D)/synth.log 2>&1 || (tail -n 20 $(@D)/synth.log; exit 1)
 
 # the top keeps the hardened tile as a box
-$(TOP_NETLIST): $(TOP_RTL) flow/constraints/vsc_top.sdc tools/synth.tcl
+$(TOP_NETLIST): $(BUILD)/stamps/vsc_top.synth
 	mkdir -p $(@D)
 	$(SYNTH_ENV) SYNTH_TOP=vsc_top SYNTH_OUT=$(@D) SYNTH_BLACKBOXES=vsc_tile SYNTH_RESETS="rst_n ahb_hresetn" \
 	  SYNTH_FILES="$(TOP_RTL)" SYNTH_SDC=flow/constraints/vsc_top.sdc \
@@ -152,14 +162,15 @@ sim:
 # layout of both levels from the synthesized netlists
 .PHONY: layout
 layout: $(TILE_NETLIST) $(TOP_NETLIST)
-	$(MAKE) -f flow/Makefile OPENROAD_EXE=$(shell command -v $(LAYPNR))
+	$(MAKE) -f flow/Makefile OPENROAD_EXE=$(shell command -v $(LAYPNR)) NUM_CORES=$(THREADS)
 
 TOP_EQ_WALL_S ?= 600
 
-# CI's step: the tile must prove equal after synthesis and after placement, where CI's layout ends; the
-# top's proof has not closed yet and stands in signoff/pending
+# CI's step: the tile must prove equal after synthesis and after routing, its last netlist; the top's
+# proof has not closed yet and stands in signoff/pending
+TILE_ROUTED_DB = $(BUILD)/flow/vsc_tile/results/ihp-sg13g2/vsc_tile/base/6_final.odb
 equivalence:
 	$(MAKE) eqcheck-tile
-	$(MAKE) eqcheck-tile-placed
+	$(MAKE) eqcheck-tile-placed TILE_PLACED_DB=$(abspath $(TILE_ROUTED_DB)) EQ_PLACED=$(abspath $(BUILD))/eq_routed/vsc_tile
 	$(MAKE) eqcheck-top EQ_WALL_S=$(TOP_EQ_WALL_S) || { grep -q '^equivalence_vsc_top ' signoff/pending && echo "equivalence_vsc_top: no proof, listed in signoff/pending"; }
 
