@@ -4,10 +4,12 @@ Tile closure tries
 Run ``tile_signoff_first`` left the routed tile of run ``tile_corridor`` with four
 sign-off misses: setup -0.482 ns (``u_read_window.fill_q`` to ``window_q``), hold
 -0.075 ns on the station inputs, 242 ps of clock-pin slew at typical, and three ports
-without a buffer. Thirteen layouts from the same netlist and one engineering change on the routed
-database tried to close them. None was better than ``tile_corridor`` at routing or
-sign-off, so the tile layout and its flow
-settings stay as they were, and the misses stay in ``signoff/pending``.
+without a buffer. Fifteen layouts from the same netlist and one engineering change on the routed database
+tried to close them. One, ``tile_late_derate`` (D1 below), came out better than
+``tile_corridor`` at sign-off and is now the tile's layout: its repair after routing
+derates late data by 1.06. It still misses setup by 0.497 ns on the same path, and hold,
+clock-pin slew and two port buffers less badly, so the misses stay in
+``signoff/pending``.
 
 Causes found
 ------------
@@ -51,6 +53,10 @@ T5     T4 with E2                                       -0.75, +0.10    hold -0.
 R1     repair after routing on rules with 1.12 times    --              -0.41 (at 1.12)  -0.491, -0.438
        the capacitance, margins 0.05 and 0.1
 T7     nearer leaves (registers only) and E3            -0.15, +0.10    -0.385, -0.41   --
+D1     repair after routing with late data derated      -0.10, +0.10    -0.059, +0.011  -0.497, -0.039
+       by 1.06                                                          (derated)
+D2     the same at 1.12, hold margin 0.08               --              -0.516, -0.059  stopped
+       (from D1's global route)                                         (derated)
 =====  ===============================================  ==============  ==============  ===============
 
 T1's figures are not valid. Its leaf script treated a clock buffer as a register and hung
@@ -88,6 +94,29 @@ passed the electrical check but read setup -2.615 ns on the station inputs behin
 buffers, -0.836 ns on ``fill_q`` to ``window_q``, hold -0.074 ns and 275 ps of clock-pin
 slew. The buffers were placed after the repair, which therefore never saw them, and the
 repair's own estimates of changed nets were far from the extractor's. It was not kept.
+
+Late data derated in the repair
+-------------------------------
+
+Since the repair's extraction is the faster one, D1 kept every setting of
+``tile_corridor`` and only derated late data by 1.06 in the repair after routing, so that
+long paths are repaired further in proportion to their delay. Sign-off then read:
+
+================================  ========================  ========================
+figure                            ``tile_corridor``         D1 (``tile_late_derate``)
+================================  ========================  ========================
+setup, slow corner                -0.482 ns, 169 ends,      -0.497 ns, 56 ends,
+                                  -29.09 ns in all          -5.92 ns in all
+hold, fast corner                 -0.075 ns, 117 ends       -0.039 ns, 23 ends
+removal, fast corner              -0.033 ns                 -0.036 ns
+clock-pin slew at typical         242 ps, 29 pins           228 ps, 34 pins
+ports without a buffer            3                         2
+================================  ========================  ========================
+
+The worst path is still ``u_read_window.fill_q[2][8]`` to ``window_q``, where inverters and
+buffers of drive 2 carry 190 to 280 fF across the channels. At 1.12 (D2) the repair could
+not meet the derated setup and hold together and ended 0.5 ns short of both, so it was
+stopped.
 
 Not done
 --------

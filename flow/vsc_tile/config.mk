@@ -93,4 +93,8 @@ export CORRIDOR_ADJUSTMENT = 0.15
 # of sign-off's RC corners, left the repair worse off than none
 export ROUTED_SETUP_MARGIN = 0.0
 export ROUTED_HOLD_MARGIN = 0.03
+# sign-off's extractor reads the channel paths about 0.33 ns slower than the flow's; a late
+# data derate of 1.06 in the repair took the sign-off setup misses from 169 ends to 56 and
+# the hold misses from 117 to 23, where 1.12 left the repair short of both
+export ROUTED_LATE_DERATE = 1.06
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
