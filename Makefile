@@ -56,8 +56,9 @@ test ci:
 scan-sim-placed:
 	$(MAKE) scan-sim SCAN_DB=$(BUILD)/flow/vsc_tile/results/ihp-sg13g2/vsc_tile/base/3_place.odb
 
+# the routed tile's netlist as the flow writes it, without the antenna diodes and fill
 scan-sim-routed:
-	$(MAKE) scan-sim SCAN_DB=$(BUILD)/flow/vsc_tile/results/ihp-sg13g2/vsc_tile/base/6_final.odb SCAN_BUILD=$(BUILD)/scan_routed
+	$(MAKE) scan-sim SCAN_NETLIST=$(BUILD)/flow/vsc_tile/results/ihp-sg13g2/vsc_tile/base/6_final.v SCAN_BUILD=$(BUILD)/scan_routed
 
 # the top's chains on its placed netlist, in a work folder of its own
 scan-sim-top-placed: $(BUILD)/scan_top/placed/vsc_top.v
