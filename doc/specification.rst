@@ -452,9 +452,10 @@ Scan
 Full scan in both domains with the kit's scan flop. Four chains run through the four
 tiles in series (``scan_in[3:0]`` into tile 0) and return westward through each tile's
 feedthrough to ``scan_out[3:0]``, with a lockup latch at each tile's chain outputs.
-``scan_in[7:4]`` and ``scan_out[7:4]`` carry the top's own chains, one of them for the
-``hclk`` registers alone; no chain mixes the two clocks, and none ends on a
-synchronizer's first stage.
+``scan_in[7:4]`` and ``scan_out[7:4]`` carry the top's own chains, three on ``clk``
+(chains 4 to 6) and chain 7 for the ``hclk`` registers alone, each ending in a lockup
+latch and gated by ``scan_mode`` at its pin like ``scan_out[3:0]``; no chain mixes the two
+clocks, and none ends on a synchronizer's first stage.
 
 Floorplan
 ---------

@@ -260,9 +260,9 @@ that run gave the same value on every output port of ``vsc_top`` at every ``clk`
 Equivalence
 -----------
 
-The equivalence checker proves the tile's synthesized and placed netlists and the top's
+The equivalence checker proves the tile's synthesized and routed netlists and the top's
 synthesized netlist equal to the RTL, with scan enable and scan mode held at 0. The
-placed tile is the last netlist of the layout in CI and carries the stitched scan chains.
+routed tile is the last netlist of the layout in CI and carries the stitched scan chains.
 Its chain outputs are tied to 0 in the RTL, so they are left out of the comparison on
 both sides, and the chains are checked by the scan shift simulation below. The top's
 proof has not closed yet. The jobs and their results are described in
@@ -328,8 +328,33 @@ each other's outputs and the rest in the shifted bits.
 
 The simulation has no delays, so hold across the lockup latch and between tiles is left to
 the timing checks. The captured value is checked for the 133 known flops only, and flops
-behind a clock gate keep their value in the capture cycle whatever their enable. The top's
-chains and the path through four tiles at the top are not simulated.
+behind a clock gate keep their value in the capture cycle whatever their enable.
+
+``make scan-sim-routed`` runs the same check on the routed tile (``6_final.odb``). At the
+top, ``make scan-sim-top`` flushes all eight chains of the routed top with the routed
+tile's netlist read under each tile instance: the four through the tiles in series and
+the top's own chains 4 to 7, which the layout stitches by location after the first global
+placement (``flow/scripts/top_scan_stitch.tcl``). Each of the top's chains ends in a lockup
+latch and an AND gate with ``scan_mode`` before its ``scan_out`` pin. The testbench
+(``tests/scan/scan_top_tb.sv``) drives ``hclk`` with ``clk`` and holds both resets, checks
+that every flop is on a chain, that each chain ends at its own pin with one clock, and
+that ``scan_out`` is 0 once ``scan_mode`` falls, and then shifts, captures and shifts as
+the tile's check does. On the routed top of run ``top_scan_chains``:
+
+=====  ======  =====  ============
+chain  clock   flops  lockup latches
+=====  ======  =====  ============
+0-2    clk     2,520  4
+3      clk     2,524  4
+4-6    clk     1,864  1
+7      hclk    597    1
+=====  ======  =====  ============
+
+48,296 shifted bits and 66 known captures were compared, and 8,002 of the 16,273 flops
+changed in the capture. ``make scan-sim-top-broken`` crosses chains 4 and 5 in a copy of
+the netlist and passes only if the check fails on it. At the top, the captures are known
+only for ``beam_data`` and two constants, so the through-tile and ``hclk`` chains get no
+per-bit capture check, and ``hclk`` runs in step with ``clk`` without delays.
 
 Four-state reset check
 ----------------------

@@ -56,7 +56,7 @@ name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
 
 [[macro]]
 name = "vsc_tile"
-report = "build/signoff/tile_decks/report.json"
+report = "build/signoff/vsc_tile/report.json"
 lef = "$tile_views/vsc_tile.lef"
 gds = "build/flow/vsc_tile/results/ihp-sg13g2/vsc_tile/base/6_final.gds"
 lib = { slow = "$tile_views/vsc_tile_slow.lib", typical = "$tile_views/vsc_tile_typ.lib", fast = "$tile_views/vsc_tile_fast.lib" }
@@ -109,6 +109,11 @@ reason = "scan flops, chain stitching and the lockup latches at the chain output
 # the kit's extra rules take over an hour on a die of this size and run on one core
 [decks]
 extra_rules = false
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "a lockup latch at the end of each of the top's own chains, open while its clock is low, holds the last bit through the high phase for the tester"
 
 [[allow]]
 what = "unread_input"
