@@ -53,6 +53,14 @@ The tile's width is fixed by the SRAM, the logic column and the corridor. At thi
 the southern part's minimum of 75.6 um sets the height, and the utilization lies at the
 lower end of its band. A larger netlist makes the southern part taller.
 
+The clock tree, the hold delay cells of the station inputs and the repairs add 5 points by
+the end of the flow. On the routed tile of run ``tile_late_derate``, ``check_floorplan.py``
+(fill cells left out) measures 312,256 um2 of cells, 65.3% of the free core area, above the
+band. At 62% on that area the free core would need 503,640 um2, 25,500 um2 more, which is
+seven more rows (26.46 um) at the same width: a die of 1,014.72 x 1,065.96 um, and a top die
+about 1,100 um tall. The outline was left as it is for this pass (``tile_utilization`` in
+``signoff/pending``).
+
 Keep-outs and placement
 ~~~~~~~~~~~~~~~~~~~~~~~
 

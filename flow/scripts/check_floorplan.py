@@ -139,12 +139,12 @@ def overlaps(box, other, gap=0.0):
             and box[1] < other[3] + gap - TINY and other[1] < box[3] + gap - TINY)
 
 
-def cell_boxes(components, sizes, classes):
+def cell_boxes(components, sizes, classes, fillers=()):
     cells = []
     area = 0.0
     for name, component in components.items():
         master = component[0]
-        if classes.get(master) == "BLOCK" or master not in sizes:
+        if classes.get(master) == "BLOCK" or master not in sizes or master in fillers:
             continue
         box = macro_box(component, sizes)
         cells.append((name, master, box))
@@ -218,7 +218,8 @@ def check_tile(check, settings, die, components, pins, straps, sizes, classes):
     check.expect(core[3] - core[1] >= stack + float(settings["PLAN_SOUTH_MIN"]) - TINY,
                  "no room for the southern part under the stack")
 
-    cells, cell_area = cell_boxes(components, sizes, classes)
+    # fill cells of a routed layout hold no logic and count as free
+    cells, cell_area = cell_boxes(components, sizes, classes, settings.get("FILL_CELLS", "").split())
     free = (core[2] - core[0]) * (core[3] - core[1]) - 6 * sram_w * sram_h
     utilization = cell_area / free
     target = float(settings["PLAN_UTILIZATION"])

@@ -109,7 +109,11 @@ export METAL2_ADJUSTMENT = 0.2
 export METAL3_ADJUSTMENT = 0.2
 export METAL4_ADJUSTMENT = 0.05
 export ANTENNA_DIODE = sg13g2_antennanp
-export ROUTED_SETUP_MARGIN = 0.0
+# sign-off's extractor reads long wires slower than the repair's: a setup margin of 0.2 ns
+# after routing left the motor inputs 0.089 ns short on 2 ends, where none left them 0.188 ns
+# short on 11; a capacitance margin of 15% in every repair, or late data derated by 1.06,
+# took the reset synchronizer's paths 0.9 to 2.1 ns short
+export ROUTED_SETUP_MARGIN = 0.2
 export ROUTED_HOLD_MARGIN = 0.03
 
 # finish, with the tiles' own gds merged in; decap cells break the kit's Metal1 rules
