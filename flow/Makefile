@@ -15,7 +15,7 @@ TOP_NETLIST ?= $(PROJECT_DIR)/build/vsc_top/synth/vsc_top.v
 export TILE_NETLIST TOP_NETLIST
 
 .PHONY: all tile tile-layout tile-cts tile-grt tile-route tile-finish top top-layout top-cts top-grt top-route \
-        top-finish top-clock tile-abstract top-abstract repair images top-image check clean
+        top-finish top-clock tile-abstract top-abstract repair images tile-image top-image check clean
 all: routed images check
 
 # both levels to the gds and the hand-off views. Each stage runs again when the content of its
@@ -175,7 +175,12 @@ images:
 	$(call draw,vsc_tile,700,)
 	$(call draw,vsc_top,1600,$(FLOW_BUILD)/vsc_tile/vsc_tile.lef)
 
-# the routed top, from the def that sign-off reads
+# the routed levels, from the defs that sign-off reads
+tile-image:
+	QT_QPA_PLATFORM=offscreen DEF=$(call RESULTS,vsc_tile)/6_final.def IMAGE=$(FLOW_BUILD)/vsc_tile_routed.full.png \
+	  IMAGE_WIDTH=700 BLOCK_LEFS="" openroad -no_init -exit $(PROJECT_DIR)/flow/scripts/save_image.tcl
+	convert $(FLOW_BUILD)/vsc_tile_routed.full.png -colors 32 PNG8:$(FLOW_BUILD)/vsc_tile_routed.png
+
 top-image:
 	QT_QPA_PLATFORM=offscreen DEF=$(call RESULTS,vsc_top)/6_final.def IMAGE=$(FLOW_BUILD)/vsc_top_routed.full.png \
 	  IMAGE_WIDTH=2400 BLOCK_LEFS="$(FLOW_BUILD)/vsc_tile/vsc_tile.lef" openroad -no_init -exit $(PROJECT_DIR)/flow/scripts/save_image.tcl

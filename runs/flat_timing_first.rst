@@ -116,6 +116,41 @@ layout:
 A tile SPEF cut inside a net stopped the session with a syntax error, and one cut between
 nets left 23,668 drivers without parasitics.
 
+On the final layouts
+--------------------
+
+The same target on the layouts of runs ``tile_late_derate`` and ``top_scan_chains`` read 13
+misses of 33 rows:
+
+==========================================  ==========  ================  ===============
+figure                                      limit       slow              fast
+==========================================  ==========  ================  ===============
+setup slack, ``func``                       0           -0.167 ns         +1.801 ns
+hold slack, both modes                      0           +0.184 ns         +0.029 ns
+insertion, ``clk`` to any flop or SRAM      5.1 ns      4.132 ns          1.690 ns
+window of the five site means               0.2 ns      0.046 ns          0.016 ns
+top region flops from their mean            0.15 ns     0.142 ns          0.046 ns
+tile flops from their mean                  0.15 ns     0.285 ns (48      0.114 ns
+                                                        over per tile)
+skew between any two sinks                  0.8 ns      0.584 ns          0.249 ns
+SRAM lead, top region                       0.1-0.3 ns  0.180-0.242 ns    0.056-0.104 ns
+SRAM lead, tiles                            0.1-0.3 ns  0.181-0.347 ns    0.075-0.144 ns
+setup, tile to next tile eastward           0           -0.010, -0.030,   +2.020 ns or
+                                                        -0.002 ns         more
+==========================================  ==========  ================  ===============
+
+::
+
+    setup: slack -0.1674 from u_tile_3/u_read_window.fill_q[2][8]$_DFF_P_/Q to u_tile_3/u_read_window.window_q[42]$_DFFE_PP_/D
+    cross: setup u_tile_1 u_tile_2 slack -0.0304 from u_tile_1/u_stations.east_ctl_rst_n$_DFF_PP0_/Q to u_tile_2/u_stations.east_ctl_rst_n$_DFF_PP0_/D
+
+The eastward misses are the control reset's station chain: each tile's station input
+carries the delay cells that its removal and hold need (about 1.5 ns at the slow corner),
+and with the channel's wire it takes 10 to 30 ps more than the two tiles' port budgets.
+Hold between the sites passes in all four (DR-15), the worst being the top's own port at
+the fast corner, +0.029 ns. The flops that lie furthest from their tile's mean fell from
+140 to 48 a tile with the tile of ``tile_late_derate``.
+
 Not checked
 -----------
 

@@ -12,10 +12,17 @@ tile_corridor        GDS            +0.01     0.0       +0.02      0         0  
 top_clock_spine      GDS            +0.140    0.0       +0.082     9         0      top 720,634 um2
 tile_signoff_first   sign-off       -0.482    -29.09    -0.075     0         0      312,579 um2
 top_signoff_first    sign-off       +0.139    0.0       +0.052     --        0      726,930 um2
+tile_late_derate     GDS            -0.04     -0.05     --         18        0      307,915 um2
+top_scan_chains      GDS            +0.18     0.0       --         5         0      top 723,458 um2
+tile_signoff_second  sign-off       -0.497    -5.92     -0.039     --        0      312,256 um2
+top_signoff_second   sign-off       TOPSIGNOFF
 ===================  =============  ========  ========  =========  ========  =====  ===========
 
 Slacks are those of the repair after the clock tree, on placement parasitics, at both
 corners, except for a run that reached the GDS, whose slacks are the final report's on
 extracted wires. Overflow is the global router's total congestion, and DRC the detailed
 router's count. Cell area is the placer's movable area after the tree, SRAMs aside. Sign-off
-reads tile_corridor at -0.48 ns of setup and -0.075 ns of hold, on its own RC corners.
+reads tile_corridor at -0.48 ns of setup and -0.075 ns of hold, on its own RC corners. The
+tries that led from tile_corridor to tile_late_derate are in tile_closure_tries, the top's
+scan chains and its layouts with the new tile in top_scan_chains, and flat timing of both
+levels in flat_timing_first.

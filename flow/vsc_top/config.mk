@@ -109,11 +109,14 @@ export METAL2_ADJUSTMENT = 0.2
 export METAL3_ADJUSTMENT = 0.2
 export METAL4_ADJUSTMENT = 0.05
 export ANTENNA_DIODE = sg13g2_antennanp
-# sign-off's extractor reads long wires slower than the repair's: a setup margin of 0.2 ns
-# after routing left the motor inputs 0.089 ns short on 2 ends, where none left them 0.188 ns
-# short on 11; a capacitance margin of 15% in every repair, or late data derated by 1.06,
-# took the reset synchronizer's paths 0.9 to 2.1 ns short
-export ROUTED_SETUP_MARGIN = 0.2
+# sign-off's extractor reads long wires slower than the repair's. After routing, a setup margin
+# of 0.2 ns left the motor inputs 0.089 ns short on 2 ends, where none left them 0.188 ns short
+# on 11, and an sram output drove 66.5 fF against 64; 0.3 ns with 30% of the slew and 25% of
+# the capacitance limits in hand met setup and left that output at 65.5 fF. The same margins
+# in every repair, or late data derated by 1.06, took the reset synchronizer's paths 0.9 to
+# 2.1 ns short
+export ROUTED_SETUP_MARGIN = 0.3
+export ROUTED_DESIGN_ARGS = -slew_margin 30 -cap_margin 25
 export ROUTED_HOLD_MARGIN = 0.03
 
 # finish, with the tiles' own gds merged in; decap cells break the kit's Metal1 rules
