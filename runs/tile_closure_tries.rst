@@ -42,6 +42,7 @@ E2     estimates at 1.12 and 0.88 times the             -0.16, +0.08    -0.32, h
        capacitance per corner                                           -0.47 routed
 E3     every port keeps a buffer (repair setting)       -0.10, +0.10    -0.49, -0.41    -0.719, -0.451
 V1     E1, E2 and E3                                    -2.02, +0.05    stopped         --
+V2     V1, with the layout tool aiming at sign-off      -19.5, +0.10    stopped         --
 C1     E2, E3, clock tree evened out after routing      -0.33, +0.07    -0.19, -0.53    stopped
 T1     E2, registers moved to nearer leaves, port       +0.03, +0.13    +1.10, +0.11    +0.708, +0.094
        buffers fixed                                                                    (not valid)
