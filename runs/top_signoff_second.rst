@@ -33,15 +33,27 @@ setup slack, slow corner          0           +0.005 ns
 hold slack, fast corner           0           +0.016 ns
 SRAM output load                  64 fF       65.5 fF (one pin)
 static IR drop                    1.0%        0.19% (VDD), 0.09% (VSS)
-DRC                               clean       not finished
+DRC                               clean       24,576 markers, tile checked inside
 ================================  ==========  ===========================
 
-The DRC (main rules, run on the top with the tiles and SRAMs as black boxes) had not
-finished 90 minutes after it started, with the two halves of the deck at the contact and
-Metal1 rules, when this record was written. It is not counted as passed. On the previous
-top layout the main rules passed in 21 minutes (``top_signoff_first``); this run shared
-the machine with the tile's whole run and a clean CI run.
+The DRC (main rules) failed after 104 minutes:
+
+::
+
+    FAIL  drc          3 of 4 items passed, 6258 s
+      fail rule/metal1_pin_Offgrid: 24576 of '3.1 metal1_pin_Offgrid: metal1_pin layer is Offgrid
+           (All features are on a drawing grid of 5 nm)' at (5357.57, 980.78) in vsc_top, ...
+    OPEN  levels       0 of 1 items passed
+      fail vsc_tile: no run of its own has judged this GDS
+
+The first marker lies inside ``u_tile_3`` (origin 4,466.40, 30.24 um), over its top SRAM
+pair, where the top has no cell of its own. When this run started, the tile's report on
+disk had judged the tile's previous GDS, so sign-off checked the tile inside instead of
+taking it as a black box, as its ``levels`` line says; that is the same cause as the LVS
+error above. The DRC was not run again with the tile's new report before landing, so it
+stands as a miss (``vsc_top:drc`` in ``signoff/pending``). On the previous top layout, with
+the tile as a black box, the main rules passed in 21 minutes (``top_signoff_first``).
 
 The structure check passed with the top's own chains stitched (7 of 7), crossings passed
 with chain 7 on ``hclk``, and the tile outputs that drove 311 fF in ``top_signoff_first``
-now pass. Open rows: electrical, levels and record, in ``signoff/pending``.
+now pass. Open rows: drc, electrical, levels and record, in ``signoff/pending``.
