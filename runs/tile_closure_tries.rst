@@ -51,7 +51,7 @@ T3b    T1 mended                                        -0.75, +0.06    stopped 
 T4     nearer leaves and leaf buffers moved, E3,        -0.46, +0.01    -0.33, -0.03    --
        nominal estimates
 T5     T4 with E2                                       -0.75, +0.10    hold -0.52      stopped
-R1     repair after routing on rules with 1.12 times    --              -0.41 (at 1.12)  -0.491, -0.438
+R1     repair after routing on rules with 1.12 times    --              -0.41 at 1.12   -0.491, -0.438
        the capacitance, margins 0.05 and 0.1
 T7     nearer leaves (registers only) and E3            -0.15, +0.10    -0.385, -0.41   --
 D1     repair after routing with late data derated      -0.10, +0.10    -0.059, +0.011  -0.497, -0.039
