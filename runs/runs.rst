@@ -15,7 +15,7 @@ top_signoff_first    sign-off       +0.139    0.0       +0.052     --        0  
 tile_late_derate     GDS            -0.04     -0.05     --         18        0      307,915 um2
 top_scan_chains      GDS            +0.18     0.0       --         5         0      top 723,458 um2
 tile_signoff_second  sign-off       -0.497    -5.92     -0.039     --        0      312,256 um2
-top_signoff_second   sign-off       +0.005    0.0       +0.016     --        24576  --
+top_signoff_second   sign-off       +0.005    0.0       +0.016     --        0      --
 ===================  =============  ========  ========  =========  ========  =====  ===========
 
 Slacks are those of the repair after the clock tree, on placement parasitics, at both

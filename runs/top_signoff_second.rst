@@ -33,7 +33,7 @@ setup slack, slow corner          0           +0.005 ns
 hold slack, fast corner           0           +0.016 ns
 SRAM output load                  64 fF       65.5 fF (one pin)
 static IR drop                    1.0%        0.19% (VDD), 0.09% (VSS)
-DRC                               clean       24,576 markers, tile checked inside
+DRC (main rules)                  clean       clean on the second try
 ================================  ==========  ===========================
 
 The DRC (main rules) failed after 104 minutes:
@@ -50,10 +50,19 @@ The first marker lies inside ``u_tile_3`` (origin 4,466.40, 30.24 um), over its 
 pair, where the top has no cell of its own. When this run started, the tile's report on
 disk had judged the tile's previous GDS, so sign-off checked the tile inside instead of
 taking it as a black box, as its ``levels`` line says; that is the same cause as the LVS
-error above. The DRC was not run again with the tile's new report before landing, so it
-stands as a miss (``vsc_top:drc`` in ``signoff/pending``). On the previous top layout, with
-the tile as a black box, the main rules passed in 21 minutes (``top_signoff_first``).
+error above. With the tile's new report in place, ``signoff run signoff/vsc_top.toml --only drc`` took
+the tile as a black box again, and every rule passed in 17 minutes:
+
+::
+
+    FAIL  drc          3 of 4 items passed, 1029 s
+      fail pending/*: nothing fails under the pending row vsc_top:drc: remove the row
+      note: black boxes, not checked inside: vsc_tile (passed in build/signoff/vsc_tile/report.json)
+      note: the kit's extra rules were not run: decks.extra_rules is false in a design of over 10,000 cells
+
+The only failure was the pending row written for the first result, which has since been
+removed. The kit's extra rules and density were not run on the top.
 
 The structure check passed with the top's own chains stitched (7 of 7), crossings passed
 with chain 7 on ``hclk``, and the tile outputs that drove 311 fF in ``top_signoff_first``
-now pass. Open rows: drc, electrical, levels and record, in ``signoff/pending``.
+now pass. Open rows: electrical, levels and record, in ``signoff/pending``.
