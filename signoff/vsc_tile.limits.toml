@@ -23,3 +23,9 @@ name = "*"
 modes = ["shift"]
 period_ns = 40.0
 uncertainty_ns = [0.05, 0.2]
+
+# outline fixed at RTL freeze: the routed tile's cells at 62% (60 to 64%) of the core area outside the SRAMs
+[[goal]]
+figure = "die_area_um2"
+min = 1065000
+max = 1100000

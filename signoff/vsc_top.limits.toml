@@ -88,3 +88,15 @@ max = 32
 figure = "round_trip_spread"
 value = "bench_round_trip_max_cycles - bench_round_trip_min_cycles"
 max = 0
+
+# outline fixed at RTL freeze: four tiles at their outline, the channels, the clock strip and the top region
+[[goal]]
+figure = "die_area_um2"
+max = 6300000
+
+# a rectangle about three times as long as tall
+[[goal]]
+figure = "die_aspect"
+value = "die_width_um / die_height_um"
+min = 2.5
+max = 3.5
