@@ -9,7 +9,7 @@ SIGNOFF ?= signoff
 JOBS ?= 4
 PYTHON ?= python3
 
-.PHONY: all test ci handoff scan-sim-placed scan-sim-routed scan-sim-top-placed model model-selftest cases bench early layout-checks equivalence scan-sim xcheck signoff clean
+.PHONY: all test ci handoff scan-sim-placed scan-sim-routed scan-sim-top-placed model model-selftest cases bench early layout-checks equivalence scan-sim xcheck signoff signoff-verdicts clean
 
 all: synth layout
 
@@ -24,9 +24,12 @@ model-selftest:
 cases:
 	$(PYTHON) -m model.gen_cases
 
-# function: lock, design description, every bench run, coverage, mutants and the goals on the rtl
+# function: lock, design description, every bench run, coverage and mutants, with the placement
+# of the layouts just routed, so that the outline goals of both levels are measured
 bench:
-	$(SIGNOFF) run signoff/vsc_top.toml --only lock,design,bench,coverage,mutants,goals -j $(JOBS) --out $(BUILD)/signoff/bench
+	$(SIGNOFF) run signoff/vsc_top.toml --only lock,design,bench,coverage,mutants,placement,goals -j $(JOBS) \
+	  --out $(BUILD)/signoff/bench
+	$(SIGNOFF) run signoff/vsc_tile.toml --only lock,placement,goals -j $(JOBS) --out $(BUILD)/signoff/bench_tile
 
 # constraints of both levels against their limits, on the placed layouts
 PLACED = $(BUILD)/flow/$(1)/results/ihp-sg13g2/$(1)/base/3_place.odb.def
@@ -43,7 +46,7 @@ layout-checks:
 
 # what CI runs on every landing: both levels to the gds, then the checks on the routed
 # layouts; the steps stop at the first failure and the last line counts them
-CI_STEPS = model-selftest bench layout early layout-checks scan-sim-routed scan-sim-top xcheck equivalence \
+CI_STEPS = model-selftest layout bench early layout-checks scan-sim-routed scan-sim-top xcheck equivalence \
            flat-timing
 test ci:
 	@passed=0; \
@@ -89,16 +92,31 @@ handoff: layout
 
 # every level from the committed files, the sign-off command on the tile and then the top, and
 # the project's own checks; a level that does not pass does not stop the others, and the target
-# fails at the end if any did
+# fails at the end if any did. The command exits 0 on SIGNOFF OPEN, so each level's verdict is
+# read from its log.
 SIGNOFF_ARGS ?=
 OWN_CHECKS = layout-checks scan-sim-routed scan-sim-top flat-timing xcheck equivalence
+signoff_level = $(SIGNOFF) run signoff/$(1).toml -j $(JOBS) --out $(BUILD)/signoff/$(1) $(SIGNOFF_ARGS) \
+	  >$(BUILD)/signoff/$(1).log 2>&1; tail -n 3 $(BUILD)/signoff/$(1).log
 signoff: handoff
-	@failed=""; \
-	$(SIGNOFF) run signoff/vsc_tile.toml -j $(JOBS) --out $(BUILD)/signoff/vsc_tile $(SIGNOFF_ARGS) || failed="$$failed vsc_tile"; \
-	$(SIGNOFF) run signoff/vsc_top.toml -j $(JOBS) --out $(BUILD)/signoff/vsc_top $(SIGNOFF_ARGS) || failed="$$failed vsc_top"; \
+	@mkdir -p $(BUILD)/signoff; \
+	$(call signoff_level,vsc_tile); \
+	$(call signoff_level,vsc_top); \
+	failed=""; \
+	$(MAKE) --no-print-directory signoff-verdicts || failed="$$failed levels"; \
 	for check in $(OWN_CHECKS); do $(MAKE) $$check || failed="$$failed $$check"; done; \
 	if [ -n "$$failed" ]; then echo "signoff: not passed:$$failed"; exit 1; fi; \
-	echo "signoff: every level and check passed"
+	echo "signoff: both levels SIGNOFF PASS and every own check passed"
+
+# the verdict of each level's last whole run, from its log; a missing log or verdict fails
+signoff-verdicts:
+	@failed=""; \
+	for level in vsc_tile vsc_top; do \
+	  verdict=$$(grep -s '^SIGNOFF [A-Z]* ' $(BUILD)/signoff/$$level.log | tail -n 1); \
+	  echo "$$level: $${verdict:-no verdict in $(BUILD)/signoff/$$level.log}"; \
+	  case "$$verdict" in "SIGNOFF PASS "*) ;; *) failed="$$failed $$level";; esac; \
+	done; \
+	if [ -n "$$failed" ]; then echo "signoff-verdicts: not SIGNOFF PASS:$$failed"; exit 1; fi
 
 clean:
 	rm -rf $(BUILD)/vsc_tile $(BUILD)/vsc_top $(BUILD)/flow $(BUILD)/signoff
