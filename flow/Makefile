@@ -21,6 +21,7 @@ all: routed images check
 # both levels to the gds and the hand-off views. Each stage runs again when the content of its
 # inputs changes: a stamp holds their digest and is rewritten only when that changes
 STAMP = python3 $(PROJECT_DIR)/flow/scripts/stamp.py
+GDS_PYTHON = $(or $(PYTHON_EXE),python3)
 STAMPS = $(FLOW_BUILD)/stamps
 OTHER_LEVEL = $(if $(filter vsc_tile,$(1)),top,tile)
 LEVEL_INPUTS = $(PROJECT_DIR)/flow/$(1)/config.mk $(PROJECT_DIR)/flow/constraints/$(1).sdc \
@@ -101,6 +102,7 @@ tile-route:
 tile-finish:
 	$(call ORFS,vsc_tile) do-finish
 	$(call ORFS,vsc_tile) do-gds
+	$(GDS_PYTHON) $(PROJECT_DIR)/flow/scripts/gds_stable.py $(call RESULTS,vsc_tile)/6_final.gds
 
 # timing views one corner a session: with several loaded, the fast view takes the slow
 # clock-to-output and hides hold at the top. The driving cells come out of the constraints,
@@ -148,6 +150,7 @@ top-route:
 top-finish:
 	$(call ORFS,vsc_top) do-finish
 	$(call ORFS,vsc_top) do-gds
+	$(GDS_PYTHON) $(PROJECT_DIR)/flow/scripts/gds_stable.py $(call RESULTS,vsc_top)/6_final.gds
 
 # arrivals per site and the worst slacks, one corner a session
 TOP_CLOCK_STAGE ?= 4_1_cts
