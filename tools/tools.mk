@@ -103,7 +103,7 @@ comma = ,
 yaml_list = $(subst $(space),$(comma)$(space),$(foreach word,$(1),'$(word)'))
 
 .PHONY: eqcheck eqcheck-tile eqcheck-top
-eqcheck: eqcheck-tile eqcheck-top
+eqcheck: eqcheck-tile equivalence-top
 
 # scan mode is static in use, and its reset mux would otherwise count as a possible pulse on every clear
 eqcheck-tile: $(TILE_NETLIST)
@@ -115,6 +115,7 @@ eqcheck-top: $(TOP_NETLIST)
 	$(call eqcheck_level,vsc_top,$(TOP_RTL),vsc_tile,clk hclk,$(EQ_TOP_JOB))
 
 EQ_TOP_JOB = "constants: {scan_mode: 0}" "control_rule: off" "reset: {rst_n: 0$(comma) ahb_hresetn: 0}" "reset_cycles: 4"
+include tools/equivalence_top.mk
 
 # placed tile, written from the router's database, with scan enable and scan mode held at 0; the
 # chain outputs, which the rtl ties to 0, are taken off both sides, so the lockup latches that drive
@@ -164,13 +165,11 @@ sim:
 layout: $(TILE_NETLIST) $(TOP_NETLIST)
 	$(MAKE) -f flow/Makefile OPENROAD_EXE=$(shell command -v $(LAYPNR)) NUM_CORES=$(THREADS)
 
-TOP_EQ_WALL_S ?= 600
-
-# CI's step: the tile must prove equal after synthesis and after routing, its last netlist; the top's
-# proof has not closed yet and stands in signoff/pending
+# CI's step: the tile must prove equal after synthesis and after routing, its last netlist, and the
+# top is proved after synthesis
 TILE_ROUTED_DB = $(BUILD)/flow/vsc_tile/results/ihp-sg13g2/vsc_tile/base/6_final.odb
 equivalence:
 	$(MAKE) eqcheck-tile
 	$(MAKE) eqcheck-tile-placed TILE_PLACED_DB=$(abspath $(TILE_ROUTED_DB)) EQ_PLACED=$(abspath $(BUILD))/eq_routed/vsc_tile
-	$(MAKE) eqcheck-top EQ_WALL_S=$(TOP_EQ_WALL_S) || { grep -q '^equivalence_vsc_top ' signoff/pending && echo "equivalence_vsc_top: no proof, listed in signoff/pending"; }
+	$(MAKE) equivalence-top
 
