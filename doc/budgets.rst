@@ -130,13 +130,22 @@ which holds when
 
   I\ :sub:`min` + O\ :sub:`min` <= u\ :sub:`h` - s = 0.05 - 0.75 = -0.70 ns
 
-taking no credit for the channel wire. All of it is placed on the input side,
-O\ :sub:`min` = 0 and I\ :sub:`min` = -0.7 ns. The sending register's own clock-to-output
-delay meets the output side. Every station input therefore carries about 0.75 ns of hold
-delay at the fast corner, between the port and the station register, in the logic column
-next to the tile edge. The flow's hold repair inserts it against the -0.7 ns budget at
-both corners. The top's own result input station, which takes tile 0's result bus, needs
-the same delay, and its bus outputs to tile 0 need none.
+taking no credit for the channel wire. The allowance is shared evenly,
+I\ :sub:`min` = O\ :sub:`min` = -0.35 ns. The receiving tile then needs
+d\ :sub:`in` >= t\ :sub:`hold` + 0.05 + 0.35 ns, about 0.4 ns of delay between the port and
+the station register at the fast corner, and the sending tile needs d\ :sub:`out` >= 0.40 ns
+from its station register to the port. A station's output crosses most of the tile on its way
+to the far edge, so the wire and its buffers give much of that delay, and the flow's hold
+repair adds the rest on either side against the budgets at both corners.
+
+Putting the whole allowance on the input side, as the first layouts did, asked for about
+0.75 ns of hold delay at the fast corner on every station input. That is about 1.5 ns at the
+slow corner, on paths that also carry the 3.7 ns setup budget, and the first tile missed both
+by up to 0.5 ns. With the shared allowance neither side needs more than 0.4 ns.
+
+The same split holds at the top's own stations: the result input from tile 0 and the bus
+outputs to tile 0 are timed against the tile's timing views, which carry the tile's budgets,
+and the project's flat timing checks every path between two sites at both corners.
 
 Budgets
 ~~~~~~~
@@ -144,8 +153,8 @@ Budgets
 ================================================================  =====  ========  ========
 ports                                                             dir    max (ns)  min (ns)
 ================================================================  =====  ========  ========
-``west_bw_*``, ``west_sd_*``, ``east_vr_*``, ``west_ctl_rst_n``   in     3.7       -0.7
-``east_bw_*``, ``east_sd_*``, ``west_vr_*``, ``east_ctl_rst_n``   out    3.7       0.0
+``west_bw_*``, ``west_sd_*``, ``east_vr_*``, ``west_ctl_rst_n``   in     3.7       -0.35
+``east_bw_*``, ``east_sd_*``, ``west_vr_*``, ``east_ctl_rst_n``   out    3.7       -0.35
 ``west_ctl_index``                                                in     0.5       0.0
 ``east_ctl_index``                                                out    0.5       0.0
 ================================================================  =====  ========  ========

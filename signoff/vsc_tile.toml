@@ -19,35 +19,35 @@ vars = { MODE = "shift" }
 # port budgets from the mean clock arrival (doc/budgets.rst)
 [[timing.port]]
 name = "west_bw_*"
-input_ns = [-0.7, 3.7]
+input_ns = [-0.35, 3.7]
 
 [[timing.port]]
 name = "west_sd_*"
-input_ns = [-0.7, 3.7]
+input_ns = [-0.35, 3.7]
 
 [[timing.port]]
 name = "east_vr_*"
-input_ns = [-0.7, 3.7]
+input_ns = [-0.35, 3.7]
 
 [[timing.port]]
 name = "west_ctl_rst_n"
-input_ns = [-0.7, 3.7]
+input_ns = [-0.35, 3.7]
 
 [[timing.port]]
 name = "east_bw_*"
-output_ns = [0.0, 3.7]
+output_ns = [-0.35, 3.7]
 
 [[timing.port]]
 name = "east_sd_*"
-output_ns = [0.0, 3.7]
+output_ns = [-0.35, 3.7]
 
 [[timing.port]]
 name = "west_vr_*"
-output_ns = [0.0, 3.7]
+output_ns = [-0.35, 3.7]
 
 [[timing.port]]
 name = "east_ctl_rst_n"
-output_ns = [0.0, 3.7]
+output_ns = [-0.35, 3.7]
 
 [[timing.port]]
 name = "west_ctl_index*"

@@ -41,10 +41,11 @@ set outside [at_mean_arrival clk]
 set station_inputs [get_ports {west_bw_* west_sd_* east_vr_* west_ctl_rst_n}]
 set station_outputs [get_ports {east_bw_* east_sd_* west_vr_* east_ctl_rst_n}]
 set_input_delay {*}$outside -max 3.7 $station_inputs
-# the neighbour's register may be clocked up to 0.75 ns late, so station inputs carry the hold delay
-set_input_delay {*}$outside -min -0.7 $station_inputs
+# the neighbour's register may be clocked up to 0.75 ns late; the sending and the receiving tile
+# each hold half of that, the sender on its wire across the tile to the port
+set_input_delay {*}$outside -min -0.35 $station_inputs
 set_output_delay {*}$outside -max 3.7 $station_outputs
-set_output_delay {*}$outside -min 0.0 $station_outputs
+set_output_delay {*}$outside -min -0.35 $station_outputs
 
 # site index
 set_input_delay {*}$outside -max 0.5 [get_ports west_ctl_index*]
