@@ -471,6 +471,17 @@ The RTL is frozen at commit ``39c1eed`` (averager queues), the last change under
 ``rtl/``. The first full pass through layout and sign-off at both levels called for no
 change to it: every miss it found lies in the layout or the constraints. From the freeze
 on, an RTL change needs a reason from a report, a review finding or a failing test, and
-the commit that makes it names that reason. Coverage of lines and branches is measured
+the commit that makes it names that reason.
+
+One change followed the freeze. The tile's second floorplan puts the choice between slots
+in the southern part and each slot's neighbor select in its own channel, so that a channel
+sends out 32 selected bits rather than its 128 read bits. Synthesis had merged the two
+choices into one multiplexer that takes bytes of two slots at once, so the bytes that the
+neighbor select picks (``neighbor`` in ``vsc_read_window``) now carry a ``keep`` attribute.
+The logic and its timing in cycles are unchanged: the equivalence check proves the tile's
+netlist equal to the RTL with the attribute, and the testbench runs unchanged. Placed without
+it, the tile's channels sent 347 nets across one corridor stretch (runs/tile_floorplan.rst).
+
+Coverage of lines and branches is measured
 in CI on every landing by the sign-off command's coverage check, at 90% or more each, and
 no line or branch is excluded.

@@ -79,7 +79,8 @@ module vsc_read_window (
 
   logic [2:0][1:0][63:0]     read_q;
   logic [2:0]                next_position;
-  logic [2:0][1:0][1:0][7:0] neighbor;
+  // kept apart from the slot select, so that each slot's channel sends out only its own 32 bits
+  (* keep *) logic [2:0][1:0][1:0][7:0] neighbor;
   logic [1:0][1:0][1:0][7:0] sample;
   logic                      write_near;
   logic                      write_far;
