@@ -91,28 +91,18 @@ scan   both   11      scan_en, scan_mode, scan_rst_n, 4 chains out, 4 back
 Tracks
 ------
 
-Every bus crosses the tile on Metal5 over the SRAM stack, between the Metal5 straps of the
-SRAMs' grid (:doc:`floorplan`). Each west pin lies on the same track as its east partner,
-so the 20.16 um channel between two tiles holds straight wires, and the top's stations
-meet ``u_tile_0``'s west pins on the same tracks. The partner of ``west_scan_in[n]`` is
+Every bus crosses the tile on Metal5 through the southern part, where the stations stand
+(:doc:`floorplan`). Each west pin lies on the same track as its east partner, so the
+10.08 um channel between two tiles holds straight wires, and the top's stations meet
+``u_tile_0``'s west pins on the same tracks. The partner of ``west_scan_in[n]`` is
 ``east_scan_out[n]``; every other west pin pairs with the east pin of the same name.
 
-Pins are 0.84 um apart (every other Metal5 track), 1.0 x 0.2 um, and stay at least one
-pin pitch from a strap. A bus fills the free bands over the SRAMs from the north edge
-down, in the field order of the table in section Fields and in rising bit order, and the
-next bus starts in a fresh band. Distances are measured down from the tile's north edge,
-which the SRAM stack keeps fixed whatever the tile's height.
-
-=====  ======  ============================================  ====================
-bus    pins    bands (um below the north edge)               over
-=====  ======  ============================================  ====================
-bw     82      4.62-23.94, 32.76-52.08, 60.48-80.64,         ``u_beam_s0_odd``
-               88.62-95.34
-sd     50      199.08-218.40, 226.80-246.96, 254.94          ``u_beam_s0_even``
-vr     73      283.08-302.40, 325.50-344.82, 353.22-373.38   ``u_beam_s0_even``,
-                                                             ``u_beam_s1_odd``
-ctl    3       381.36-383.04                                 ``u_beam_s1_odd``
-scan   11      409.50-417.90                                 ``u_beam_s1_odd``
-=====  ======  ============================================  ====================
+Pins are 1.0 x 0.2 um, one on each Metal5 track (0.42 um apart). The core grid joins the
+cells' Metal1 rails to TopMetal1 through via stacks at every row edge, so each row of
+3.78 um takes six pins, from 0.84 to 2.94 um above its lower edge, and none within
+0.42 um of a rail. The buses fill the rows from the second row under the stack's halo
+downward, in the field order of the table in section Fields and in rising bit order, and
+each bus starts in a fresh row. The 219 pins a side take 38 rows (143.6 um). With the halo,
+the first row and the clock pin's rows the southern part is at least 170.1 um tall.
 
 ``clk`` is on Metal4 in the middle of the south edge, on the nearest Metal4 track.

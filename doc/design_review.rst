@@ -6,7 +6,8 @@ the requirements and the plan. They worked concrete cases through it and reporte
 faults that they could show. The table keeps each failing case, its severity, the fix
 now in :doc:`specification` (or the reason for none) and the test or run that covers it.
 DR rows come from the review of the architecture plan, IR rows from a second reading of
-that plan, and SR rows from the review of this specification.
+that plan, SR rows from the review of this specification, and FR rows from the review of
+the tile's second floorplan, which dropped the logic column.
 
 Review of the plan
 ------------------
@@ -267,3 +268,58 @@ tile, clamping of out-of-range settings, address wrap, gaps beyond 80 degrees, f
 started or restarted without ``beam_first``, a commit in the same write as ENABLE or
 FRESH, a W1C against a set, a commit taken at a sweep start, when a sweep ends, the
 scheduler's cycles per row, and the tilt tables' contents after reset.
+
+Review of the second tile floorplan
+-----------------------------------
+
+The floorplan without the logic column (two corridors beside the SRAM stack, all logic
+but the channels' in a southern part, bus pins there, the station hold allowance split
+between sender and receiver) went to one reviewer with the requirements before its first
+layout. The reviewer worked from the plan, the RTL and the figures of the earlier layouts,
+and ran nothing on the new plan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 36 30 20
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - FR-1
+     - high
+     - Two corridors of 28.8 um give the global router about 204 tracks, while at least
+       about 208 nets must leave the channels, and the earlier layout joined 419, 337 and
+       341 nets to each slot's channel, because synthesis merges the slot choice into the
+       byte multiplexer and about 128 read bits a slot leave the channel.
+     - The selected bytes are kept as nets of their own, the channels are fenced for
+       their own logic, shared nets climb through one buffer a channel, the placer and
+       the repairs build no trees or logic across the walls, and the corridors are
+       48.0 um, sized from global routing.
+     - Runs t1 to t10 in ``runs/tile_floorplan.rst``: 338 nets across 182 tracks with
+       28.8 um, 31 tracks of overflow with 48.0 um.
+   * - FR-2
+     - high
+     - The southern part cannot hold the logic at a routable density: 62% of the core
+       outside the SRAMs counts the corridors, halos and gaps as free, so the rows average
+       75%, and the placer then spills southern logic into the channels.
+     - The channels are cut to what their strips and band need plus two spare rows
+       (64.26 um, 79.38 um for slot 2), which gives the southern part their height, and
+       the spare rows are blocked through global placement. The target is 61%.
+     - Run t9: routed with no violation at 61.1% of the core outside the SRAMs.
+   * - FR-3
+     - medium
+     - ``fill_q`` to ``window_q`` climbs at least 802 um to slot 0's band and comes back,
+       about 2,400 um of wire and three multiplexer levels in one cycle, with no budget.
+     - The path stays in one cycle; the repairs size its long nets, and the repair after
+       routing reads sign-off's parasitics. No pipeline stage was added.
+     - Run t9: sign-off setup slack +0.088 ns.
+   * - FR-4
+     - medium
+     - The floorplan check still reads one corridor and the logic column, and wants bus
+       pins over the SRAMs; the document still names the column and an aspect limit of 4.
+     - The check reads both corridors and the channels of each slot, wants the pins in the
+       southern part clear of the rails, holds the tile to 60 to 64% on the routed layout
+       and the die to an aspect of 2.5 to 3.5.
+     - ``make layout-checks`` on the routed layouts.

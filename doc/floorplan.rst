@@ -22,65 +22,87 @@ Tile
 The six ``RM_IHPSG13_1P_256x64_c2_bm_bist`` (784.48 x 118.78 um) stand under the north
 edge as three pairs, slot 0 at the top. In each pair the odd SRAM is on top in R0 with its
 pins on its south edge, and the even SRAM is below it mirrored (MX), so that both face their
-pins across a 75.6 um channel. The channel holds the slot's read registers, neighbor select
-and input hold delay. The pairs stand back to back with a 7.56 um gap that holds no rows.
+pins across a channel. The channel holds the slot's pin registers, its neighbor select and
+the hold delay of the SRAM inputs. The pairs stand back to back with a 7.56 um gap that
+holds no rows.
 
-The SRAMs obstruct Metal1 to Metal4, so no upright wire crosses the stack. A logic column of
-150.24 um runs along the west edge beside the stack and holds the stations and the write
-path. A corridor of 60.48 um east of the stack holds no rows and carries wires only, so that
-every channel opens at both ends and the channels reach the southern part on both sides of
-the stack. The southern part under the stack spans the full width and holds the lanes, the
-latency equalizer and the result packer, with ``clk`` in the middle of the south edge.
+The SRAMs obstruct Metal1 to Metal4, so no upright wire crosses the stack. A routing
+corridor on each side of the stack holds no rows and carries the channels' wires on Metal2
+and Metal4, so that every channel opens at both ends into a corridor, and the corridors lead
+down to the southern part. The southern part spans the full width under the stack and holds
+everything but the channels' logic: the stations, the write path, the read window's
+sequencer, slot select and window registers, the lanes, the latency equalizer and the result
+packer, with ``clk`` in the middle of the south edge. The bus pins stand at the west and
+east edges of the southern part, at the height of their stations (:doc:`bus_plan`, section
+Tracks).
+
+The die's aspect sets the tile's width. The block is a row of the top region and four
+tiles, so with the tile's area fixed by its utilization, a wider tile is a shorter die and a
+longer row. The tile is therefore as narrow as the stack and its corridors allow, and as
+tall as its area then gives.
 
 =====================================  =============================================  ==========
 item                                   arithmetic                                     um
 =====================================  =============================================  ==========
-core width                             150.24 + 9.6 + 784.48 + 60.48, up to whole     1,005.12
-                                       sites
-stack height                           6 x 118.78 + 3 x 75.6 + 2 x 7.56               954.60
-cell area with scan flops                                                             260,800 um2
-placed cell area                       260,800 x 1.10                                 286,880 um2
+core width                             48.0 + 784.48 + 48.0, up to whole sites        880.80
+channels                               64.26, 64.26 and 79.38 for slots 0 to 2        207.90
+stack height                           6 x 118.78 + 207.90 + 2 x 7.56                 935.70
+cell area with scan flops                                                             262,088 um2
+routed cell area                       262,088 x 1.20                                 314,506 um2
 SRAM area                              6 x 784.48 x 118.78                            559,083 um2
-core height by area                    (286,880 / 0.62 + 559,083) / 1,005.12          1,016.59
-core height by the stack               954.60 + 75.6                                  1,030.20
-core height                            the larger, up to whole rows of 3.78           1,031.94
-southern part                          1,031.94 - 954.60                              77.34
-utilization                            286,880 / (1,005.12 x 1,031.94 - 559,083)      60.0%
-die                                    core + 4.8 each side, + 3.78 top and bottom    1,014.72 x 1,039.50
+core height by area                    (314,506 / 0.61 + 559,083) / 880.80            1,220.38
+core height                            up to whole rows of 3.78                       1,220.94
+southern part                          1,220.94 - 935.70                              285.24
+die                                    core + 4.8 each side, + 3.78 top and bottom    890.40 x 1,228.50
+die area                                                                              1,093,856 um2
 =====================================  =============================================  ==========
 
-The tile's width is fixed by the SRAM, the logic column and the corridor. At this netlist
-the southern part's minimum of 75.6 um sets the height, and the utilization lies at the
-lower end of its band. A larger netlist makes the southern part taller.
+The growth of 1.20 is the routed tile's cell area over the netlist's on the first layouts
+(312,256 um2 over 260,800): the scan flops, the clock tree, the port and repair buffers and
+the hold delay. The target of 61%, inside the specification's 60 to 64%, puts the die near
+the top of its 1,065,000 to 1,100,000 um2, which keeps the tile as tall as the band allows.
 
-The clock tree, the hold delay cells of the station inputs and the repairs add 5 points by
-the end of the flow. On the routed tile of run ``tile_late_derate``, ``check_floorplan.py``
-(fill cells left out) measures 312,256 um2 of cells, 65.3% of the free core area, above the
-band. At 62% on that area the free core would need 503,640 um2, 25,500 um2 more, which is
-seven more rows (26.46 um) at the same width: a die of 1,014.72 x 1,065.96 um, and a top die
-about 1,100 um tall. The outline was left as it is for this pass (``tile_utilization`` in
-``signoff/pending``).
+Channels and corridors
+~~~~~~~~~~~~~~~~~~~~~~
+
+A channel is no place for general logic: every net between a channel and the southern part
+takes a track in a corridor. The channel therefore holds only what its SRAMs alone use, and
+its rows are fenced into parts:
+
+* A pin strip along each SRAM's pin edge holds the registers whose pins join that SRAM's,
+  the tie cells of its constant pins and the logic that feeds those registers alone (such as
+  the choice between the read and the write address), at 50% fill. A register that serves
+  several SRAMs, the shared write data, joins the strip of the lowest, ``u_beam_s2_even``,
+  which makes slot 2's channel 15.12 um taller.
+* The select band in the middle holds the slot's neighbor select, the logic that the slot's
+  read registers alone feed up to the 32 selected bytes. Synthesis keeps those bytes as
+  nets of their own (``neighbor`` in the read window), so the choice between slots, which
+  joins bytes of all three, stands in the southern part.
+* The two rows left over are blocked through global placement and open afterwards for the
+  hold delay of the SRAM inputs and for the buffers that the repairs add.
+
+After global placement every gate whose loads all lie in one channel moves into it, and a
+net from the southern part with loads in several channels gets one buffer in each, fed from
+the one below, so that it takes one track in each stretch of corridor. The placer weighs
+nets by timing but adds no buffers of its own, since its trees ignore the SRAMs' walls.
+
+The least that must cross the foot of the stack is the shared write data (64), the two read
+addresses (16), the write address, enables and select lines (about 30) and the three slots'
+selected bytes (96): about 200 wires. The placed tile of run ``tile_floorplan`` crossed
+there with 225 nets. The clock tree, the hold delay and the repairs add more, and the
+corridors are sized from the global route of the tree-built tile.
 
 Keep-outs and placement
 ~~~~~~~~~~~~~~~~~~~~~~~
 
 Rows are cut 9.6 um beside and 3.78 um above and below every SRAM, which also empties the
-gap between pairs, and they end at the corridor's west edge beside the stack. The registers
-whose pins join an SRAM's pins directly are kept to a strip along that SRAM's pin edge, so
-that read data is registered at the pins. The tie cells of the SRAM's constant pins join the
-strip. A strip is as deep as its registers need at 50% fill, past the halo's rows (18.9 to
-30.2 um here), and the placer keeps other cells out of it.
+gap between pairs, and the corridors hold no rows from the foot of the stack up. A pin strip
+is as deep as its cells need at 50% fill, past the halo's row (22.68 um, and 37.80 um for
+``u_beam_s2_even`` with the write data registers), and the select band is two rows deep.
+The placer keeps other cells out of strips and bands.
 
-Each slot's neighbor select is the logic that only that slot's read registers feed (about
-160 cells a slot). It is kept to a band in the middle of the slot's channel, as deep as it
-needs at 50% fill, so that 32 selected bits rather than 128 read bits leave the channel.
-The rest of the channel takes other logic and, once hold is repaired, the inputs' delay
-cells.
-
-The east pins are reached along Metal5 over the stack. The buffers of the east outputs
-stand at the logic column's east side on their pins' tracks. Those of the east inputs stand
-at the east end of the nearest channel, so that no Metal5 run across the stack ends on a
-gate (antenna rule), and they drive the run to the stations.
+The port buffers stand at their pins, at the west and east edges of the southern part, and
+the repairs leave them in place (``flow/scripts/port_buffers.tcl``).
 
 Power grid
 ~~~~~~~~~~
@@ -97,29 +119,37 @@ Top
 ---
 
 The top is as tall as the clock strip and a tile. Its top region is as wide as its logic
-needs at the utilization target, or as its macros need, whichever is more.
+needs at its own density target, or as its macros need, whichever is more. The region's
+target is 70%, above the tile's 62%, because its logic has no SRAM channels to feed and its
+width adds directly to the die's length.
 
 =====================================  =============================================  ==========
 item                                   arithmetic                                     um
 =====================================  =============================================  ==========
-core height                            clock strip 26.46 + tile 1,039.50              1,065.96
-cell area with scan flops                                                             595,912 um2
-placed cell area                       595,912 x 1.10                                 655,504 um2
+core height                            clock strip 26.46 + tile 1,273.86              1,300.32
+cell area with scan flops                                                             666,944 um2
+placed cell area                       666,944 x 1.10                                 733,639 um2
 SRAM area                              93,181 + 3 x 416.64 x 118.78                   241,646 um2
-top region width by area               (655,504 / 0.62 + 241,646) / 1,065.96          1,218.53
+top region width by area               (733,639 / 0.70 + 241,646) / 1,300.32          991.83
 top region width by macros             118.78 + 40.32 + 416.64 + 45.12                620.86
-top region width                       the larger, up to whole sites                  1,218.72
-die width                              4.8 + 1,218.72 + 4 x (20.16 + 1,014.72)        5,388.00
-                                       + 20.16 + 4.8
-die height                             3.78 + 1,065.96 + 3.78                         1,073.52
+top region width                       the larger, up to whole sites                  992.16
+die width                              4.8 + 992.16 + 4 x (10.08 + 852.00)            4,460.16
+                                       + 10.08 + 4.8
+die height                             3.78 + 1,300.32 + 3.78                         1,307.88
+aspect                                 4,460.16 / 1,307.88                            3.41
+die area                                                                              5.83 mm2
 =====================================  =============================================  ==========
 
-The die should be about three times as long as it is tall, and the check allows 2.5 to 4.
-At these sizes it is 5.0: the top region grows with the top's cells, the die's height
-shrinks with the tile's, and the tile's corridor adds 60.48 um to each tile, so a tile
-netlist this small against a top this large breaks the target. The tiles are placed in R0 from
+The specification asks for a die about three times as long as tall, 2.5 to 3.5. The aspect
+of 3.41 is set by the SRAM's width: a tile cannot be narrower than the 784.48 um stack and
+the corridors that its channels need, and at its fixed area that makes it 852 um wide and
+the die 1,308 um tall. Four tiles then take 3,449 um of the length and the top region,
+whose 1.29 mm2 is more than a tile's, another 992 um. An aspect of 3.0 would need a tile
+about 790 um wide, narrower than the stack with any corridor at all.
+
+The tiles are placed in R0 from
 the tiles' own abstract (LEF and one Liberty view per corner), flush with the north core
-edge and standing on the clock strip. The channels are 20.16 um wide, hold no rows and
+edge and standing on the clock strip. The channels are 10.08 um wide, hold no rows and
 carry only the straight bus wires between facing pins. One more channel east of
 ``u_tile_3`` keeps rows for the tie cells of its open east inputs. The tiles' LEF obstructs
 Metal1 to TopMetal1 over their whole area, so no top signal crosses a tile.
@@ -171,24 +201,26 @@ no strap.
 Floorplan check
 ---------------
 
-``check_floorplan.py LEVEL DEF`` reads the placed DEF, the level's ``config.mk`` and the
-LEF sizes, and exits 1 on any miss:
+``check_floorplan.py LEVEL DEF`` reads the routed DEF (fill cells left out), the level's
+``config.mk`` and the LEF sizes, and exits 1 on any miss:
 
 ======================  ============================================================
 item                    rule
 ======================  ============================================================
 outline                 tile core width and stack as above, the stack one corridor
-                        from the east core edge, room for the southern part; top tiles in a row on the strip, one channel (at most
-                        30 um) apart, the last one channel from the east core edge,
-                        die aspect 2.5 to 4
-utilization             tile 60% to 64%; top region at most 64%
-keep-outs               no cell in an SRAM's halo, in the tile's corridor, on a tile or
-                        in a tile channel; only buffers and inverters in the clock strip
+                        from the west core edge, each slot's channel as configured,
+                        room for the southern part; top tiles in a row on the strip,
+                        one channel (at most 30 um) apart, the last one channel from
+                        the east core edge, die aspect 2.5 to 3.5
+utilization             tile 60% to 64%; top region at most 72%
+keep-outs               no cell in an SRAM's halo, in the tile's corridors, on a tile
+                        or in a tile channel; only buffers and inverters in the clock
+                        strip
 orientation             odd SRAMs R0 and even ones MX at the top of their pair; top
                         macros as in the table above
-pins                    tile buses on Metal5, each west pin on the track of its east
-                        partner, over an SRAM and clear of the Metal5 straps; ``clk``
-                        mid-south; top pins on their edges in the order above, supply
-                        pins on TopMetal2
+pins                    tile buses on Metal5 in the southern part, each west pin on the
+                        track of its east partner, none within 0.42 um of a rail;
+                        ``clk`` mid-south; top pins on their edges in the order above,
+                        supply pins on TopMetal2
 routing layers          signals on Metal2 to Metal5 at both levels
 ======================  ============================================================

@@ -190,8 +190,8 @@ top-image:
 	convert $(FLOW_BUILD)/vsc_top_routed.full.png -colors 32 PNG8:$(FLOW_BUILD)/vsc_top_routed.png
 
 check:
-	python3 $(PROJECT_DIR)/flow/scripts/check_floorplan.py vsc_tile $(call RESULTS,vsc_tile)/3_place.odb.def
-	python3 $(PROJECT_DIR)/flow/scripts/check_floorplan.py vsc_top $(call RESULTS,vsc_top)/3_place.odb.def
+	python3 $(PROJECT_DIR)/flow/scripts/check_floorplan.py vsc_tile $(call RESULTS,vsc_tile)/6_final.def
+	python3 $(PROJECT_DIR)/flow/scripts/check_floorplan.py vsc_top $(call RESULTS,vsc_top)/6_final.def
 
 clean:
 	rm -rf $(FLOW_BUILD)/vsc_tile $(FLOW_BUILD)/vsc_top

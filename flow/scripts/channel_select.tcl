@@ -1,5 +1,6 @@
-# each slot's neighbor select is the logic that its own read registers alone feed; it keeps to
-# a band in the middle of the slot's channel, so that only the selected bytes leave the channel
+# each slot's neighbor select is the logic that its own read registers alone feed, up to the
+# selected bytes, which synthesis keeps as nets of their own; it keeps to a band in the middle
+# of the slot's channel, so that only the selected bytes leave the channel
 proc forward_cone {sources} {
   set cone [dict create]
   set front $sources
@@ -8,7 +9,7 @@ proc forward_cone {sources} {
     foreach inst $front {
       foreach iterm [$inst getITerms] {
         set net [$iterm getNet]
-        if {![$iterm isOutputSignal] || $net eq "NULL"} {
+        if {![$iterm isOutputSignal] || $net eq "NULL" || [string match $::env(PLAN_SELECT_END) [$net getName]]} {
           continue
         }
         foreach load [$net getITerms] {

@@ -12,8 +12,9 @@ PLATFORM_LEF = os.path.join(FLOW_HOME, "platforms", "ihp-sg13g2", "lef")
 SRAM_LEF = os.path.join(PDK_ROOT, "ihp-sg13g2", "libs.ref", "sg13g2_sram", "lef")
 
 UTILIZATION_BAND = 0.02
+TILE_UTILIZATION = (0.60, 0.64)
 MAX_TILE_CHANNEL = 30.0
-ASPECT = (2.5, 4.0)
+ASPECT = (2.5, 3.5)
 SIGNAL_LAYERS = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5"]
 TINY = 0.001
 
@@ -180,7 +181,7 @@ def check_tile(check, settings, die, components, pins, straps, sizes, classes):
     halo_x, halo_y = [float(v) for v in settings["MACRO_PLACE_HALO"].split()]
     core = [die[0] + margin_x, die[1] + margin_y, die[2] - margin_x, die[3] - margin_y]
 
-    corridor = float(settings["PLAN_CORRIDOR"])
+    corridor_west, corridor_east = [float(v) for v in settings["PLAN_CORRIDOR"].split()]
     srams = {name: c for name, c in components.items() if classes.get(c[0]) == "BLOCK"}
     check.expect(len(srams) == 6, f"{len(srams)} srams, not 6")
     slots = {}
@@ -195,26 +196,28 @@ def check_tile(check, settings, die, components, pins, straps, sizes, classes):
         orient = component[3]
         check.expect(orient == ("N" if parity == "odd" else "FS"),
                      f"{name} stands {orient}: the pair must face its pins")
-        check.expect(abs(box[2] + corridor - core[2]) < TINY, f"{name} is not one corridor from the east core edge")
+        check.expect(abs(box[0] - corridor_west - core[0]) < TINY, f"{name} is not one corridor from the west core edge")
 
     sram_w, sram_h = sizes[next(iter(srams.values()))[0]]
-    channel = float(settings["PLAN_CHANNEL"])
+    channels = [float(v) for v in settings["PLAN_CHANNEL"].split()]
     gap = float(settings["PLAN_GAP"])
+    pair_top = core[3]
     for slot in range(3):
         odd, even = slots.get((slot, "odd")), slots.get((slot, "even"))
+        channel = channels[slot]
         if not odd or not even:
             check.expect(False, f"slot {slot} lacks a pair")
             continue
-        pair_top = core[3] - slot * (2 * sram_h + channel + gap)
         check.expect(abs(odd[3] - pair_top) < TINY, f"slot {slot} odd sram is not at the top of its pair")
         check.expect(abs(odd[1] - even[3] - channel) < TINY, f"slot {slot} pin channel is not {channel} um")
+        pair_top -= 2 * sram_h + channel + gap
 
-    # outline: the logic column and the corridor fix the width, the utilization target the height
+    # outline: the stack and its corridors fix the width, the utilization target the height
     site = 0.48
-    core_w = math.ceil((float(settings["PLAN_COLUMN"]) + halo_x + sram_w + corridor) / site - TINY) * site
+    core_w = math.ceil((corridor_west + sram_w + corridor_east) / site - TINY) * site
     check.expect(abs((core[2] - core[0]) - core_w) < TINY,
                  f"core is {core[2] - core[0]:.2f} um wide, not {core_w:.2f}")
-    stack = 6 * sram_h + 3 * channel + 2 * gap
+    stack = 6 * sram_h + sum(channels) + 2 * gap
     check.expect(core[3] - core[1] >= stack + float(settings["PLAN_SOUTH_MIN"]) - TINY,
                  "no room for the southern part under the stack")
 
@@ -222,23 +225,24 @@ def check_tile(check, settings, die, components, pins, straps, sizes, classes):
     cells, cell_area = cell_boxes(components, sizes, classes, settings.get("FILL_CELLS", "").split())
     free = (core[2] - core[0]) * (core[3] - core[1]) - 6 * sram_w * sram_h
     utilization = cell_area / free
-    target = float(settings["PLAN_UTILIZATION"])
-    check.expect(abs(utilization - target) <= UTILIZATION_BAND + TINY,
-                 f"utilization {utilization:.3f} outside {target - UTILIZATION_BAND:.2f} to {target + UTILIZATION_BAND:.2f}")
+    low, high = TILE_UTILIZATION
+    check.expect(low - TINY <= utilization <= high + TINY,
+                 f"utilization {utilization:.3f} outside {low:.2f} to {high:.2f}", "tile_utilization")
 
-    # keep-outs: halos round every sram, nothing in the back-to-back gaps or the corridor
+    # keep-outs: halos round every sram, nothing in the back-to-back gaps or the corridors
     bottom = min(box[1] for box in slots.values()) if slots else core[3]
-    lane = [core[2] - corridor, bottom, core[2], core[3]]
+    lanes = [[core[0], bottom, core[0] + corridor_west, core[3]], [core[2] - corridor_east, bottom, core[2], core[3]]]
     for name, master, box in cells:
         for sram_name, sram in slots.items():
             halo = [sram[0] - halo_x, sram[1] - halo_y, sram[2] + halo_x, sram[3] + halo_y]
             if overlaps(box, halo):
                 check.expect(False, f"cell {name} inside the halo of {sram_name[0]} {sram_name[1]}")
                 break
-        if overlaps(box, lane):
-            check.expect(False, f"cell {name} in the corridor")
+        if any(overlaps(box, lane) for lane in lanes):
+            check.expect(False, f"cell {name} in a corridor")
 
-    # pins: buses on the pin layer, each bit on one track at both edges, clear of the straps
+    # pins: buses on the pin layer in the southern part, each bit on one track at both edges,
+    # clear of the rails' via stacks
     layer = settings["PIN_LAYER"]
     for name, shapes in pins.items():
         shape = shapes[0]
@@ -257,12 +261,9 @@ def check_tile(check, settings, die, components, pins, straps, sizes, classes):
             other = pins.get(partner)
             check.expect(bool(other) and abs(other[0][2] - shape[2]) < TINY,
                          f"{name} and {partner} are not on one track")
-            over = [s for s in slots.values() if s[1] < shape[2] < s[3]]
-            check.expect(bool(over), f"{name} does not cross over an sram")
-            for width, x1, y1, x2, y2 in straps:
-                if abs(y1 - y2) < TINY and abs(x2 - x1) > 100 and abs(shape[2] - y1) < width / 2 + 0.34:
-                    check.expect(False, f"{name} runs into a Metal5 strap at y {y1:.2f}")
-                    break
+            check.expect(shape[2] < bottom - halo_y, f"{name} is not in the southern part")
+            offset = (shape[2] - die[1]) % 3.78
+            check.expect(0.42 + TINY < offset < 3.78 - 0.42 - TINY, f"{name} lies within 0.42 um of a rail")
 
     return f"{die[2]:.2f} x {die[3]:.2f} um, utilization {utilization:.3f}"
 

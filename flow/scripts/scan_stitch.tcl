@@ -8,6 +8,10 @@ proc center {box} {
   list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
 }
 
+proc port_point {bterm} {
+  center [$bterm getBBox]
+}
+
 # new cells start at a pin or a flop, inside the core; detailed placement legalizes them
 proc add_cell {master name point} {
   set block [ord::get_db_block]

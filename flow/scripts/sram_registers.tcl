@@ -1,10 +1,22 @@
 # the registers at each sram's pins keep to a strip along its pin edge, so that read data
-# goes straight into a register at the pins
+# goes straight into a register at the pins; a register that serves several srams, such as
+# the shared write data, joins the strip of the lowest of them, the nearest to the southern
+# part, and its net climbs to the others
 proc pin_registers {sram} {
   set registers {}
   foreach iterm [$sram getITerms] {
     set net [$iterm getNet]
     if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+      continue
+    }
+    set lowest $sram
+    foreach other [$net getITerms] {
+      set block_inst [$other getInst]
+      if {[[$block_inst getMaster] isBlock] && [[$block_inst getBBox] yMin] < [[$lowest getBBox] yMin]} {
+        set lowest $block_inst
+      }
+    }
+    if {$lowest ne $sram} {
       continue
     }
     foreach other [$net getITerms] {
@@ -17,6 +29,54 @@ proc pin_registers {sram} {
   return $registers
 }
 
+# logic whose every load lies in the strip, such as the choice between the read and the write
+# address, joins it, up to a few levels back, so that only the shared inputs cross the corridors
+proc strip_fanin {members levels} {
+  set inside [dict create]
+  foreach inst $members {
+    dict set inside $inst 1
+  }
+  set added {}
+  set front $members
+  for {set level 0} {$level < $levels} {incr level} {
+    set next {}
+    foreach inst $front {
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {![$iterm isInputSignal] || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+          continue
+        }
+        foreach driver [$net getITerms] {
+          set cell [$driver getInst]
+          set master [$cell getMaster]
+          if {![$driver isOutputSignal] || [$master isSequential] || [$master isBlock] || [dict exists $inside $cell]
+              || [$cell getRegion] ne "NULL"} {
+            continue
+          }
+          set owned 1
+          foreach output [$cell getITerms] {
+            if {![$output isOutputSignal] || [$output getNet] eq "NULL"} {
+              continue
+            }
+            foreach load [[$output getNet] getITerms] {
+              if {[$load isInputSignal] && ![dict exists $inside [$load getInst]]} {
+                set owned 0
+              }
+            }
+          }
+          if {$owned} {
+            dict set inside $cell 1
+            lappend added $cell
+            lappend next $cell
+          }
+        }
+      }
+    }
+    set front $next
+  }
+  return $added
+}
+
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set site [[lindex [$block getRows] 0] getSite]
@@ -26,12 +86,15 @@ foreach inst [$block getInsts] {
     continue
   }
   set registers {}
-  set area 0.0
   foreach register [lsort -unique [pin_registers $inst]] {
     if {[$register getRegion] eq "NULL"} {
       lappend registers $register
-      set area [expr {$area + double([[$register getMaster] getWidth]) * [[$register getMaster] getHeight]}]
     }
+  }
+  set logic [strip_fanin [concat $registers [list $inst]] $::env(PLAN_STRIP_LEVELS)]
+  set area 0.0
+  foreach cell [concat $registers $logic] {
+    set area [expr {$area + double([[$cell getMaster] getWidth]) * [[$cell getMaster] getHeight]}]
   }
 
   # the strip is as deep as the registers need at the fill target, past the halo's rows; the
@@ -56,8 +119,8 @@ foreach inst [$block getInsts] {
   }
   set region [odb::dbRegion_create $block "[$inst getName]_pins"]
   odb::dbBox_create $region {*}$strip
-  foreach register $registers {
-    $region addInst $register
+  foreach cell [concat $registers $logic] {
+    $region addInst $cell
   }
 
   # tie cells of the sram's constant pins join the strip too
@@ -76,6 +139,6 @@ foreach inst [$block getInsts] {
       }
     }
   }
-  puts [format "macros: %d registers and %d tie cells of %s in a strip %.2f um deep" [llength $registers] $ties \
-    [$inst getName] [expr {double($depth) / $dbu}]]
+  puts [format "macros: %d registers, %d logic and %d tie cells of %s in a strip %.2f um deep" [llength $registers] \
+    [llength $logic] $ties [$inst getName] [expr {double($depth) / $dbu}]]
 }

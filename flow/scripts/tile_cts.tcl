@@ -11,13 +11,14 @@ source [file join [file dirname [info script]] sram_clock_lead.tcl]
 estimate_parasitics -placement
 repair_timing_helper
 
-# station inputs carry about 0.75 ns of hold delay in the packed logic column, where the
-# repair may stop short rather than spend setup; hold is then bought first and setup won back
+# station ports carry about 0.4 ns of hold delay, where the repair may stop short rather than
+# spend setup; hold is then bought first and setup won back
 if {[sta::worst_slack -min] < 0.0} {
   repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -allow_setup_violations -match_cell_footprint
   repair_timing -setup -setup_margin 0 -match_cell_footprint
 }
-detailed_placement
+source [file join [file dirname [info script]] hold_tree.tcl]
+legalize_around_tree
 check_placement -verbose
 estimate_parasitics -placement
 report_worst_slack -max

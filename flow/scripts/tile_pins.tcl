@@ -1,43 +1,29 @@
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set die [$block getDieArea]
-set layer [[[ord::get_db] getTech] findLayer $::env(PIN_LAYER)]
-set track [$layer getPitch]
 set pitch [expr {round($::env(PIN_PITCH) * $dbu)}]
-lassign $::env(SRAM_STRAPS) strap_w strap_s strap_p strap_o
-set strap_w [expr {round($strap_w * $dbu)}]
-set strap_s [expr {round($strap_s * $dbu)}]
-set strap_p [expr {round($strap_p * $dbu)}]
-set strap_o [expr {round($strap_o * $dbu)}]
 
-# free bands of the pin layer over each sram between the grid's straps, north first; the
-# grid's offsets place the centre lines of its straps
-set srams {}
+# bus tracks in the southern part, from under the stack's halo down: six a row, clear of the
+# grid's via stacks on the rails at the row edges
+set row_h [[[lindex [$block getRows] 0] getSite] getHeight]
+lassign $::env(MACRO_PLACE_HALO) halo_x halo_y
+set stack_bottom [[$block getCoreArea] yMax]
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {
-    lappend srams [list [[$inst getBBox] yMin] [[$inst getBBox] yMax]]
+    set stack_bottom [expr {min($stack_bottom, [[$inst getBBox] yMin])}]
   }
 }
-set bands {}
-foreach sram [lsort -integer -decreasing -index 0 $srams] {
-  lassign $sram bottom top
-  set edges [list $bottom]
-  for {set strap [expr {$bottom + $strap_o}]} {$strap + $strap_w + $strap_s + $strap_w / 2 <= $top} {incr strap $strap_p} {
-    lappend edges [expr {$strap - $strap_w / 2}] [expr {$strap + $strap_w + $strap_s + $strap_w / 2}]
+set rail [expr {($stack_bottom - round($halo_y * $dbu)) / $row_h * $row_h - $row_h}]
+set tracks {}
+while {$rail > [[$block getCoreArea] yMin]} {
+  foreach offset {7 6 5 4 3 2} {
+    lappend tracks [expr {$rail + $offset * $pitch}]
   }
-  lappend edges $top
-  set sram_bands {}
-  foreach {low high} $edges {
-    set first [expr {$low + $pitch}]
-    set last [expr {($high - $pitch) / $track * $track}]
-    if {$last - $first >= 8 * $pitch} {
-      set sram_bands [linsert $sram_bands 0 [list $first $last]]
-    }
-  }
-  lappend bands {*}$sram_bands
+  set rail [expr {$rail - $row_h}]
 }
 
-# each bus takes whole bands in order, its west and east pins on the same track
+# each bus takes the next tracks in field and bit order from a fresh row, its west and east pins
+# on the same track
 set partner {scan_in scan_out}
 set buses {
   bw {valid mask slot beam word data}
@@ -48,7 +34,7 @@ set buses {
 }
 set half [expr {round(0.5 * $dbu)}]
 set placed {}
-set band 0
+set next 0
 foreach {bus fields} $buses {
   set names {}
   foreach field $fields {
@@ -62,31 +48,23 @@ foreach {bus fields} $buses {
       lappend names [lindex $bit 1]
     }
   }
-  lassign [lindex $bands $band] first last
-  set y $last
-  set runs [list [list $y $y]]
+  if {$next + [llength $names] > [llength $tracks]} {
+    utl::error FLW 903 "the southern part has no tracks left for bus $bus"
+  }
+  set first [lindex $tracks $next]
   foreach west $names {
-    if {$y < $first} {
-      incr band
-      lassign [lindex $bands $band] first last
-      set y $last
-      lappend runs [list $y $y]
-    }
+    set y [lindex $tracks $next]
     set east "east_[string map $partner [string range $west 5 end]]"
     place_pin -pin_name $west -layer $::env(PIN_LAYER) -pin_size {1.0 0.2} \
       -location [list [expr {double([$die xMin] + $half) / $dbu}] [expr {double($y) / $dbu}]]
     place_pin -pin_name $east -layer $::env(PIN_LAYER) -pin_size {1.0 0.2} \
       -location [list [expr {double([$die xMax] - $half) / $dbu}] [expr {double($y) / $dbu}]]
     lappend placed $west $east
-    lset runs end 1 $y
-    set y [expr {$y - $pitch}]
+    incr next
   }
-  foreach run $runs {
-    puts [format "pins: %s from %.2f to %.2f um below the north edge" $bus \
-      [expr {double([$die yMax] - [lindex $run 0]) / $dbu}] [expr {double([$die yMax] - [lindex $run 1]) / $dbu}]]
-  }
-  puts "pins: $bus [llength $names] pins a side, [llength $runs] bands"
-  incr band
+  puts [format "pins: %s %d pins a side from %.2f to %.2f um above the south edge" $bus [llength $names] \
+    [expr {double($y - [$die yMin]) / $dbu}] [expr {double($first - [$die yMin]) / $dbu}]]
+  set next [expr {($next + 5) / 6 * 6}]
 }
 
 # clock in the middle of the south edge

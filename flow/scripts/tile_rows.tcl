@@ -1,10 +1,12 @@
 source [file join [file dirname [info script]] rows.tcl]
 
-# the corridor east of the stack holds no rows, so no rails or grid vias stand in its wires
+# the corridors beside the stack hold no rows, so no rails or grid vias stand in their wires
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]
-set corridor_x [expr {[$core xMax] - round($::env(PLAN_CORRIDOR) * $dbu)}]
+lassign $::env(PLAN_CORRIDOR) corridor_west corridor_east
+set west_x [expr {[$core xMin] + round($corridor_west * $dbu)}]
+set east_x [expr {[$core xMax] - round($corridor_east * $dbu)}]
 set stack_bottom [$core yMax]
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {
@@ -15,7 +17,7 @@ set stack_bottom [expr {$stack_bottom - round($halo_y * $dbu)}]
 set cut 0
 foreach row [$block getRows] {
   set box [$row getBBox]
-  if {[$box yMin] < $stack_bottom || [$box xMax] <= $corridor_x} {
+  if {[$box yMin] < $stack_bottom || ([$box xMin] >= $west_x && [$box xMax] <= $east_x)} {
     continue
   }
   set site [$row getSite]
@@ -23,11 +25,14 @@ foreach row [$block getRows] {
   lassign [$row getOrigin] x y
   set orient [$row getOrient]
   set spacing [$row getSpacing]
-  set sites [expr {($corridor_x - $x) / $spacing}]
+  set first [expr {max($x, $west_x)}]
+  set first [expr {$x + int(ceil(double($first - $x) / $spacing)) * $spacing}]
+  set last [expr {min([$box xMax], $east_x)}]
+  set sites [expr {($last - $first) / $spacing}]
   odb::dbRow_destroy $row
   if {$sites > 0} {
-    odb::dbRow_create $block $name $site $x $y $orient HORIZONTAL $sites $spacing
+    odb::dbRow_create $block $name $site $first $y $orient HORIZONTAL $sites $spacing
   }
   incr cut
 }
-puts "rows: $cut rows cut at the corridor"
+puts "rows: $cut rows cut at the corridors"

@@ -20,7 +20,8 @@ source [file join [file dirname [info script]] sram_clock_lead.tcl]
 
 estimate_parasitics -placement
 repair_timing_helper
-detailed_placement
+source [file join [file dirname [info script]] hold_tree.tcl]
+legalize_around_tree
 check_placement -verbose
 estimate_parasitics -placement
 report_worst_slack -max

@@ -25,15 +25,20 @@ export LIB_FILES = $(SLOW_LIB_FILES)
 
 # floorplan
 export PRE_FLOORPLAN_TCL = $(HOOKS)/tile_outline.tcl
-export PLAN_UTILIZATION = 0.62
-export PLAN_GROWTH = 1.10
+# the growth is the routed tile's cell area over the netlist's with scan flops (312,256 over
+# 260,800 um2 on the first layouts), so that the routed tile lands on the target
+export PLAN_UTILIZATION = 0.61
+export PLAN_GROWTH = 1.20
 export PLAN_MARGIN = 4.8 3.78
-export PLAN_COLUMN = 150.24
-export PLAN_CHANNEL = 75.6
+# channels of slots 0 to 2; the lowest also holds the write data registers that all six srams
+# share
+export PLAN_CHANNEL = 64.26 64.26 79.38
 export PLAN_GAP = 7.56
-export PLAN_CORRIDOR = 60.48
-export PLAN_SOUTH_MIN = 75.6
+export PLAN_CORRIDOR = 48.0 48.0
+export PLAN_SOUTH_MIN = 170.1
 export MAKE_TRACKS = $(HOOKS)/tracks.tcl
+# wire resistance and capacitance fitted to sign-off's extraction at its corners
+export LAYER_PARASITICS_FILE = $(HOOKS)/layer_rc.tcl
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
 export FASTROUTE_TCL = $(HOOKS)/fastroute.tcl
@@ -47,19 +52,24 @@ export SCAN_SWAP_PATTERN = sg13g2_dfrbp*
 export MACRO_PLACEMENT_TCL = $(HOOKS)/tile_macros.tcl
 export MACRO_PLACE_HALO = 9.6 3.78
 export PLAN_STRIP_FILL = 0.5
+export PLAN_STRIP_LEVELS = 3
+export PLAN_SELECT_END = u_read_window.neighbor*
 export POST_MACRO_PLACE_TCL = $(HOOKS)/tile_pins.tcl
 export PIN_LAYER = Metal5
-export PIN_PITCH = 0.84
+export PIN_PITCH = 0.42
 export TAPCELL_TCL = $(HOOKS)/tile_rows.tcl
 
 # power grid
 export PDN_TCL = $(HOOKS)/tile_pdn.tcl
 export SRAM_STRAPS = 2.0 2.0 28.0 8.0
 
-# placement: east ports served from the logic column, then the chains stitched by location
+# placement: the channels' spare rows open, gates and shared nets go into the channels that
+# they serve, the chains are stitched by location and the port buffers kept. The placer weighs
+# nets by timing but leaves the netlist alone, since its own buffer trees would ignore the
+# srams' walls; the repair after placement buffers the nets
 export PLACE_DENSITY_LB_ADDON = 0.1
-# the placer's second draw left half the overflow of the first at global route
-export GLOBAL_PLACEMENT_ARGS = -random_seed 2
+export GPL_KEEP_OVERFLOW = 0
+export CHANNEL_BUFFER = sg13g2_buf_4
 export POST_GLOBAL_PLACE_TCL = $(HOOKS)/tile_global_place.tcl
 export PORT_BUFFER_PATTERN = sg13g2_buf_*
 export SCAN_FLOP_PATTERN = sg13g2_sdfrbp_*
@@ -75,7 +85,12 @@ export POST_DETAIL_PLACE_TCL = $(HOOKS)/place_report.tcl
 # unless bounded, and a site's registers must stay within 0.15 ns of its mean
 export CTS_CLUSTER_SIZE = 8
 export CTS_MAX_SKEW = 0.2
-export CTS_ARGS = -sink_clustering_size $(CTS_CLUSTER_SIZE) -max_skew $(CTS_MAX_SKEW)
+# leaves span at most 60 um and keep their registers' clock slew under 150 ps, the limit
+# that sign-off reads at the typical corner
+export CTS_CLUSTER_DIAMETER = 60
+export CTS_SINK_SLEW = 0.15
+export CTS_ARGS = -sink_clustering_size $(CTS_CLUSTER_SIZE) -sink_clustering_max_diameter $(CTS_CLUSTER_DIAMETER) \
+                  -max_sink_slew $(CTS_SINK_SLEW) -max_skew $(CTS_MAX_SKEW)
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(HOOKS)/tile_cts.tcl
 export CONSTRAINTS = $(SDC_FILE)
@@ -89,12 +104,10 @@ export PRE_GLOBAL_ROUTE_TCL = $(HOOKS)/tile_route_layers.tcl
 export METAL2_ADJUSTMENT = 0.4
 export CHANNEL_ADJUSTMENT = 0.05
 export CORRIDOR_ADJUSTMENT = 0.15
-# margins of the repair on extracted wires; a setup margin of 0.3 ns, meant for the spread
-# of sign-off's RC corners, left the repair worse off than none
+# the repair on the routed database extracts as sign-off does, at its corners, and repairs,
+# legalizes and routes the changed nets again, until both checks meet or a round gains nothing
+export POST_DETAIL_ROUTE_TCL = $(HOOKS)/routed_eco.tcl
+export ROUTED_ECO_ROUNDS = 3
 export ROUTED_SETUP_MARGIN = 0.0
 export ROUTED_HOLD_MARGIN = 0.03
-# sign-off's extractor reads the channel paths about 0.33 ns slower than the flow's; a late
-# data derate of 1.06 in the repair took the sign-off setup misses from 169 ends to 56 and
-# the hold misses from 117 to 23, where 1.12 left the repair short of both
-export ROUTED_LATE_DERATE = 1.06
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8

@@ -33,17 +33,19 @@ export LIB_FILES = $(SLOW_LIB_FILES)
 
 # floorplan
 export PRE_FLOORPLAN_TCL = $(HOOKS)/top_outline.tcl
-export PLAN_UTILIZATION = 0.62
+export PLAN_UTILIZATION = 0.70
 export PLAN_GROWTH = 1.10
 export PLAN_MARGIN = 4.8 3.78
 export PLAN_CLOCK_STRIP = 26.46
-export PLAN_TILE_CHANNEL = 20.16
+export PLAN_TILE_CHANNEL = 10.08
 export PLAN_PARK_CHANNEL = 40.32
 export PLAN_STATIONS = 45.12
 export PLAN_AVERAGER = 120.96
 export PLAN_BEAM_BAND = 90.72
 export PLAN_TILT_CHANNEL = 60.48
 export MAKE_TRACKS = $(HOOKS)/tracks.tcl
+# wire resistance and capacitance fitted to sign-off's extraction at its corners
+export LAYER_PARASITICS_FILE = $(HOOKS)/layer_rc.tcl
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
 export FASTROUTE_TCL = $(HOOKS)/fastroute.tcl
@@ -67,7 +69,9 @@ export SRAM_STRAPS = 2.0 2.0 28.0 8.0
 # placement, then the top's own chains stitched by location, three on clk and one for the
 # hclk registers alone
 export PLACE_DENSITY = 0.70
-export POST_GLOBAL_PLACE_TCL = $(HOOKS)/top_scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL = $(HOOKS)/top_global_place.tcl
+# the first cell of each sram output joins the sram's pin strip before legalization
+export POST_RESIZE_TCL = $(HOOKS)/sram_outputs.tcl
 export SCAN_CHAINS = 4 clk 5 clk 6 clk 7 hclk
 export SCAN_FLOP_PATTERN = sg13g2_sdfrbp_*
 export SCAN_CLOCK_GATE_PATTERN = sg13g2_slgcp_*
