@@ -16,6 +16,10 @@ tile_late_derate     GDS            -0.04     -0.05     --         18        0  
 top_scan_chains      GDS            +0.18     0.0       --         5         0      top 723,458 um2
 tile_signoff_second  sign-off       -0.497    -5.92     -0.039     --        0      312,256 um2
 top_signoff_second   sign-off       +0.005    0.0       +0.016     --        0      --
+rc_correlation       analysis       --        --        --         --        --     --
+equivalence_top      proof          --        --        --         --        --     --
+tile_floorplan       GDS            +0.019    0.0       +0.077     31        0      315,252 um2
+tile_signoff_third   sign-off       +0.088    0.0       +0.078     --        0      315,250 um2
 ===================  =============  ========  ========  =========  ========  =====  ===========
 
 Slacks are those of the repair after the clock tree, on placement parasitics, at both
@@ -25,4 +29,7 @@ router's count. Cell area is the placer's movable area after the tree, SRAMs asi
 reads tile_corridor at -0.48 ns of setup and -0.075 ns of hold, on its own RC corners. The
 tries that led from tile_corridor to tile_late_derate are in tile_closure_tries, the top's
 scan chains and its layouts with the new tile in top_scan_chains, and flat timing of both
-levels in flat_timing_first.
+levels in flat_timing_first. From tile_floorplan on, the tile has no logic column and its
+slacks at the GDS are those of the repair on the routed database, which extracts as
+sign-off does; rc_correlation fitted the flow's wire parasitics to sign-off's extraction,
+and gds_rebuild shows that a rebuilt GDS is byte for byte the same.
