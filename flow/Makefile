@@ -191,7 +191,8 @@ top-image:
 
 check:
 	python3 $(PROJECT_DIR)/flow/scripts/check_floorplan.py vsc_tile $(call RESULTS,vsc_tile)/6_final.def
-	python3 $(PROJECT_DIR)/flow/scripts/check_floorplan.py vsc_top $(call RESULTS,vsc_top)/6_final.def
+	python3 $(PROJECT_DIR)/flow/scripts/check_floorplan.py vsc_top $(call RESULTS,vsc_top)/6_final.def \
+	  --placed $(call RESULTS,vsc_top)/3_place.odb.def
 
 clean:
 	rm -rf $(FLOW_BUILD)/vsc_tile $(FLOW_BUILD)/vsc_top

@@ -268,7 +268,7 @@ def check_tile(check, settings, die, components, pins, straps, sizes, classes):
     return f"{die[2]:.2f} x {die[3]:.2f} um, utilization {utilization:.3f}"
 
 
-def check_top(check, settings, die, components, pins, sizes, classes):
+def check_top(check, settings, die, components, pins, sizes, classes, placed=None):
     margin_x, margin_y = [float(v) for v in settings["PLAN_MARGIN"].split()]
     halo_x, halo_y = [float(v) for v in settings["MACRO_PLACE_HALO"].split()]
     core = [die[0] + margin_x, die[1] + margin_y, die[2] - margin_x, die[3] - margin_y]
@@ -286,7 +286,8 @@ def check_top(check, settings, die, components, pins, sizes, classes):
     for left, right in zip(boxes, boxes[1:]):
         check.expect(abs(right[0] - left[2] - channel) < TINY, "tiles are not one channel apart")
     if boxes:
-        check.expect(abs(boxes[-1][2] + channel - core[2]) < TINY, "the last tile is not one channel from the east core edge")
+        end = float(settings["PLAN_END_CHANNEL"])
+        check.expect(abs(boxes[-1][2] + end - core[2]) < TINY, f"the last tile is not {end} um from the east core edge")
     region_east = boxes[0][0] - channel if boxes else core[2]
 
     aspect = (die[2] - die[0]) / (die[3] - die[1])
@@ -318,8 +319,9 @@ def check_top(check, settings, die, components, pins, sizes, classes):
         if role in srams:
             check.expect(abs(srams[role][0] - core[0]) < TINY, f"{role} is not on the west edge")
 
-    # utilization of the top region, at the target unless the macros set its width
-    cells, _ = cell_boxes(components, sizes, classes)
+    # utilization of the top region, at the target unless the macros set its width; fill cells
+    # of a routed layout hold no logic and count as free
+    cells, _ = cell_boxes(components, sizes, classes, settings.get("FILL_CELLS", "").split())
     region = [core[0], core[1], region_east, core[3]]
     cell_area = sum((b[2] - b[0]) * (b[3] - b[1]) for _, _, b in cells if overlaps(b, region))
     sram_area = sum((b[2] - b[0]) * (b[3] - b[1]) for b in srams.values())
@@ -328,7 +330,9 @@ def check_top(check, settings, die, components, pins, sizes, classes):
     check.expect(utilization <= target + UTILIZATION_BAND + TINY,
                  f"top region utilization {utilization:.3f} over {target + UTILIZATION_BAND:.2f}")
 
-    # keep-outs: nothing on the tiles, in their channels or in the halos, only buffers in the strip
+    # keep-outs: nothing on the tiles, in their channels or in the halos; the clock strip holds
+    # only buffers and inverters once placed (the repairs after the tree may use its rows), and
+    # the antenna diodes beside the tiles' clock pins
     strip = [region_east, core[1], boxes[-1][2] if boxes else core[2], core[1] + float(settings["PLAN_CLOCK_STRIP"])]
     for name, master, box in cells:
         for tile_box in boxes:
@@ -339,7 +343,10 @@ def check_top(check, settings, die, components, pins, sizes, classes):
             if overlaps(box, [sram[0] - halo_x, sram[1] - halo_y, sram[2] + halo_x, sram[3] + halo_y]):
                 check.expect(False, f"cell {name} inside the halo of {role}")
                 break
-        if overlaps(box, strip) and not re.match(r"sg13g2_(buf|inv|clkbuf|clkinv)", master):
+    strip_cells = cells if placed is None else cell_boxes(placed, sizes, classes, settings.get("FILL_CELLS", "").split())[0]
+    for name, master, box in strip_cells:
+        if overlaps(box, strip) and not re.match(r"sg13g2_(buf|inv|clkbuf|clkinv)", master) \
+                and master != settings.get("ANTENNA_DIODE"):
             check.expect(False, f"cell {name} ({master}) in the clock strip")
 
     # pins by side
@@ -368,16 +375,22 @@ def check_top(check, settings, die, components, pins, sizes, classes):
 
 
 def main():
-    if len(sys.argv) < 3:
-        print("usage: check_floorplan.py LEVEL DEF [TILE_LEF]")
+    arguments = sys.argv[1:]
+    placed_path = None
+    if "--placed" in arguments:
+        index = arguments.index("--placed")
+        placed_path = arguments[index + 1]
+        del arguments[index:index + 2]
+    if len(arguments) < 2:
+        print("usage: check_floorplan.py LEVEL DEF [TILE_LEF] [--placed PLACED_DEF]")
         return 2
-    level, def_path = sys.argv[1], sys.argv[2]
+    level, def_path = arguments[0], arguments[1]
     settings = read_config(level)
     lefs = [os.path.join(PLATFORM_LEF, "sg13g2_stdcell.lef"),
             os.path.join(SRAM_LEF, "RM_IHPSG13_1P_256x64_c2_bm_bist.lef"),
             os.path.join(SRAM_LEF, "RM_IHPSG13_1P_256x32_c2_bm_bist.lef")]
     if level == "vsc_top":
-        lefs.append(sys.argv[3] if len(sys.argv) > 3 else
+        lefs.append(arguments[2] if len(arguments) > 2 else
                     os.path.join(PROJECT, "build", "flow", "vsc_tile", "vsc_tile.lef"))
     sizes, classes = read_lef_sizes(lefs)
     die, components, pins, straps, _ = read_def(def_path)
@@ -387,7 +400,8 @@ def main():
     if level == "vsc_tile":
         summary = check_tile(check, settings, die, components, pins, straps, sizes, classes)
     else:
-        summary = check_top(check, settings, die, components, pins, sizes, classes)
+        placed = read_def(placed_path)[1] if placed_path else None
+        summary = check_top(check, settings, die, components, pins, sizes, classes, placed)
     return check.close(summary)
 
 

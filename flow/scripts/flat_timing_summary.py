@@ -12,7 +12,8 @@ PAIRS = [("top", f"u_tile_{tile}") for tile in range(4)] + [(f"u_tile_{tile}", f
 INSERTION_MAX = 5.1
 WINDOW_MAX = 0.2
 SITE_OFFSET_MAX = 0.15
-LEAD_MIN, LEAD_MAX = 0.1, 0.3
+# SRAM clock lead over its read registers, per corner (doc/budgets.rst, section SRAM clock lead)
+LEAD_WINDOW = {"slow": (0.0, 0.3), "fast": (0.0, 0.3)}
 SKEW_MAX = 0.8
 
 NUMBER = r"([-+]?\d+\.\d+)"
@@ -123,6 +124,9 @@ def main():
     def each(function):
         return {name: function(found) for name, found in sessions.items()}
 
+    def each_named(function):
+        return {name: function(name, found) for name, found in sessions.items()}
+
     def at_least(limit):
         return lambda cell: cell[1] >= limit
 
@@ -152,14 +156,19 @@ def main():
                                 found["sites"][site]["offset"])))
     row("skew between any two sinks", f"<= {SKEW_MAX}", at_most(SKEW_MAX),
         each(lambda found: (f"{found['skew']:.3f}", found["skew"])))
+    windows = ", ".join(f"{corner} {low} to {high}" for corner, (low, high) in LEAD_WINDOW.items())
     for site in SITES:
-        def lead(found, site=site):
+        def lead(name, found, site=site):
             leads = found["leads"][site]
             if not leads:
                 return None
-            outside = sum(1 for value in leads if not LEAD_MIN <= value <= LEAD_MAX)
+            corner = name.split("/")[-1]
+            if corner not in LEAD_WINDOW:
+                raise ReportError(f"no SRAM lead window for corner {corner}")
+            low, high = LEAD_WINDOW[corner]
+            outside = sum(1 for value in leads if not low <= value <= high)
             return (f"{min(leads):.3f}-{max(leads):.3f} ({outside} out)", outside)
-        row(f"SRAM lead, {site}", f"{LEAD_MIN} to {LEAD_MAX}", lambda cell: cell[1] == 0, each(lead))
+        row(f"SRAM lead, {site}", windows, lambda cell: cell[1] == 0, each_named(lead))
     row("hclk top region min/mean/max", "--", None,
         each(lambda found: ("/".join(f"{value:.2f}" for value in found["hclk"]), 0)))
     def slack(found, key):

@@ -33,6 +33,9 @@ foreach tile [$block getInsts] {
         }
       }
     }
+    # a diode changes no logic, so a net kept from the repairs takes one too
+    set kept [$net isDoNotTouch]
+    $net setDoNotTouch 0
     foreach load $guarded {
       lassign [$load getAvgXY] found x y
       set cell [odb::dbInst_create $block $diode antenna_guard_$count]
@@ -41,6 +44,7 @@ foreach tile [$block getInsts] {
       [$cell findITerm A] connect $net
       incr count
     }
+    $net setDoNotTouch $kept
   }
 }
 global_connect

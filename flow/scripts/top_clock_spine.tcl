@@ -1,4 +1,4 @@
-source [file join [file dirname [info script]] open_strip.tcl]
+source [file join [file dirname [info script]] top_open_strip.tcl]
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]

@@ -22,12 +22,16 @@ foreach inst [$block getInsts] {
   }
 }
 
-# tiles in a row along the north edge, west to east, each behind a plain channel
-set tiles [lsort -dictionary $found(u_tile_)]
+# tiles in a row along the north edge, west to east by their names, each behind a plain channel
+set by_name {}
+foreach inst $found(u_tile_) {
+  dict set by_name [$inst getName] $inst
+}
+set tiles [lmap name [lsort -dictionary [dict keys $by_name]] {dict get $by_name $name}]
 set tile [[lindex $tiles 0] getMaster]
 set channel [expr {round($::env(PLAN_TILE_CHANNEL) * $dbu)}]
 set pitch [expr {[$tile getWidth] + $channel}]
-set region_east [expr {[$core xMax] - [llength $tiles] * $pitch - $channel}]
+set region_east [expr {[$core xMax] - [llength $tiles] * $pitch - round($::env(PLAN_END_CHANNEL) * $dbu)}]
 set tile_y [expr {[$core yMax] - [$tile getHeight]}]
 set x [expr {$region_east + $channel}]
 foreach inst $tiles {
@@ -63,3 +67,4 @@ place_fixed [lindex $found(u_tilt_fwd) 0] MX [$core xMin] \
   [expr {$rev_y - round($::env(PLAN_TILT_CHANNEL) * $dbu) - $height}]
 
 source [file join [file dirname [info script]] sram_registers.tcl]
+source [file join [file dirname [info script]] top_tile_nets.tcl]

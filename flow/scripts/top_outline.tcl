@@ -30,9 +30,9 @@ set region_w [expr {max($by_area, $by_macros)}]
 set region_w [expr {double(int(ceil($region_w * $dbu / $site_w)) * $site_w) / $dbu}]
 set utilization [expr {$placed / ($region_w * $core_h - $sram_area)}]
 
-# tiles in a row east of it, each after a plain channel; one more channel east of the last
-# holds the ties of its open east inputs
-set core_w [expr {$region_w + [llength $tiles] * ($::env(PLAN_TILE_CHANNEL) + $tile_w) + $::env(PLAN_TILE_CHANNEL)}]
+# tiles in a row east of it, each after a plain channel; a wider one east of the last holds
+# the ties of its open east inputs
+set core_w [expr {$region_w + [llength $tiles] * ($::env(PLAN_TILE_CHANNEL) + $tile_w) + $::env(PLAN_END_CHANNEL)}]
 
 puts [format "outline: %d tiles of %.2f x %.2f um, srams %.0f um2" [llength $tiles] $tile_w $tile_h $sram_area]
 puts [format "outline: region %.2f um wide (%.2f by area, %.2f by macros), utilization %.3f" \

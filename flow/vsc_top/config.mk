@@ -38,11 +38,15 @@ export PLAN_GROWTH = 1.10
 export PLAN_MARGIN = 4.8 3.78
 export PLAN_CLOCK_STRIP = 26.46
 export PLAN_TILE_CHANNEL = 10.08
+# east of the last tile, rows for the tie cells of its 77 open east inputs
+export PLAN_END_CHANNEL = 20.16
 export PLAN_PARK_CHANNEL = 40.32
 export PLAN_STATIONS = 45.12
 export PLAN_AVERAGER = 120.96
 export PLAN_BEAM_BAND = 90.72
-export PLAN_TILT_CHANNEL = 60.48
+# the motor pins' channel between the tilt tables also carries the wires from the west edge
+# into the region: 316 nets crossed it where 60.48 um gave 253 tracks
+export PLAN_TILT_CHANNEL = 83.16
 export MAKE_TRACKS = $(HOOKS)/tracks.tcl
 # wire resistance and capacitance fitted to sign-off's extraction at its corners
 export LAYER_PARASITICS_FILE = $(HOOKS)/layer_rc.tcl
@@ -59,6 +63,7 @@ export SCAN_SWAP_PATTERN = sg13g2_dfrbp*
 export MACRO_PLACEMENT_TCL = $(HOOKS)/top_macros.tcl
 export MACRO_PLACE_HALO = 10.08 3.78
 export PLAN_STRIP_FILL = 0.5
+export PLAN_STRIP_LEVELS = 0
 export POST_MACRO_PLACE_TCL = $(HOOKS)/top_pins.tcl
 export TAPCELL_TCL = $(HOOKS)/rows.tcl
 
@@ -69,9 +74,12 @@ export SRAM_STRAPS = 2.0 2.0 28.0 8.0
 # placement, then the top's own chains stitched by location, three on clk and one for the
 # hclk registers alone
 export PLACE_DENSITY = 0.70
+# the placer weighs nets by timing but adds no buffers, which would stand far from the tiles'
+# row-free channels
+export GPL_KEEP_OVERFLOW = 0
 export POST_GLOBAL_PLACE_TCL = $(HOOKS)/top_global_place.tcl
 # the first cell of each sram output joins the sram's pin strip before legalization
-export POST_RESIZE_TCL = $(HOOKS)/sram_outputs.tcl
+export POST_RESIZE_TCL = $(HOOKS)/top_sram_outputs.tcl
 export SCAN_CHAINS = 4 clk 5 clk 6 clk 7 hclk
 export SCAN_FLOP_PATTERN = sg13g2_sdfrbp_*
 export SCAN_CLOCK_GATE_PATTERN = sg13g2_slgcp_*
