@@ -54,6 +54,37 @@ The tile's own timing already sees how far the register at its end lies from its
 mean, so counting the full 0.5 ns counts those 0.15 ns twice. That surplus is the margin
 of the budgets below.
 
+SRAM clock lead
+---------------
+
+Each SRAM's clock arrives ahead of the registers that take its read data, by a lead L
+that the tree builds from cell delay. The lead helps the read path and the hold of the SRAM's
+inputs, and costs the setup of those inputs. With the kit's SRAM views, the 5% derate and
+the scan flop's setup, the paths bound it as follows:
+
+=================================  ========================================  ================
+path                               condition                                 bound on L
+=================================  ========================================  ================
+read data to its register, setup,  T - u - 1.05 x 5.29 - 0.37 - 0.05 + L     L >= -0.50 ns
+slow corner                        >= 0
+read data to its register, hold,   0.95 x 1.88 - L >= 0.05 + 0.05, the       L <= 1.7 ns
+fast corner                        uncertainty and the register's hold
+SRAM inputs, setup, slow corner    0.45 + d + 0.05 <= T - u - 0.85 - L,      L <= 4.0 ns
+                                   with d <= 1.1 ns of hold delay
+skew between any two sinks         0.15 + 0.2 + 0.15 + L <= 0.8              L <= 0.3 ns
+=================================  ========================================  ================
+
+The SRAM inputs' hold asks for t\ :sub:`hold` + 0.05 - L - (clock-to-output + wire) of
+delay, up to 1.1 ns at the slow corner and 0.4 ns at the fast one without a lead, so a
+lead saves hold delay but no path needs one. The paths alone would allow -0.5 to 1.7 ns.
+The clock plan's skew limit of 0.8 ns between any two sinks binds first, and the plan sets
+the SRAM ahead of, never behind, its read registers. The window is therefore 0 to 0.3 ns at
+both corners. Because the lead is cell delay, it shrinks about 0.4 times from the slow
+corner to the fast one; the tree aims at 0.15 ns at the slow corner (``SRAM_CLOCK_LEAD``),
+which leaves about 0.06 ns at the fast one, inside the same window. The project's flat
+timing holds every SRAM of both levels to the window at each corner, and sign-off's slack
+at the SRAM pins shows the paths of the table met.
+
 Top ports
 ---------
 

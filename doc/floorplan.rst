@@ -126,32 +126,37 @@ width adds directly to the die's length.
 =====================================  =============================================  ==========
 item                                   arithmetic                                     um
 =====================================  =============================================  ==========
-core height                            clock strip 26.46 + tile 1,273.86              1,300.32
+core height                            clock strip 26.46 + tile 1,228.50              1,254.96
 cell area with scan flops                                                             666,944 um2
 placed cell area                       666,944 x 1.10                                 733,639 um2
 SRAM area                              93,181 + 3 x 416.64 x 118.78                   241,646 um2
-top region width by area               (733,639 / 0.70 + 241,646) / 1,300.32          991.83
+top region width by area               (733,639 / 0.70 + 241,646) / 1,254.96          1,027.68
 top region width by macros             118.78 + 40.32 + 416.64 + 45.12                620.86
-top region width                       the larger, up to whole sites                  992.16
-die width                              4.8 + 992.16 + 4 x (10.08 + 852.00)            4,460.16
-                                       + 10.08 + 4.8
-die height                             3.78 + 1,300.32 + 3.78                         1,307.88
-aspect                                 4,460.16 / 1,307.88                            3.41
-die area                                                                              5.83 mm2
+top region width                       the larger, up to whole sites                  1,028.16
+die width                              4.8 + 1,028.16 + 4 x (10.08 + 890.40)          4,659.84
+                                       + 20.16 + 4.8
+die height                             3.78 + 1,254.96 + 3.78                         1,262.52
+aspect                                 4,659.84 / 1,262.52                            3.69
+die area                                                                              5.88 mm2
 =====================================  =============================================  ==========
 
 The specification asks for a die about three times as long as tall, 2.5 to 3.5. The aspect
-of 3.41 is set by the SRAM's width: a tile cannot be narrower than the 784.48 um stack and
-the corridors that its channels need, and at its fixed area that makes it 852 um wide and
-the die 1,308 um tall. Four tiles then take 3,449 um of the length and the top region,
-whose 1.29 mm2 is more than a tile's, another 992 um. An aspect of 3.0 would need a tile
-about 790 um wide, narrower than the stack with any corridor at all.
+of 3.69 misses it, and the SRAM's width sets it: a tile cannot be narrower than the
+784.48 um stack and the corridors that its channels need. Corridors of 28.8 um, which would
+have given a tile 852 um wide and an aspect of about 3.4, left 338 nets to cross where the
+router counted 182 tracks, and 40.8 um overflowed by 795 tracks even with the channels
+fenced (runs/tile_floorplan.rst). At its fixed area the tile of 890.40 um is 1,228.50 um
+tall, four tiles take 3,602 um of the row and the top region, whose 1.29 mm2 is more than
+a tile's, another 1,028 um. An aspect of 3.0 would need a tile about 790 um wide, narrower
+than the stack with any corridor at all. The die area of 5.88 mm2 is inside the
+specification's 6.3 mm2.
 
 The tiles are placed in R0 from
 the tiles' own abstract (LEF and one Liberty view per corner), flush with the north core
 edge and standing on the clock strip. The channels are 10.08 um wide, hold no rows and
-carry only the straight bus wires between facing pins. One more channel east of
-``u_tile_3`` keeps rows for the tie cells of its open east inputs. The tiles' LEF obstructs
+carry only the straight bus wires between facing pins, which no repair may buffer. One more
+channel of 20.16 um east of ``u_tile_3`` keeps rows for the tie cells of its 77 open east
+inputs. The tiles' LEF obstructs
 Metal1 to TopMetal1 over their whole area, so no top signal crosses a tile.
 
 The clock strip is 26.46 um (7 rows) tall and is blocked through placement. A hook before
@@ -171,13 +176,13 @@ item                    place
                         ``u_park_data``
 ``beam_`` pins          west edge, in the 90.72 um band below ``u_park_addr``'s row
 ``u_tilt_rev``          R0 on the west edge under the beam band, pins facing south
-``u_tilt_fwd``          MX on the west edge, 60.48 um below ``u_tilt_rev``, pins facing
+``u_tilt_fwd``          MX on the west edge, 83.16 um below ``u_tilt_rev``, pins facing
                         north
 ``motor_`` pins         west edge, in the channel between the tilt tables
 ``clk``, ``hclk``,      south edge in the south-west corner, 20.16 um each, then the
 ``rst_n``               scan pins (60.48 um) and the AHB-Lite pins (241.92 um)
-stations                the region's east edge, facing ``u_tile_0``, in the 45.12 um
-                        beside ``u_park_data``
+stations                the region's east edge, facing ``u_tile_0``'s bus pins, 216 to
+                        362 um above the tiles' south edge
 ======================  ============================================================
 
 The pins draw the register file to the AHB-Lite pins, the averager between the ``vs_``
