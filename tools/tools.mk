@@ -103,7 +103,7 @@ comma = ,
 yaml_list = $(subst $(space),$(comma)$(space),$(foreach word,$(1),'$(word)'))
 
 .PHONY: eqcheck eqcheck-tile eqcheck-top
-eqcheck: eqcheck-tile equivalence-top
+eqcheck: eqcheck-tile equivalence-top equivalence-top-routed
 
 # scan mode is static in use, and its reset mux would otherwise count as a possible pulse on every clear
 eqcheck-tile: $(TILE_NETLIST)
@@ -166,10 +166,11 @@ layout: $(TILE_NETLIST) $(TOP_NETLIST)
 	$(MAKE) -f flow/Makefile OPENROAD_EXE=$(shell command -v $(LAYPNR)) NUM_CORES=$(THREADS)
 
 # CI's step: the tile must prove equal after synthesis and after routing, its last netlist, and the
-# top is proved after synthesis
+# top is proved after synthesis and after routing
 TILE_ROUTED_DB = $(BUILD)/flow/vsc_tile/results/ihp-sg13g2/vsc_tile/base/6_final.odb
 equivalence:
 	$(MAKE) eqcheck-tile
 	$(MAKE) eqcheck-tile-placed TILE_PLACED_DB=$(abspath $(TILE_ROUTED_DB)) EQ_PLACED=$(abspath $(BUILD))/eq_routed/vsc_tile
 	$(MAKE) equivalence-top
+	$(MAKE) equivalence-top-routed
 
