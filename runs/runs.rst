@@ -20,6 +20,7 @@ rc_correlation       analysis       --        --        --         --        -- 
 equivalence_top      proof          --        --        --         --        --     --
 tile_floorplan       GDS            +0.019    0.0       +0.077     31        0      315,252 um2
 tile_signoff_third   sign-off       +0.088    0.0       +0.078     --        0      315,250 um2
+top_floorplan        GDS            +0.326    0.0       +0.067     36        0      --
 ===================  =============  ========  ========  =========  ========  =====  ===========
 
 Slacks are those of the repair after the clock tree, on placement parasitics, at both
@@ -32,4 +33,6 @@ scan chains and its layouts with the new tile in top_scan_chains, and flat timin
 levels in flat_timing_first. From tile_floorplan on, the tile has no logic column and its
 slacks at the GDS are those of the repair on the routed database, which extracts as
 sign-off does; rc_correlation fitted the flow's wire parasitics to sign-off's extraction,
-and gds_rebuild shows that a rebuilt GDS is byte for byte the same.
+and gds_rebuild shows that a rebuilt GDS is byte for byte the same. The slacks of
+top_floorplan are those of flat timing across both levels. ``runs/signoff.csv`` is written
+by the sign-off command (``signoff run ... --record``) after a whole run that is SIGNOFF PASS.

@@ -96,22 +96,27 @@ export PORT_BUFFER_PATTERN = sg13g2_buf_*
 export POST_DETAIL_PLACE_TCL = $(HOOKS)/place_report.tcl
 
 # clock tree: a spine of equal stages in the strip to the five sites, and the tree builder on
-# the top region's leaf nets alone; a tile's own tree takes 1.33 ns on average behind its pin at
-# the slow corner, which the top region's branch makes up in extra stages
+# the top region's leaf nets alone; a tile's own tree takes about 1.4 ns behind its pin at the
+# slow corner, which the top region's branch makes up in extra stages. Flat timing of the first
+# top with this tile read the top region 0.36 ns after the tiles with four such stages and 0.18 ns
+# with two (0.15 ns at the fast corner, which cost the top's inputs hold against the block's mean
+# arrival), so one remains
 export PRE_CTS_TCL = $(HOOKS)/top_clock_spine.tcl
 export CLOCK_SPINE_BUFFER = sg13g2_buf_8
 export CLOCK_SPINE_STEP = 258.72
-export CLOCK_TOP_LEAD_STAGES = 4
+export CLOCK_TOP_LEAD_STAGES = 1
 export CLOCK_GATE_CELL = sg13g2_slgcp_1
-export TILE_CLOCK_LATENCY = slow 1.33 fast 0.59
+export TILE_CLOCK_LATENCY = slow 1.43 fast 0.59
 export CTS_CLUSTER_SIZE = 8
 export CTS_MAX_SKEW = 0.15
-export CTS_ARGS = -sink_clustering_size $(CTS_CLUSTER_SIZE) -max_skew $(CTS_MAX_SKEW)
+# leaves span at most 60 um and keep their registers' clock slew under 150 ps, as in the tile
+export CTS_ARGS = -sink_clustering_size $(CTS_CLUSTER_SIZE) -sink_clustering_max_diameter 60 -max_sink_slew 0.15 \
+                  -max_skew $(CTS_MAX_SKEW)
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(HOOKS)/top_cts.tcl
 export CONSTRAINTS = $(SDC_FILE)
 export HOLD_SLACK_MARGIN = 0.1
-export SRAM_CLOCK_LEAD = 0.25 0.3
+export SRAM_CLOCK_LEAD = 0.15 0.3
 export SRAM_CLOCK_PIN = A_CLK
 export SCAN_PORT_BUFFER = sg13g2_buf_4
 
@@ -129,7 +134,10 @@ export ANTENNA_DIODE = sg13g2_antennanp
 # 2.1 ns short
 export ROUTED_SETUP_MARGIN = 0.3
 export ROUTED_DESIGN_ARGS = -slew_margin 30 -cap_margin 25
-export ROUTED_HOLD_MARGIN = 0.03
+# the top's port budgets count from the block's mean arrival, tiles included, which flat timing
+# reads up to 0.11 ns before the top region's own at the fast corner; the top's repair keeps
+# that much hold in hand on its extracted wires
+export ROUTED_HOLD_MARGIN = 0.12
 
 # finish, with the tiles' own gds merged in; decap cells break the kit's Metal1 rules
 export ADDITIONAL_GDS += $(FLOW_BUILD)/vsc_tile/results/ihp-sg13g2/vsc_tile/base/6_final.gds
