@@ -260,13 +260,15 @@ that run gave the same value on every output port of ``vsc_top`` at every ``clk`
 Equivalence
 -----------
 
-The equivalence checker proves the tile's synthesized and routed netlists and the top's
-synthesized netlist equal to the RTL, with scan enable and scan mode held at 0. The
-routed tile is the last netlist of the layout in CI and carries the stitched scan chains.
-Its chain outputs are tied to 0 in the RTL, so they are left out of the comparison on
-both sides, and the chains are checked by the scan shift simulation below. The top's
-proof has not closed yet. The jobs and their results are described in
-``tools/README.rst``.
+The equivalence checker proves the synthesized and routed netlists of both levels equal to
+the RTL, with scan enable and scan mode held at 0. The routed netlists are the last of the
+layout in CI and carry the stitched scan chains. Their chain outputs are tied to 0 in the
+RTL, so they are left out of the comparison on both sides, and the chains are checked by
+the scan shift simulation below. The top is proved with the tiles as boxes; where its RTL
+gives x (reads past the end of five arrays, open choice defaults) the netlist's value is not
+compared. The routed top is proved against its synthesized netlist register by register,
+which the synthesized netlist's proof joins to the RTL. The jobs and their results are
+described in ``tools/README.rst``.
 
 Scan shift simulation
 ---------------------

@@ -77,5 +77,13 @@ and the die is inside the specification's 1,065,000 to 1,100,000 um2. Narrower c
 40.8 um (t10) overflowed by 795 tracks, so 48.0 um stays. The whole sign-off run of this
 layout is recorded with the block's runs.
 
+The placer runs with its default seed. The earlier tile kept a second draw
+(``-random_seed 2``) because it left half the overflow at the channels' mouths; with the
+channels fenced for their own logic no overflow remains there, and the last 31 tracks lie
+at the west corridor's foot. The tree's leaves now span at most 60 um and aim at 150 ps of
+clock slew (sign-off reads 68 ps at the typical corner, where the previous tile had 228 ps),
+registers and the tree's cells are held in place through the legalization after the
+tree's repair, and the port buffers are kept from every repair.
+
 Not done: DRC, LVS and the rest of sign-off were not run on t9 itself; the same layout is
 rebuilt by ``make layout`` and judged there.
