@@ -15,3 +15,13 @@ failed as it should:
     vsc_top: SIGNOFF FAIL vsc_top (not signed off): 26 passed; failed: drc, lvs; open: electrical, levels, record; ...
     signoff-verdicts: not SIGNOFF PASS: vsc_tile vsc_top
     make: *** [Makefile:113: signoff-verdicts] Error 1
+
+On the logs of the runs tile_signoff_third and top_signoff_third (commit 9b543b7) it reads
+the tile as signed off and fails on the top, whose only misses are the die's aspect and the
+run record:
+
+::
+
+    vsc_tile: SIGNOFF PASS vsc_tile: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+    vsc_top: SIGNOFF OPEN vsc_top (not signed off): 29 passed; open: goals, record; not applicable: frozen, rebuilt, faults
+    signoff-verdicts: not SIGNOFF PASS: vsc_top
