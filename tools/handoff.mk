@@ -1,0 +1,46 @@
+# hand-off views per mode and corner, and their reading back, on the layout tool
+HANDOFF ?= $(BUILD)/handoff
+VIEW_FINAL = $(BUILD)/flow/$(1)/results/ihp-sg13g2/$(1)/base/6_final
+VIEW_KIT_LIBS_slow = $(CELL_LIB_SLOW) $(SRAM_LIBS_SLOW)
+VIEW_KIT_LIBS_typ = $(KIT_REF)/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+                    $(KIT_REF)/sg13g2_sram/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_typ_1p20V_25C.lib \
+                    $(KIT_REF)/sg13g2_sram/lib/RM_IHPSG13_1P_256x32_c2_bm_bist_typ_1p20V_25C.lib
+VIEW_KIT_LIBS_fast = $(KIT_REF)/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+                     $(KIT_REF)/sg13g2_sram/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_fast_1p32V_m55C.lib \
+                     $(KIT_REF)/sg13g2_sram/lib/RM_IHPSG13_1P_256x32_c2_bm_bist_fast_1p32V_m55C.lib
+VIEW_LEFS = $(KIT_REF)/sg13g2_stdcell/lef/sg13g2_stdcell.lef \
+            $(KIT_REF)/sg13g2_sram/lef/RM_IHPSG13_1P_256x64_c2_bm_bist.lef \
+            $(KIT_REF)/sg13g2_sram/lef/RM_IHPSG13_1P_256x32_c2_bm_bist.lef
+# the top's constraints time the tiles by their slow views
+VIEW_LEVEL_LIBS_vsc_tile = $(VIEW_KIT_LIBS_slow)
+VIEW_LEVEL_LIBS_vsc_top = $(VIEW_KIT_LIBS_slow) $(HANDOFF)/vsc_tile/vsc_tile_slow.lib
+
+# an SDC for each mode, and the parasitics at sign-off's RC corners (capacitance scaled as
+# sign-off scales it, unscaled at the typical corner)
+.PHONY: handoff-modes handoff-read
+handoff-modes:
+	$(foreach level,vsc_tile vsc_top,\
+	  $(PYTHON) flow/scripts/flat_timing_spef.py 1.12 $(call VIEW_FINAL,$(level)).spef $(HANDOFF)/$(level)/$(level)_slow.spef && \
+	  $(PYTHON) flow/scripts/flat_timing_spef.py 0.88 $(call VIEW_FINAL,$(level)).spef $(HANDOFF)/$(level)/$(level)_fast.spef && \
+	  $(PYTHON) flow/scripts/flat_timing_spef.py 1.0 $(call VIEW_FINAL,$(level)).spef $(HANDOFF)/$(level)/$(level)_typ.spef && \
+	  $(foreach mode,func shift,\
+	    MODE=$(mode) VIEW_LIBS="$(VIEW_LEVEL_LIBS_$(level))" VIEW_DB=$(call VIEW_FINAL,$(level)).odb \
+	    VIEW_SPEF=$(HANDOFF)/$(level)/$(level)_slow.spef VIEW_CONSTRAINTS=flow/constraints/$(level).sdc \
+	    VIEW_SDC=$(HANDOFF)/$(level)/$(level)_$(mode).sdc \
+	    $(LAYPNR) -threads $(THREADS) -exit flow/scripts/write_mode_sdc.tcl >$(HANDOFF)/$(level)/$(level)_$(mode).sdc.log 2>&1 \
+	    || (tail -n 20 $(HANDOFF)/$(level)/$(level)_$(mode).sdc.log; exit 1) && \
+	    ! grep -q -e '^source' -e 'at_mean_arrival' $(HANDOFF)/$(level)/$(level)_$(mode).sdc &&) true &&) true
+
+# every corner in a fresh session, in both modes; the figures go to read_back.txt
+VIEW_RC_slow = slow
+VIEW_RC_typ = typ
+VIEW_RC_fast = fast
+handoff-read:
+	rm -f $(HANDOFF)/read_back.txt
+	$(foreach mode,func shift,$(foreach corner,slow typ fast,\
+	  MODE=$(mode) VIEW_CORNER=$(corner) VIEW_RC=$(VIEW_RC_$(corner)) VIEW_DIR=$(HANDOFF) VIEW_TECH_LEF=$(TECH_LEF) \
+	  VIEW_LEFS="$(VIEW_LEFS)" VIEW_LIBS="$(VIEW_KIT_LIBS_$(corner))" \
+	  $(LAYPNR) -threads $(THREADS) -exit flow/scripts/read_views.tcl >$(HANDOFF)/read_$(mode)_$(corner).log 2>&1 \
+	  || (tail -n 20 $(HANDOFF)/read_$(mode)_$(corner).log; exit 1) && \
+	  grep "^views:" $(HANDOFF)/read_$(mode)_$(corner).log >>$(HANDOFF)/read_back.txt &&) true &&) true
+	cat $(HANDOFF)/read_back.txt
