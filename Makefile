@@ -4,6 +4,7 @@ include tools/tools.mk
 include tests/scan/scan.mk
 include tests/xcheck/xcheck.mk
 include tools/checks.mk
+include tools/handoff.mk
 
 SIGNOFF ?= signoff
 JOBS ?= 4
@@ -81,13 +82,13 @@ HANDOFF = $(BUILD)/handoff
 FINAL = $(BUILD)/flow/$(1)/results/ihp-sg13g2/$(1)/base/6_final
 handoff: layout
 	$(MAKE) -f flow/Makefile views NUM_CORES=$(THREADS)
+	rm -rf $(HANDOFF)
 	$(foreach level,vsc_tile vsc_top,mkdir -p $(HANDOFF)/$(level) && \
 	  cp $(call FINAL,$(level)).gds $(HANDOFF)/$(level)/$(level).gds && \
 	  cp $(call FINAL,$(level)).v $(HANDOFF)/$(level)/$(level).v && \
-	  cp $(call FINAL,$(level)).spef $(HANDOFF)/$(level)/$(level).spef && \
-	  cp $(call FINAL,$(level)).sdc $(HANDOFF)/$(level)/$(level).sdc && \
 	  cp $(BUILD)/flow/$(level)/$(level).lef $(foreach corner,slow typ fast,$(BUILD)/flow/$(level)/$(level)_$(corner).lib) \
 	    $(HANDOFF)/$(level)/ &&) true
+	$(MAKE) handoff-modes handoff-read
 	ls -l $(HANDOFF)/*
 
 # every level from the committed files, the sign-off command on the tile and then the top, and
