@@ -193,7 +193,7 @@ every macro.
 Power grid
 ~~~~~~~~~~
 
-TopMetal2 straps (4.0 um, 75.6 um pitch, from 9.6 um) run the full length of the die and
+TopMetal2 straps (10.0 um, 75.6 um pitch, from 9.6 um) run the full length of the die and
 are the block's supply pins at both ends. Over each tile they meet its TopMetal1 pins. In
 the top region they join TopMetal1 straps (2.2 um, 75.6 um pitch) and the Metal1 rails.
 The tilt tables and ``u_park_addr`` get the tile's Metal5 straps across their pins. The

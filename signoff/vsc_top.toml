@@ -106,6 +106,81 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops, chain stitching and the lockup latches at the chain outputs are added after placement"
 
+# the chip feeds the block at both ends of every TopMetal2 strap, at the die's west and east
+# edges, not along the whole strap that its pins cover; the points are written by
+# flow/scripts/power_sources.py from the routed DEF
+[power]
+sources.VDD = [
+  ["TopMetal2", 2.0, 51.18],
+  ["TopMetal2", 4657.84, 51.18],
+  ["TopMetal2", 2.0, 126.78],
+  ["TopMetal2", 4657.84, 126.78],
+  ["TopMetal2", 2.0, 202.38],
+  ["TopMetal2", 4657.84, 202.38],
+  ["TopMetal2", 2.0, 277.98],
+  ["TopMetal2", 4657.84, 277.98],
+  ["TopMetal2", 2.0, 353.58],
+  ["TopMetal2", 4657.84, 353.58],
+  ["TopMetal2", 2.0, 429.18],
+  ["TopMetal2", 4657.84, 429.18],
+  ["TopMetal2", 2.0, 504.78],
+  ["TopMetal2", 4657.84, 504.78],
+  ["TopMetal2", 2.0, 580.38],
+  ["TopMetal2", 4657.84, 580.38],
+  ["TopMetal2", 2.0, 655.98],
+  ["TopMetal2", 4657.84, 655.98],
+  ["TopMetal2", 2.0, 731.58],
+  ["TopMetal2", 4657.84, 731.58],
+  ["TopMetal2", 2.0, 807.18],
+  ["TopMetal2", 4657.84, 807.18],
+  ["TopMetal2", 2.0, 882.78],
+  ["TopMetal2", 4657.84, 882.78],
+  ["TopMetal2", 2.0, 958.38],
+  ["TopMetal2", 4657.84, 958.38],
+  ["TopMetal2", 2.0, 1033.98],
+  ["TopMetal2", 4657.84, 1033.98],
+  ["TopMetal2", 2.0, 1109.58],
+  ["TopMetal2", 4657.84, 1109.58],
+  ["TopMetal2", 2.0, 1185.18],
+  ["TopMetal2", 4657.84, 1185.18],
+]
+sources.VSS = [
+  ["TopMetal2", 2.0, 13.38],
+  ["TopMetal2", 4657.84, 13.38],
+  ["TopMetal2", 2.0, 88.98],
+  ["TopMetal2", 4657.84, 88.98],
+  ["TopMetal2", 2.0, 164.58],
+  ["TopMetal2", 4657.84, 164.58],
+  ["TopMetal2", 2.0, 240.18],
+  ["TopMetal2", 4657.84, 240.18],
+  ["TopMetal2", 2.0, 315.78],
+  ["TopMetal2", 4657.84, 315.78],
+  ["TopMetal2", 2.0, 391.38],
+  ["TopMetal2", 4657.84, 391.38],
+  ["TopMetal2", 2.0, 466.98],
+  ["TopMetal2", 4657.84, 466.98],
+  ["TopMetal2", 2.0, 542.58],
+  ["TopMetal2", 4657.84, 542.58],
+  ["TopMetal2", 2.0, 618.18],
+  ["TopMetal2", 4657.84, 618.18],
+  ["TopMetal2", 2.0, 693.78],
+  ["TopMetal2", 4657.84, 693.78],
+  ["TopMetal2", 2.0, 769.38],
+  ["TopMetal2", 4657.84, 769.38],
+  ["TopMetal2", 2.0, 844.98],
+  ["TopMetal2", 4657.84, 844.98],
+  ["TopMetal2", 2.0, 920.58],
+  ["TopMetal2", 4657.84, 920.58],
+  ["TopMetal2", 2.0, 996.18],
+  ["TopMetal2", 4657.84, 996.18],
+  ["TopMetal2", 2.0, 1071.78],
+  ["TopMetal2", 4657.84, 1071.78],
+  ["TopMetal2", 2.0, 1147.38],
+  ["TopMetal2", 4657.84, 1147.38],
+  ["TopMetal2", 2.0, 1222.98],
+  ["TopMetal2", 4657.84, 1222.98],
+]
+
 # the kit's extra rules take over an hour on a die of this size and run on one core
 [decks]
 extra_rules = false

@@ -7,11 +7,13 @@ add_global_connection -net VSS -pin_pattern {^VSS!$}
 global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
-# core grid: TopMetal2 straps run the die's full length as the block's supply pins
+# core grid: TopMetal2 straps run the die's full length as the block's supply pins. The chip
+# feeds them at both ends only, so their width sets the drop at the middle of the die: 4.0 um
+# straps dropped 1.8% there against the top's share of 1.0%
 define_pdn_grid -name core -voltage_domains CORE -pins TopMetal2
 add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins
 add_pdn_stripe -grid core -layer TopMetal1 -width 2.2 -pitch 75.6 -offset 13.6
-add_pdn_stripe -grid core -layer TopMetal2 -width 4.0 -pitch 75.6 -offset 9.6 -extend_to_boundary
+add_pdn_stripe -grid core -layer TopMetal2 -width $::env(TOP_STRAP_WIDTH) -pitch 75.6 -offset 9.6 -extend_to_boundary
 add_pdn_connect -grid core -layers {Metal1 TopMetal1}
 add_pdn_connect -grid core -layers {TopMetal1 TopMetal2}
 

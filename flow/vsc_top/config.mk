@@ -69,6 +69,7 @@ export TAPCELL_TCL = $(HOOKS)/rows.tcl
 
 # power grid
 export PDN_TCL = $(HOOKS)/top_pdn.tcl
+export TOP_STRAP_WIDTH = 10.0
 export SRAM_STRAPS = 2.0 2.0 28.0 8.0
 
 # placement, then the top's own chains stitched by location, three on clk and one for the
