@@ -1,0 +1,392 @@
+Integration
+===========
+
+``vsc_top`` is placed in a chip as one hard block of 4,659.84 x 1,262.52 um (5.88 mm2) in IHP
+SG13G2. It contains the top region at the west end and four ``vsc_tile`` copies in a row
+eastward, with 28 SRAMs in all, and runs its core on ``clk`` at 150 MHz and its AHB-Lite slave
+on ``hclk`` at 60 MHz. The tile is signed off. The block passes every sign-off check on
+timing, clocks, electrical rules, LVS, DRC and IR drop, and is open only on its aspect of 3.69
+against a goal of 2.5 to 3.5 and on its run record (run ``top_signoff_fourth``). The ports and
+their function are described in :doc:`interface` (section Ports).
+
+Abstract
+--------
+
+The LEF (``vsc_top.lef``) is a ``CLASS BLOCK`` of the same size, with its origin at the
+south-west corner. Signal pins are 0.2 x 1.0 um shapes at the die edge, on Metal4 on the south
+and north edges and on Metal3 on the west edge. The east edge carries only the supply straps.
+
+======  =========  =======================  ======================================================
+edge    layer      span (um)                pins
+======  =========  =======================  ======================================================
+south   Metal4     x 14.78 to 345.22        ``clk`` (x 14.78), ``hclk`` (34.94), ``rst_n`` (55.10),
+                                            the 18 scan pins from x 66.62 and the 92 AHB-Lite pins
+                                            from x 126.62
+west    Metal3     y 728.18 to 806.92       ``motor_angle``, ``motor_dir``, ``motor_valid``
+west    Metal3     y 928.52 to 1,013.14     ``beam_data``, ``beam_first``, ``beam_last``,
+                                            ``beam_ready``, ``beam_valid``
+north   Metal4     x 6.62 to 823.30         the 190 ``vs_`` pins
+east    --         --                       none
+======  =========  =======================  ======================================================
+
+Every signal pin carries its antenna areas and ratios in the LEF for the chip's antenna check.
+Within the block no net breaks an antenna rule.
+
+Keep-outs
+~~~~~~~~~
+
+The LEF obstructs Metal1 to TopMetal2 over the whole outline, so no chip wire or strap can cross
+the block, and the chip's router keeps its own spacing from the outline except at the pins. The
+nearest shapes of the block to its outline were measured on the hand-off GDS, with the pins and
+the wires that end on them left out:
+
+==========  ======  ======  ======  ======  ==============================
+layer       west    east    south   north   least space in the kit (um)
+==========  ======  ======  ======  ======  ==============================
+NWell       4.56    4.56    5.43    3.78    0.62, 1.80 to another net
+Activ       4.80    4.80    3.63    3.63    0.21
+Metal1      4.80    4.80    3.56    3.56    0.18
+Metal2      0.38    4.70    0.70    0.70    0.21
+Metal3      0.75    4.66    0.32    0.32    0.21
+Metal4      0.38    5.45    0.70    0.70    0.21
+Metal5      0.75    6.22    0.32    0.32    0.21
+TopMetal1   17.30   6.08    3.15    3.15    1.64
+==========  ======  ======  ======  ======  ==============================
+
+Every gap is at least the layer's spacing rule, so the block needs no halo for spacing, and
+chip shapes may stand at its outline. TopMetal2 reaches the west and east edges only at the
+strap ends, which are pins. What the design does need is room for the chip's wires to reach
+the 389 signal pins on the south, west and north edges, and the TopMetal2 strap ends on the
+west and east edges. How wide that routing room must be was not measured. Metal density over
+windows that span the outline was not checked either (see Views and corners).
+
+Supply
+~~~~~~
+
+VDD and VSS are TopMetal2 straps 10.0 um wide at a pitch of 75.6 um that run the full length
+of the die (16 VDD and 17 VSS straps). Each strap ends in a 2.0 x 10.0 um pin at x 0 and at
+x 4,657.84, and the block must be fed at both ends of every strap. Over each tile the straps
+join the tile's TopMetal1 supply pins.
+
+The static drop allowed inside the block is 3% per rail, shared as 1.0% for the top's grid and
+2.0% inside each tile (:doc:`specification`, section Power). The chip's grid must deliver the
+supply to the strap ends with its own drop counted outside that share.
+
+==================  =========  =================================================
+level               limit      measured (static, typical power)
+==================  =========  =================================================
+top grid            1.0%       0.90% VDD, 0.85% VSS, fed at the 66 strap ends
+each tile           2.0%       0.16% (VSS 1.91 mV, VDD 0.12%)
+==================  =========  =================================================
+
+The top's figure comes from sign-off with its sources at the two ends of every strap, 2 um
+inside the die (run ``top_signoff_fourth``), and includes the tiles' currents drawn at their
+pins. The worst drop lies in the middle of the die. With 4.0 um straps the same feed gave
+1.81%, which is why the straps are 10.0 um wide. The tile's figure applies the supply over its
+TopMetal1 pins, which the top's straps cross every 75.6 um. Fed at one end only, the drop
+would exceed the top's share.
+
+Clocks
+------
+
+``clk`` enters on the south edge at the south-west corner and runs east along a clock strip of
+26.46 um below the tiles, one spine branch to the top region and one to each tile's ``clk``
+pin. ``hclk`` enters 20.16 um east of it and clocks only the AHB-Lite side of the register
+file. The two clocks are asynchronous. Every crossing between them lies inside the block, is a
+four-phase handshake through two-flop synchronizers and is bounded by one period of the
+receiving clock (:doc:`budgets`, section Clock domain crossings), so the chip may declare the
+two clocks asynchronous.
+
+The figures below come from the project's flat timing of the final layouts (run
+``top_power_grid``), which times the top with the tiles as logic on sign-off's corners (slow
+with RC max, fast with RC min). Two rows miss their limits at the slow corner, and stand in
+the project's list of open items.
+
+=============================================  ==========  ===============  ===============
+figure                                         limit       slow             fast
+=============================================  ==========  ===============  ===============
+insertion, ``clk`` pin to any flop or SRAM     5.1 ns      4.112 ns         1.751 ns
+insertion with the late derate                 --          4.318 ns         1.838 ns
+site mean, top region                          --          3.759 ns         1.671 ns
+site mean, ``u_tile_0``                        --          3.615 ns         1.510 ns
+site mean, ``u_tile_1``                        --          3.614 ns         1.510 ns
+site mean, ``u_tile_2``                        --          3.595 ns         1.504 ns
+site mean, ``u_tile_3``                        --          3.595 ns         1.504 ns
+window of the five site means                  0.2 ns      0.164 ns         0.167 ns
+registers from their site mean                 0.15 ns     0.353 ns         0.080 ns
+skew between any two sinks                     0.8 ns      0.688 ns         0.326 ns
+``hclk`` insertion, min / mean / max           --          0.60/0.61/0.62   0.28/0.30/0.31
+=============================================  ==========  ===============  ===============
+
+Mean arrival
+~~~~~~~~~~~~
+
+Every port budget counts from the mean clock arrival at the registers of the block, not from
+the clock pin. The constraint file gets it from ``at_mean_arrival`` of the sign-off helper,
+which averages the arrival, midway between early and late, over every register clock pin of
+the clock in the timing session (macros, clock gates and dividers left out) and returns the
+register nearest that mean at every corner as a ``-reference_pin``. The mean therefore depends
+on what the session sees as registers.
+
+=============================================================  ========  ========  ========
+session                                                        slow      typical   fast
+=============================================================  ========  ========  ========
+flat timing, all 15,676 ``clk`` flops (the block's mean)       3.660     --        1.566
+flat timing, the top region's 5,592 ``clk`` flops              3.759     --        1.671
+sign-off and hand-off, tiles by their views (top's own flops)  3.742     2.404     1.667
+``hclk``, 597 flops, sign-off                                  0.579     0.395     0.292
+=============================================================  ========  ========  ========
+
+(Figures in ns from the clock pin.) The block's mean in the first row is the site means of the
+table above weighted by their register counts, and it equals the plain mean of the flops that
+flat timing lists. Flat timing ran no typical corner. In the block's own timing the tiles are
+Liberty views and their flops are no registers, so the mean there is the top's own, 0.082 ns
+(slow) and 0.101 ns (fast) later than the block's. The beam, motor, store and AHB-Lite ports
+meet registers of the top region, and sign-off found those port registers within 0.082 ns of
+the mean in ``func`` and 0.348 ns in ``shift`` (run ``top_signoff_fourth``). The chip's clock
+tree should treat the block's ``clk`` pin as a sink with the block's mean arrival as its
+insertion delay, so that the chip's registers on these interfaces are clocked with the block's.
+
+SRAM clock lead
+~~~~~~~~~~~~~~~
+
+Each SRAM's clock leads the registers that take its read data by 0 to 0.3 ns at every corner,
+and the tree aims at 0.15 ns at the slow corner (:doc:`budgets`, section SRAM clock lead).
+The lead is internal to the block and needs nothing from the chip. Two of the top region's
+SRAMs lead by more than 0.3 ns at the slow corner on the final layout, an open item.
+
+===============  ======================  ====================
+SRAMs            slow                    fast
+===============  ======================  ====================
+top region (4)   0.214 to 0.371 ns       0.030 to 0.103 ns
+each tile (6)    0.121 to 0.149 ns       0.050 to 0.070 ns
+===============  ======================  ====================
+
+Port timing
+-----------
+
+One constraint file (``flow/constraints/vsc_top.sdc``) serves both modes, selected by the
+variable ``MODE``. ``func`` is the application. ``shift`` is scan at 40 ns on both clocks, in
+which ``scan_en`` is free so that shift and capture paths are both timed.
+
+====================  ================================  ================================
+setting               ``func``                          ``shift``
+====================  ================================  ================================
+``clk`` period        6.666 ns                          40 ns
+``hclk`` period       16.666 ns                         40 ns
+uncertainty           0.2 ns setup, 0.05 ns hold        0.2 ns setup, 0.05 ns hold
+derate                0.95 early, 1.05 late             0.95 early, 1.05 late
+``scan_mode``         held at 0                         held at 1
+``scan_en``           held at 0                         free
+input driver          ``sg13g2_buf_4``                  ``sg13g2_buf_4``
+output load           10 fF                             10 fF
+====================  ================================  ================================
+
+The budgets below are the surroundings' share of the period, counted from the mean arrival of
+the port's clock. An input may change no earlier than the mean arrival plus the minimum, and
+must be stable by the mean arrival plus the maximum. An output is stable at the pin the maximum
+budget before the next edge's mean arrival, and holds its old value until the mean arrival plus
+the minimum.
+
+==============  ==============================================  =====  ========  =========  =====
+interface       ports                                           clock  ``func``  ``shift``  min
+                                                                       max       max
+==============  ==============================================  =====  ========  =========  =====
+beam            ``beam_*``, in and out                          clk    2.7       2.7        0.0
+motor           ``motor_*``, in                                 clk    3.0       3.0        0.0
+volume store    ``vs_*``, in and out                            clk    3.6       3.6        0.0
+AHB-Lite        ``ahb_*`` with ``ahb_hresetn``, in and out      hclk   7.5       7.5        0.0
+scan            ``scan_en``, ``scan_mode``, ``scan_in[6:0]``    clk    1.333     8.0        0.0
+scan            ``scan_out[6:0]``                               clk    0.667     4.0        0.0
+scan            ``scan_in[7]``                                  hclk   3.333     8.0        0.0
+scan            ``scan_out[7]``                                 hclk   1.667     4.0        0.0
+reset           ``rst_n``, bound without clock latency          --     6.666     40         --
+==============  ==============================================  =====  ========  =========  =====
+
+(Figures in ns.) Scan inputs take 20% of their clock's period and scan outputs 10%. Chain 7
+is timed against ``hclk`` because it holds the ``hclk`` registers alone. ``rst_n`` is asserted
+at any time and released through a two-flop synchronizer, so it is bounded to one ``clk``
+period and has no hold check. Sign-off met every budget in both modes at all three corners,
+with a worst setup slack of +0.313 ns (``vs_rd_data[35]``, slow) and a worst hold slack of
++0.131 ns (fast).
+
+Volume store
+------------
+
+The store must keep the rules of :doc:`interface` (section Volume store). In short, read data
+returns in request order. A read accepted after a write to the same address returns the
+written data, and the block itself never reads or writes an address twice in one sweep and
+issues no read of a new sweep before the old sweep's writes are accepted. The store must accept
+writes without waiting for read data to be taken, because the block holds back
+``vs_rd_data_ready`` while its old-word queue is full and raises it only after its writes are
+accepted. A store that keeps reads and writes in one in-order queue must therefore keep an
+entry that a read cannot take, or accept a read only when it has room for its data. Otherwise
+the block hangs. The store's controller must be reset by ``rst_n`` together with the block, so
+that no read issued before a reset returns after it. Masked-off bytes of a write keep their old
+value.
+
+Every tile returns its result word exactly 31 cycles after dispatch (:doc:`specification`,
+section Round trip), and the block issues the read of the old word at dispatch. A store that
+accepts a read within 4 cycles and answers 16 to 26 cycles after acceptance therefore returns
+every old word before its result, and every word is blended at once. With that store the
+bench ``workload`` gave 5,465 voxels per 1,000 cycles. A slower or stalling store sends words
+to the park queue and lowers the rate, but loses no word.
+
+Resets
+------
+
+The two resets are independent (:doc:`interface`, section Resets, and :doc:`specification`,
+section Clocks and reset).
+
+=====================  ===============================================  ===============================
+reset                  effect                                           first transfer after release
+=====================  ===============================================  ===============================
+``rst_n`` alone        Every ``clk`` register and the tiles return to   ``beam_ready``, ``vs_rd_valid``,
+                       reset and work in flight is dropped. The         ``vs_wr_valid`` and
+                       AHB-Lite side keeps its staging registers and    ``vs_rd_data_ready`` are low at
+                       completes transfers. ``STATUS.CORE_RESET``       the first three ``clk`` edges
+                       reads 1, and commits and tilt accesses wait      after release, so a beam, read,
+                       until the core is out of reset. Settings must    write or read-data transfer can
+                       be committed again.                              take place from the fourth.
+``ahb_hresetn`` alone  The AHB-Lite side returns to reset. The ``clk``  The slave takes a transfer in
+                       domain keeps running with its settings, and a    the first ``hclk`` cycle after
+                       commit in flight is taken whole or not at all.   release.
+both                   Each side as above.                              As above for each side.
+=====================  ===============================================  ===============================
+
+The motor sample of a fan presented while the core is still in reset is not specified, so the
+chip should hold the motor inputs steady until that fan's first word is accepted.
+
+Test
+----
+
+The block has full scan in both domains with the kit's scan flop, in eight chains from
+``scan_in[n]`` to ``scan_out[n]``. Chains 0 to 3 run east through the four tiles in series,
+with a lockup latch at each tile's chain outputs, and return west through each tile's
+feedthrough. Chains 4 to 7 are the top region's own, each ending in one lockup latch. No chain
+mixes the two clocks. Every ``scan_out`` is gated by ``scan_mode`` and reads 0 in functional
+mode.
+
+=====  ======  =====  ==============
+chain  clock   flops  lockup latches
+=====  ======  =====  ==============
+0      clk     2,520  4
+1      clk     2,520  4
+2      clk     2,520  4
+3      clk     2,524  4
+4      clk     1,864  1
+5      clk     1,864  1
+6      clk     1,864  1
+7      hclk    597    1
+=====  ======  =====  ==============
+
+A lockup latch is open while its clock is low. It delays the last bit by half a cycle and adds
+no cycle, so a chain shifts in as many cycles as it has flops, at most 2,524 (101 us at 40 ns).
+
+``scan_mode`` is held at 1 through shift and capture and at 0 in functional use.
+``scan_en`` is 1 for shift and 0 for capture. It also enables the clock gates, so gated clocks
+run during shift. Both clocks run at 40 ns in ``shift``. The scan simulation drove ``hclk``
+from ``clk``.
+
+In ``scan_mode`` the test reset is ``rst_n`` itself. It replaces the synchronized core reset
+in the top region and reaches each tile through its ``scan_rst_n`` feedthrough in place of the
+station chain. ``ahb_hresetn`` resets the ``hclk`` registers directly in both modes. The tester
+holds both resets high during shift (:doc:`verification`, section Scan shift simulation).
+
+Every chain of the routed top shifts and captures in simulation (48,296 bits compared). Capture
+is checked only for ``beam_data`` and two constants at the top, and stuck-at fault coverage has
+not been measured.
+
+Views and corners
+-----------------
+
+``make handoff`` writes the views of both levels into ``build/handoff``, one folder a level.
+The chip needs the folder ``vsc_top``, and ``vsc_tile/vsc_tile.v`` (plus the tile's parasitics
+for a flat analysis), because the top netlist instantiates ``vsc_tile`` without defining it.
+
+=======================  ===================================================================
+file                     contents
+=======================  ===================================================================
+``vsc_top.gds``          the full layout, with the four tiles and all 28 SRAMs merged in and
+                         the outline drawn on the boundary layer (189/4)
+``vsc_top.lef``          the abstract of section Abstract
+``vsc_top.v``            the routed netlist with the stitched scan chains, four ``vsc_tile``
+                         instances and the top region's four SRAMs
+``vsc_top_slow.lib``     timing model, cells at 1.08 V 125 C
+``vsc_top_typ.lib``      timing model, cells at 1.20 V 25 C
+``vsc_top_fast.lib``     timing model, cells at 1.32 V -40 C and SRAMs at 1.32 V -55 C
+``vsc_top_slow.spef``    parasitics at RC max, the extracted capacitance x 1.12
+``vsc_top_typ.spef``     parasitics at nominal RC, as extracted
+``vsc_top_fast.spef``    parasitics at RC min, the extracted capacitance x 0.88
+``vsc_top_func.sdc``     constraints of ``func``
+``vsc_top_shift.sdc``    constraints of ``shift``
+=======================  ===================================================================
+
+The SPEF files per corner and the SDC files per mode replace the single ``vsc_top.spef`` and
+``vsc_top.sdc`` of earlier hand-offs. The single SPEF is the router's extraction with the
+kit's nominal rules, and the single SDC holds ``func`` alone. Each SDC per mode is written from
+the routed top at the slow corner, with the tiles by their slow views, and gives numbers and
+register clock pins (``-reference_pin``) in place of the sign-off helper's procedures, so it
+reads in a session that holds no file of this project. The ``vsc_tile`` folder holds the same
+set for the tile.
+
+Each Liberty view is written in a session of its own from the routed database, with the
+tiles by their own views of the same corner, because with several corners loaded the fast
+view took the slow clock-to-output delays and hid hold at the top. The driving cells and the
+case analysis are taken out of the constraints first, so one view serves both modes. All
+three views were made with the router's nominal extraction, without the 1.12 and 0.88
+capacitance scales of sign-off.
+
+Sign-off times the top with the tiles by their views at three corners:
+
+=====================  =====================  =====================  ====================================
+corner                 cells                  SRAMs                  wires
+=====================  =====================  =====================  ====================================
+``slow_1p08V_125C``    1.08 V, 125 C          1.08 V, 125 C          RC max, capacitance x 1.12
+``typ_1p20V_25C``      1.20 V, 25 C           1.20 V, 25 C           nominal
+``fast_1p32V_m40C``    1.32 V, -40 C          1.32 V, -55 C          RC min, capacitance x 0.88
+=====================  =====================  =====================  ====================================
+
+The kit's extraction rules are nominal only, so RC max and min scale its capacitance and leave
+resistance alone. Flat timing uses the slow and fast corners alone, on the same scales.
+
+Not checked, or resting on the typical corner alone:
+
+* The top's DRC ran the kit's 590 main rules with the tiles and SRAMs as black boxes. The extra
+  rules and density were not run at the top, and density was not checked in the tile's run
+  (862 rules) either.
+* LVS at the top treats the tiles and SRAMs as black boxes. The tile passed its own LVS, and
+  the SRAMs are the kit's.
+* The IR drop is static, with the top fed at its strap ends (see Supply). Dynamic drop was not
+  analysed.
+* Power, the clock-pin slew (52 ps at the top, 68 ps in a tile) and the IR drop rest on the
+  typical corner alone, and are estimates for the other corners.
+* Equivalence was proved with ``scan_en`` and ``scan_mode`` at 0. The scan paths are covered by
+  the scan simulation alone.
+* The crossings were checked for structure. Pulse widths and data stability are left to the
+  testbench.
+
+Power
+-----
+
+Sign-off (run ``top_signoff_fourth``) gives the power at the typical corner (1.20 V, 25 C) in
+``func`` on the bench
+``workload``, one sweep of five fans at ``NX`` = 368 with the store answering in 16 to 26
+cycles (:doc:`verification`, section Runs). The run lasts 146,864 ns (22,032 ``clk``
+cycles). Its activity covers 100% of the 146,991 pins and comes from a simulation without cell
+delays, so glitch power is left out. Each tile is counted with 41.49 mW, the figure of the
+tile's own sign-off run on the same workload.
+
+===========================================  ==========
+part                                         mW
+===========================================  ==========
+four tiles, 4 x 41.49                        165.98
+top region SRAMs                             1.13
+top region clock network                     14.32
+top region sequential cells                  32.18
+top region combinational cells               4.40
+total (32,017 nJ over the run)               218.00
+===========================================  ==========
+
+The leakage at 25 C is 0.01 mW in the top region's cells and 0.005 mW in each tile. Power at
+the slow and fast corners, leakage at 125 C and peak power have not been measured.
