@@ -22,6 +22,8 @@ tile_floorplan       GDS            +0.019    0.0       +0.077     31        0  
 tile_signoff_third   sign-off       +0.088    0.0       +0.078     --        0      315,250 um2
 top_floorplan        GDS            +0.326    0.0       +0.067     36        0      --
 top_signoff_third    sign-off       +0.313    0.0       +0.131     --        0      748,014 um2
+top_power_grid       GDS            +0.342    0.0       +0.064     42        0      --
+top_signoff_fourth   sign-off       +0.256    0.0       +0.130     --        0      751,454 um2
 ===================  =============  ========  ========  =========  ========  =====  ===========
 
 Slacks are those of the repair after the clock tree, on placement parasitics, at both
