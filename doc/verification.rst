@@ -155,11 +155,18 @@ The twelve runs together take about 4 seconds in Verilator.
      - DR-1, IR-1, SR-2, SR-3, SR-10, ``read_request_stall``, ``write_stall_bypass``,
        ``shared_store_queue``
    * - ``rst_core``
-     - ``rst_n`` low for half a cycle between two edges, after 512 writes with at least
-       12 reads outstanding, every tile busy and split pairs in flight. The store is
+     - ``rst_n`` low for one and a half cycles across one ``clk`` edge (it falls a quarter
+       period after one edge and rises three quarters after the next, since the replay waits
+       one more falling edge after the abort; a pulse wholly between two edges is not run),
+       after 512 writes with at least 12 reads outstanding, every tile busy and split pairs in flight. The store is
        reset with it. The tilt tables and a fresh commit are written again and every fan
        is sent again. A beam word and an AHB-Lite read are offered in the first cycle
-       after the release.
+       after the release. The quiet window starts at the fall of ``rst_n``, so the first
+       edge after the fall is checked. ``beam_ready`` and ``vs_rd_data_ready`` must be
+       high at the fourth ``clk`` edge after the release, the first after the window.
+       The ``STATUS`` read in the first ``hclk`` cycle must read 0 under ``0xFF0B``.
+       ``CORE_RESET`` is not compared, because its fall after the release has no stated
+       latency.
      - DR-10, DR-11, SR-14, ``short_reset_in_flight``
    * - ``rst_ahb``
      - ``ahb_hresetn`` during traffic and during a commit whose request the ``clk``

@@ -6,6 +6,8 @@ module vsc_tb;
   localparam real HCLK_PERIOD = 16.666;
   localparam logic [15:0] CTRL = 16'h000;
   localparam logic [15:0] STATUS = 16'h004;
+  localparam logic [31:0] STATUS_FIELDS = 32'h0000_ff0f;
+  localparam logic [31:0] CORE_RESET = 32'h0000_0004;
   localparam logic [15:0] TILT_CTRL = 16'h040;
   localparam logic [15:0] LAT_MIN = 16'h050;
   localparam logic [15:0] LAT_MAX = 16'h054;
@@ -579,7 +581,13 @@ module vsc_tb;
     fork
       u_beam.send_fan(0, fan_angle[0], fan_dir[0], NORMAL_LAST, 1'b1, 0, 1'b0, 1, aborted);
       begin
+        // nothing was busy and no fan was bad before the reset. CORE_RESET is left out because
+        // its fall after the release has no stated latency, so this read may see either value.
         u_ahb.read(STATUS, value);
+        if ((value & STATUS_FIELDS & ~CORE_RESET) != 32'd0) begin
+          fail($sformatf("STATUS reads %h in the first hclk cycle after the core reset, expected 0 under mask %h",
+                         value, STATUS_FIELDS & ~CORE_RESET));
+        end
         run_regs(regs_after);
         run_steps(0);
       end

@@ -32,6 +32,7 @@ module vsc_tb_monitor (
   bit quiet = 1'b0;
   int edges_after_release = 0;
   bit pulse = 1'b0;
+  bit reopening = 1'b0;
   int fan_words = 0;
 
   logic        rd_valid_q = 1'b0;
@@ -59,6 +60,15 @@ module vsc_tb_monitor (
                        beam_ready, vs_rd_valid, vs_wr_valid, vs_rd_data_ready));
       end
     end
+
+    // both ready outputs high at the first edge after the window, since a core reset leaves
+    // every frame slot free and the old-word queue empty
+    if (reopening && rst_n && !pulse && (beam_ready !== 1'b1 || vs_rd_data_ready !== 1'b1)) begin
+      fail($sformatf("beam_ready %b rd_data_ready %b at the fourth edge after a core reset, expected both 1",
+                     beam_ready, vs_rd_data_ready));
+    end
+    reopening = 1'b0;
+
     if (!rst_n || pulse) begin
       core_seen = 1'b1;
       quiet = 1'b1;
@@ -70,6 +80,7 @@ module vsc_tb_monitor (
     end else if (quiet) begin
       edges_after_release++;
       quiet = edges_after_release <= 2;
+      reopening = !quiet;
     end
 
     if (core_seen && rst_n && !quiet) begin
@@ -113,9 +124,10 @@ module vsc_tb_monitor (
     end
   end
 
-  // a reset pulse between two edges counts at the next edge
+  // a reset pulse between two edges counts at the next edge, which is already quiet
   always @(negedge rst_n) begin
     pulse = 1'b1;
+    quiet = 1'b1;
   end
 
   // register side
