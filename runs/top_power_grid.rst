@@ -35,8 +35,15 @@ rows passed                      33                  33                31
 The registers over the limit are the read registers of the parking SRAMs and 71 of the
 column unit, up to 0.35 ns after the region's mean at the slow corner; their SRAMs then
 lead them by more than 0.3 ns. The tree builder reported that it had held back two trees by
-up to 1.0 and 1.2 ns so that paths into later trees would keep their hold (CTS-0957). One
-try without that balancing (``-no_tree_balance``, in a build of its own) left the gated
-trees early instead, registers from 1.085 ns before to 0.110 ns after the mean, and was
-dropped. The two rows stand in ``signoff/pending`` (``flat_timing``) with this one attempt;
-the grid's effect on the tree was not found.
+up to 1.0 and 1.2 ns so that paths into later trees would keep their hold (CTS-0957). Two
+tries, each in a build of its own, were dropped:
+
+* without that balancing (``-no_tree_balance``) the gated trees came out early instead,
+  registers from 1.085 ns before to 0.110 ns after the region's mean;
+* with the tree's skew limit at 0.10 ns in place of 0.15, since its own estimate had the
+  region's registers up to 0.25 ns after their mean, flat timing failed four rows: the
+  region's registers up to 0.257 ns from their mean, the site means 0.327 ns apart, hold
+  -0.014 ns at the fast corner, and one SRAM lagging its read registers by 3 ps.
+
+The two rows stand in ``signoff/pending`` (``flat_timing``) with these two attempts; the
+grid's effect on the tree was not found.
