@@ -98,23 +98,22 @@ receiving clock (:doc:`budgets`, section Clock domain crossings), so the chip ma
 two clocks asynchronous.
 
 The figures below come from the project's flat timing of the final layouts (run
-``top_power_grid``), which times the top with the tiles as logic on sign-off's corners (slow
-with RC max, fast with RC min). Two rows miss their limits at the slow corner, and stand in
-the project's list of open items.
+``top_gate_trim``), which times the top with the tiles as logic on sign-off's corners (slow
+with RC max, fast with RC min).
 
 =============================================  ==========  ===============  ===============
 figure                                         limit       slow             fast
 =============================================  ==========  ===============  ===============
-insertion, ``clk`` pin to any flop or SRAM     5.1 ns      4.112 ns         1.751 ns
-insertion with the late derate                 --          4.318 ns         1.838 ns
-site mean, top region                          --          3.759 ns         1.671 ns
-site mean, ``u_tile_0``                        --          3.615 ns         1.510 ns
-site mean, ``u_tile_1``                        --          3.614 ns         1.510 ns
-site mean, ``u_tile_2``                        --          3.595 ns         1.504 ns
-site mean, ``u_tile_3``                        --          3.595 ns         1.504 ns
-window of the five site means                  0.2 ns      0.164 ns         0.167 ns
-registers from their site mean                 0.15 ns     0.353 ns         0.080 ns
-skew between any two sinks                     0.8 ns      0.688 ns         0.326 ns
+insertion, ``clk`` pin to any flop or SRAM     5.1 ns      3.843 ns         1.740 ns
+insertion with the late derate                 --          4.035 ns         1.827 ns
+site mean, top region                          --          3.759 ns         1.666 ns
+site mean, ``u_tile_0``                        --          3.603 ns         1.507 ns
+site mean, ``u_tile_1``                        --          3.600 ns         1.506 ns
+site mean, ``u_tile_2``                        --          3.601 ns         1.506 ns
+site mean, ``u_tile_3``                        --          3.606 ns         1.508 ns
+window of the five site means                  0.2 ns      0.158 ns         0.160 ns
+registers from their site mean                 0.15 ns     0.105 ns         0.090 ns
+skew between any two sinks                     0.8 ns      0.414 ns         0.312 ns
 ``hclk`` insertion, min / mean / max           --          0.60/0.61/0.62   0.28/0.30/0.31
 =============================================  ==========  ===============  ===============
 
@@ -131,8 +130,8 @@ on what the session sees as registers.
 =============================================================  ========  ========  ========
 session                                                        slow      typical   fast
 =============================================================  ========  ========  ========
-flat timing, all 15,676 ``clk`` flops (the block's mean)       3.660     --        1.566
-flat timing, the top region's 5,592 ``clk`` flops              3.759     --        1.671
+flat timing, all 15,676 ``clk`` flops (the block's mean)       3.658     --        1.563
+flat timing, the top region's 5,592 ``clk`` flops              3.759     --        1.666
 sign-off and hand-off, tiles by their views (top's own flops)  3.742     2.404     1.667
 ``hclk``, 597 flops, sign-off                                  0.579     0.395     0.292
 =============================================================  ========  ========  ========
@@ -152,13 +151,16 @@ SRAM clock lead
 
 Each SRAM's clock leads the registers that take its read data by 0 to 0.3 ns at every corner,
 and the tree aims at 0.15 ns at the slow corner (:doc:`budgets`, section SRAM clock lead).
-The lead is internal to the block and needs nothing from the chip. Two of the top region's
-SRAMs lead by more than 0.3 ns at the slow corner on the final layout, an open item.
+The lead is internal to the block and needs nothing from the chip. The parking address SRAM
+leads its read registers by less than 1 ps at the fast corner, the low end of its window.
+Those registers hang behind a clock gate, and the gated tree's delay shrinks more from the
+slow corner to the fast one than the main tree's (the parking registers lie 0.026 ns after
+the region's mean at the slow corner and 0.047 ns before it at the fast one).
 
 ===============  ======================  ====================
 SRAMs            slow                    fast
 ===============  ======================  ====================
-top region (4)   0.214 to 0.371 ns       0.030 to 0.103 ns
+top region (4)   0.221 to 0.272 ns       0.000 to 0.106 ns
 each tile (6)    0.121 to 0.149 ns       0.050 to 0.070 ns
 ===============  ======================  ====================
 
