@@ -162,18 +162,23 @@ The twelve runs together take about 4 seconds in Verilator.
        reset with it. The tilt tables and a fresh commit are written again and every fan
        is sent again. A beam word and an AHB-Lite read are offered in the first cycle
        after the release. The quiet window starts at the fall of ``rst_n``, so the first
-       edge after the fall is checked. ``beam_ready`` and ``vs_rd_data_ready`` must be
-       high at the fourth ``clk`` edge after the release, the first after the window.
-       The ``STATUS`` read in the first ``hclk`` cycle must read 0 under ``0xFF0B``.
-       ``CORE_RESET`` is not compared, because its fall after the release has no stated
-       latency.
+       edge after the fall is checked. Once every write of the replay is done, the store
+       contents are compared, ``rst_n`` is asserted again with the block idle and held low
+       over three edges, and the replay runs once more with fan 0 first presented in the
+       fourth cycle after the release. The checks after both releases are listed under
+       First cycle after a reset.
      - DR-10, DR-11, SR-14, ``short_reset_in_flight``
    * - ``rst_ahb``
-     - ``ahb_hresetn`` during traffic and during a commit whose request the ``clk``
-       domain has seen. The next sweep uses that commit. A write in the first ``hclk``
-       cycle after release with its read-back in the next, staging registers back at
-       reset values, ``COMMIT_BUSY`` 0, and no interrupt from the first snapshot although
-       ``SWEEP_COUNT`` is 1.
+     - ``ahb_hresetn`` low for four ``hclk`` cycles from the 200th word of fan 5, while the
+       gap before it is scanned, and during a commit whose request the ``clk`` domain has
+       seen. The next sweep uses that commit. The sweep interrupt is enabled and raised
+       before the reset. Staging registers must read back at reset values, ``COMMIT_BUSY``
+       0, and the first snapshot must raise no interrupt although ``SWEEP_COUNT`` is 1. The
+       beam driver starts no idle cycles from the assertion until the first ``clk`` edge
+       after the release, and the store holds reads over the eight cycles before that
+       edge and writes over the four before it, so that a read and a write wait there. At
+       that edge the store accepts both and offers the oldest outstanding read. The checks
+       are listed under First cycle after a reset.
      - DR-11, IR-4, SR-13, SR-14
    * - ``regs``
      - Reset values, ERROR responses (unlisted addresses, ``hsize`` other than 2) without
@@ -209,6 +214,67 @@ The twelve runs together take about 4 seconds in Verilator.
 The names in the last column are review findings of :doc:`design_review` and
 counterexample cases of :doc:`protocol_models`.
 
+First cycle after a reset
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Edges are counted from a release, edge 1 being the first edge of the named clock after it.
+:doc:`interface` (section Resets) keeps ``beam_ready``, ``vs_rd_valid``, ``vs_wr_valid``
+and ``vs_rd_data_ready`` low until three ``clk`` edges after a core reset is released, and
+``beam_ready`` is low while the core is in reset. Because every frame slot is free after a
+core reset, ``beam_ready`` must be high at edge 4, so the core is out of reset in the cycle
+of that edge. A fan first presented in that cycle therefore takes that cycle's motor sample
+by the rule of :doc:`specification` (section Frame geometry). This is the first cycle in
+which the specification defines a motor sample after a core reset. An AHB-Lite reset alone
+leaves the ``clk`` domain running, so every ``clk`` port must take a transfer at edge 1
+wherever the interface allows it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 22 60
+
+   * - run, reset
+     - ports
+     - check
+   * - ``rst_core``, both resets
+     - ``beam_ready``, ``vs_rd_valid``, ``vs_wr_valid``, ``vs_rd_data_ready``
+     - Low from the first ``clk`` edge after the fall of ``rst_n`` to edge 3. ``beam_ready``
+       and ``vs_rd_data_ready`` high at edge 4.
+   * - ``rst_core``, both resets
+     - AHB-Lite
+     - The ``STATUS`` read in the first ``hclk`` cycle reads 0 under ``0xFF0B``.
+       ``CORE_RESET`` is not compared, because its fall after the release has no stated
+       latency.
+   * - ``rst_core``, first reset
+     - ``beam_*``, ``motor_*``
+     - Fan 0's first word is offered from the release and taken at edge 4. The motor inputs
+       hold fan 0's sample until then.
+   * - ``rst_core``, idle reset
+     - ``beam_*``, ``motor_*``
+     - The motor inputs carry a valid sample in every cycle, with another angle and the
+       other direction at edges 1 to 3 and 5. Fan 0 is first presented with its own sample
+       in the cycle of edge 4 and taken there. The store contents must show fan 0 at that
+       sample.
+   * - ``rst_ahb``
+     - ``beam_*``
+     - The word offered within fan 5 is taken at edge 1.
+   * - ``rst_ahb``
+     - ``vs_rd_*``, ``vs_wr_*``
+     - The waiting read request and write are both taken at edge 1.
+   * - ``rst_ahb``
+     - ``vs_rd_data*``
+     - The offered read data is taken at edge 1. The old-word queue has room while fewer
+       than 16 returns taken are not yet written, because in a sweep that reads a word takes
+       its old word before it is written. With 16 or more the check fails as not made.
+   * - ``rst_ahb``
+     - ``motor_*``
+     - Fan 6's sample is valid at edge 1, another valid sample (another angle, the other
+       direction) at the edge before, and ``motor_valid`` stays low until fan 6 is
+       presented. The store contents must show fan 6 at the sample of edge 1.
+   * - ``rst_ahb``
+     - ``ahb_irq``, AHB-Lite
+     - ``ahb_irq`` is low at the first ``hclk`` edge. A write in the first ``hclk`` cycle is
+       read back in the next.
+
 Not checked
 -----------
 
@@ -228,8 +294,23 @@ Not checked
   block, and recovering from that would need a second core reset and a run of its own.
   ``split_stall`` runs the single-queue store that keeps room for writes.
 * The motor sample of a fan presented while the core is still in reset is not
-  specified, so the motor inputs are held steady until that fan's first word is
-  accepted.
+  specified, so after the first reset of ``rst_core`` the motor inputs are held steady
+  until fan 0's first word is accepted. The specification also states no cycle from which
+  the motor inputs are taken after a core reset. Whether a ``motor_valid`` sample in the
+  first three cycles after the release is kept is therefore not checked.
+* In ``rst_core`` fan 0 is sent again while the tilt tables are being written again, so its
+  entry is the one written before the reset, which the SRAM keeps. The specification leaves
+  the tables undefined after a reset, and the results cannot show the difference because
+  the same values are written.
+* First-cycle access on the tile buses after a reset is checked only through the top's
+  ports. No functional bench of the tile alone exists (``tests/scan/scan_tb.sv`` runs the
+  tile in scan mode only), and the tiles leave reset one station apart on ``ctl_rst_n``.
+  From the ports, the first beam word after a core reset (beam 0, word 0) reaches tile 0
+  alone and the first segment follows only after two fans have loaded, so no tile bus
+  carries a transfer in its first cycles out of reset.
+* The first-cycle checks of ``rst_ahb`` need a read and a write to wait at edge 1. The
+  block issued both within the hold windows with each of the 60 seeds tried, but a block
+  that dispatched more slowly there would fail the check as not made.
 * Frame angles beyond 80 degrees, settings outside their ranges in a committed set
   and store address wrap are not driven.
 * ``scan_en`` and ``scan_mode`` are held at 0; scan is checked by the scan shift

@@ -34,6 +34,7 @@ class Builder:
         self.measure = False
         self.reset_after = None
         self.reset_cycles = 1
+        self.idle_reset_cycles = 0
         self.regs_after = []
         self.staging = False
 
@@ -137,7 +138,7 @@ class Builder:
             handle.write(" ".join(str(v) for v in self.store) + "\n")
         if self.reset_after is not None:
             with open(os.path.join(directory, "reset.txt"), "w") as handle:
-                handle.write(f"{self.reset_after:x} {self.reset_cycles}\n")
+                handle.write(f"{self.reset_after:x} {self.reset_cycles} {self.idle_reset_cycles}\n")
             write_pairs(os.path.join(directory, "regs_after.txt"), self.regs_after, 4, 8)
 
         checked = Block(read_case(directory))
@@ -281,6 +282,7 @@ def rst_core():
     case.sweep([140, -10, -160], 1)
     case.reset_after = 0x200
     case.reset_cycles = 0
+    case.idle_reset_cycles = 3
     tables = Builder("tables", case.pattern)
     tables.tilt_table(0, 4, 3, 0)
     tables.tilt_table(1, 3, -3, 0)
@@ -298,9 +300,13 @@ def rst_ahb():
     case.sweep([-310, -330], 1)
     case.sweep([-300, -150, 0], 0)
     case.read(SWEEP_COUNT, 1, 0xFFFF, poll=True)
-    case.wait_writes("sweep")
+    case.write("IRQ_ENABLE", 1)
+    case.step("i", "1")
 
-    # commit whose request the clk domain has seen, then the AHB-Lite reset
+    # from word 200 of the next fan on, while the gap before it is scanned: a commit whose
+    # request the clk domain has seen, then the AHB-Lite reset
+    case.step("a", f"{200:x}")
+    case.wait_writes("sweep")
     case.settings(blend_w=60, b0=28 * 1024 + 100)
     case.commit(ENABLE, poll=False)
     case.read(STATUS, 1, 1)

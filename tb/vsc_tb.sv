@@ -13,6 +13,8 @@ module vsc_tb;
   localparam logic [15:0] LAT_MAX = 16'h054;
   localparam int NORMAL_LAST = 1919;
   localparam int POLL_LIMIT = 4000;
+  localparam int READ_HOLD = 8;
+  localparam int WRITE_HOLD = 4;
 
   typedef struct {
     int          fan;
@@ -68,6 +70,7 @@ module vsc_tb;
   logic [7:0]  scan_out;
   logic        abort = 1'b0;
   logic        irq_seen = 1'b0;
+  realtime     ahb_release_time = 0.0;
 
   // case
   string test;
@@ -82,6 +85,8 @@ module vsc_tb;
   int expected_writes = 0;
   int reset_after = -1;
   int reset_cycles = 1;
+  int idle_reset_cycles = 0;
+  bit alongside = 1'b0;
   bit measure = 1'b0;
   int next_last_word = NORMAL_LAST;
   int next_restart_word = 0;
@@ -366,7 +371,7 @@ module vsc_tb;
 
     fd = open_case("reset.txt", 1'b0);
     if (fd != 0) begin
-      void'($fscanf(fd, "%h %d", reset_after, reset_cycles));
+      void'($fscanf(fd, "%h %d %d", reset_after, reset_cycles, idle_reset_cycles));
       $fclose(fd);
       read_regs("regs_after.txt", regs_after);
     end
@@ -432,15 +437,106 @@ module vsc_tb;
     fail($sformatf("ahb_irq stays %b", irq_seen));
   endtask
 
-  // the next transfer's address phase starts with the release, so the slave sees both at one edge
-  task automatic ahb_reset_pulse();
+  // the next transfer's address phase starts with the release, so the slave sees both at one edge.
+  // Alongside a fan, the clk side is also checked at the first clk edge after the release.
+  task automatic ahb_reset_pulse(input int position);
+    longint release_ps;
+    longint first_edge;
+    int bubbles;
     @(negedge hclk);
     ahb_hresetn = 1'b0;
+    if (alongside) begin
+      bubbles = u_beam.bubble_permille;
+      u_beam.bubble_permille = 0;
+      release_ps = longint'($realtime * 1000.0) + 8 * longint'(HCLK_PERIOD * 500.0);
+      first_edge = (release_ps + clock_half_ps()) / (2 * clock_half_ps()) + 1;
+      if (position + 1 < fan_angle.size()) begin
+        u_beam.mark_angle = fan_angle[position + 1];
+        u_beam.mark_dir = fan_dir[position + 1];
+        u_beam.mark_edge = first_edge;
+      end
+      fork
+        first_clk_cycle(first_edge, position, bubbles);
+      join_none
+    end
     repeat (4) begin
       @(negedge hclk);
     end
     ahb_hresetn = 1'b1;
+    ahb_release_time = $realtime;
     u_ahb.free_at = $realtime;
+    fork
+      first_hclk_cycle();
+    join_none
+  endtask
+
+  // clk rises at odd multiples of the half period, which the simulator rounds to picoseconds
+  function automatic longint clock_half_ps();
+    return longint'(period_ns * 500.0);
+  endfunction
+
+  // interrupt status and enable are back at reset, so ahb_irq is low at the first hclk edge
+  task automatic first_hclk_cycle();
+    @(posedge hclk);
+    if (ahb_irq !== 1'b0) begin
+      fail($sformatf("ahb_irq is %b at the first hclk edge after the AHB-Lite reset, expected 0", ahb_irq));
+    end
+  endtask
+
+  // the store holds reads over the last eight cycles before the first clk edge after the release
+  // and writes over the last four, so that both wait there, and then takes both and offers read
+  // data. The old-word queue cannot be full while fewer than 16 returns taken are unwritten,
+  // because in a sweep that reads a word takes its old word before it is written.
+  task automatic first_clk_cycle(input longint first_edge, input int position, input int bubbles);
+    string where = "at the first clk edge after the AHB-Lite reset";
+    int unwritten;
+    while (cycle < first_edge - READ_HOLD - 2) begin
+      @(negedge clk);
+    end
+    u_store.hold_reads = int'(first_edge - 2 - cycle);
+    while (cycle < first_edge - WRITE_HOLD - 2) begin
+      @(negedge clk);
+    end
+    u_store.hold_writes = int'(first_edge - 2 - cycle);
+    if (cycle > first_edge - 3) begin
+      fail($sformatf("clk edge %0d after the AHB-Lite reset is too close to plan for", first_edge));
+    end
+    while (cycle < first_edge - 2) begin
+      @(negedge clk);
+    end
+    u_store.answer_now = 1'b1;
+    @(negedge clk);
+    unwritten = u_store.taken - u_store.writes;
+    @(posedge clk);
+
+    if (ahb_hresetn !== 1'b1 || $realtime - ahb_release_time > period_ns) begin
+      fail({"the clk edge planned ", where, " is not"});
+    end
+    if (beam_valid !== 1'b1 || beam_ready !== 1'b1) begin
+      fail($sformatf("beam_valid %b beam_ready %b within a fan %s, expected both 1", beam_valid, beam_ready,
+                     where));
+    end
+    if (vs_rd_data_valid !== 1'b1) begin
+      fail({"no read outstanding to answer ", where});
+    end else if (vs_rd_data_ready !== 1'b1) begin
+      fail($sformatf("read data refused %s with %0d returns unwritten%s", where, unwritten,
+                     unwritten < 16 ? "" : ", so the old-word queue may be full and the check cannot be made"));
+    end
+    if (vs_rd_valid !== 1'b1 || vs_rd_ready !== 1'b1) begin
+      fail($sformatf("vs_rd_valid %b vs_rd_ready %b %s, expected a read taken", vs_rd_valid, vs_rd_ready,
+                     where));
+    end
+    if (vs_wr_valid !== 1'b1 || vs_wr_ready !== 1'b1) begin
+      fail($sformatf("vs_wr_valid %b vs_wr_ready %b %s, expected a write taken", vs_wr_valid, vs_wr_ready,
+                     where));
+    end
+    if (position + 1 < fan_angle.size() && (motor_valid !== 1'b1 || motor_angle !== fan_angle[position + 1]
+                                            || motor_dir !== fan_dir[position + 1])) begin
+      fail({"the next fan's motor sample is not driven ", where});
+    end
+    $display("%t bench: first clk edge after ahb_hresetn, %0d reads outstanding, %0d returns unwritten",
+             $realtime, u_store.outstanding, unwritten);
+    u_beam.bubble_permille = bubbles;
   endtask
 
   task automatic wait_writes(input int count);
@@ -449,9 +545,10 @@ module vsc_tb;
     end
   endtask
 
-  task automatic run_steps(input int position);
+  // steps of one position with indices from first up to last
+  task automatic run_steps(input int position, input int first, input int last);
     logic [31:0] value;
-    foreach (steps[n]) begin
+    for (int n = first; n < last && n < steps.size(); n++) begin
       if (steps[n].fan != position || abort) begin
         continue;
       end
@@ -476,7 +573,7 @@ module vsc_tb;
           end
         end
         "s": wait_writes(int'(steps[n].a));
-        "h": ahb_reset_pulse();
+        "h": ahb_reset_pulse(position);
         "i": poll_irq(steps[n].a[0]);
         "l": next_last_word = int'(steps[n].a);
         "g": next_restart_word = int'(steps[n].a);
@@ -494,6 +591,7 @@ module vsc_tb;
           end
           u_ahb.free_at = $realtime;
         end
+        "a": ;
         default: fail({"unknown step kind ", steps[n].kind});
       endcase
     end
@@ -507,16 +605,36 @@ module vsc_tb;
     end
   endtask
 
+  function automatic int alongside_step(input int position);
+    foreach (steps[n]) begin
+      if (steps[n].fan == position && steps[n].kind == "a") begin
+        return n;
+      end
+    end
+    return -1;
+  endfunction
+
+  // the steps after a position's "a" step, once the fan has sent that many words
+  task automatic steps_alongside(input int position, input int split, input int words_before);
+    wait (u_beam.words_sent >= words_before + int'(steps[split].a) || abort);
+    alongside = 1'b1;
+    run_steps(position, split + 1, steps.size());
+    alongside = 1'b0;
+  endtask
+
   // fans from position first on, each preceded by its steps
   task automatic run_fans(input int first, input bit replay, output bit aborted);
     int last_word;
     int restart_word;
     bit no_first;
     int storm_words;
+    int split;
+    int words_before;
     aborted = 1'b0;
     for (int n = first; n < fan_angle.size(); n++) begin
+      split = alongside_step(n);
       if (!(replay && n == 0)) begin
-        run_steps(n);
+        run_steps(n, 0, split >= 0 ? split : steps.size());
       end
       if (abort) begin
         aborted = 1'b1;
@@ -530,12 +648,18 @@ module vsc_tb;
       next_restart_word = 0;
       next_no_first = 1'b0;
       next_storm_words = 1;
+      words_before = u_beam.words_sent;
       if (storm_words > 1) begin
         u_beam.storm_started = 1'b0;
         fork
           u_beam.send_fan(n, fan_angle[n], fan_dir[n], last_word, 1'b0, restart_word, no_first, storm_words,
                           aborted);
           collide_write();
+        join
+      end else if (split >= 0) begin
+        fork
+          u_beam.send_fan(n, fan_angle[n], fan_dir[n], last_word, 1'b0, restart_word, no_first, 1, aborted);
+          steps_alongside(n, split, words_before);
         join
       end else begin
         u_beam.send_fan(n, fan_angle[n], fan_dir[n], last_word, 1'b0, restart_word, no_first, 1, aborted);
@@ -544,7 +668,7 @@ module vsc_tb;
         return;
       end
     end
-    run_steps(fan_angle.size());
+    run_steps(fan_angle.size(), 0, steps.size());
     aborted = abort;
   endtask
 
@@ -562,24 +686,39 @@ module vsc_tb;
              u_store.writes, reset_outstanding);
   endtask
 
-  task automatic replay_after_reset();
+  // core reset with the block idle
+  task automatic idle_core_reset();
+    @(posedge clk);
+    #(period_ns * 0.37);
+    rst_n = 1'b0;
+    $display("%t bench: rst_n asserted with the block idle", $realtime);
+  endtask
+
+  // with lead, the motor inputs carry other valid samples in the first three cycles after the
+  // release and fan 0 is first presented in the fourth, with its own sample
+  task automatic replay_after_reset(input int cycles, input bit lead);
     bit aborted;
     logic [31:0] value;
-    if (reset_cycles == 0) begin
+    if (cycles == 0) begin
       @(negedge clk);
       #(period_ns * 0.25);
     end
-    repeat (reset_cycles) begin
+    repeat (cycles) begin
       @(posedge clk);
     end
-    if (reset_cycles > 0) begin
+    if (cycles > 0) begin
       #(period_ns * 0.03);
     end
     abort = 1'b0;
     u_store.clear_counts();
     rst_n = 1'b1;
     fork
-      u_beam.send_fan(0, fan_angle[0], fan_dir[0], NORMAL_LAST, 1'b1, 0, 1'b0, 1, aborted);
+      begin
+        if (lead) begin
+          u_beam.motor_lead(fan_angle[0], fan_dir[0], 3);
+        end
+        u_beam.send_fan(0, fan_angle[0], fan_dir[0], NORMAL_LAST, 1'b1, 0, 1'b0, 1, aborted);
+      end
       begin
         // nothing was busy and no fan was bad before the reset. CORE_RESET is left out because
         // its fall after the release has no stated latency, so this read may see either value.
@@ -589,13 +728,27 @@ module vsc_tb;
                          value, STATUS_FIELDS & ~CORE_RESET));
         end
         run_regs(regs_after);
-        run_steps(0);
+        run_steps(0, 0, steps.size());
       end
     join
     run_fans(1, 1'b1, aborted);
   endtask
 
   // results
+
+  task automatic check_writes(input string when);
+    wait_writes(expected_writes);
+    repeat (2000) begin
+      @(posedge clk);
+    end
+    if (u_store.writes != expected_writes) begin
+      fail($sformatf("%0d store writes %s, expected %0d", u_store.writes, when, expected_writes));
+    end
+    if (u_store.outstanding != 0) begin
+      fail($sformatf("%0d reads never taken %s", u_store.outstanding, when));
+    end
+    check_contents();
+  endtask
 
   task automatic check_contents();
     logic [63:0] got;
@@ -721,7 +874,14 @@ module vsc_tb;
     end
     run_fans(0, 1'b0, aborted);
     if (aborted) begin
-      replay_after_reset();
+      replay_after_reset(reset_cycles, 1'b0);
+    end
+
+    // the replay's results, then a reset of the idle block and the replay once more
+    if (idle_reset_cycles > 0) begin
+      check_writes("before the idle core reset");
+      idle_core_reset();
+      replay_after_reset(idle_reset_cycles, 1'b1);
     end
 
     wait_writes(expected_writes);

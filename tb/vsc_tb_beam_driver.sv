@@ -29,10 +29,23 @@ module vsc_tb_beam_driver (
   int words_sent = 0;
   bit storm_started = 1'b0;
   logic ready_seen = 1'b0;
+  longint edges = 0;
+
+  // motor sample at rising edge mark_edge, kept for the next fan, which comes with motor_valid low
+  longint mark_edge = -1;
+  logic [15:0] mark_angle;
+  logic mark_dir;
+  bit keep_motor = 1'b0;
+
+  // another valid motor sample in the cycle after a steady fan's first word
+  bit late_pending = 1'b0;
+  logic [15:0] late_angle;
+  logic late_dir;
 
   // inputs change on falling edges and beam_ready is taken at rising edges
   always @(posedge clk) begin
     ready_seen <= beam_ready;
+    edges++;
   end
 
   initial begin
@@ -64,16 +77,41 @@ module vsc_tb_beam_driver (
     return data;
   endfunction
 
-  task automatic scramble_motor();
-    motor_valid = 1'($urandom_range(0, 1));
-    motor_angle = 16'($urandom);
-    motor_dir = 1'($urandom_range(0, 1));
-  endtask
-
   task automatic motor_sample(input logic [15:0] angle, input logic direction);
     motor_valid = 1'b1;
     motor_angle = angle;
     motor_dir = direction;
+  endtask
+
+  // the level set at a falling edge is taken at rising edge edges + 1
+  task automatic scramble_motor();
+    if (late_pending) begin
+      motor_sample(late_angle, late_dir);
+      late_pending = 1'b0;
+    end else if (mark_edge > 0 && edges + 1 == mark_edge) begin
+      motor_sample(mark_angle, mark_dir);
+      mark_edge = -1;
+      keep_motor = 1'b1;
+    end else if (mark_edge > 0 && edges + 2 == mark_edge) begin
+      motor_sample(mark_angle ^ 16'h0155, !mark_dir);
+    end else begin
+      motor_valid = keep_motor ? 1'b0 : 1'($urandom_range(0, 1));
+      motor_angle = 16'($urandom);
+      motor_dir = 1'($urandom_range(0, 1));
+    end
+  endtask
+
+  // other valid motor samples, one a cycle up to the falling edge before the fan is presented,
+  // and one more in the cycle after its first word
+  task automatic motor_lead(input logic [15:0] angle, input logic direction, input int cycles);
+    for (int n = 1; n <= cycles; n++) begin
+      motor_sample(angle + 16'(100 * n), !direction);
+      @(posedge clk);
+      @(negedge clk);
+    end
+    late_angle = angle - 16'd100;
+    late_dir = !direction;
+    late_pending = 1'b1;
   endtask
 
   task automatic stop();
@@ -162,9 +200,16 @@ module vsc_tb_beam_driver (
       end
     end
 
-    // motor sample, either in the presentation cycle or a few cycles before it
-    motor_sample(angle, direction);
-    if (!steady && restart_word == 0 && !no_first && storm_words <= 1 && $urandom_range(0, 1) == 1) begin
+    // motor sample, either in the presentation cycle or a few cycles before it, or the one kept
+    if (keep_motor) begin
+      motor_valid = 1'b0;
+      motor_angle = 16'($urandom);
+      motor_dir = 1'($urandom_range(0, 1));
+    end else begin
+      motor_sample(angle, direction);
+    end
+    if (!steady && !keep_motor && restart_word == 0 && !no_first && storm_words <= 1
+        && $urandom_range(0, 1) == 1) begin
       @(negedge clk);
       repeat ($urandom_range(0, 3)) begin
         motor_valid = 1'b0;
@@ -176,7 +221,7 @@ module vsc_tb_beam_driver (
       motor_angle = 16'($urandom);
       motor_dir = 1'($urandom_range(0, 1));
     end
-    if (steady || restart_word > 0 || storm_words > 1) begin
+    if (steady || keep_motor || restart_word > 0 || storm_words > 1) begin
       rule = HOLD;
     end else if (no_first) begin
       rule = ON_READY;
@@ -200,6 +245,7 @@ module vsc_tb_beam_driver (
         return;
       end
       if (index == 0) begin
+        keep_motor = 1'b0;
         if (wait_cycles > 0) begin
           held_fans++;
         end

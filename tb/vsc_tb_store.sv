@@ -56,6 +56,7 @@ module vsc_tb_store (
   int last_gap = 0;
   int hold_writes = 0;
   int hold_reads = 0;
+  bit answer_now = 1'b0;
   logic [23:0] read_order [$];
 
   // state
@@ -66,6 +67,8 @@ module vsc_tb_store (
   int rd_stall_left = 0;
   int wr_stall_left = 0;
   int queued_reads = 0;
+  bit rd_stall;
+  bit wr_stall;
 
   // results
   int errors = 0;
@@ -74,6 +77,7 @@ module vsc_tb_store (
   int outstanding = 0;
   int outstanding_max = 0;
   int held_returns = 0;
+  int taken = 0;
   longint voxels = 0;
   longint measure_start = -1;
   longint measure_end = -1;
@@ -134,6 +138,7 @@ module vsc_tb_store (
     load_order();
     read_order.delete();
     writes = 0;
+    taken = 0;
     voxels = 0;
     measure_start = -1;
     measure_end = -1;
@@ -243,6 +248,7 @@ module vsc_tb_store (
         pending_reads[returns[0].address]--;
         void'(returns.pop_front());
         outstanding--;
+        taken++;
       end
 
       // requests, a read seeing memory as it was before a write in the same cycle
@@ -289,24 +295,27 @@ module vsc_tb_store (
         end
       end
 
-      // outputs for the next cycle
-      if (returns.size() > 0 && returns[0].due <= cycle) begin
+      // outputs for the next cycle, where answer_now accepts both requests and offers the oldest
+      // read at once, which then stays offered until it is taken
+      if (returns.size() > 0
+          && (returns[0].due <= cycle || answer_now || (vs_rd_data_valid && !vs_rd_data_ready))) begin
         vs_rd_data_valid <= 1'b1;
         vs_rd_data <= returns[0].data;
       end else begin
         vs_rd_data_valid <= 1'b0;
         vs_rd_data <= 64'($urandom) << 32 | 64'($urandom);
       end
+      rd_stall = stalled(rd_stall_left, rd_stall_permille, rd_stall_max);
+      wr_stall = stalled(wr_stall_left, wr_stall_permille, wr_stall_max);
       if (single_queue) begin
-        vs_rd_ready <= !stalled(rd_stall_left, rd_stall_permille, rd_stall_max)
-                       && queued_reads < QUEUE_READS && commands.size() < QUEUE_DEPTH - 1 && hold_reads == 0;
-        vs_wr_ready <= !stalled(wr_stall_left, wr_stall_permille, wr_stall_max)
-                       && commands.size() < QUEUE_DEPTH - 1 && hold_writes == 0;
+        vs_rd_ready <= ((!rd_stall && hold_reads == 0) || answer_now)
+                       && queued_reads < QUEUE_READS && commands.size() < QUEUE_DEPTH - 1;
+        vs_wr_ready <= ((!wr_stall && hold_writes == 0) || answer_now) && commands.size() < QUEUE_DEPTH - 1;
       end else begin
-        vs_rd_ready <= !stalled(rd_stall_left, rd_stall_permille, rd_stall_max)
-                       && outstanding < OUTSTANDING_LIMIT && hold_reads == 0;
-        vs_wr_ready <= !stalled(wr_stall_left, wr_stall_permille, wr_stall_max) && hold_writes == 0;
+        vs_rd_ready <= ((!rd_stall && hold_reads == 0) || answer_now) && outstanding < OUTSTANDING_LIMIT;
+        vs_wr_ready <= (!wr_stall && hold_writes == 0) || answer_now;
       end
+      answer_now = 1'b0;
       if (hold_writes > 0) begin
         hold_writes--;
       end
