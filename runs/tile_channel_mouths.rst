@@ -4,13 +4,9 @@ Tile channel mouths
 Global routing of the tile fails in the channels between the SRAM pairs. Each channel is
 closed to the north and south by the SRAMs, which obstruct Metal1 to Metal4, and to the east
 by the core edge, so every net of its registers leaves through its west mouth on Metal3 or
-Metal5. The router counts the crossings:
-
-::
-
-    GRT-1285 460 nets must cross the edge of the area from (165.6, 561.6) to (954.2, 655.2) um,
-             but at these settings the router counts 261 tracks across it
-    GRT-0116 Global routing finished with congestion.
+Metal5. The router counts the crossings. At the worst edge, from (165.6, 561.6) to
+(954.2, 655.2) um, 460 nets must cross where it counts 261 tracks at these settings, and
+global routing finished with congestion (excerpt in ``tools/logs/tile_channel_mouths.txt``).
 
 A trace of the nets across the slot 1 mouth showed 102 ``read_q`` nets of slots 0 and 2
 entering it: the neighbor select and slot multiplexer, whose inputs come from all three

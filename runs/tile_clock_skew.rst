@@ -7,10 +7,10 @@ specification allows a site's registers only 0.15 ns from the site's mean arriva
 is now built with ``-max_skew 0.2`` (``CTS_MAX_SKEW``), repeated with the cluster size in
 ``CTS_ARGS``, since that variable replaces the others.
 
-::
-
-    unbounded  CTS-0901  Latency 897.7 - 1696.6 ps, skew 798.9 ps, largest slew at a register 100.6 ps
-    bounded    CTS-0901  Latency 1166.7 - 1330.5 ps, skew 163.9 ps, largest slew at a register 84.1 ps
+The tree builder reported latencies of 897.7 to 1,696.6 ps, 798.9 ps of skew and at most
+100.6 ps of slew at a register for the unbounded tree, and 1,166.7 to 1,330.5 ps, 163.9 ps
+of skew and at most 84.1 ps of slew for the bounded one (excerpt in
+``tools/logs/tile_clock_skew.txt``).
 
 =============================  ===========  ==========
 figure (after timing repair)   unbounded    bounded

@@ -48,8 +48,9 @@ now buys hold first in that case and wins setup back after.
 ::
 
     clock: clkbuf_leaf_4_clk leads its read registers by 0.348 ns, from 0.135
-    [INFO DRT-0199]   Number of violations = 0.
-    [INFO ANT-0002] Found 0 net violations.
+
+The detailed route then ended with no violation and the antenna check found 0 nets in
+violation (excerpt in ``tools/logs/tile_corridor.txt``).
 
 The SRAMs' leaf buffers serve only SRAMs, and the hook hangs such a buffer one level higher
 in the tree where its SRAMs lead their read registers by less than 0.15 ns, up to 0.35 ns.

@@ -16,10 +16,9 @@ Free placement
 --------------
 
 With 28.8 um corridors and the placer free to use the channels' rows (t1), global routing
-ended with 10,545 tracks of overflow::
-
-    [WARNING GRT-1285] 338 nets must cross the edge of the area from (0.0, 0.0) to (852.0, 511.2) um,
-    but at these settings the router counts 182 tracks across it, so the route can't finish.
+ended with 10,545 tracks of overflow. The router warned that 338 nets must cross the edge of
+the area from (0.0, 0.0) to (852.0, 511.2) um, where it counts 182 tracks at these settings,
+so the route could not finish (excerpt in ``tools/logs/tile_floorplan.txt``).
 
 Keeping the neighbor select's bytes as nets of their own (t2) left the cuts at 314, 347 and
 331 nets: the placer had put 92,000 um2 of general logic into the channels' rows, and that

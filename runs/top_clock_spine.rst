@@ -19,9 +19,12 @@ first came 0.92 ns after the rest.
 ::
 
     clock: spine of 20 stages to each tile, 24 to the top region (4 for the lead), fork at 3070.34 um
-    [INFO CTS-0901]  Latency 725.7 - 805.9 ps, skew 80.2 ps, largest slew at a register 82.1 ps, wire 95304 um
-    [INFO DRT-0199]   Number of violations = 0.
-    [INFO RCX-0911] Round 2 kept: setup slack 0.140, total 0.000, hold slack 0.075, pins at or over limits 40.
+
+The tree builder then reported latencies of 725.7 to 805.9 ps, 80.2 ps of skew, at most
+82.1 ps of slew at a register and 95,304 um of wire. The detailed route ended with no
+violation, and the repair after it kept its second round, with 0.140 ns of setup slack,
+a total negative slack of 0.000, 0.075 ns of hold slack and 40 pins at or over their limits
+(excerpt in ``tools/logs/top_clock_spine.txt``).
 
 A tile's mean latency behind its pin was read from its routed database and extraction in
 a session of one corner each (1.33 ns slow, 0.59 ns fast, without the driving cell of its

@@ -35,7 +35,8 @@ rows passed                      33                  33                31
 The registers over the limit are the read registers of the parking SRAMs and 71 of the
 column unit, up to 0.35 ns after the region's mean at the slow corner; their SRAMs then
 lead them by more than 0.3 ns. The tree builder reported that it had held back two trees by
-up to 1.0 and 1.2 ns so that paths into later trees would keep their hold (CTS-0957). Two
+up to 1.0 and 1.2 ns so that paths into later trees would keep their hold (excerpt in
+``tools/logs/top_power_grid.txt``). Two
 tries, each in a build of its own, were dropped:
 
 * without that balancing (``-no_tree_balance``) the gated trees came out early instead,
