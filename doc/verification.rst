@@ -83,7 +83,8 @@ Every run checks:
   unchanged until accepted;
 * ``beam_ready`` stays high from a fan's first accepted word to its last;
 * ``beam_ready``, ``vs_rd_valid``, ``vs_wr_valid`` and ``vs_rd_data_ready`` are low from
-  the first ``clk`` edge of a core reset until three edges after its release;
+  the first ``clk`` edge of a core reset until three edges after its release (from the
+  second edge for the power-up reset, see Not checked);
 * no unknown bit on a control output after its domain's reset, nor on the address,
   data or mask of a valid request (meaningful in the four-state simulator only);
 * every read request has been answered and taken at the end.
@@ -293,6 +294,12 @@ Not checked
   only. A store whose reads may take every entry of its one command queue must hang the
   block, and recovering from that would need a second core reset and a run of its own.
   ``split_stall`` runs the single-queue store that keeps room for writes.
+* The first ``clk`` edge of the power-up reset is not checked for the four quiet outputs.
+  The core reset reaches most flops through the synchronizer, whose output can start low in
+  a run from a random state, and a flop whose reset net is low from time zero sees no
+  falling edge in simulation, so it keeps its start value until that first edge. The
+  gate-level runs from random starts showed ``beam_ready`` high there. The four-state reset
+  check covers the start from an unknown state.
 * The motor sample of a fan presented while the core is still in reset is not
   specified, so after the first reset of ``rst_core`` the motor inputs are held steady
   until fan 0's first word is accepted. The specification also states no cycle from which

@@ -53,8 +53,10 @@ module vsc_tb_monitor (
   always @(posedge clk) begin
     cycles++;
 
-    // quiet from the first edge of a reset until three edges after its release
-    if (quiet) begin
+    // quiet from the first edge of a reset until three edges after its release. The first
+    // edge of the power-up reset is left out: a flop whose reset net is low from time zero
+    // sees no falling edge in simulation and keeps its start value until that edge.
+    if (quiet && core_seen) begin
       if (beam_ready || vs_rd_valid || vs_wr_valid || vs_rd_data_ready) begin
         fail($sformatf("ready or valid high in reset: beam_ready %b rd_valid %b wr_valid %b rd_data_ready %b",
                        beam_ready, vs_rd_valid, vs_wr_valid, vs_rd_data_ready));
