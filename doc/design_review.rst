@@ -6,8 +6,8 @@ the requirements and the plan. They worked concrete cases through it and reporte
 faults that they could show. The table keeps each failing case, its severity, the fix
 now in :doc:`specification` (or the reason for none) and the test or run that covers it.
 DR rows come from the review of the architecture plan, IR rows from a second reading of
-that plan, SR rows from the review of this specification, and FR rows from the review of
-the tile's second floorplan, which dropped the logic column.
+that plan, SR rows from the review of this specification, and FR rows from the reviews of
+the tile's second floorplan, which dropped the logic column, and of the top's taller die.
 
 Review of the plan
 ------------------
@@ -323,3 +323,60 @@ and ran nothing on the new plan.
        southern part clear of the rails, holds the tile to 60 to 64% on the routed layout
        and the die to an aspect of 2.5 to 3.5.
      - ``make layout-checks`` on the routed layouts.
+
+Review of the top's taller die
+------------------------------
+
+The first layout that made the top's die taller for the aspect goal (a clock strip of 32
+rows under the tiles, aspect 3.38) went to one reviewer with the requirements. The reviewer
+read the plan, the scripts and that layout's logs and flat timing, and ran nothing. The die
+that was kept has an empty band along the north edge instead (``runs/top_outline_aspect.rst``),
+so the rows below say how each finding bears on it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 36 30 20
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - FR-5
+     - high
+     - After routing, 84 of the top region's registers lie up to 0.166 ns from their mean
+       (the column unit's gated registers and 13 parking address registers), although the
+       gate trim left them within 0.013 ns on placement wires.
+     - The top region's mean is brought to the tiles' site means after the tree, and the
+       kept die leaves the region's geometry as it was; its gated registers end within
+       0.070 ns of the mean after routing.
+     - Try 3 of ``runs/top_outline_aspect.rst``, flat timing 33 of 33.
+   * - FR-6
+     - high
+     - The SRAM lead step moves nothing: the tree is built of inverters, the first two nets
+       up carry the inverted clock, and the first upright one is 0.313 ns early, over the
+       limit of 0.3. The parking address SRAM leads by -0.002 ns at the fast corner.
+     - An SRAM still short of its target is hung on the nearest upright net with room for
+       a load whose arrival comes nearest the target.
+     - Try 3: top SRAM leads 0.159 to 0.198 ns slow, 0.065 to 0.075 ns fast.
+   * - FR-7
+     - high
+     - The supply sources for sign-off's IR check still hold the old die's 66 points, and
+       the 33 east points lie outside the narrower die.
+     - The kept die has the old width and straps; the sources were written again from its
+       routed DEF and came out the same.
+     - Sign-off's IR check on try 3 (``runs/top_outline_aspect.rst``).
+   * - FR-8
+     - medium
+     - The floorplan document, the integration notes, the README and the open items still
+       give the old die and its aspect of 3.69.
+     - All four were brought to the kept die with the layout.
+     - This commit's documents; ``make layout-checks``.
+   * - FR-9
+     - low
+     - The added rows lie at the south, where nothing needs them, while the region's north,
+       with its four SRAMs and the averager, lost 72 um of width; global-route congestion
+       rose from 32 to 151 tracks. All the added area is filler.
+     - None for the kept die, whose region keeps its width; its band costs 0.37 mm2 against
+       the strip's 0.34 mm2, listed in ``doc/floorplan.rst``.
+     - Try 3: congestion 45 tracks, no routing violation.

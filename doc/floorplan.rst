@@ -135,21 +135,32 @@ top region width by macros             118.78 + 40.32 + 416.64 + 45.12          
 top region width                       the larger, up to whole sites                  1,028.16
 die width                              4.8 + 1,028.16 + 4 x (10.08 + 890.40)          4,659.84
                                        + 20.16 + 4.8
-die height                             3.78 + 1,254.96 + 3.78                         1,262.52
-aspect                                 4,659.84 / 1,262.52                            3.69
-die area                                                                              5.88 mm2
+core and margins                       3.78 + 1,254.96 + 3.78                         1,262.52
+north keep-out                         21 rows of 3.78                                79.38
+die height                             1,262.52 + 79.38                               1,341.90
+aspect                                 4,659.84 / 1,341.90                            3.47
+die area                               4,659.84 x 1,341.90                            6.25 mm2
 =====================================  =============================================  ==========
 
-The specification asks for a die about three times as long as tall, 2.5 to 3.5. The aspect
-of 3.69 misses it, and the SRAM's width sets it: a tile cannot be narrower than the
-784.48 um stack and the corridors that its channels need. Corridors of 28.8 um, which would
-have given a tile 852 um wide and an aspect of about 3.4, left 338 nets to cross where the
-router counted 182 tracks, and 40.8 um overflowed by 795 tracks even with the channels
-fenced (runs/tile_floorplan.rst). At its fixed area the tile of 890.40 um is 1,228.50 um
-tall, four tiles take 3,602 um of the row and the top region, whose 1.29 mm2 is more than
-a tile's, another 1,028 um. An aspect of 3.0 would need a tile about 790 um wide, narrower
-than the stack with any corridor at all. The die area of 5.88 mm2 is inside the
-specification's 6.3 mm2.
+The specification asks for a die about three times as long as tall, 2.5 to 3.5, and at most
+6.3 mm2. The core alone gives 3.69, and the SRAM's width sets that: a tile cannot be
+narrower than the 784.48 um stack and the corridors that its channels need. Corridors of
+28.8 um, which would have given a tile 852 um wide and an aspect of about 3.4, left 338 nets
+to cross where the router counted 182 tracks, and 40.8 um overflowed by 795 tracks even with
+the channels fenced (runs/tile_floorplan.rst). At its fixed area the tile of 890.40 um is
+1,228.50 um tall, four tiles take 3,602 um of the row and the top region, whose 1.29 mm2 is
+more than a tile's, another 1,028 um. An aspect of 3.0 would need a tile about 790 um wide,
+narrower than the stack with any corridor at all.
+
+The die is therefore made taller than its core by an empty band along the north edge. At
+the core's width the two goals leave a die height of 1,331.4 um (aspect 3.5) to 1,352.0 um
+(6.3 mm2). The keep-out of 79.38 um (21 rows) sits in the middle of that range, about 0.8%
+from each bound, so the die is 3.47 times as long as tall and 6.25 mm2. The band holds no
+rows and no cells. The ``vs_`` pins stand on the die's north edge, 79.38 um above the core,
+and the TopMetal2 straps and their feeds at the west and east edges are those of the core
+alone. The band costs 0.37 mm2 of silicon. A taller clock strip under the tiles, which
+narrows the top region instead, would reach 3.38 at 6.23 mm2 for 0.34 mm2, but its first
+layout changed the top region's tree and was not carried on (runs/top_outline_aspect.rst).
 
 The tiles are placed in R0 from
 the tiles' own abstract (LEF and one Liberty view per corner), flush with the north core

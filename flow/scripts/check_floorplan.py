@@ -271,7 +271,8 @@ def check_tile(check, settings, die, components, pins, straps, sizes, classes):
 def check_top(check, settings, die, components, pins, sizes, classes, placed=None):
     margin_x, margin_y = [float(v) for v in settings["PLAN_MARGIN"].split()]
     halo_x, halo_y = [float(v) for v in settings["MACRO_PLACE_HALO"].split()]
-    core = [die[0] + margin_x, die[1] + margin_y, die[2] - margin_x, die[3] - margin_y]
+    keepout = float(settings["PLAN_NORTH_KEEPOUT"])
+    core = [die[0] + margin_x, die[1] + margin_y, die[2] - margin_x, die[3] - margin_y - keepout]
 
     tiles = sorted((name, c) for name, c in components.items() if re.fullmatch(r"u_tile_\d", name))
     check.expect(len(tiles) == 4, f"{len(tiles)} tiles, not 4")

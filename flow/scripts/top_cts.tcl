@@ -16,8 +16,10 @@ foreach port [get_ports {scan_en scan_out*}] {
     -buffer_name port_buffer_$name -net_name port_net_$name
 }
 
+source [file join [file dirname [info script]] top_site_trim.tcl]
 source [file join [file dirname [info script]] top_gate_trim.tcl]
 source [file join [file dirname [info script]] sram_clock_lead.tcl]
+source [file join [file dirname [info script]] top_sram_leaf.tcl]
 
 estimate_parasitics -placement
 repair_timing_helper

@@ -38,8 +38,10 @@ puts [format "outline: %d tiles of %.2f x %.2f um, srams %.0f um2" [llength $til
 puts [format "outline: region %.2f um wide (%.2f by area, %.2f by macros), utilization %.3f" \
   $region_w $by_area $by_macros $utilization]
 
+# the die is taller than its core by a keep-out along the north edge, so that its outline
+# meets the aspect goal, since the tiles' fixed outline and the region's area give 3.69
 set die_w [expr {$core_w + 2 * $margin_x}]
-set die_h [expr {$core_h + 2 * $margin_y}]
+set die_h [expr {$core_h + 2 * $margin_y + $::env(PLAN_NORTH_KEEPOUT)}]
 set ::env(DIE_AREA) [format "0 0 %.3f %.3f" $die_w $die_h]
 set ::env(CORE_AREA) [format "%.3f %.3f %.3f %.3f" $margin_x $margin_y \
   [expr {$margin_x + $core_w}] [expr {$margin_y + $core_h}]]

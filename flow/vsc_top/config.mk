@@ -36,6 +36,9 @@ export PRE_FLOORPLAN_TCL = $(HOOKS)/top_outline.tcl
 export PLAN_UTILIZATION = 0.70
 export PLAN_GROWTH = 1.10
 export PLAN_MARGIN = 4.8 3.78
+# empty die along the north edge: with it the die is 3.47 times as long as tall and 6.25 mm2
+# (doc/floorplan.rst, section Top)
+export PLAN_NORTH_KEEPOUT = 79.38
 export PLAN_CLOCK_STRIP = 26.46
 export PLAN_TILE_CHANNEL = 10.08
 # east of the last tile, rows for the tie cells of its 77 open east inputs
