@@ -1,12 +1,14 @@
 Integration
 ===========
 
-``vsc_top`` is placed in a chip as one hard block of 4,659.84 x 1,262.52 um (5.88 mm2) in IHP
-SG13G2. It contains the top region at the west end and four ``vsc_tile`` copies in a row
-eastward, with 28 SRAMs in all, and runs its core on ``clk`` at 150 MHz and its AHB-Lite slave
-on ``hclk`` at 60 MHz. The tile is signed off. The block passes every sign-off check on
-timing, clocks, electrical rules, LVS, DRC and IR drop, and is open only on its aspect of 3.69
-against a goal of 2.5 to 3.5 and on its run record (run ``top_signoff_fourth``). The ports and
+``vsc_top`` is placed in a chip as one hard block of 4,659.84 x 1,341.90 um (6.25 mm2,
+aspect 3.47) in IHP SG13G2 (layout run ``top_outline_aspect``). It contains the top region at
+the west end and four ``vsc_tile`` copies in a row eastward, with 28 SRAMs in all, under an
+empty band of 79.38 um along the north edge. It runs its core on ``clk`` at 150 MHz and its
+AHB-Lite slave on ``hclk`` at 60 MHz. Both the tile and the block are signed off. The
+block's sign-off run ``top_signoff_sixth`` gives ``SIGNOFF PASS vsc_top: 30 passed; not
+applicable: frozen, rebuilt, faults, record``, and its figures equal those of the run before
+it, ``top_signoff_fifth``, on the same layout, which the sections below quote. The ports and
 their function are described in :doc:`interface` (section Ports).
 
 Abstract
@@ -15,6 +17,8 @@ Abstract
 The LEF (``vsc_top.lef``) is a ``CLASS BLOCK`` of the same size, with its origin at the
 south-west corner. Signal pins are 0.2 x 1.0 um shapes at the die edge, on Metal4 on the south
 and north edges and on Metal3 on the west edge. The east edge carries only the supply straps.
+The spans below were read from the hand-off LEF and agree with the routed DEF. The north pins
+stand on the die's north edge, 79.38 um above the core, and their wires cross the empty band.
 
 ======  =========  =======================  ======================================================
 edge    layer      span (um)                pins
@@ -37,21 +41,32 @@ Keep-outs
 
 The LEF obstructs Metal1 to TopMetal2 over the whole outline, so no chip wire or strap can cross
 the block, and the chip's router keeps its own spacing from the outline except at the pins. The
-nearest shapes of the block to its outline were measured on the hand-off GDS, with the pins and
-the wires that end on them left out:
+nearest shapes of the block to its outline were measured on the hand-off GDS with KLayout. On
+each layer the drawn shapes within 30 um of the west, east and south edges and within 100 um
+of the north edge were merged, every merged shape that touches one of the block's own pin
+shapes on that layer was left out, and the gap from the edge to the nearest remaining shape is
+given in um:
 
 ==========  ======  ======  ======  ======  ==============================
 layer       west    east    south   north   least space in the kit (um)
 ==========  ======  ======  ======  ======  ==============================
-NWell       4.56    4.56    5.43    3.78    0.62, 1.80 to another net
-Activ       4.80    4.80    3.63    3.63    0.21
-Metal1      4.80    4.80    3.56    3.56    0.18
-Metal2      0.38    4.70    0.70    0.70    0.21
-Metal3      0.75    4.66    0.32    0.32    0.21
-Metal4      0.38    5.45    0.70    0.70    0.21
-Metal5      0.75    6.22    0.32    0.32    0.21
-TopMetal1   17.30   6.08    3.15    3.15    1.64
+NWell       4.56    4.56    5.43    83.16   0.62, 1.80 to another net
+Activ       4.80    4.80    3.63    83.01   0.21
+Metal1      4.80    4.80    3.56    82.94   0.18
+Metal2      0.85    5.18    0.70    0.70    0.21
+Metal3      0.82    5.14    0.32    0.32    0.21
+Metal4      0.85    5.66    0.70    0.28    0.21
+Metal5      0.82    6.22    0.32    0.32    0.21
+TopMetal1   17.30   6.08    3.15    82.53   1.64
 ==========  ======  ======  ======  ======  ==============================
+
+The band along the north edge holds no rows and no cells, so NWell, Activ, Metal1 and
+TopMetal1 keep the core's margin plus the band's 79.38 um there. On Metal2 to Metal5 the north
+column is set by the wires of the ``vs_`` nets themselves, in jogs and vias along the edge that
+do not touch a pin shape on their own layer (the Metal4 figure is the wire of ``vs_wr_ready``,
+which reaches its pin through Metal5). Apart from the ``vs_`` nets, three ``beam_data`` inputs
+from the west edge are routed along the band, 7.6 um from the north edge at their nearest, and
+six more nets reach at most 16 um into it.
 
 Every gap is at least the layer's spacing rule, so the block needs no halo for spacing, and
 chip shapes may stand at its outline. TopMetal2 reaches the west and east edges only at the
@@ -80,7 +95,7 @@ each tile           2.0%       0.16% (VSS 1.91 mV, VDD 0.12%)
 ==================  =========  =================================================
 
 The top's figure comes from sign-off with its sources at the two ends of every strap, 2 um
-inside the die (run ``top_signoff_fourth``), and includes the tiles' currents drawn at their
+inside the die (run ``top_signoff_fifth``), and includes the tiles' currents drawn at their
 pins. The worst drop lies in the middle of the die. With 4.0 um straps the same feed gave
 1.81%, which is why the straps are 10.0 um wide. The tile's figure applies the supply over its
 TopMetal1 pins, which the top's straps cross every 75.6 um. Fed at one end only, the drop
@@ -97,24 +112,24 @@ four-phase handshake through two-flop synchronizers and is bounded by one period
 receiving clock (:doc:`budgets`, section Clock domain crossings), so the chip may declare the
 two clocks asynchronous.
 
-The figures below come from the project's flat timing of the final layouts (run
-``top_gate_trim``), which times the top with the tiles as logic on sign-off's corners (slow
-with RC max, fast with RC min).
+The figures below come from the project's flat timing of the final layouts (layout run
+``top_outline_aspect``), which times the top with the tiles as logic on sign-off's corners
+(slow with RC max, fast with RC min).
 
 =============================================  ==========  ===============  ===============
 figure                                         limit       slow             fast
 =============================================  ==========  ===============  ===============
-insertion, ``clk`` pin to any flop or SRAM     5.1 ns      3.843 ns         1.740 ns
-insertion with the late derate                 --          4.035 ns         1.827 ns
-site mean, top region                          --          3.759 ns         1.666 ns
-site mean, ``u_tile_0``                        --          3.603 ns         1.507 ns
-site mean, ``u_tile_1``                        --          3.600 ns         1.506 ns
-site mean, ``u_tile_2``                        --          3.601 ns         1.506 ns
-site mean, ``u_tile_3``                        --          3.606 ns         1.508 ns
-window of the five site means                  0.2 ns      0.158 ns         0.160 ns
-registers from their site mean                 0.15 ns     0.105 ns         0.090 ns
-skew between any two sinks                     0.8 ns      0.414 ns         0.312 ns
-``hclk`` insertion, min / mean / max           --          0.60/0.61/0.62   0.28/0.30/0.31
+insertion, ``clk`` pin to any flop or SRAM     5.1 ns      3.655 ns         1.556 ns
+insertion with the late derate                 --          3.838 ns         1.634 ns
+site mean, top region                          --          3.559 ns         1.520 ns
+site mean, ``u_tile_0``                        --          3.597 ns         1.505 ns
+site mean, ``u_tile_1``                        --          3.596 ns         1.504 ns
+site mean, ``u_tile_2``                        --          3.594 ns         1.504 ns
+site mean, ``u_tile_3``                        --          3.593 ns         1.503 ns
+window of the five site means                  0.2 ns      0.038 ns         0.016 ns
+registers from their site mean                 0.15 ns     0.103 ns         0.040 ns
+skew between any two sinks                     0.8 ns      0.279 ns         0.131 ns
+``hclk`` insertion, min / mean / max           --          0.57/0.58/0.59   0.27/0.29/0.30
 =============================================  ==========  ===============  ===============
 
 Mean arrival
@@ -130,19 +145,20 @@ on what the session sees as registers.
 =============================================================  ========  ========  ========
 session                                                        slow      typical   fast
 =============================================================  ========  ========  ========
-flat timing, all 15,676 ``clk`` flops (the block's mean)       3.658     --        1.563
-flat timing, the top region's 5,592 ``clk`` flops              3.759     --        1.666
-sign-off and hand-off, tiles by their views (top's own flops)  3.742     2.404     1.667
-``hclk``, 597 flops, sign-off                                  0.579     0.395     0.292
+flat timing, all 15,676 ``clk`` flops (the block's mean)       3.582     --        1.510
+flat timing, the top region's 5,592 ``clk`` flops              3.559     --        1.520
+sign-off, tiles by their views (top's own flops)               3.546     2.231     1.516
+``hclk``, 597 flops, sign-off                                  0.578     0.393     0.290
 =============================================================  ========  ========  ========
 
-(Figures in ns from the clock pin.) The block's mean in the first row is the site means of the
-table above weighted by their register counts, and it equals the plain mean of the flops that
-flat timing lists. Flat timing ran no typical corner. In the block's own timing the tiles are
-Liberty views and their flops are no registers, so the mean there is the top's own, 0.082 ns
-(slow) and 0.101 ns (fast) later than the block's. The beam, motor, store and AHB-Lite ports
-meet registers of the top region, and sign-off found those port registers within 0.082 ns of
-the mean in ``func`` and 0.348 ns in ``shift`` (run ``top_signoff_fourth``). The chip's clock
+(Figures in ns from the clock pin.) The flat timing rows are the plain means of the registers
+that flat timing lists (layout run ``top_outline_aspect``), and the first equals the site means
+of the table above weighted by their register counts. Flat timing ran no typical corner. The
+sign-off rows come from run ``top_signoff_fifth``. In the block's own timing the tiles are
+Liberty views and their flops are no registers, so the mean there is the top's own, 0.036 ns
+earlier than the block's at the slow corner and 0.006 ns later at the fast one. The beam,
+motor, store and AHB-Lite ports meet registers of the top region, and sign-off found those port
+registers within 0.036 ns of the mean in ``func`` and 0.128 ns in ``shift``. The chip's clock
 tree should treat the block's ``clk`` pin as a sink with the block's mean arrival as its
 insertion delay, so that the chip's registers on these interfaces are clocked with the block's.
 
@@ -151,16 +167,13 @@ SRAM clock lead
 
 Each SRAM's clock leads the registers that take its read data by 0 to 0.3 ns at every corner,
 and the tree aims at 0.15 ns at the slow corner (:doc:`budgets`, section SRAM clock lead).
-The lead is internal to the block and needs nothing from the chip. The parking address SRAM
-leads its read registers by less than 1 ps at the fast corner, the low end of its window.
-Those registers hang behind a clock gate, and the gated tree's delay shrinks more from the
-slow corner to the fast one than the main tree's (the parking registers lie 0.026 ns after
-the region's mean at the slow corner and 0.047 ns before it at the fast one).
+The lead is internal to the block and needs nothing from the chip. Flat timing (layout run
+``top_outline_aspect``) measured these leads:
 
 ===============  ======================  ====================
 SRAMs            slow                    fast
 ===============  ======================  ====================
-top region (4)   0.221 to 0.272 ns       0.000 to 0.106 ns
+top region (4)   0.159 to 0.198 ns       0.065 to 0.075 ns
 each tile (6)    0.121 to 0.149 ns       0.050 to 0.070 ns
 ===============  ======================  ====================
 
@@ -208,9 +221,9 @@ reset           ``rst_n``, bound without clock latency          --     6.666    
 (Figures in ns.) Scan inputs take 20% of their clock's period and scan outputs 10%. Chain 7
 is timed against ``hclk`` because it holds the ``hclk`` registers alone. ``rst_n`` is asserted
 at any time and released through a two-flop synchronizer, so it is bounded to one ``clk``
-period and has no hold check. Sign-off met every budget in both modes at all three corners,
-with a worst setup slack of +0.313 ns (``vs_rd_data[35]``, slow) and a worst hold slack of
-+0.131 ns (fast).
+period and has no hold check. Sign-off (run ``top_signoff_fifth``) met every budget in both
+modes at all three corners, with a worst setup slack of +0.314 ns (from ``vs_rd_data_valid``,
+slow) and a worst hold slack of +0.123 ns (fast).
 
 Volume store
 ------------
@@ -339,6 +352,14 @@ case analysis are taken out of the constraints first, so one view serves both mo
 three views were made with the router's nominal extraction, without the 1.12 and 0.88
 capacitance scales of sign-off.
 
+``make handoff`` then reads every view back in a fresh session of each mode and corner
+(``runs/handoff_views.rst``). Every view was read, and the top's view carries 389 pins. Such a
+plain session is stricter than sign-off (run ``top_signoff_fifth``). Its worst setup slack in
+``func`` is +0.110 ns at the slow corner against +0.314 ns, and its worst hold slack +0.054 ns
+at the fast corner (an ``hclk`` input) against +0.123 ns. About a third of the setup difference
+comes from the reference register that the hand-off SDC names, and the rest from an earlier
+capture clock and a slower data path in the plain session, which times the hand-off SPEF.
+
 Sign-off times the top with the tiles by their views at three corners:
 
 =====================  =====================  =====================  ====================================
@@ -361,7 +382,7 @@ Not checked, or resting on the typical corner alone:
   the SRAMs are the kit's.
 * The IR drop is static, with the top fed at its strap ends (see Supply). Dynamic drop was not
   analysed.
-* Power, the clock-pin slew (52 ps at the top, 68 ps in a tile) and the IR drop rest on the
+* Power, the clock-pin slew (49 ps at the top, 68 ps in a tile) and the IR drop rest on the
   typical corner alone, and are estimates for the other corners.
 * Equivalence was proved with ``scan_en`` and ``scan_mode`` at 0. The scan paths are covered by
   the scan simulation alone.
@@ -371,23 +392,22 @@ Not checked, or resting on the typical corner alone:
 Power
 -----
 
-Sign-off (run ``top_signoff_fourth``) gives the power at the typical corner (1.20 V, 25 C) in
-``func`` on the bench
-``workload``, one sweep of five fans at ``NX`` = 368 with the store answering in 16 to 26
-cycles (:doc:`verification`, section Runs). The run lasts 146,864 ns (22,032 ``clk``
-cycles). Its activity covers 100% of the 146,991 pins and comes from a simulation without cell
-delays, so glitch power is left out. Each tile is counted with 41.49 mW, the figure of the
-tile's own sign-off run on the same workload.
+Sign-off (run ``top_signoff_fifth``) gives the power at the typical corner (1.20 V, 25 C) in
+``func`` on the bench ``workload``, one sweep of five fans at ``NX`` = 368 with the store
+answering in 16 to 26 cycles (:doc:`verification`, section Runs). The run lasts 146,864 ns
+(22,032 ``clk`` cycles). Its activity covers 100% of the 145,707 pins and comes from a
+simulation without cell delays, so glitch power is left out. Each tile is counted with
+41.49 mW, the figure of the tile's own sign-off run on the same workload.
 
 ===========================================  ==========
 part                                         mW
 ===========================================  ==========
 four tiles, 4 x 41.49                        165.98
 top region SRAMs                             1.13
-top region clock network                     14.32
-top region sequential cells                  32.18
-top region combinational cells               4.40
-total (32,017 nJ over the run)               218.00
+top region clock network                     14.80
+top region sequential cells                  32.13
+top region combinational cells               4.25
+total (32,058 nJ over the run)               218.29
 ===========================================  ==========
 
 The leakage at 25 C is 0.01 mW in the top region's cells and 0.005 mW in each tile. Power at

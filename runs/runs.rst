@@ -25,6 +25,9 @@ top_signoff_third    sign-off       +0.313    0.0       +0.131     --        0  
 top_power_grid       GDS            +0.342    0.0       +0.064     42        0      --
 top_signoff_fourth   sign-off       +0.256    0.0       +0.130     --        0      751,454 um2
 top_gate_trim        GDS            +0.476    0.0       +0.054     32        0      --
+top_outline_aspect   GDS            +0.272    0.0       +0.077     45        0      --
+top_signoff_fifth    sign-off       +0.314    0.0       +0.123     --        0      746,976 um2
+top_signoff_sixth    sign-off       +0.314    0.0       +0.123     --        0      746,976 um2
 ===================  =============  ========  ========  =========  ========  =====  ===========
 
 Slacks are those of the repair after the clock tree, on placement parasitics, at both
@@ -38,5 +41,5 @@ levels in flat_timing_first. From tile_floorplan on, the tile has no logic colum
 slacks at the GDS are those of the repair on the routed database, which extracts as
 sign-off does; rc_correlation fitted the flow's wire parasitics to sign-off's extraction,
 and gds_rebuild shows that a rebuilt GDS is byte for byte the same. The slacks of
-top_floorplan, top_power_grid and top_gate_trim are those of flat timing across both levels. ``runs/signoff.csv`` is written
+top_floorplan, top_power_grid, top_gate_trim and top_outline_aspect are those of flat timing across both levels. ``runs/signoff.csv`` is written
 by the sign-off command (``signoff run ... --record``) after a whole run that is SIGNOFF PASS.

@@ -15,3 +15,23 @@ vsc_tile,setup_slack_ns,0.088039
 vsc_tile,synth_cells,12058
 vsc_tile,timed_endpoints,14360
 vsc_tile,wire_length_um,1.34752e+06
+vsc_top,bench_lanes,2
+vsc_top,bench_round_trip_max_cycles,31
+vsc_top,bench_round_trip_min_cycles,31
+vsc_top,bench_voxels_per_kcycle,5465
+vsc_top,cell_area_um2,746976
+vsc_top,core_area_um2,5.83587e+06
+vsc_top,die_area_um2,6.25304e+06
+vsc_top,die_aspect,3.47257
+vsc_top,excepted_endpoints,4411
+vsc_top,exceptions,12
+vsc_top,hold_slack_ns,0.1233
+vsc_top,max_delays_ns,63.332
+vsc_top,period_ns,6.666
+vsc_top,power_mw,218.286
+vsc_top,round_trip_spread,0
+vsc_top,setup_slack_ns,0.313734
+vsc_top,synth_cells,32633
+vsc_top,timed_endpoints,35571
+vsc_top,voxel_rate_margin,1465
+vsc_top,wire_length_um,2.33111e+06
