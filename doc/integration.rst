@@ -375,9 +375,9 @@ resistance alone. Flat timing uses the slow and fast corners alone, on the same 
 
 Not checked, or resting on the typical corner alone:
 
-* The top's DRC ran the kit's 590 main rules with the tiles and SRAMs as black boxes. The extra
-  rules and density were not run at the top, and density was not checked in the tile's run
-  (862 rules) either.
+* The top's sign-off DRC ran the kit's 590 main rules with the tiles and SRAMs as black boxes.
+  The extra rules passed at the top in a run of their own on the same GDS (862 rules, run
+  ``top_drc_extra``). Density was checked at neither level.
 * LVS at the top treats the tiles and SRAMs as black boxes. The tile passed its own LVS, and
   the SRAMs are the kit's.
 * The IR drop is static, with the top fed at its strap ends (see Supply). Dynamic drop was not

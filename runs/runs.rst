@@ -28,6 +28,9 @@ top_gate_trim        GDS            +0.476    0.0       +0.054     32        0  
 top_outline_aspect   GDS            +0.272    0.0       +0.077     45        0      --
 top_signoff_fifth    sign-off       +0.314    0.0       +0.123     --        0      746,976 um2
 top_signoff_sixth    sign-off       +0.314    0.0       +0.123     --        0      746,976 um2
+top_drc_extra        DRC            --        --        --         --        0      --
+release_1_0          sign-off       +0.088    0.0       +0.078     --        0      tile 315,250 um2
+                                    +0.314    0.0       +0.123                          top 746,976 um2
 ===================  =============  ========  ========  =========  ========  =====  ===========
 
 Slacks are those of the repair after the clock tree, on placement parasitics, at both
