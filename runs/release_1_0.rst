@@ -62,3 +62,21 @@ round trip, every tile            31 cycles, equal
 ================================  ==================  ==================
 
 The top's figures come with the tiles by their views, which the tile's own run signs off.
+
+Repeated on a replaced machine
+------------------------------
+
+The machine was replaced after the release run. The same steps were run again from a fresh
+clone of the tag ``v1.0`` (commit 5286a69) with an empty build folder, with the sign-off
+command installed there (version 1.6d). ``make signoff JOBS=8`` ran from 09:29 to 10:10 and
+ended with exit status 0 and the same lines as above, both GDS files again with the
+checksums above. The two ``--release`` runs, side by side at six threads each, ended at
+11:46:
+
+::
+
+    SIGNOFF PASS vsc_tile: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF PASS vsc_top: 31 passed; not applicable: frozen, rebuilt, faults
+
+Their figures equal those in the table above (top setup +0.314 ns, hold +0.123 ns, aspect
+3.47; tile setup +0.088 ns, hold +0.078 ns).
