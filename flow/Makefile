@@ -5,6 +5,8 @@ include $(PROJECT_DIR)/tools/pnr.mk
 export PROJECT_DIR
 export FLOW_BUILD ?= $(PROJECT_DIR)/build/flow
 NUM_CORES ?= 4
+# the stock flow's folder, where the machine's environment does not name it
+FLOW_HOME ?= /opt/orfs/flow
 
 ORFS = $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(PROJECT_DIR)/flow/$(1)/config.mk \
        WORK_HOME=$(FLOW_BUILD)/$(1) NUM_CORES=$(NUM_CORES)
