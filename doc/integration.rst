@@ -377,7 +377,11 @@ Not checked, or resting on the typical corner alone:
 
 * The top's sign-off DRC ran the kit's 590 main rules with the tiles and SRAMs as black boxes.
   The extra rules passed at the top in a run of their own on the same GDS (862 rules, run
-  ``top_drc_extra``). Density was checked at neither level.
+  ``top_drc_extra``). The block carries no metal or active fill. One DRC of the released
+  tile with the kit's density rules (run ``tile_density``, ``runs/tile_density.rst``) fails
+  11 of them (AFil.g, M1.j to M5.j, M2Fil.h, M4Fil.h, M5Fil.h, TM1.c, TM2.c), all minimum
+  density or fill coverage; the chip's fill must bring every window to the kit's minimum.
+  Density was not run at the top.
 * LVS at the top treats the tiles and SRAMs as black boxes. The tile passed its own LVS, and
   the SRAMs are the kit's.
 * The IR drop is static, with the top fed at its strap ends (see Supply). Dynamic drop was not
