@@ -5,6 +5,8 @@ include tests/scan/scan.mk
 include tests/xcheck/xcheck.mk
 include tools/checks.mk
 include tools/handoff.mk
+include eco/eco1.mk
+include tools/eco1_synth.mk
 
 SIGNOFF ?= signoff
 JOBS ?= 4

@@ -148,6 +148,7 @@ offset   name             kind  fields                                          
 0x030    RANGE_SC         RW S  15:0 Q4.12                                            1729
 0x034    RANGE_RO         RW S  17:0 signed Q9.8                                      25600
 0x038    BLEND_W          RW S  8:0, 0 to 256                                         128
+0x03C    BLEND_T          RW S  7:0 motion threshold (ECO 1, release 1.1)             255
 0x040    TILT_CTRL        RW    7:0 INDEX, 8 DIR, 9 WRITE; a write starts the access  0
 0x044    TILT_DATA        RW    write: data for a tilt write; read: data of the       0
                                 last completed tilt read
@@ -162,7 +163,9 @@ Reads of RW registers return what was written, in the fields listed, and 0 elsew
 except that a write outside a field's stated range is clamped into it (``VOL_NX`` 1 to
 504, ``VOL_NY`` and ``VOL_NZ`` at least 1, ``BEAM_DB`` 1 to 256, ``COL_ZOFF`` at least 1,
 ``BLEND_W`` at most 256) and reads back clamped. ``FAN_ERRORS`` (a saturating count of
-bad fans), ``FAN_ERR`` and the counters come from the last snapshot.
+bad fans), ``FAN_ERR`` and the counters come from the last snapshot. In release 1.0,
+offset 0x03C is not listed and gets the ERROR response. ECO 1 (release 1.1) adds
+``BLEND_T`` there.
 
 Commit
 ~~~~~~
@@ -177,6 +180,11 @@ in the very cycle in which a sweep starts applies to the sweep after it. A commi
 also clears the latency monitor (LAT_MIN to 255 and LAT_MAX to 0 in every byte) when
 the ``clk`` domain takes it. ``FRESH`` applies to one sweep: the ``clk`` domain clears
 its copy when a sweep starts with it.
+
+From ECO 1 (release 1.1) the set includes ``BLEND_T``, so the hold register and the set
+taken by the ``clk`` domain are eight bits wider. ``BLEND_T`` crosses like every other
+setting: it is held unchanged from the copy into the hold register until the ``clk``
+domain has taken it.
 
 Tilt table
 ~~~~~~~~~~
@@ -224,4 +232,14 @@ Blend ready while the write queue is full           The word is parked and dispa
 Park write and park read in one cycle               The write goes first; the read waits one cycle.
 Sweep change with words still in flight             The new sweep's first dispatch waits until the averager is
                                                     empty.
+Commit that changes ``BLEND_T`` during a sweep      ECO 1: the sweep in progress keeps its threshold to its last
+                                                    word; the new threshold applies from the next sweep's
+                                                    first word, like ``BLEND_W``.
+``BLEND_T`` written without a commit                ECO 1: reads back at once; the ``clk`` domain keeps the
+                                                    threshold of the last committed set.
+``|new - old|`` equal to ``BLEND_T``                ECO 1: the byte is blended; only a difference above the
+                                                    threshold writes the new sample.
+``BLEND_T`` and a fresh sweep                       ECO 1: a fresh sweep writes new samples whatever the
+                                                    threshold.
+Byte with its mask bit clear                        Not written, whatever the threshold.
 ==================================================  ============================================================

@@ -138,6 +138,14 @@ address. For every byte whose mask bit is set,
 sweep after a commit with ``CTRL.FRESH`` set is written without reading the store, as
 if ``W`` were 256.
 
+ECO 1 (release 1.1, applied to release 1.0) makes the blend motion-adaptive. For every
+byte whose mask bit is set, a byte whose new and old samples differ by more than the
+8-bit threshold ``T`` of ``BLEND_T`` (``|new - old| > T``) is written as the new sample,
+and every other byte is blended with ``W`` as above. At the reset value of 255 no byte
+differs by more, so the block behaves exactly as release 1.0. A fresh sweep is written
+as before. ``T`` is committed with the other settings and applies from the next sweep.
+Ports, the round trip and the rate do not change.
+
 Data flow
 ---------
 
