@@ -386,8 +386,9 @@ Not checked, or resting on the typical corner alone:
   the SRAMs are the kit's.
 * The IR drop is static, with the top fed at its strap ends (see Supply). Dynamic drop was not
   analysed.
-* Power, the clock-pin slew (49 ps at the top, 68 ps in a tile) and the IR drop rest on the
-  typical corner alone, and are estimates for the other corners.
+* The clock-pin slew (49 ps at the top, 68 ps in a tile) and the tiles' IR drop rest on the
+  typical corner alone. Power and the top's IR drop were also measured at the slow and fast
+  corners (see Power).
 * Equivalence was proved with ``scan_en`` and ``scan_mode`` at 0. The scan paths are covered by
   the scan simulation alone.
 * The crossings were checked for structure. Pulse widths and data stability are left to the
@@ -414,5 +415,35 @@ top region combinational cells               4.25
 total (32,058 nJ over the run)               218.29
 ===========================================  ==========
 
-The leakage at 25 C is 0.01 mW in the top region's cells and 0.005 mW in each tile. Power at
-the slow and fast corners, leakage at 125 C and peak power have not been measured.
+The leakage at 25 C is 0.01 mW in the top region's cells and 0.005 mW in each tile.
+
+Corners
+~~~~~~~
+
+The same check was run at each of the three corners on the release 1.0 layouts (commit
+5286a69), with the tile's own check at the same corner giving the tiles' share. The workload
+and its activity are those above, and only the cells' and SRAMs' Liberty, the parasitics and the
+supply change with the corner. The typical run repeats the figures of ``top_signoff_fifth``
+exactly. The leakage column is the whole block's, the top region's cells and SRAMs plus four
+tiles, and is part of the total (run record ``power_corners``).
+
+======================  ==========  ==========  ===========  ========  ======================================
+corner                  total (mW)  each tile   leakage      layout    runs
+                                    (mW)        (mW)
+======================  ==========  ==========  ===========  ========  ======================================
+slow, 1.08 V, 125 C     179.02      34.24       0.150        5286a69   ``power_slow``, ``power_tile_slow``
+typical, 1.20 V, 25 C   218.29      41.49       0.031        5286a69   ``power_typ``, ``power_tile_typ``
+fast, 1.32 V, -40 C     273.41      52.36       0.070        5286a69   ``power_fast``, ``power_tile_fast``
+======================  ==========  ==========  ===========  ========  ======================================
+
+The leakage splits into 0.046, 0.010 and 0.022 mW in the top region and 0.026, 0.005 and
+0.012 mW in each tile at the slow, typical and fast corners. The fast corner leaks more than
+the typical one in spite of -40 C, since its Liberty describes fast devices at 1.32 V.
+
+The IR check takes the power of the corner at which the power check measures, and that is the
+typical corner unless the configuration names another. Release 1.0's drop (0.90% VDD, 0.85%
+VSS, see Supply) was therefore computed from the typical power of 218.29 mW at 1.20 V, and run
+``power_typ`` gives the same figures. At the slow corner's power the same feed gives 0.91%
+(9.88 mV of 1.08 V), and at the fast corner's 0.94% (12.4 mV of 1.32 V), both on VDD and
+within the top's 1.0%. The tiles' own drop was computed at the typical corner alone. Peak
+power, glitch power and power in ``shift`` have not been measured.

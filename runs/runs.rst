@@ -32,6 +32,7 @@ top_drc_extra        DRC            --        --        --         --        0  
 release_1_0          sign-off       +0.088    0.0       +0.078     --        0      tile 315,250 um2
                                     +0.314    0.0       +0.123                          top 746,976 um2
 tile_density         DRC            --        --        --         --        11     --
+power_corners        power          --        --        --         --        --     --
 ===================  =============  ========  ========  =========  ========  =====  ===========
 
 Slacks are those of the repair after the clock tree, on placement parasitics, at both
