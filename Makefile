@@ -3,6 +3,7 @@
 include tools/tools.mk
 include tests/scan/scan.mk
 include tests/xcheck/xcheck.mk
+include tests/sram/sram.mk
 include tools/checks.mk
 include tools/handoff.mk
 include eco/eco1.mk
@@ -49,7 +50,7 @@ layout-checks:
 
 # what CI runs on every landing: both levels to the gds, then the checks on the routed
 # layouts; the steps stop at the first failure and the last line counts them
-CI_STEPS = model-selftest layout bench early layout-checks scan-sim-routed scan-sim-top xcheck equivalence \
+CI_STEPS = model-selftest sram-checks layout bench early layout-checks scan-sim-routed scan-sim-top xcheck equivalence \
            flat-timing
 test ci:
 	@passed=0; \
@@ -98,7 +99,7 @@ handoff: layout
 # fails at the end if any did. The command exits 0 on SIGNOFF OPEN, so each level's verdict is
 # read from its log.
 SIGNOFF_ARGS ?=
-OWN_CHECKS = layout-checks scan-sim-routed scan-sim-top flat-timing xcheck equivalence
+OWN_CHECKS = sram-checks layout-checks scan-sim-routed scan-sim-top flat-timing xcheck equivalence
 signoff_level = $(SIGNOFF) run signoff/$(1).toml -j $(JOBS) --out $(BUILD)/signoff/$(1) $(SIGNOFF_ARGS) \
 	  >$(BUILD)/signoff/$(1).log 2>&1; tail -n 3 $(BUILD)/signoff/$(1).log
 signoff: handoff

@@ -352,6 +352,117 @@ voxels (with other seeds a segment also waits in its equalizer). Built with the 
 that run gave the same value on every output port of ``vsc_top`` at every ``clk`` and
 ``hclk`` edge as the correct design, with four seeds.
 
+The tile's own mutant check runs only ``workload`` and left four survivors (28 of 30 and
+18 of 20). Besides the station reset above, three of them change only the power drawn by
+an SRAM or the lanes and never a result, so no port can show them:
+
+======  =======================================================  ====================================
+mutant  fault                                                    effect
+======  =======================================================  ====================================
+8       ``write`` stuck at 0 in the 64-bit wrapper's ``~write``  ``A_REN`` high during every write
+        (``u_beam_s1_even``)                                     of the macro
+12      ``u_beam_store.pin_enable[1]`` stuck at 1                ``u_beam_s0_odd`` enabled in every
+                                                                 cycle (bit 1 of the packed
+                                                                 ``pin_enable[2:0][1:0]`` is slot 0,
+                                                                 odd beams)
+103     ``valid_q != '0`` stuck at 1 in ``vsc_lane_control``     the lanes' clock gate always open
+======  =======================================================  ====================================
+
+Access checks
+~~~~~~~~~~~~~
+
+``tb/vsc_tb_sram_checks.sv`` catches these three with assertions that are bound from the
+testbench to the SRAM macros, the clock gate cells, ``vsc_tile`` and ``vsc_top`` by module
+name. The expected accesses come from the tile's ports alone (the beam write and segment
+dispatch stations' outputs, ``west_ctl_index`` and ``east_ctl_rst_n``) and from the rules
+of :doc:`specification` (sections Beam store, Latency equalizer and Read window and
+neighbor select), not from the enable logic under test. Only ports and the instance names
+of macros and cells are used, because the tile that the mutant check simulates is
+flattened and keeps no other net names. A reference to an internal net there becomes an
+implicit net, and a first version that read internal nets passed 12 and 103 unnoticed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 22 56
+
+   * - check
+     - pins
+     - rule
+   * - read with write
+     - all 28 SRAM macros
+     - ``A_WEN`` and ``A_REN`` are never both high at a clock edge.
+   * - beam store enables
+     - the 24 beam store macros
+     - ``A_MEN`` is high exactly in the cycles that the tile's commands ask for. These are
+       the cycle after the beam write station holds a word for the macro's slot and local
+       beam parity (``beam[0] ^ index[0]``), and cycles ``c + 3`` to ``c + 6`` of a segment
+       that the equalizer presents in cycle ``c``, for both macros of slots A and B of the
+       latest frame update. ``A_WEN`` is high exactly in the write cycles.
+   * - lane clock
+     - ``GATE`` of each tile's ``u_lane_gate``
+     - Low unless the equalizer presented a segment in the last ``Lt - 1`` = 21 cycles. The
+       gate must also open at least once within that window of every segment.
+   * - presence
+     - ``vsc_top``
+     - 4 tiles, each with 6 beam store macros and one lane gate checked, and 28 macros in
+       all, else an error at 1 ns.
+
+The enable rules are judged from the first reset on and only while the tile's reset is
+released, because the registers may start anywhere. A failed assertion reports
+``$error``, which stops the run in Verilator and fails it in the sign-off's reading. The
+four SRAMs of the top get the first rule only.
+
+The sign-off's design check does not let its testbench reach inside the design (item
+``bench/inside`` counts every ``bind`` and every name under ``dut``), so the file is not in
+the bench lists of ``design.json`` and ``designs/vsc_tile.json``. ``make sram-checks``
+builds the testbench of ``design.json`` with the file in Verilator and runs all its runs,
+and CI and ``make signoff`` run it. ``make sram-checks-bad`` plants the three faults in
+copies of the RTL under ``build/sram_checks/bad`` and passes only if each fails
+``workload`` with its own message. ``make sim`` takes every file in ``tb/``, so the
+four-state simulator runs the assertions too. The tile's sign-off configuration runs the
+same files as an ``[[extra_bench]]``, so the assertions count in its mutant check without
+failing the design check. An extra testbench does not count at a release.
+
+The runs below were made in copies of the project, with the fault planted by hand in the
+copy's RTL and the file added to both bench lists:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - run
+     - result
+   * - no fault, ``signoff run signoff/vsc_top.toml --only bench -j 4`` (``--out
+       /var/cache/rv2/scratch_bench_clean``)
+     - all 12 runs pass
+   * - mutant 8, the same command (``--out /var/cache/rv2/bench_m8``)
+     - all 12 runs fail. ``workload``: ``[15015000] %Error: vsc_tb_sram_checks.sv:82:
+       Assertion failed in
+       vsc_tb.dut.u_tile_0.u_beam_store.u_beam_s1_even.u_macro.u_access_check: A_WEN and
+       A_REN both high``
+   * - mutant 12 (``--out /var/cache/rv2/bench_m12``)
+     - all 12 runs fail. ``workload``: ``[97000] %Error: vsc_tb_sram_checks.sv:85: Assertion
+       failed in vsc_tb.dut.u_tile_0.u_beam_store.u_beam_s0_odd.u_macro.u_access_check:
+       enabled in a cycle with no access requested``
+   * - mutant 103 (``--out /var/cache/rv2/bench_m103``)
+     - all 12 runs fail. ``workload``: ``[97000] %Error: vsc_tb_sram_checks.sv:132:
+       Assertion failed in vsc_tb.dut.u_tile_0.u_lane_gate.u_cell.u_access_check: lane
+       clock enabled while the tile holds no segment``
+   * - ``signoff run signoff/vsc_tile.toml --only mutants -j 4`` (``--out
+       /var/cache/rv2/mut_tile``)
+     - 30 of 30 and 19 of 20 caught. 8, 12 and 103 fail ``workload`` with the lines above,
+       and only 95 survives
+   * - ``signoff run signoff/vsc_top.toml --only design`` (``--out
+       /var/cache/rv2/scratch_design``)
+     - ``fail bench/inside: 4 places where the bench reaches inside the design``
+   * - the tile's configuration with the ``[[extra_bench]]`` entry and the bench lists
+       unchanged, ``--only design,mutants`` (``--out /var/cache/rv2/mut_tile_extra``)
+     - design passes. 30 of 30 and 19 of 20 caught, 93.3% and 90.0% by the design's own
+       testbench alone, and only 95 survives
+
+On the project itself ``make sram-checks`` passed all 12 runs, and ``make sram-checks-bad``
+caught all three faults.
+
 Equivalence
 -----------
 

@@ -124,3 +124,40 @@ hold = { west_scan_en = 0, west_scan_mode = 0 }
 ports = ["west_scan_in*", "east_scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan; the chains, their lockup latches and port buffers and the buffered scan feedthroughs are added after global placement"
+
+# the SRAM access and lane clock assertions reach inside the design, which the design's own
+# bench may not, so they run as a bench of their own for the mutants and coverage
+[[extra_bench]]
+top = "vsc_tb"
+files = [
+  "rtl/top/vsc_ahb_slave.sv",
+  "rtl/top/vsc_beam_distributor.sv",
+  "rtl/top/vsc_blend.sv",
+  "rtl/top/vsc_column_scheduler.sv",
+  "rtl/top/vsc_column_unit.sv",
+  "rtl/top/vsc_commit_crossing.sv",
+  "rtl/top/vsc_cordic.sv",
+  "rtl/top/vsc_dispatch_arbiter.sv",
+  "rtl/top/vsc_frame_geometry.sv",
+  "rtl/top/vsc_latency_monitor.sv",
+  "rtl/top/vsc_old_word_queue.sv",
+  "rtl/top/vsc_park_queue.sv",
+  "rtl/top/vsc_reciprocal.sv",
+  "rtl/top/vsc_regfile.sv",
+  "rtl/top/vsc_row_walker.sv",
+  "rtl/top/vsc_sector_table.sv",
+  "rtl/top/vsc_sector_walker.sv",
+  "rtl/top/vsc_shift_queue.sv",
+  "rtl/top/vsc_snapshot_crossing.sv",
+  "rtl/top/vsc_sweep_averager.sv",
+  "rtl/top/vsc_ticket_queue.sv",
+  "rtl/top/vsc_top.sv",
+  "rtl/top/vsc_top_stations.sv",
+  "tb/vsc_tb_ahb_master.sv",
+  "tb/vsc_tb_beam_driver.sv",
+  "tb/vsc_tb_store.sv",
+  "tb/vsc_tb_monitor.sv",
+  "tb/vsc_tb.sv",
+  "tb/vsc_tb_sram_checks.sv",
+]
+plusargs = ["+test=workload"]
