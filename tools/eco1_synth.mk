@@ -13,3 +13,8 @@ $(ECO1_NETLIST): $(BUILD)/stamps/eco1.synth
 	$(SYNTH_ENV) SYNTH_TOP=vsc_top SYNTH_OUT=$(@D) SYNTH_BLACKBOXES=vsc_tile SYNTH_RESETS="rst_n ahb_hresetn" \
 	  SYNTH_FILES="$(ECO1_TOP_RTL)" SYNTH_SDC=flow/constraints/vsc_top.sdc \
 	  $(GATESYN) tools/synth.tcl >$(@D)/synth.log 2>&1 || (tail -n 20 $(@D)/synth.log; exit 1)
+
+# the ECO stage on the released top's routed database, after the release is laid out
+.PHONY: layout-eco1
+layout-eco1: $(ECO1_NETLIST)
+	$(MAKE) -f flow/Makefile OPENROAD_EXE=$(shell command -v $(LAYPNR)) NUM_CORES=$(THREADS) eco1-routed

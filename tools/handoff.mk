@@ -1,6 +1,6 @@
 # hand-off views per mode and corner, and their reading back, on the layout tool
 HANDOFF ?= $(BUILD)/handoff
-VIEW_FINAL = $(BUILD)/flow/$(1)/results/ihp-sg13g2/$(1)/base/6_final
+VIEW_FINAL = $(or $(VIEW_FINAL_$(1)),$(BUILD)/flow/$(1)/results/ihp-sg13g2/$(1)/base/6_final)
 VIEW_KIT_LIBS_slow = $(CELL_LIB_SLOW) $(SRAM_LIBS_SLOW)
 VIEW_KIT_LIBS_typ = $(KIT_REF)/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
                     $(KIT_REF)/sg13g2_sram/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_typ_1p20V_25C.lib \
@@ -44,3 +44,20 @@ handoff-read:
 	  || (tail -n 20 $(HANDOFF)/read_$(mode)_$(corner).log; exit 1) && \
 	  grep "^views:" $(HANDOFF)/read_$(mode)_$(corner).log >>$(HANDOFF)/read_back.txt &&) true &&) true
 	cat $(HANDOFF)/read_back.txt
+
+# ECO 1's hand-off in a folder of its own: the top of release 1.1 beside the tile of release 1.0
+HANDOFF_ECO1 = $(BUILD)/handoff_eco1
+ECO1_FINAL = $(BUILD)/eco1/flow/results/ihp-sg13g2/vsc_top/base/6_final
+.PHONY: handoff-eco1
+handoff-eco1:
+	$(MAKE) -f flow/Makefile OPENROAD_EXE=$(shell command -v $(LAYPNR)) NUM_CORES=$(THREADS) eco1-abstract
+	rm -rf $(HANDOFF_ECO1)
+	mkdir -p $(HANDOFF_ECO1)/vsc_tile $(HANDOFF_ECO1)/vsc_top
+	cp $(HANDOFF)/vsc_tile/vsc_tile.gds $(HANDOFF)/vsc_tile/vsc_tile.v $(HANDOFF)/vsc_tile/vsc_tile.lef \
+	  $(HANDOFF)/vsc_tile/vsc_tile_*.lib $(HANDOFF_ECO1)/vsc_tile/
+	cp $(ECO1_FINAL).gds $(HANDOFF_ECO1)/vsc_top/vsc_top.gds
+	cp $(ECO1_FINAL).v $(HANDOFF_ECO1)/vsc_top/vsc_top.v
+	cp $(BUILD)/eco1/flow/vsc_top.lef $(foreach corner,slow typ fast,$(BUILD)/eco1/flow/vsc_top_$(corner).lib) \
+	  $(HANDOFF_ECO1)/vsc_top/
+	$(MAKE) handoff-modes handoff-read HANDOFF=$(HANDOFF_ECO1) VIEW_FINAL_vsc_top=$(ECO1_FINAL)
+	ls -l $(HANDOFF_ECO1)/*

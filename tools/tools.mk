@@ -164,6 +164,7 @@ sim:
 .PHONY: layout
 layout: $(TILE_NETLIST) $(TOP_NETLIST)
 	$(MAKE) -f flow/Makefile OPENROAD_EXE=$(shell command -v $(LAYPNR)) NUM_CORES=$(THREADS)
+	$(MAKE) layout-eco1
 
 # CI's step: the tile must prove equal after synthesis and after routing, its last netlist, and the
 # top is proved after synthesis and after routing
