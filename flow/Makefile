@@ -198,3 +198,49 @@ check:
 
 clean:
 	rm -rf $(FLOW_BUILD)/vsc_tile $(FLOW_BUILD)/vsc_top
+
+# ECO 1 on the released top's routed database: the patch's edits come from the released and the
+# patched netlists, and the stage writes the routed database that the finishing steps take
+ECO1_WORK = $(PROJECT_DIR)/build/eco1/flow
+ECO1_RESULTS = $(ECO1_WORK)/results/ihp-sg13g2/vsc_top/base
+ECO1_NETLIST ?= $(PROJECT_DIR)/build/eco1/synth/vsc_top.v
+ECO1_ORFS = $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(PROJECT_DIR)/flow/vsc_top/config.mk \
+            WORK_HOME=$(ECO1_WORK) NUM_CORES=$(NUM_CORES)
+ECO1_LIBS = $(PLATFORM_LIBS)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+            $(PLATFORM_LIBS)/sg13g2_sram/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_slow_1p08V_125C.lib \
+            $(PLATFORM_LIBS)/sg13g2_sram/lib/RM_IHPSG13_1P_256x32_c2_bm_bist_slow_1p08V_125C.lib \
+            $(FLOW_BUILD)/vsc_tile/vsc_tile_slow.lib
+PLATFORM_LIBS = $(or $(PDK_ROOT),/opt/pdk)/ihp-sg13g2/libs.ref
+
+.PHONY: eco1 eco1-routed eco1-abstract eco1-image
+eco1-routed: $(ECO1_RESULTS)/6_final.gds
+$(STAMPS)/eco1.route: $(TOP_RESULTS)/6_final.gds FORCE
+	@$(STAMP) $@ $(ECO1_NETLIST) $(TOP_NETLIST) $(TOP_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.sdc \
+	  $(PROJECT_DIR)/flow/scripts/eco1.tcl $(PROJECT_DIR)/flow/scripts/eco_diff.py $(call LEVEL_INPUTS,vsc_top)
+$(ECO1_RESULTS)/6_final.gds: $(STAMPS)/eco1.route
+	$(MAKE) -f $(FLOW_MAKEFILE) eco1
+
+# a leaf has room while it drives fewer than the tree's cluster size of 8 sinks and two more
+eco1:
+	rm -rf $(ECO1_WORK)
+	mkdir -p $(ECO1_RESULTS)
+	cp $(TOP_RESULTS)/6_final.odb $(ECO1_RESULTS)/eco1_start.odb
+	cp $(TOP_RESULTS)/6_final.sdc $(ECO1_RESULTS)/eco1_start.sdc
+	cp $(TOP_RESULTS)/6_final.sdc $(ECO1_RESULTS)/5_route.sdc
+	python3 $(PROJECT_DIR)/flow/scripts/eco_diff.py --released $(TOP_NETLIST) --patched $(ECO1_NETLIST) \
+	  --routed $(TOP_RESULTS)/6_final.v $(foreach lib,$(ECO1_LIBS),--lib $(lib)) \
+	  --tcl $(ECO1_RESULTS)/eco1_edits.tcl --summary $(ECO1_RESULTS)/eco1_edits.json
+	$(ECO1_ORFS) ECO_EDITS=$(ECO1_RESULTS)/eco1_edits.tcl ECO_LEAF_FANOUT=10 \
+	  RUN_SCRIPT=$(PROJECT_DIR)/flow/scripts/eco1.tcl RUN_LOG_NAME_STEM=5_eco1 run
+	$(ECO1_ORFS) do-finish
+	$(ECO1_ORFS) do-gds
+	$(GDS_PYTHON) $(PROJECT_DIR)/flow/scripts/gds_stable.py $(ECO1_RESULTS)/6_final.gds
+
+# the ECO top's timing views, one corner a session as for the released top
+eco1-abstract: $(ECO1_RESULTS)/6_final.gds
+	cp $(ECO1_RESULTS)/6_final.odb $(ECO1_RESULTS)/6_9_abstract.odb
+	grep -v -e '^set_driving_cell' -e '^set_case_analysis' $(ECO1_RESULTS)/6_final.sdc > $(ECO1_RESULTS)/6_9_abstract.sdc
+	cp $(ECO1_RESULTS)/6_final.spef $(ECO1_RESULTS)/6_9_abstract.spef
+	$(foreach corner,slow typ fast,$(ECO1_ORFS) ABSTRACT_SOURCE=6_9_abstract CORNERS=$(corner) do-generate_abstract \
+	  && cp $(ECO1_RESULTS)/vsc_top_$(corner).lib $(ECO1_WORK)/vsc_top_$(corner).lib &&) true
+	cp $(ECO1_RESULTS)/vsc_top.lef $(ECO1_WORK)/vsc_top.lef
