@@ -8,6 +8,8 @@ now in :doc:`specification` (or the reason for none) and the test or run that co
 DR rows come from the review of the architecture plan, IR rows from a second reading of
 that plan, SR rows from the review of this specification, and FR rows from the reviews of
 the tile's second floorplan, which dropped the logic column, and of the top's taller die.
+ER rows come from the review of ECO 1 (:doc:`eco1`), given the requirements, the
+specification change and the ECO plan.
 
 Review of the plan
 ------------------
@@ -380,3 +382,62 @@ so the rows below say how each finding bears on it.
      - None for the kept die, whose region keeps its width; its band costs 0.37 mm2 against
        the strip's 0.34 mm2, listed in ``doc/floorplan.rst``.
      - Try 3: congestion 45 tracks, no routing violation.
+
+Review of ECO 1
+---------------
+
+The reviewer worked the compare exhaustively (every difference from -255 to 255 against
+every threshold, and the patched blend in simulation over every new, old and threshold
+value at six weights) and found no fault there, nor in the fresh sweep, the masked bytes,
+the crossing of the wider hold register, the reset values or the round trip.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 32 30 24
+
+   * - case
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - ER-1
+     - high
+     - Reuse by structural hash fails: two syntheses of release 1.0 and of the patched copy
+       with equal settings differ in most of the averager, so unchanged inputs (860 bits
+       of the ticket queue) would count as changed and thousands of cells be copied.
+     - Inputs are compared by simulating both synthesized netlists over 16,384 patterns
+       drawn per bus in four ways, and released nets are reused where their values agree.
+       258 inputs change (the write queue's data, ``access``, ``error_first``,
+       ``ahb_hrdata[7:0]`` and the new registers), 1,557 cells are copied. The proof of
+       the final netlist decides whether every reused net is right.
+     - ``eco1_edits.json`` of the ECO stage; the equivalence of the ECO top with the
+       patched RTL.
+   * - ER-2
+     - medium
+     - Hold on the new scan links in shift mode is not repaired if the repair after the
+       ECO runs with ``scan_en`` held at 0.
+     - The routed top's constraints leave ``scan_en`` free (the tree stage releases it),
+       and the ECO's repair reads them, so the scan inputs are timed; it mended hold at a
+       new flop's ``SCD`` in the first run.
+     - The ECO's sign-off in both modes; the scan shift of every chain of the ECO top.
+   * - ER-3
+     - medium
+     - The nearest leaf can be a gated one (the park read registers' gate lies beside the
+       blend), which would load ``threshold`` only after a park read, or a net that sets
+       an SRAM's clock lead.
+     - A leaf qualifies only if no clock gate lies between it and the clock port, it
+       clocks flops alone and its driver is of strength 4 or more.
+     - The ECO stage's log names each new flop's leaf; equivalence with the patched RTL.
+   * - ER-4
+     - low
+     - Tying the new flops' ``SCE`` to the port's net would add 40 loads ahead of the port
+       buffer.
+     - Each new flop takes the ``SCE`` net of the released flop beside it.
+     - Sign-off's port budgets for ``scan_*``; the ECO's shift timing.
+   * - ER-5
+     - low
+     - ``threshold``'s reset of 255 is never in force while a sweep runs, since
+       ``set_active`` resets to 0 and no sweep runs before a commit.
+     - None: the reset value matches ``BLEND_T``'s and costs one register type; the block
+       behaves as release 1.0 until a commit brings a threshold.
+     - The four-state check of the ECO design.
