@@ -331,12 +331,12 @@ except = [
   "remap50565", "remap50990", "remap51018", "remap51019", "remap51020", "remap51035",
   "remap51036", "remap51071", "remap51072", "remap51073", "remap51074", "remap51077",
   "remap51080", "remap51081", "remap51084", "remap51085", "remap51086", "remap51087",
-  "u_averager.threshold?0?*", "u_averager.threshold?1?*", "u_averager.threshold?2?*", "u_averager.threshold?3?*", "u_averager.threshold?4?*", "u_averager.threshold?5?*",
-  "u_averager.threshold?6?*", "u_averager.threshold?7?*", "u_regfile.set_pending?156?*", "u_regfile.set_pending?157?*", "u_regfile.set_pending?158?*", "u_regfile.set_pending?159?*",
-  "u_regfile.set_pending?160?*", "u_regfile.set_pending?161?*", "u_regfile.set_pending?162?*", "u_regfile.set_pending?163?*", "u_regfile.staging?156?*", "u_regfile.staging?157?*",
-  "u_regfile.staging?158?*", "u_regfile.staging?159?*", "u_regfile.staging?160?*", "u_regfile.staging?161?*", "u_regfile.staging?162?*", "u_regfile.staging?163?*",
-  "u_regfile.u_commit_crossing.data_held?156?*", "u_regfile.u_commit_crossing.data_held?157?*", "u_regfile.u_commit_crossing.data_held?158?*", "u_regfile.u_commit_crossing.data_held?159?*", "u_regfile.u_commit_crossing.data_held?160?*", "u_regfile.u_commit_crossing.data_held?161?*",
-  "u_regfile.u_commit_crossing.data_held?162?*", "u_regfile.u_commit_crossing.data_held?163?*", "u_scheduler.set_active?156?*", "u_scheduler.set_active?157?*", "u_scheduler.set_active?158?*", "u_scheduler.set_active?159?*",
-  "u_scheduler.set_active?160?*", "u_scheduler.set_active?161?*", "u_scheduler.set_active?162?*", "u_scheduler.set_active?163?*",
+  "u_averager.threshold[0]$_DFF_PP1_", "u_averager.threshold[1]$_DFF_PP1_", "u_averager.threshold[2]$_DFF_PP1_", "u_averager.threshold[3]$_DFF_PP1_", "u_averager.threshold[4]$_DFF_PP1_", "u_averager.threshold[5]$_DFF_PP1_",
+  "u_averager.threshold[6]$_DFF_PP1_", "u_averager.threshold[7]$_DFF_PP1_", "u_regfile.set_pending[156]$_DFFE_PP0P_", "u_regfile.set_pending[157]$_DFFE_PP0P_", "u_regfile.set_pending[158]$_DFFE_PP0P_", "u_regfile.set_pending[159]$_DFFE_PP0P_",
+  "u_regfile.set_pending[160]$_DFFE_PP0P_", "u_regfile.set_pending[161]$_DFFE_PP0P_", "u_regfile.set_pending[162]$_DFFE_PP0P_", "u_regfile.set_pending[163]$_DFFE_PP0P_", "u_regfile.staging[156]$_DFFE_PN1P_", "u_regfile.staging[157]$_DFFE_PN1P_",
+  "u_regfile.staging[158]$_DFFE_PN1P_", "u_regfile.staging[159]$_DFFE_PN1P_", "u_regfile.staging[160]$_DFFE_PN1P_", "u_regfile.staging[161]$_DFFE_PN1P_", "u_regfile.staging[162]$_DFFE_PN1P_", "u_regfile.staging[163]$_DFFE_PN1P_",
+  "u_regfile.u_commit_crossing.data_held[156]$_DFFE_PP_", "u_regfile.u_commit_crossing.data_held[157]$_DFFE_PP_", "u_regfile.u_commit_crossing.data_held[158]$_DFFE_PP_", "u_regfile.u_commit_crossing.data_held[159]$_DFFE_PP_", "u_regfile.u_commit_crossing.data_held[160]$_DFFE_PP_", "u_regfile.u_commit_crossing.data_held[161]$_DFFE_PP_",
+  "u_regfile.u_commit_crossing.data_held[162]$_DFFE_PP_", "u_regfile.u_commit_crossing.data_held[163]$_DFFE_PP_", "u_scheduler.set_active[156]$_DFFE_PP0P_", "u_scheduler.set_active[157]$_DFFE_PP0P_", "u_scheduler.set_active[158]$_DFFE_PP0P_", "u_scheduler.set_active[159]$_DFFE_PP0P_",
+  "u_scheduler.set_active[160]$_DFFE_PP0P_", "u_scheduler.set_active[161]$_DFFE_PP0P_", "u_scheduler.set_active[162]$_DFFE_PP0P_", "u_scheduler.set_active[163]$_DFFE_PP0P_",
 ]
 # end of except

@@ -535,9 +535,29 @@ foreach inst [$block getInsts] {
     lappend locked $inst
   }
 }
+# the released tie cells keep their loads: left free, the repair splits their fanout all
+# over the top, SRAM pins included
+set ties_held {}
+foreach inst [$block getInsts] {
+  if {[dict exists $before [$inst getName]] && [regexp {^sg13g2_tie(hi|lo)$} [[$inst getMaster] getName]]} {
+    $inst setDoNotTouch 1
+    set net [[output_term $inst] getNet]
+    if {$net ne "NULL"} {
+      $net setDoNotTouch 1
+    }
+    lappend ties_held $inst
+  }
+}
 source $::env(PROJECT_DIR)/tools/routed_repair.tcl
 foreach inst $locked {
   $inst setPlacementStatus PLACED
+}
+foreach inst $ties_held {
+  $inst setDoNotTouch 0
+  set net [[output_term $inst] getNet]
+  if {$net ne "NULL"} {
+    $net setDoNotTouch 0
+  }
 }
 
 # rerouted long nets can break antenna rules again

@@ -1,10 +1,9 @@
 #!/usr/bin/env python3
 """Write the [frozen] exceptions of an ECO's sign-off configuration from the ECO stage's record.
 
-The stage lists the released cells that it swept and the flops that it added. Each name
-becomes a pattern in which '?' stands for a bracket and '*' for the synthesized register's
-suffix, so that neither is read as a pattern class or a variable. The list is written
-between the two marker lines of the configuration and nowhere else.
+The stage lists the released cells that it swept and the flops that it added, by their
+full names. The list is written between the two marker lines of the configuration and
+nowhere else.
 """
 import re
 import sys
@@ -14,8 +13,7 @@ END = "# end of except\n"
 
 
 def pattern(name):
-    name = re.sub(r"\$_[A-Z0-9_]+_$", "*", name)
-    return name.replace("[", "?").replace("]", "?").replace("\\", "")
+    return name.replace("\\", "")
 
 
 def main():
