@@ -67,7 +67,7 @@ Repeated on a replaced machine
 ------------------------------
 
 The machine was replaced after the release run. The same steps were run again from a fresh
-clone of the tag ``v1.0`` (commit 5286a69) with an empty build folder, with the sign-off
+clone of commit 5286a69 with an empty build folder, with the sign-off
 command installed there (version 1.6d). ``make signoff JOBS=8`` ran from 09:29 to 10:10 and
 ended with exit status 0 and the same lines as above, both GDS files again with the
 checksums above. The two ``--release`` runs, side by side at six threads each, ended at

@@ -3,7 +3,7 @@ Tile DRC with the kit's density rules
 
 Sign-off runs without the kit's density rules (``[decks] density`` left at its default in
 ``signoff/vsc_tile.toml``), and the flow inserts no metal or active fill. One DRC of the
-released tile (GDS ``bb5966fae9176eb2710a7a29f523e690``, fresh clone of ``v1.0``) was run
+released tile (GDS ``bb5966fae9176eb2710a7a29f523e690``, fresh clone of commit 5286a69) was run
 from a copy of the configuration kept in the build folder, with ``[decks] density = true`` as
 its only change:
 
