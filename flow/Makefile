@@ -220,17 +220,28 @@ $(STAMPS)/eco1.route: $(TOP_RESULTS)/6_final.gds FORCE
 $(ECO1_RESULTS)/6_final.gds: $(STAMPS)/eco1.route
 	$(MAKE) -f $(FLOW_MAKEFILE) eco1
 
-# a leaf has room while it drives fewer than the tree's cluster size of 8 sinks and two more
+# a released net may stand for a patched one up to six levels shallower: the released blend
+# bytes lie three to five levels deeper than the patched ones, counting the repair's inverter
+# pairs, and met the clock as they stand, while a net cut from the middle of the released
+# adder had left the copied rest of it behind a path 2.9 ns too long
+ECO1_DEPTH_SLACK = 6
+
+# the blend's result takes over the loads of the released blend bytes, which the patched
+# copy keeps as nets of their own, so the write queue and its select trees stay as released
+ECO1_RECTIFY = u_averager.u_blend.result=u_averager.u_blend.product
+
+# a leaf has room while it drives fewer sinks than the limits' fanout of 8
 eco1:
 	rm -rf $(ECO1_WORK)
 	mkdir -p $(ECO1_RESULTS)
 	cp $(TOP_RESULTS)/6_final.odb $(ECO1_RESULTS)/eco1_start.odb
 	cp $(TOP_RESULTS)/6_final.sdc $(ECO1_RESULTS)/eco1_start.sdc
 	cp $(TOP_RESULTS)/6_final.sdc $(ECO1_RESULTS)/5_route.sdc
-	python3 $(PROJECT_DIR)/flow/scripts/eco_diff.py --released $(TOP_NETLIST) --patched $(ECO1_NETLIST) \
-	  --routed $(TOP_RESULTS)/6_final.v $(foreach lib,$(ECO1_LIBS),--lib $(lib)) \
+	python3 $(PROJECT_DIR)/flow/scripts/eco_diff.py --released $(TOP_RESULTS)/6_final.v --patched $(ECO1_NETLIST) \
+	  --routed $(TOP_RESULTS)/6_final.v --depth-slack $(ECO1_DEPTH_SLACK) --rectify $(ECO1_RECTIFY) \
+	  $(foreach lib,$(ECO1_LIBS),--lib $(lib)) \
 	  --tcl $(ECO1_RESULTS)/eco1_edits.tcl --summary $(ECO1_RESULTS)/eco1_edits.json
-	$(ECO1_ORFS) ECO_EDITS=$(ECO1_RESULTS)/eco1_edits.tcl ECO_LEAF_FANOUT=10 \
+	$(ECO1_ORFS) ECO_EDITS=$(ECO1_RESULTS)/eco1_edits.tcl ECO_LEAF_FANOUT=8 \
 	  RUN_SCRIPT=$(PROJECT_DIR)/flow/scripts/eco1.tcl RUN_LOG_NAME_STEM=5_eco1 run
 	$(ECO1_ORFS) do-finish
 	$(ECO1_ORFS) do-gds

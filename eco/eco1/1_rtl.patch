@@ -20,7 +20,7 @@
        default: listed = (haddr[6:2] <= 5'd24);
 --- a/rtl/top/vsc_blend.sv
 +++ b/rtl/top/vsc_blend.sv
-@@ -2,17 +2,37 @@
+@@ -2,17 +2,43 @@
    input  logic [71:0] difference,
    input  logic [63:0] old_data,
    input  logic [8:0]  weight,
@@ -29,6 +29,10 @@
  );
  
    logic signed [19:0] sum [8];
++  // the blend of release 1.0 and the result stay nets of their own, so that the change can
++  // be made on the released gates between the two
++  (* keep *) logic [7:0] product [8];
++  (* keep *) logic [7:0] result [8];
 +  logic [7:0]         magnitude [8];
 +  logic [7:0]         replaced [8];
 +  logic [7:0]         moved;
@@ -39,6 +43,7 @@
        sum[lane] = $signed({1'b0, weight}) * $signed(difference[9*lane +: 9]) +
                    $signed({4'd0, old_data[8*lane +: 8], 8'd128});
 -      blended[8*lane +: 8] = sum[lane][15:8];
++      product[lane] = sum[lane][15:8];
 +    end
 +  end
 +
@@ -55,7 +60,8 @@
 +  // a byte that moved by more than the threshold is written as the new sample
 +  always_comb begin
 +    for (int lane = 0; lane < 8; lane++) begin
-+      blended[8*lane +: 8] = moved[lane] ? replaced[lane] : sum[lane][15:8];
++      result[lane] = moved[lane] ? replaced[lane] : product[lane];
++      blended[8*lane +: 8] = result[lane];
      end
    end
  

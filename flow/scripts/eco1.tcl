@@ -7,6 +7,7 @@ set block [ord::get_db_block]
 set eco_cells {}
 set eco_flops {}
 set eco_rewires {}
+set eco_moves {}
 source $::env(ECO_EDITS)
 
 proc is_sequential {inst} {
@@ -230,6 +231,8 @@ set scan_master [$db findMaster $::env(SCAN_FLOP)]
 set flops {}
 foreach flop $eco_flops {
   lassign $flop name master domain pins
+  # bus brackets in a register's name are escaped, as in every released register
+  set name [string map {[ \\[ ] \\]} $name]
   set inst [odb::dbInst_create $block $scan_master $name]
   lappend added $inst
   lappend flops [list $inst $domain]
@@ -271,6 +274,32 @@ foreach rewire $eco_rewires {
   [$iterm getInst] setDoNotTouch $held
   incr rewired
 }
+
+# a rectified net hands every load but the patch's own cells to the patch's output
+set added_names {}
+foreach inst $added {
+  dict set added_names [$inst getName] 1
+}
+set moved_loads 0
+foreach move $eco_moves {
+  lassign $move owner pin value
+  set source [[$block findInst $owner] findITerm $pin]
+  set net [$source getNet]
+  set target [reference_net $value]
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {![$iterm isInputSignal] || [dict exists $added_names [$inst getName]]} {
+      continue
+    }
+    set held [$inst isDoNotTouch]
+    $inst setDoNotTouch 0
+    $iterm disconnect
+    $iterm connect $target
+    $inst setDoNotTouch $held
+    incr moved_loads
+  }
+}
+puts "eco1: [llength $eco_moves] rectified nets, $moved_loads loads moved"
 
 # cells that now drive nothing, and the nets left without pins
 set removed {}
@@ -496,6 +525,44 @@ dict for {group entries} $groups {
   puts "eco1: $group joins a $domain chain ahead of [$target getName]"
 }
 puts "eco1: $stitched flops stitched"
+
+# the patch's own cells are sized and buffered on placement parasitics before the route,
+# with every released cell held, and the new cells are legalized again
+set held_cells {}
+set locked {}
+foreach inst [$block getInsts] {
+  if {![dict exists $before [$inst getName]]} {
+    continue
+  }
+  if {![$inst isDoNotTouch]} {
+    $inst setDoNotTouch 1
+    lappend held_cells $inst
+  }
+  if {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+estimate_parasitics -placement
+repair_design
+repair_timing -setup -setup_margin $::env(ROUTED_SETUP_MARGIN)
+foreach inst $held_cells {
+  $inst setDoNotTouch 0
+}
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+set locked {}
+foreach inst [$block getInsts] {
+  if {[dict exists $before [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
 
 # the patch's nets and every net whose pins changed are routed again
 set rerouted 0

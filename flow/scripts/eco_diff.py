@@ -11,6 +11,7 @@ netlist: that net is reused. The result is a Tcl list of edits for the layout sc
 and a summary in JSON.
 """
 import argparse
+import fnmatch
 import hashlib
 import json
 import random
@@ -32,6 +33,8 @@ def family(master):
 
 def evaluate(function, values, mask):
     """A Liberty function over bit-parallel values."""
+    if function.strip() in ("0", "1"):
+        return mask if function.strip() == "1" else 0
     text = re.sub(r"[A-Za-z_][A-Za-z0-9_]*", lambda match: f"values[{match.group(0)!r}]", function)
     text = text.replace("!", "~").replace("*", " & ").replace("+", " | ")
     return eval(text, {"values": values, "mask": mask}) & mask
@@ -241,10 +244,14 @@ class Netlist:
     def is_buffer(self, master):
         return family(master) in ("sg13g2_buf", "sg13g2_dlygate4sd1", "sg13g2_dlygate4sd2", "sg13g2_dlygate4sd3")
 
-    def signatures(self, stimulus):
-        """Value of every driven net over all patterns, one bit a pattern."""
+    def signatures(self, stimulus, forced=None):
+        """Value of every driven net over all patterns, one bit a pattern; forced nets take
+        the values given."""
         memo = {"1'b0": 0, "1'b1": stimulus.mask}
-        order = []
+        self.depth = {"1'b0": 0, "1'b1": 0}
+        for net, value in (forced or {}).items():
+            memo[net] = value
+            self.depth[net] = 0
         for net in list(self.driver) + list(self.loads):
             stack = [net]
             while stack:
@@ -258,12 +265,14 @@ class Netlist:
                 instance, pin = source
                 if instance == "port":
                     memo[current] = stimulus.value(pin)
+                    self.depth[current] = 0
                     stack.pop()
                     continue
                 master, pins = self.instances[instance]
                 if self.is_leaf(master):
                     value = stimulus.value(f"{register_name(instance)}.{pin}")
                     memo[current] = value
+                    self.depth[current] = 0
                     stack.pop()
                     continue
                 inputs = {name: value for name, value in pins.items() if self.driver.get(value) != source}
@@ -275,6 +284,8 @@ class Netlist:
                 if function is None:
                     sys.exit(f"eco_diff: no function for {master}/{pin}")
                 memo[current] = evaluate(function, {name: memo[value] for name, value in inputs.items()}, stimulus.mask)
+                deepest = max((self.depth[value] for value in inputs.values()), default=0)
+                self.depth[current] = deepest + (0 if self.is_buffer(master) else 1)
                 stack.pop()
         return memo
 
@@ -301,6 +312,13 @@ def main():
     parser.add_argument("--lib", action="append", required=True)
     parser.add_argument("--prefix", default="eco1")
     parser.add_argument("--seed", default="1")
+    parser.add_argument("--rectify", action="append", default=[],
+                        help="NEW=OLD: kept nets of the patched netlist named with NEW replace the released "
+                             "nets equal to the kept nets named with OLD at all their loads")
+    parser.add_argument("--depth-slack", type=int, default=0,
+                        help="levels by which a reused net may lie deeper than the net that it stands for")
+    parser.add_argument("--inserted", default="scan_out*",
+                        help="output ports that layout adds to, which are not compared")
     parser.add_argument("--least", type=int, default=64,
                         help="ones and zeros that a released net needs over the patterns to be reused")
     parser.add_argument("--tcl", required=True)
@@ -308,12 +326,45 @@ def main():
     arguments = parser.parse_args()
 
     liberty = Liberty(arguments.lib)
-    released = Netlist(arguments.released, liberty)
     patched = Netlist(arguments.patched, liberty)
     routed = Netlist(arguments.routed, liberty)
+    released = routed
+    released_registers_routed = {register_name(name) for name, (master, _) in routed.instances.items()
+                                 if routed.is_leaf(master)}
     stimulus = Stimulus(arguments.seed)
     released_hash = released.signatures(stimulus)
     patched_hash = patched.signatures(stimulus)
+    # rectification: the released nets equal to a patched OLD net give their loads to a copy of
+    # the NEW net's cone, and the released netlist is simulated again with them so replaced
+    substitutions = []
+    released_by_value = defaultdict(list)
+    for net, value in released_hash.items():
+        source = released.driver.get(net)
+        if source is not None and source[0] != "port" and not released.is_buffer(released.instances[source[0]][0]):
+            released_by_value[value].append(net)
+    for rule in arguments.rectify:
+        new_name, old_name = rule.split("=")
+        for net in sorted(patched.driver):
+            if new_name not in net:
+                continue
+            old_net = net.replace(new_name, old_name)
+            if old_net not in patched_hash:
+                sys.exit(f"eco_diff: no patched net {old_net} beside {net}")
+            value = patched_hash[old_net]
+            targets = released_by_value.get(value, [])
+            inverted = released_by_value.get(stimulus.mask ^ value, [])
+            if not targets and not inverted:
+                sys.exit(f"eco_diff: no released net equals {old_net}")
+            for target in targets:
+                substitutions.append((target, net, False))
+            for target in inverted:
+                substitutions.append((target, net, True))
+    original_hash = released_hash
+    if substitutions:
+        forced = {target: patched_hash[net] ^ (stimulus.mask if inverted else 0)
+                  for target, net, inverted in substitutions}
+        released_hash = released.signatures(stimulus, forced)
+        released.signatures(stimulus)
     released_points = released.endpoints(released_hash)
     patched_points = patched.endpoints(patched_hash)
     patterns = stimulus.mask.bit_length()
@@ -322,21 +373,33 @@ def main():
         ones = bin(value).count("1")
         return arguments.least <= ones <= patterns - arguments.least
 
-    removed = sorted(set(released_points) - set(patched_points))
-    if removed:
-        sys.exit(f"eco_diff: inputs of the released netlist are gone: {removed[:5]}")
+    # the routed netlist has scan inputs, chain ends and repair cells that synthesis has not,
+    # so only inputs of the patched netlist are compared, and each must exist there
+    missing = sorted(point for point in patched_points
+                     if point not in released_points and point[0] in released_registers_routed)
+    if missing:
+        sys.exit(f"eco_diff: inputs of the released netlist are gone: {missing[:5]}")
     changed = sorted(point for point, value in patched_points.items()
-                     if released_points.get(point) != value)
+                     if released_points.get(point) != value
+                     and not (point[0] == "port" and fnmatch.fnmatch(point[1], arguments.inserted)))
 
-    # released nets by hash, kept only where their driver stands in the routed netlist with the same function
+    # released nets by their values, the shallowest of each; a net that is deeper than the
+    # patched net that it would stand for is not reused, so that no path grows longer
     reusable = {}
-    for net, value in released_hash.items():
+    shallowest = {}
+    targets = {target for target, _, _ in substitutions}
+    for net, value in original_hash.items():
+        if released_hash.get(net) != value and net not in targets:
+            continue
         source = released.driver.get(net)
-        if source is None or value in reusable or not varied(value):
+        if source is None or not varied(value):
+            continue
+        if value in shallowest and shallowest[value] <= released.depth[net]:
             continue
         instance, pin = source
         if instance == "port":
             reusable[value] = ("port", pin)
+            shallowest[value] = 0
             continue
         master = released.instances[instance][0]
         standing = routed.instances.get(instance)
@@ -348,6 +411,7 @@ def main():
         elif family(standing[0]) != family(master) or family(master) in ("sg13g2_tiehi", "sg13g2_tielo"):
             continue
         reusable[value] = (instance, pin)
+        shallowest[value] = released.depth[net]
 
     # registers of the patched netlist by their paired name
     patched_registers = {register_name(name): name for name, (master, _) in patched.instances.items()
@@ -374,10 +438,21 @@ def main():
         if patched.is_leaf(master):
             return ["pin", register_name(instance), pin]
         value = patched_hash[net]
-        if value in reusable:
+        if value in reusable and shallowest[value] <= patched.depth[net] + arguments.depth_slack:
             reused.add(value)
             owner, pin = reusable[value]
             return ["port", pin] if owner == "port" else ["pin", owner, pin]
+        complement = stimulus.mask ^ value
+        if complement in reusable and shallowest[complement] <= patched.depth[net] + arguments.depth_slack - 1:
+            reused.add(complement)
+            if net not in nets:
+                nets[net] = f"{arguments.prefix}_net_{len(nets)}"
+                owner, pin = reusable[complement]
+                source_net = ["port", pin] if owner == "port" else ["pin", owner, pin]
+                copied[f"complement:{net}"] = {"name": f"{arguments.prefix}_cell_{len(copied)}",
+                                               "master": "sg13g2_inv_1",
+                                               "pins": {"A": source_net, "Y": ["new", nets[net]]}}
+            return ["new", nets[net]]
         if patched.is_buffer(master):
             return reference(patched.instances[instance][1]["A"])
         if instance not in copied:
@@ -417,6 +492,20 @@ def main():
             else:
                 connections[pin] = reference(net)
         flops.append({"name": instance, "register": owner, "master": master, "pins": connections})
+
+    # the rectified nets: each released target's loads go to the copied NEW net, or to an
+    # inverter of it where the target holds the complement
+    moves = []
+    for target, net, inverted in substitutions:
+        value = reference(net)
+        if inverted:
+            inverter = f"{arguments.prefix}_cell_{len(copied)}"
+            output = f"{arguments.prefix}_net_{len(nets)}"
+            nets[f"inverted:{net}"] = output
+            copied[f"inverted:{net}"] = {"name": inverter, "master": "sg13g2_inv_1",
+                                         "pins": {"A": value, "Y": ["new", output]}}
+            value = ["new", output]
+        moves.append({"driver": list(released.driver[target]), "net": value})
 
     # register outputs that the copied cones read: a new register's output is a new net
     new_outputs = {}
@@ -463,6 +552,7 @@ def main():
         "cells_copied": len(cells),
         "nets_reused": len(reused),
         "rewired": len(rewires),
+        "rectified": len(moves),
     }
     counts = defaultdict(int)
     for cell in cells:
@@ -485,6 +575,9 @@ def main():
             stream.write(f"lappend eco_flops [list {{{flop['name']}}} {flop['master']} {flop['domain']} [list {pins}]]\n")
         for rewire in rewires:
             stream.write(f"lappend eco_rewires [list {{{rewire['instance']}}} {{{rewire['pin']}}} {tcl(rewire['net'])}]\n")
+        for move in moves:
+            owner, pin = move["driver"]
+            stream.write(f"lappend eco_moves [list {{{owner}}} {{{pin}}} {tcl(move['net'])}]\n")
     print(f"eco_diff: {len(changed)} inputs changed, {len(new_registers)} new registers, "
           f"{len(cells)} cells copied, {len(reused)} released nets reused, {len(rewires)} inputs rewired")
 
