@@ -239,25 +239,16 @@ except = [
   "_27703_", "_27706_", "_27713_", "_27714_", "_27715_", "_27724_",
   "_27726_", "_27732_", "_27733_", "_27742_", "_27743_", "_27748_",
   "_27749_", "_27750_", "_27761_", "_27762_", "_27765_", "_27766_",
-  "_27767_", "_29731_", "_29833_", "_29856_", "_30569_", "_30629_",
-  "_30630_", "_30631_", "_30632_", "_30633_", "_30634_", "_30635_",
-  "_30636_", "_30637_", "_30638_", "_30654_", "_30655_", "_30916_",
-  "_31118_", "_31839_", "_31840_", "_31855_", "_32334_", "_32362_",
-  "_32382_", "_53750_", "_53754_", "_53756_", "_53757_", "_53758_",
+  "_27767_", "_53750_", "_53754_", "_53756_", "_53757_", "_53758_",
   "_53759_", "_53760_", "_53936_", "load_slew43661", "rebuffer46549", "rebuffer46560",
-  "rebuffer47048", "rebuffer47056", "rebuffer49403", "rebuffer49404", "rebuffer49430", "rebuffer49459",
   "remap47114", "remap47115", "remap47137", "remap47139", "remap47144", "remap47145",
-  "remap47148", "remap47149", "remap47150", "remap47151", "remap47252", "remap47254",
-  "remap47258", "remap47269", "remap47674", "remap47680", "remap47683", "remap47684",
-  "remap49964", "remap50028", "remap50038", "remap50052", "remap50061", "remap50516",
-  "remap50520", "remap50535", "remap50546", "remap50556", "remap50557", "remap51077",
-  "remap51080", "remap51081", "remap51084", "remap51085", "u_averager.threshold[0]$_DFF_PP1_", "u_averager.threshold[1]$_DFF_PP1_",
-  "u_averager.threshold[2]$_DFF_PP1_", "u_averager.threshold[3]$_DFF_PP1_", "u_averager.threshold[4]$_DFF_PP1_", "u_averager.threshold[5]$_DFF_PP1_", "u_averager.threshold[6]$_DFF_PP1_", "u_averager.threshold[7]$_DFF_PP1_",
-  "u_regfile.set_pending[156]$_DFFE_PP0P_", "u_regfile.set_pending[157]$_DFFE_PP0P_", "u_regfile.set_pending[158]$_DFFE_PP0P_", "u_regfile.set_pending[159]$_DFFE_PP0P_", "u_regfile.set_pending[160]$_DFFE_PP0P_", "u_regfile.set_pending[161]$_DFFE_PP0P_",
-  "u_regfile.set_pending[162]$_DFFE_PP0P_", "u_regfile.set_pending[163]$_DFFE_PP0P_", "u_regfile.staging[156]$_DFFE_PN1P_", "u_regfile.staging[157]$_DFFE_PN1P_", "u_regfile.staging[158]$_DFFE_PN1P_", "u_regfile.staging[159]$_DFFE_PN1P_",
-  "u_regfile.staging[160]$_DFFE_PN1P_", "u_regfile.staging[161]$_DFFE_PN1P_", "u_regfile.staging[162]$_DFFE_PN1P_", "u_regfile.staging[163]$_DFFE_PN1P_", "u_regfile.u_commit_crossing.data_held[156]$_DFFE_PP_", "u_regfile.u_commit_crossing.data_held[157]$_DFFE_PP_",
-  "u_regfile.u_commit_crossing.data_held[158]$_DFFE_PP_", "u_regfile.u_commit_crossing.data_held[159]$_DFFE_PP_", "u_regfile.u_commit_crossing.data_held[160]$_DFFE_PP_", "u_regfile.u_commit_crossing.data_held[161]$_DFFE_PP_", "u_regfile.u_commit_crossing.data_held[162]$_DFFE_PP_", "u_regfile.u_commit_crossing.data_held[163]$_DFFE_PP_",
-  "u_scheduler.set_active[156]$_DFFE_PP0P_", "u_scheduler.set_active[157]$_DFFE_PP0P_", "u_scheduler.set_active[158]$_DFFE_PP0P_", "u_scheduler.set_active[159]$_DFFE_PP0P_", "u_scheduler.set_active[160]$_DFFE_PP0P_", "u_scheduler.set_active[161]$_DFFE_PP0P_",
-  "u_scheduler.set_active[162]$_DFFE_PP0P_", "u_scheduler.set_active[163]$_DFFE_PP0P_",
+  "remap47148", "remap47149", "remap47150", "remap47151", "remap47674", "remap47680",
+  "remap47683", "remap47684", "u_averager.threshold[0]$_DFF_PP1_", "u_averager.threshold[1]$_DFF_PP1_", "u_averager.threshold[2]$_DFF_PP1_", "u_averager.threshold[3]$_DFF_PP1_",
+  "u_averager.threshold[4]$_DFF_PP1_", "u_averager.threshold[5]$_DFF_PP1_", "u_averager.threshold[6]$_DFF_PP1_", "u_averager.threshold[7]$_DFF_PP1_", "u_regfile.set_pending[156]$_DFFE_PP0P_", "u_regfile.set_pending[157]$_DFFE_PP0P_",
+  "u_regfile.set_pending[158]$_DFFE_PP0P_", "u_regfile.set_pending[159]$_DFFE_PP0P_", "u_regfile.set_pending[160]$_DFFE_PP0P_", "u_regfile.set_pending[161]$_DFFE_PP0P_", "u_regfile.set_pending[162]$_DFFE_PP0P_", "u_regfile.set_pending[163]$_DFFE_PP0P_",
+  "u_regfile.staging[156]$_DFFE_PN1P_", "u_regfile.staging[157]$_DFFE_PN1P_", "u_regfile.staging[158]$_DFFE_PN1P_", "u_regfile.staging[159]$_DFFE_PN1P_", "u_regfile.staging[160]$_DFFE_PN1P_", "u_regfile.staging[161]$_DFFE_PN1P_",
+  "u_regfile.staging[162]$_DFFE_PN1P_", "u_regfile.staging[163]$_DFFE_PN1P_", "u_regfile.u_commit_crossing.data_held[156]$_DFFE_PP_", "u_regfile.u_commit_crossing.data_held[157]$_DFFE_PP_", "u_regfile.u_commit_crossing.data_held[158]$_DFFE_PP_", "u_regfile.u_commit_crossing.data_held[159]$_DFFE_PP_",
+  "u_regfile.u_commit_crossing.data_held[160]$_DFFE_PP_", "u_regfile.u_commit_crossing.data_held[161]$_DFFE_PP_", "u_regfile.u_commit_crossing.data_held[162]$_DFFE_PP_", "u_regfile.u_commit_crossing.data_held[163]$_DFFE_PP_", "u_scheduler.set_active[156]$_DFFE_PP0P_", "u_scheduler.set_active[157]$_DFFE_PP0P_",
+  "u_scheduler.set_active[158]$_DFFE_PP0P_", "u_scheduler.set_active[159]$_DFFE_PP0P_", "u_scheduler.set_active[160]$_DFFE_PP0P_", "u_scheduler.set_active[161]$_DFFE_PP0P_", "u_scheduler.set_active[162]$_DFFE_PP0P_", "u_scheduler.set_active[163]$_DFFE_PP0P_",
 ]
 # end of except

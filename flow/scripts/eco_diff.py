@@ -355,10 +355,16 @@ def main():
             inverted = released_by_value.get(stimulus.mask ^ value, [])
             if not targets and not inverted:
                 sys.exit(f"eco_diff: no released net equals {old_net}")
-            for target in targets:
-                substitutions.append((target, net, False))
-            for target in inverted:
-                substitutions.append((target, net, True))
+            # only the first net of each chain takes the new value: the buffers and inverters
+            # behind it then carry it on, and a copied cone must not read them
+            chain = set(targets) | set(inverted)
+            for target in sorted(chain):
+                instance, _ = released.driver[target]
+                inputs = [value_net for pin_name, value_net in released.instances[instance][1].items()
+                          if released.driver.get(value_net) != (instance, pin_name)]
+                if any(value_net in chain for value_net in inputs):
+                    continue
+                substitutions.append((target, net, target in inverted))
     original_hash = released_hash
     if substitutions:
         forced = {target: patched_hash[net] ^ (stimulus.mask if inverted else 0)
