@@ -312,6 +312,27 @@ Every chain of the routed top shifts and captures in simulation (48,296 bits com
 is checked only for ``beam_data`` and two constants at the top, and stuck-at fault coverage has
 not been measured.
 
+Releases
+--------
+
+Release 1.1 is release 1.0 with ECO 1 (:doc:`eco1`). Only the top region changed: the
+tiles, the outline, the pins, the power grid, the clock tree and every released cell's
+place are those of release 1.0. At the registers, ECO 1 adds ``BLEND_T`` at offset 0x03C
+(:doc:`interface`, section Register map), which release 1.0 answers with an ERROR. No
+other register, port, timing budget or the round trip changed.
+
+=====================  ===========================  ===================================
+view                   ``build/handoff``            ``build/handoff_eco1``
+=====================  ===========================  ===================================
+``vsc_tile/*``         release 1.0                  release 1.0 (the same files)
+``vsc_top/*``          release 1.0                  release 1.1
+=====================  ===========================  ===================================
+
+``make handoff`` writes both folders and reads every view of both back. The figures in
+the sections above are those of release 1.0. For release 1.1 the sign-off of the ECO top
+(``signoff/vsc_top_eco1.toml``) gives its own figures, recorded in ``runs/signoff.csv``
+and summarized in ``runs/eco1.rst``.
+
 Views and corners
 -----------------
 

@@ -255,3 +255,10 @@ eco1-abstract: $(ECO1_RESULTS)/6_final.gds
 	$(foreach corner,slow typ fast,$(ECO1_ORFS) ABSTRACT_SOURCE=6_9_abstract CORNERS=$(corner) do-generate_abstract \
 	  && cp $(ECO1_RESULTS)/vsc_top_$(corner).lib $(ECO1_WORK)/vsc_top_$(corner).lib &&) true
 	cp $(ECO1_RESULTS)/vsc_top.lef $(ECO1_WORK)/vsc_top.lef
+
+# the ECO top's region with the patch's cells lit
+eco1-image:
+	QT_QPA_PLATFORM=offscreen DEF=$(ECO1_RESULTS)/6_final.def IMAGE=$(ECO1_WORK)/vsc_top_eco1.full.png \
+	  IMAGE_WIDTH=1000 IMAGE_AREA="0 0 1035 1342" BLOCK_LEFS="$(FLOW_BUILD)/vsc_tile/vsc_tile.lef" \
+	  openroad -no_init -exit $(PROJECT_DIR)/flow/scripts/eco1_image.tcl
+	convert $(ECO1_WORK)/vsc_top_eco1.full.png -colors 32 PNG8:$(ECO1_WORK)/vsc_top_eco1.png
