@@ -8,6 +8,8 @@ include tools/checks.mk
 include tools/handoff.mk
 include eco/eco1.mk
 include tools/eco1_synth.mk
+include tools/eco1_checks.mk
+include tests/eco1.mk
 
 SIGNOFF ?= signoff
 JOBS ?= 4
@@ -48,17 +50,32 @@ layout-checks:
 	$(PYTHON) flow/scripts/check_stage.py vsc_tile $(call STAGE_DIRS,vsc_tile) signoff/pending
 	$(PYTHON) flow/scripts/check_stage.py vsc_top $(call STAGE_DIRS,vsc_top) signoff/pending
 
-# what CI runs on every landing: both levels to the gds, then the checks on the routed
-# layouts; the steps stop at the first failure and the last line counts them
-CI_STEPS = model-selftest sram-checks layout bench early layout-checks scan-sim-routed scan-sim-top xcheck equivalence \
-           flat-timing
+# what CI runs on every landing: both levels and the ECO to the gds, then the checks on the
+# routed layouts. Independent steps run side by side in four groups, with their output kept
+# together per step; the groups stop at the first failure and the last line counts them
+CI_JOBS ?= 4
+CI_GROUP_layout = layout model-selftest sram-checks
+CI_GROUP_function = bench bench-eco1 early layout-checks
+CI_GROUP_structure = scan-sim-routed scan-sim-top scan-sim-top-eco1 xcheck xcheck-eco1 floorplan-check-eco1
+CI_GROUP_proofs = equivalence equivalence-eco1 flat-timing flat-timing-eco1
+CI_STEPS = layout function structure proofs
 test ci:
 	@passed=0; \
-	for step in $(CI_STEPS); do \
-	  echo "test: step $$step"; \
-	  if $(MAKE) $$step; then passed=$$((passed + 1)); else echo "test: $$passed passed, 1 failed"; exit 1; fi; \
+	for group in $(CI_STEPS); do \
+	  echo "test: group $$group"; \
+	  if $(MAKE) --no-print-directory -j 4 --output-sync=target ci-$$group JOBS=$(CI_JOBS); then \
+	    passed=$$((passed + 1)); else echo "test: $$passed passed, 1 failed"; exit 1; fi; \
 	done; \
 	echo "test: $$passed passed, 0 failed"
+
+.PHONY: $(foreach group,$(CI_STEPS),ci-$(group))
+$(foreach group,$(CI_STEPS),$(eval ci-$(group): $(CI_GROUP_$(group))))
+
+# function checks of the ECO design: the patched copy's bench, coverage and mutants
+.PHONY: bench-eco1
+bench-eco1: $(ECO1_SRC)/design.json
+	$(SIGNOFF) run signoff/vsc_top_eco1.toml --only lock,design,bench,coverage,mutants -j $(JOBS) \
+	  --out $(BUILD)/signoff/bench_eco1
 
 scan-sim-placed:
 	$(MAKE) scan-sim SCAN_DB=$(BUILD)/flow/vsc_tile/results/ihp-sg13g2/vsc_tile/base/3_place.odb
@@ -93,29 +110,32 @@ handoff: layout
 	    $(HANDOFF)/$(level)/ &&) true
 	$(MAKE) handoff-modes handoff-read
 	ls -l $(HANDOFF)/*
+	$(MAKE) handoff-eco1
 
-# every level from the committed files, the sign-off command on the tile and then the top, and
+# every level from the committed files, the sign-off command on the tile, the top and the ECO 1 top, and
 # the project's own checks; a level that does not pass does not stop the others, and the target
 # fails at the end if any did. The command exits 0 on SIGNOFF OPEN, so each level's verdict is
 # read from its log.
 SIGNOFF_ARGS ?=
-OWN_CHECKS = sram-checks layout-checks scan-sim-routed scan-sim-top flat-timing xcheck equivalence
+OWN_CHECKS = sram-checks layout-checks scan-sim-routed scan-sim-top flat-timing xcheck equivalence \
+             scan-sim-top-eco1 flat-timing-eco1 xcheck-eco1 equivalence-eco1 floorplan-check-eco1
 signoff_level = $(SIGNOFF) run signoff/$(1).toml -j $(JOBS) --out $(BUILD)/signoff/$(1) $(SIGNOFF_ARGS) \
 	  >$(BUILD)/signoff/$(1).log 2>&1; tail -n 3 $(BUILD)/signoff/$(1).log
 signoff: handoff
 	@mkdir -p $(BUILD)/signoff; \
 	$(call signoff_level,vsc_tile); \
 	$(call signoff_level,vsc_top); \
+	$(call signoff_level,vsc_top_eco1); \
 	failed=""; \
 	$(MAKE) --no-print-directory signoff-verdicts || failed="$$failed levels"; \
 	for check in $(OWN_CHECKS); do $(MAKE) $$check || failed="$$failed $$check"; done; \
 	if [ -n "$$failed" ]; then echo "signoff: not passed:$$failed"; exit 1; fi; \
-	echo "signoff: both levels SIGNOFF PASS and every own check passed"
+	echo "signoff: the tile, the top and the ECO 1 top SIGNOFF PASS and every own check passed"
 
 # the verdict of each level's last whole run, from its log; a missing log or verdict fails
 signoff-verdicts:
 	@failed=""; \
-	for level in vsc_tile vsc_top; do \
+	for level in vsc_tile vsc_top vsc_top_eco1; do \
 	  verdict=$$(grep -s '^SIGNOFF [A-Z]* ' $(BUILD)/signoff/$$level.log | tail -n 1); \
 	  echo "$$level: $${verdict:-no verdict in $(BUILD)/signoff/$$level.log}"; \
 	  case "$$verdict" in "SIGNOFF PASS "*) ;; *) failed="$$failed $$level";; esac; \

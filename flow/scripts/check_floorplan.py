@@ -329,7 +329,8 @@ def check_top(check, settings, die, components, pins, sizes, classes, placed=Non
     utilization = cell_area / ((region[2] - region[0]) * (region[3] - region[1]) - sram_area)
     target = float(settings["PLAN_UTILIZATION"])
     check.expect(utilization <= target + UTILIZATION_BAND + TINY,
-                 f"top region utilization {utilization:.3f} over {target + UTILIZATION_BAND:.2f}")
+                 f"top region utilization {utilization:.3f} over {target + UTILIZATION_BAND:.2f}",
+                 "top_region_utilization")
 
     # keep-outs: nothing on the tiles, in their channels or in the halos; the clock strip holds
     # only buffers and inverters once placed (the repairs after the tree may use its rows), and

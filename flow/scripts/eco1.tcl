@@ -481,7 +481,7 @@ foreach inst $locked {
 set groups {}
 foreach entry $flops {
   lassign $entry inst domain
-  regsub {\[\d+\].*$} [$inst getName] {} group
+  regsub {\\?\[\d+\\?\].*$} [$inst getName] {} group
   dict lappend groups $group $entry
 }
 set stitched 0
