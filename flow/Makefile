@@ -7,8 +7,12 @@ export FLOW_BUILD ?= $(PROJECT_DIR)/build/flow
 NUM_CORES ?= 4
 # the stock flow's folder, where the machine's environment does not name it
 FLOW_HOME ?= /opt/orfs/flow
+export FLOW_HOME
 
-ORFS = $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(PROJECT_DIR)/flow/$(1)/config.mk \
+# the stages follow one another, also under a parallel make that runs other steps beside them
+.NOTPARALLEL:
+
+ORFS = $(MAKE) -j1 -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(PROJECT_DIR)/flow/$(1)/config.mk \
        WORK_HOME=$(FLOW_BUILD)/$(1) NUM_CORES=$(NUM_CORES)
 RESULTS = $(FLOW_BUILD)/$(1)/results/ihp-sg13g2/$(1)/base
 
@@ -204,7 +208,7 @@ clean:
 ECO1_WORK = $(PROJECT_DIR)/build/eco1/flow
 ECO1_RESULTS = $(ECO1_WORK)/results/ihp-sg13g2/vsc_top/base
 ECO1_NETLIST ?= $(PROJECT_DIR)/build/eco1/synth/vsc_top.v
-ECO1_ORFS = $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(PROJECT_DIR)/flow/vsc_top/config.mk \
+ECO1_ORFS = $(MAKE) -j1 -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(PROJECT_DIR)/flow/vsc_top/config.mk \
             WORK_HOME=$(ECO1_WORK) NUM_CORES=$(NUM_CORES)
 ECO1_LIBS = $(PLATFORM_LIBS)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
             $(PLATFORM_LIBS)/sg13g2_sram/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_slow_1p08V_125C.lib \
