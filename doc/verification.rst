@@ -463,6 +463,46 @@ copy's RTL and the file added to both bench lists:
 On the project itself ``make sram-checks`` passed all 12 runs, and ``make sram-checks-bad``
 caught all three faults.
 
+ECO 1
+-----
+
+The patched copy of ECO 1 (:doc:`eco1`) carries its own reference model, testbench
+changes and one more case, ``blend_threshold``, as patches in ``eco/eco1/``. A testbench
+holds at most twelve runs, so the new run stands as an ``[[extra_bench]]`` of the ECO's
+sign-off configuration beside the twelve runs of release 1.0. In that run a new bench
+module checks every store write against the model's list of writes, byte by byte under
+its mask, besides the final store contents.
+
+The case runs five sweeps over the same 1,280 words, including a split pair and partial
+masks. Each commit is written after the running sweep's first store write, so that the
+sweep must keep its threshold. ``BLEND_T`` is read back at reset (255), after a written
+value without a commit, and after an AHB-Lite reset. Per sweep, from the model:
+
+=====  =====  ======  ==================  =======  ==============
+sweep  T      fresh   new (\|d\| > T)     blended  \|d\| equal T
+=====  =====  ======  ==================  =======  ==============
+0      40     9,760   0                   0        0
+1      40     0       4,736               5,024    168
+2      0      0       9,737               23       23
+3      87     0       1,475               8,285    88
+4      255    0       0                   9,760    0
+=====  =====  ======  ==================  =======  ==============
+
+Threshold 87 sets the bits that 40 leaves clear, so that a stuck bit of the threshold
+shows in one of the sweeps. ``regs`` changed only in that 0x03C is no longer an error
+address. On the patched copy all 13 runs pass (``blend_threshold``: 6,400 store writes and
+48,800 bytes checked, none failed). On release 1.0's RTL with the patched testbench and
+cases, ``blend_threshold`` fails (``read of 003c got ERROR``, and 4,753 writes differ, as
+the model predicts for a block that always blends), and so does ``regs`` at 0x03C, while
+the other eleven pass. The ECO's sign-off run on the ECO top ran all 13 runs, coverage
+(99.8% of lines, 98.8% of branches) and mutants (29 of 30 and 20 of 20, the survivor being
+tile 3's station reset as in release 1.0).
+
+Not covered by the case: a difference of 255 at threshold 255 (no sample pair in the
+pattern differs by more than 214), the equality edge at threshold 0 (two equal samples
+blend to the same value), and weights other than 77. It runs with one seed and one store
+stall profile, and the per-write check serves only cases without a core reset.
+
 Equivalence
 -----------
 

@@ -4,7 +4,7 @@ ECO 1 on the released top
 ECO 1 adds ``BLEND_T`` to the sweep averager on the routed top of release 1.0 (commit
 5286a69), whose GDS was rebuilt first with its release checksum
 (``7649fae214a235b34cb756679f63a24d``). The stage is ``make -f flow/Makefile eco1``
-(documentation, ECO 1: motion-adaptive blend). It ran eleven times, each time from the released database, at eight
+(documentation, ECO 1: motion-adaptive blend). It ran twelve times, each time from the released database, at eight
 threads, about 1.5 minutes a run. Slacks in the table are those of the top's routed
 repair at the end of the stage, except where sign-off is named.
 
@@ -87,6 +87,46 @@ behind it carry the new value on.
 The frozen check counted a clock tree change at ``u_geometry.u_tilt_rev``: the repair had
 split a released tie cell's fanout at that SRAM's pins. Released tie cells are now held
 through the repair.
+
+Run 12 only grouped each register's new bits again: their escaped names had made every new
+flop a group of its own, stitched at 40 places, which the chain growth check of
+``make scan-sim-top-eco1`` failed although the shift passed. It now adds 24 flops to chain
+4 and 16 to chain 7.
+
+Sign-off of run 12
+------------------
+
+``signoff run signoff/vsc_top_eco1.toml -j 10 --record`` on run 12 (run ``eco1_signoff``)
+ended with::
+
+    PASS  frozen       7 of 7 items passed, 546 s
+    PASS  gatesim      24 of 24 items passed, 800 s
+    PASS  goals        11 of 11 items passed, 0 s
+    N/A   record       20 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS vsc_top_eco1: 31 passed; not applicable: rebuilt, faults, record
+
+=================================  ======================  ======================
+figure                             release 1.0             ECO 1 (run 12)
+=================================  ======================  ======================
+setup, slow corner                 +0.314 ns               +0.348 ns
+hold, fast corner                  +0.123 ns               +0.132 ns
+clock-pin slew                     49 ps                   66 ps
+IR drop                            0.90%                   0.90%
+power, ``workload``, typical       218.29 mW               219.03 mW
+cell area                          746,976 um2             760,067 um2
+cells added, removed, moved        --                      1,291, 98, 0
+cells resized                      --                      0
+nets rerouted                      --                      2,586
+mutants                            29 of 30, 20 of 20      29 of 30, 20 of 20
+DRC, LVS                           clean                   clean
+=================================  ======================  ======================
+
+The project's own checks on run 12: the scan shift of every chain and its growth check
+pass, flat timing passes all 33 rows, the four-state check passes on the patched RTL and
+its synthesized netlist, and equivalence proves the patched RTL equal to its synthesized
+netlist and that equal to the routed ECO top register by register. The floorplan check
+finds the top region at a utilization of 0.723, over the 0.72 of its planned band; the
+released cells may not move, so the miss stands in ``signoff/pending``.
 
 Figures of run 11
 -----------------

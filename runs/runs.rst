@@ -33,6 +33,8 @@ release_1_0          sign-off       +0.088    0.0       +0.078     --        0  
                                     +0.314    0.0       +0.123                          top 746,976 um2
 tile_density         DRC            --        --        --         --        11     --
 power_corners        power          --        --        --         --        --     --
+eco1                 GDS (ECO)      +0.39     0.0       +0.12      --        0      --
+eco1_signoff         sign-off       +0.348    0.0       +0.132     --        0      760,067 um2
 ===================  =============  ========  ========  =========  ========  =====  ===========
 
 Slacks are those of the repair after the clock tree, on placement parasitics, at both

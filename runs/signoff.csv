@@ -35,3 +35,23 @@ vsc_top,synth_cells,32633
 vsc_top,timed_endpoints,35571
 vsc_top,voxel_rate_margin,1465
 vsc_top,wire_length_um,2.33111e+06
+vsc_top_eco1,bench_lanes,2
+vsc_top_eco1,bench_round_trip_max_cycles,31
+vsc_top_eco1,bench_round_trip_min_cycles,31
+vsc_top_eco1,bench_voxels_per_kcycle,5465
+vsc_top_eco1,cell_area_um2,760067
+vsc_top_eco1,core_area_um2,5.83587e+06
+vsc_top_eco1,die_area_um2,6.25304e+06
+vsc_top_eco1,die_aspect,3.47257
+vsc_top_eco1,excepted_endpoints,4523
+vsc_top_eco1,exceptions,12
+vsc_top_eco1,hold_slack_ns,0.131613
+vsc_top_eco1,max_delays_ns,63.332
+vsc_top_eco1,period_ns,6.666
+vsc_top_eco1,power_mw,219.032
+vsc_top_eco1,round_trip_spread,0
+vsc_top_eco1,setup_slack_ns,0.347515
+vsc_top_eco1,synth_cells,33501
+vsc_top_eco1,timed_endpoints,35835
+vsc_top_eco1,voxel_rate_margin,1465
+vsc_top_eco1,wire_length_um,2.42563e+06
