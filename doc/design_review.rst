@@ -405,11 +405,13 @@ the crossing of the wider hold register, the reset values or the round trip.
      - Reuse by structural hash fails: two syntheses of release 1.0 and of the patched copy
        with equal settings differ in most of the averager, so unchanged inputs (860 bits
        of the ticket queue) would count as changed and thousands of cells be copied.
-     - Inputs are compared by simulating both synthesized netlists over 16,384 patterns
-       drawn per bus in four ways, and released nets are reused where their values agree.
-       258 inputs change (the write queue's data, ``access``, ``error_first``,
-       ``ahb_hrdata[7:0]`` and the new registers), 1,557 cells are copied. The proof of
-       the final netlist decides whether every reused net is right.
+     - Inputs are compared by simulating the released routed netlist and the patched
+       synthesized netlist over 16,384 patterns drawn per bus in four ways, and released
+       nets are reused where their values agree. The released blend bytes hand their loads
+       to the copied result (the patched copy keeps both as nets), so 130 inputs change
+       (``access``, ``error_first``, ``ahb_hrdata[7:0]`` and the new registers) and 797
+       cells are copied. The proof of the final netlist decides whether every reused net
+       is right.
      - ``eco1_edits.json`` of the ECO stage; the equivalence of the ECO top with the
        patched RTL.
    * - ER-2
