@@ -331,7 +331,7 @@ view                   ``build/handoff``            ``build/handoff_eco1``
 ``make handoff`` writes both folders and reads every view of both back. Read back in a
 plain session, release 1.1's top gives setup +0.115 ns and hold +0.290 ns at the slow
 corner and hold +0.057 ns at the fast one in ``func`` (release 1.0: +0.110, +0.312 and
-+0.060 ns the same way), with all 389 pins in every corner's view. The figures in
++0.054 ns the same way), with all 389 pins in every corner's view. The figures in
 the sections above are those of release 1.0. For release 1.1 the sign-off of the ECO top
 (``signoff/vsc_top_eco1.toml``) gives its own figures, recorded in ``runs/signoff.csv``
 and summarized in ``runs/eco1.rst``.
