@@ -474,34 +474,87 @@ module checks every store write against the model's list of writes, byte by byte
 its mask, besides the final store contents.
 
 The case runs five sweeps over the same 1,280 words, including a split pair and partial
-masks. Each commit is written after the running sweep's first store write, so that the
-sweep must keep its threshold. ``BLEND_T`` is read back at reset (255), after a written
-value without a commit, and after an AHB-Lite reset. Per sweep, from the model:
+masks, and then four sweeps over an edge volume of its own (16 words). Each commit is
+written after the running sweep's first store write, so that the sweep must keep its
+threshold. ``BLEND_T`` is read back at reset (255), after a written value without a
+commit, and after an AHB-Lite reset. Sweeps 1 and 2 blend with ``BLEND_W = 77`` and sweeps
+3 to 8 with 178, which sets the bits that 77 leaves clear. Per sweep, from the model:
 
-=====  =====  ======  ==================  =======  ==============
-sweep  T      fresh   new (\|d\| > T)     blended  \|d\| equal T
-=====  =====  ======  ==================  =======  ==============
-0      40     9,760   0                   0        0
-1      40     0       4,736               5,024    168
-2      0      0       9,737               23       23
-3      87     0       1,475               8,285    88
-4      255    0       0                   9,760    0
-=====  =====  ======  ==================  =======  ==============
+=====  =====  =====  ======  ==================  =======  ==============  ===============
+sweep  T      W      fresh   new (\|d\| > T)     blended  \|d\| equal T   \|d\| = 255
+=====  =====  =====  ======  ==================  =======  ==============  ===============
+0      40     77     9,760   0                   0        0               0
+1      40     77     0       4,736               5,024    168             0
+2      0      77     0       9,737               23       23              0
+3      87     178    0       1,475               8,285    88              0
+4      255    178    0       0                   9,760    0               0
+5      0      178    0       127                 1        1               1, new 0
+6      254    178    0       128                 0        0               128, new 255
+7      254    178    0       128                 0        0               128, new 0
+8      255    178    0       0                   128      128             128, new 255
+=====  =====  =====  ======  ==================  =======  ==============  ===============
 
 Threshold 87 sets the bits that 40 leaves clear, so that a stuck bit of the threshold
-shows in one of the sweeps. ``regs`` changed only in that 0x03C is no longer an error
-address. On the patched copy all 13 runs pass (``blend_threshold``: 6,400 store writes and
-48,800 bytes checked, none failed). On release 1.0's RTL with the patched testbench and
-cases, ``blend_threshold`` fails (``read of 003c got ERROR``, and 4,753 writes differ, as
-the model predicts for a block that always blends), and so does ``regs`` at 0x03C, while
-the other eleven pass. The ECO's sign-off run on the ECO top ran all 13 runs, coverage
-(99.8% of lines, 98.8% of branches) and mutants (29 of 30 and 20 of 20, the survivor being
-tile 3's station reset as in release 1.0).
+shows in one of the sweeps. The edge volume makes exact bytes of 0 and 255: its columns
+stand straight ahead of the motor axis, and a gap of 14,000 units from a fan 16 units away
+scans them at frame fraction 0, so every voxel reads the gap's first fan alone. With
+``RANGE_SC`` 0 every column lies at range ``-RO / 256`` with fraction 0, and with
+``BEAM_DB`` 1 a column's eight voxels lie on one beam at fractions 0 and 1, or four of them
+at fraction 255 of the beam before, which rounds to the same sample. For each edge sweep
+the generator chooses ``BEAM_B0`` and ``RANGE_RO`` so that the sample read is 0 or 255, and
+it fails if a sweep of the table above misses its counts. Sweep 5 writes 0 at threshold 0
+over the store's initial bytes, one of which is 0 (blended to itself) and one 255. Sweeps 6
+and 7 write 255 over 0 and 0 over 255 at threshold 254 and must take the new sample. Sweep
+8 writes 255 over 0 at threshold 255 and must blend, to 177. The commit of sweep 5 lands
+during sweep 4, which must still blend at 255.
 
-Not covered by the case: a difference of 255 at threshold 255 (no sample pair in the
-pattern differs by more than 214), the equality edge at threshold 0 (two equal samples
-blend to the same value), and weights other than 77. It runs with one seed and one store
-stall profile, and the per-write check serves only cases without a core reset.
+``regs`` changed only in that 0x03C is no longer an error address. On the patched copy
+``blend_threshold`` passes in 61,151 cycles (44,645 before the edge sweeps) with 6,464
+store writes and 49,312 bytes checked, none failed. On release 1.0's RTL with the patched
+testbench and cases it fails (``read of 003c got ERROR``, and 4,817 writes differ, as the
+model predicts for a block that always blends). With the cases before the edge sweeps,
+``regs`` failed there too at 0x03C and the other eleven passed.
+
+The compare was planted wrong in copies of the patched sources, and each copy ran
+``+test=blend_threshold`` in the simulator, built as ``make sram-checks`` builds its
+testbench but without the assertions file:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - compare in ``vsc_blend``
+     - result
+   * - ``{magnitude, sign} >= {threshold, 0}``
+     - fails: 154 writes and 57 of 1,296 final words differ. The first is ``write 2 of
+       0c018f is 0000008289c8b3a7, expected 0000006689acb3a7 under mask 1f (2 bytes
+       differ)``. 138 of the writes are in sweeps 1 to 4, as with the case before the edge
+       sweeps, and 16 are sweep 8's whole volume (``ffffffffffffffff`` for
+       ``b1b1b1b1b1b1b1b1``).
+   * - ``>=`` at threshold 255 only, ``>`` at every other
+     - fails: 16 writes, all of sweep 8. The first is ``write 4 of 0d000c is
+       ffffffffffffffff, expected b1b1b1b1b1b1b1b1 under mask ff (8 bytes differ)``. The
+       case before the edge sweeps passes this mutant (48,800 bytes checked, none failed).
+   * - as patched
+     - passes, as above
+
+With a falling difference the sign bit makes ``{magnitude, 1}`` odd and ``{threshold,
+0}`` even, so ``>=`` and ``>`` agree, and only rising pairs at ``|d| = T`` show the first
+mutant.
+The sign-off's mutant draw put none of its 30 and 20 mutants in ``vsc_blend``.
+``make bench-eco1`` (``build/signoff/bench_eco1``) on this case gave SIGNOFF PARTIAL with
+lock, design, bench, coverage and mutants passed and the other checks not run: the twelve
+runs pass, ``blend_threshold`` passes in the
+coverage and mutant runs, 99.8% of lines and 98.8% of branches by the design's own bench
+(99.9% and 98.9% with the extra run), and mutants 29 of 30 and 20 of 20, the survivor
+being tile 3's station reset as in release 1.0.
+
+Not covered by the case: the equality edge at threshold 0 is in it (sweep 2's 23 bytes and
+sweep 5's one) but no port can show it, since two equal samples blend to the same value
+that the new sample gives. A difference of 255 with the new sample 0 at threshold 255 is
+not in it, and no weight other than 77, 178 and the fresh sweep's 256. The edge sweeps give
+every byte of a sweep the same pair. It runs with one seed and one store stall profile, and
+the per-write check serves only cases without a core reset.
 
 Equivalence
 -----------

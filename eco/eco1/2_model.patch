@@ -61,7 +61,7 @@
          self.sweep_start_writes = 0
          self.sweeps_ended = 0
          self.front = 0
-@@ -521,27 +533,40 @@
+@@ -521,27 +533,43 @@
          self.front = theta_b
          result = scan_gap(self.active, self.case.pattern, frame_a, frame_b, theta_lo, theta_hi)
          self.gaps.append(result)
@@ -69,7 +69,8 @@
 +        fresh = self.active.fresh
 +        weight = 256 if fresh else self.active.blend_w
 +        threshold = self.active.blend_t
-+        counts = self.byte_counts.setdefault(frame_a.sweep, {"fresh": 0, "new": 0, "blended": 0, "equal": 0})
++        counts = self.byte_counts.setdefault(frame_a.sweep, {"fresh": 0, "new": 0, "blended": 0, "equal": 0,
++                                                             "rising": 0, "falling": 0})
          for word in result.words:
              assert word.address not in self.sweep_written, \
                  f"address {word.address:06x} written twice in one sweep"
@@ -90,6 +91,8 @@
 +                        difference = abs(new_byte - old_byte)
 +                        counts["new" if difference > threshold else "blended"] += 1
 +                        counts["equal"] += difference == threshold
++                        if difference == 255:
++                            counts["rising" if new_byte > old_byte else "falling"] += 1
                      out = out & ~(255 << (8 * b)) | byte << (8 * b)
 +                    written |= byte << (8 * b)
              self.store[word.address] = out
@@ -105,7 +108,7 @@
                  self.ahb_write(int(step.args[0], 16), int(step.args[1], 16))
              elif step.kind == "c":
                  # a run of n first words restarts the fan n - 1 times
-@@ -620,11 +645,26 @@
+@@ -620,11 +648,27 @@
          handle.write(f"{block.writes}\n")
  
  
@@ -129,29 +132,34 @@
 +        if thresholds and counts:
 +            out.write(f"  bytes {counts['fresh']} fresh, {counts['new']} new above the threshold,"
 +                      f" {counts['blended']} blended, {counts['equal']} of them at |new - old| = blend_t\n")
++            out.write(f"  bytes at |new - old| = 255: {counts['rising']} with new 255, {counts['falling']} with new 0\n")
          table = sector_table(settings)
          out.write(f"  sectors {table}\n")
          segments = column_segments(settings)
 --- a/model/gen_cases.py
 +++ b/model/gen_cases.py
-@@ -4,7 +4,7 @@
+@@ -3,8 +3,9 @@
+ from dataclasses import replace
  
  from model.vsc_model import (
-     BY_NAME, CLAMPS, COMMIT_BIT, TILT_WRITE, Block, Case, Pattern, Step, read_case,
+-    BY_NAME, CLAMPS, COMMIT_BIT, TILT_WRITE, Block, Case, Pattern, Step, read_case,
 -    report, write_expected,
-+    report, write_expected, write_written,
++    BY_NAME, CLAMPS, COMMIT_BIT, TILT_WRITE, Block, Case, Frame, Pattern, Settings, Step,
++    beam_position, read_case, report, sector_of, store_initial, voxel, write_expected,
++    write_written,
  )
  
  ROOT = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "tests", "cases")
-@@ -37,6 +37,7 @@
+@@ -37,6 +38,8 @@
          self.idle_reset_cycles = 0
          self.regs_after = []
          self.staging = False
 +        self.every_write = False
++        self.expect = None
  
      # register writes, into regs.txt until the first step
  
-@@ -51,7 +52,7 @@
+@@ -51,7 +54,7 @@
          names = {
              "nx": "VOL_NX", "ny": "VOL_NY", "nz": "VOL_NZ", "vol_base": "VOL_BASE",
              "b0": "BEAM_B0", "db": "BEAM_DB", "yc": "COL_YC", "zoff": "COL_ZOFF",
@@ -160,17 +168,19 @@
          }
          for key, value in fields.items():
              self.write(names[key], value & BY_NAME[names[key]].mask)
-@@ -144,6 +145,9 @@
+@@ -144,6 +147,11 @@
          checked = Block(read_case(directory))
          checked.run()
          write_expected(checked, directory)
++        if self.expect:
++            self.expect(checked)
 +        if self.every_write:
 +            assert self.reset_after is None, "every write is checked only without a core reset"
 +            write_written(checked, directory)
          with open(os.path.join(directory, "order.txt"), "w") as handle:
              for number, gap in enumerate(checked.gaps):
                  for word in gap.words:
-@@ -343,7 +347,7 @@
+@@ -343,7 +351,7 @@
      case.read(SWEEP_COUNT, 0, poll=True)
  
      # errors leave the registers alone
@@ -179,10 +189,33 @@
          case.error_write(offset, 0x12345678)
          case.error_read(offset)
      for size in (0, 1, 3):
-@@ -494,8 +498,54 @@
+@@ -494,8 +502,106 @@
      return case
  
  
++# The threshold's edges need bytes of exactly 0 and 255. The edge volume is one column per row
++# straight ahead of the motor axis (yv = 0, theta_col = 0), which a gap of 14,000 units from a
++# fan 16 units away scans at frame fraction 0, so its voxels read the gap's first fan alone.
++# RANGE_SC 0 puts every column at range -RO / 256 with fraction 0, and BEAM_DB 1 puts the
++# eight voxels of a column on one beam (fraction 0 and 1) or on two (fractions 255 and 0).
++EDGE_VOLUME = {"nx": 8, "ny": 1, "nz": 16, "db": 1, "yc": 0, "zoff": 14000, "sc": 0}
++EDGE_FANS = {0: [-16, 14000], 1: [16, -14000]}
++
++
++def edge_settings(pattern, fan, value):
++    """BEAM_B0 and RANGE_RO with which every voxel of the edge volume is `value` in fan `fan`"""
++    frame = Frame(fan, 0, 0)
++    for gb in range(1, 58):
++        for b0 in (gb * 1024, gb * 1024 - 4):
++            positions = [beam_position(Settings(b0=b0, db=1), i) for i in range(8)]
++            if len({sector_of(g) for g, _ in positions}) > 1:
++                continue
++            for ri in range(255):
++                if all(voxel(pattern, frame, frame, g, bf, ri, 0, 0) == value for g, bf in positions):
++                    return {"b0": b0, "ro": -256 * ri}
++    raise AssertionError(f"no beam and range of fan {fan} give {value} at every voxel")
++
++
 +def blend_threshold():
 +    case = Builder("blend_threshold", Pattern(0x5B, 0x0B, 0x05, 0x09))
 +    case.settings(nx=61, ny=96, nz=16, vol_base=0x0C0000, b0=5 * 1024 + 612, db=256,
@@ -209,7 +242,8 @@
 +    case.sweep([-150, -300], 1)
 +    case.sweep([-300, -150], 0)
 +    case.wait_writes("sweep")
-+    case.settings(blend_t=87)
++    # and from here on a second weight, 178 setting the bits that 77 leaves clear
++    case.settings(blend_t=87, blend_w=178)
 +    case.commit(ENABLE)
 +    case.sweep([0, 150], 0)
 +    case.sweep([150, 0], 1)
@@ -217,11 +251,39 @@
 +    case.settings(blend_t=255)
 +    case.commit(ENABLE)
 +
-+    # written without a commit, so the last sweep still blends at 255
++    # written without a commit, so sweep 4 still blends at 255
 +    case.settings(blend_t=40)
 +    case.read(threshold, 0x28)
 +    case.sweep([-150, -300], 1)
-+    case.sweep([-300, -150, 0, 150], 0)
++    case.sweep([-300, -150], 0)
++
++    # sweeps 5 to 8 on the edge volume, 16 words whose initial bytes include 0 and 255. Sweep 5
++    # writes 0 at threshold 0 (equal bytes blend, those at 255 take the new 0), 6 writes 255
++    # over it at 254 (new), 7 writes 0 over that at 254 (new) and 8 writes 255 over it at 255
++    # (blended)
++    words = EDGE_VOLUME["nz"]
++    base = next(b for b in range(0x0D0000, 0x0E0000)
++                if {0, 255} <= {store_initial(b + k) >> 8 * v & 255 for k in range(words) for v in range(8)})
++    for number, (blend_t, value) in enumerate([(0, 0), (254, 255), (254, 0), (255, 255)]):
++        direction = 1 - number % 2
++        fan = len(case.fans) + (2 if number == 0 else 0)
++        case.wait_writes("sweep")
++        case.settings(**EDGE_VOLUME, vol_base=base, **edge_settings(case.pattern, fan, value), blend_t=blend_t)
++        case.commit(ENABLE)
++        if number == 0:
++            case.sweep([0, 150], 0)
++        case.sweep(EDGE_FANS[direction], direction)
++
++    def expect(block):
++        counts = [block.byte_counts[sweep] for sweep in range(5, 9)]
++        edge = 8 * words
++        assert counts[0]["blended"] > 0 and counts[0]["equal"] == counts[0]["blended"] \
++            and counts[0]["falling"] > 0, "sweep 5 lacks |d| = 0 or 255 at threshold 0"
++        assert counts[1]["rising"] == counts[1]["new"] == edge, "sweep 6 is not +255 at 254"
++        assert counts[2]["falling"] == counts[2]["new"] == edge, "sweep 7 is not -255 at 254"
++        assert counts[3]["rising"] == counts[3]["blended"] == edge, "sweep 8 is not +255 at 255"
++        assert block.sweep_settings[3].blend_w == 178 and block.sweep_settings[8].blend_w == 178
++    case.expect = expect
 +
 +    case.wait_writes("all")
 +    case.step("h")
