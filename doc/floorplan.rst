@@ -240,3 +240,80 @@ pins                    tile buses on Metal5 in the southern part, each west pin
                         supply pins on TopMetal2
 routing layers          signals on Metal2 to Metal5 at both levels
 ======================  ============================================================
+
+Spare cells
+-----------
+
+Release 1.2 adds spare cells to the base layers of the released routed tile (release 1.0)
+and of the ECO 1 top (release 1.1), so that a later fix can be made in metal alone. Every
+released cell keeps its place, master and wiring. Fill gives way to the spares and is
+placed again around them. The levels hold no decap cells, because the fill list names fill
+cells alone (decap cells break the kit's Metal1 rules), so no decap is given up.
+
+Each level gets spare logic of about 2% of its logic cells, counted without fill, antenna
+diodes, tie cells and macros, in clusters of 15 cells:
+
+==========================  ==================================  =============================
+cell                        count in a cluster                  use
+==========================  ==================================  =============================
+``sg13g2_nand2_2``          2                                   gating, inversion
+``sg13g2_nor2_2``           2
+``sg13g2_inv_4``            2                                   inversion, drive
+``sg13g2_and2_2``           1
+``sg13g2_or2_2``            1
+``sg13g2_mux2_2``           1                                   select
+``sg13g2_xor2_1``           1                                   compare, parity
+``sg13g2_a21oi_2``          1
+``sg13g2_o21ai_1``          1
+``sg13g2_buf_4``            1                                   buffer or new clock leaf
+``sg13g2_sdfrbp_1``         2                                   the design's scan flop
+``sg13g2_tielo``            6                                   ties, up to 6 inputs each
+==========================  ==================================  =============================
+
+A cluster has 36 inputs. Each is tied low through one of the cluster's own six tie cells,
+which drive six inputs each, below the library's fanout limit of 8. Outputs are left open.
+A spare flop has its clock, data, scan data, scan enable and reset all tied low, so it is
+held in reset with its output at 0. Its clock is tied rather than taken from the tree: the
+tree was built with leaf clusters of at most 8 sinks, at the fanout limit, so two sinks more
+per cluster would need new leaves, and the tree, its skew and its hold figures stay exactly
+as signed off, with no clock power in the spares. A later fix that needs a flop takes its
+clock from the nearest leaf with fewer than 8 sinks, or drives the cluster's ``sg13g2_buf_4``
+from a leaf net's driver as a new leaf. A cluster is 90.24 um of row (341 um2) and is named
+``spare_cNN_KIND_K``, its tie nets ``spare_cNN_tie_K``.
+
+=====================================  ================================  ==================
+item                                   tile                              top region
+=====================================  ================================  ==================
+logic cells                            15,621                            40,201
+clusters at 2%                         ceil(312.4 / 15) = 21             ceil(804.0 / 15) = 54
+clusters placed                        21                                7 x 8 = 56
+cells added (21 a cluster)             441                               1,176
+grid                                   7 a channel, 112.07 um apart      146.67 x 156.40 um
+greatest distance to a cluster         107 um in a channel,              168 um
+                                       470 um in the southern part
+=====================================  ================================  ==================
+
+The figures are those of the stage runs in runs/spares.rst.
+
+The spares stand where the rows are free, never over an SRAM, in a pin strip, in a select
+band, in the tile's corridors (which have no rows), in the top's clock strip or outside the
+top region. In the tile, the southern part is full: its fill takes 330 sites, in gaps of one
+to nineteen sites, which hold no cluster. The clusters therefore stand in the channels, an
+equal share in each, spread evenly along it, in the two rows of each channel that the pin
+strip and select band regions cover only in part and that hold none of their registers.
+Every channel cell lies within 107 um of a cluster, but a southern cell can be up to 470 um
+from one, against the aim of about 150 um. A fix in the southern part takes spares from the
+channel of slot 2 and reaches them over ``u_beam_s2_even`` on Metal5 or through a corridor.
+
+In the top region, the pitch is the square root of the logic area over the cluster count,
+and the grid points that it gives are each moved to the nearest window with room: 3 by 3
+bins of 20 um whose gaps of six sites or more hold the cluster, and 5 by 5 bins with a gap for
+each flop. Where the dense logic east of ``u_park_data`` keeps such a window more than 50 um
+further away, the cluster takes a 5 by 5 window and its flops the nearest gaps that hold
+them. Every gate of a cluster lies within 49 um of its centre, and the flops of those
+clusters up to 372 um from it.
+
+A metal-only change takes a spare by cutting the pin's branch off its tie net and wiring the
+pin to the new net. The other pins on that tie stay tied. The spare list of each level
+(``vsc_tile_spares.csv`` and ``vsc_top_spares.csv``, written by the stage and handed off
+with the views) gives every spare's level, name, cell and place.

@@ -31,7 +31,8 @@ GDS_PYTHON = $(or $(PYTHON_EXE),python3)
 STAMPS = $(FLOW_BUILD)/stamps
 OTHER_LEVEL = $(if $(filter vsc_tile,$(1)),top,tile)
 LEVEL_INPUTS = $(PROJECT_DIR)/flow/$(1)/config.mk $(PROJECT_DIR)/flow/constraints/$(1).sdc \
-               $(filter-out $(PROJECT_DIR)/flow/scripts/$(OTHER_LEVEL)_% $(PROJECT_DIR)/flow/scripts/flat_timing%, \
+               $(filter-out $(PROJECT_DIR)/flow/scripts/$(OTHER_LEVEL)_% $(PROJECT_DIR)/flow/scripts/flat_timing% \
+                   $(PROJECT_DIR)/flow/scripts/spares%, \
                  $(wildcard $(PROJECT_DIR)/flow/scripts/*.tcl)) \
                $(wildcard $(PROJECT_DIR)/tools/*.tcl) $(PROJECT_DIR)/tools/pnr.mk
 TILE_RESULTS = $(call RESULTS,vsc_tile)
@@ -266,3 +267,103 @@ eco1-image:
 	  IMAGE_WIDTH=1000 IMAGE_AREA="0 0 1035 1342" BLOCK_LEFS="$(FLOW_BUILD)/vsc_tile/vsc_tile.lef" \
 	  openroad -no_init -exit $(PROJECT_DIR)/flow/scripts/eco1_image.tcl
 	convert $(ECO1_WORK)/vsc_top_eco1.full.png -colors 32 PNG8:$(ECO1_WORK)/vsc_top_eco1.png
+
+# Release 1.2: spare cells in the base layers of both levels, on the released routed databases
+# (the tile of release 1.0, the ECO 1 top of release 1.1). The top of release 1.2 reads the
+# tile of release 1.2: its views, and its gds in the merge.
+SPARES_WORK = $(PROJECT_DIR)/build/spares/$(1)
+SPARES_RESULTS = $(call SPARES_WORK,$(1))/results/ihp-sg13g2/$(1)/base
+SPARES_ORFS = $(MAKE) -j1 -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(PROJECT_DIR)/flow/$(1)/config.mk \
+              WORK_HOME=$(call SPARES_WORK,$(1)) NUM_CORES=$(NUM_CORES)
+SPARES_TILE = $(call SPARES_WORK,vsc_tile)/vsc_tile
+SPARES_TOP_ARGS = TILE=$(SPARES_TILE) \
+  ADDITIONAL_GDS="$(PLATFORM_LIBS)/sg13g2_sram/gds/RM_IHPSG13_1P_256x64_c2_bm_bist.gds \
+  $(PLATFORM_LIBS)/sg13g2_sram/gds/RM_IHPSG13_1P_256x32_c2_bm_bist.gds $(call SPARES_RESULTS,vsc_tile)/6_final.gds"
+SPARES_START_vsc_tile = $(TILE_RESULTS)
+SPARES_START_vsc_top = $(ECO1_RESULTS)
+
+# spare logic cells as a share of each level's logic cells, and the inputs that one tie cell
+# drives (the kit's Liberty allows a fanout of 8)
+SPARES_FRACTION = 0.02
+SPARES_TIE_FANOUT = 6
+# the distance from a logic cell to a cluster that the plan aims at, in um
+SPARES_REACH_vsc_tile = 150
+SPARES_REACH_vsc_top = 200
+
+.PHONY: spares spares-tile spares-top spares-tile-abstract spares-top-abstract spares-image
+spares: $(call SPARES_RESULTS,vsc_top)/6_final.gds
+
+$(STAMPS)/spares_vsc_tile.route: $(TILE_RESULTS)/6_final.gds FORCE
+	@$(STAMP) $@ $(TILE_RESULTS)/6_final.odb $(TILE_RESULTS)/6_final.sdc $(PROJECT_DIR)/flow/scripts/spares.tcl \
+	  $(call LEVEL_INPUTS,vsc_tile) --value '$(SPARES_FRACTION) $(SPARES_TIE_FANOUT)'
+$(call SPARES_RESULTS,vsc_tile)/6_final.gds: $(STAMPS)/spares_vsc_tile.route
+	$(MAKE) -f $(FLOW_MAKEFILE) spares-tile
+
+$(STAMPS)/spares_vsc_tile.views: $(call SPARES_RESULTS,vsc_tile)/6_final.gds FORCE
+	@$(STAMP) $@ $(call SPARES_RESULTS,vsc_tile)/6_final.odb $(call SPARES_RESULTS,vsc_tile)/6_final.sdc \
+	  $(call SPARES_RESULTS,vsc_tile)/6_final.spef
+$(SPARES_TILE).lef: $(STAMPS)/spares_vsc_tile.views
+	$(MAKE) -f $(FLOW_MAKEFILE) spares-tile-abstract
+
+$(STAMPS)/spares_vsc_top.route: $(ECO1_RESULTS)/6_final.gds $(SPARES_TILE).lef FORCE
+	@$(STAMP) $@ $(ECO1_RESULTS)/6_final.odb $(ECO1_RESULTS)/6_final.sdc $(PROJECT_DIR)/flow/scripts/spares.tcl \
+	  $(call SPARES_RESULTS,vsc_tile)/6_final.gds $(foreach corner,slow typ fast,$(SPARES_TILE)_$(corner).lib) \
+	  $(call LEVEL_INPUTS,vsc_top) --value '$(SPARES_FRACTION) $(SPARES_TIE_FANOUT)'
+$(call SPARES_RESULTS,vsc_top)/6_final.gds: $(STAMPS)/spares_vsc_top.route
+	$(MAKE) -f $(FLOW_MAKEFILE) spares-top
+
+# one level's stage: the released routed database is the start, the stage's script adds the
+# spares and routes their nets, and the finishing steps write the gds without timestamps
+define spares_stage
+	rm -rf $(call SPARES_WORK,$(1))/results $(call SPARES_WORK,$(1))/logs $(call SPARES_WORK,$(1))/reports \
+	  $(call SPARES_WORK,$(1))/objects
+	mkdir -p $(call SPARES_RESULTS,$(1))
+	cp $(SPARES_START_$(1))/6_final.odb $(call SPARES_RESULTS,$(1))/spares_start.odb
+	cp $(SPARES_START_$(1))/6_final.sdc $(call SPARES_RESULTS,$(1))/spares_start.sdc
+	cp $(SPARES_START_$(1))/6_final.sdc $(call SPARES_RESULTS,$(1))/5_route.sdc
+	$(call SPARES_ORFS,$(1)) $(2) SPARES_LEVEL=$(1) SPARES_FRACTION=$(SPARES_FRACTION) \
+	  SPARES_TIE_FANOUT=$(SPARES_TIE_FANOUT) SPARES_REACH=$(SPARES_REACH_$(1)) SPARES_LIST=$(call SPARES_WORK,$(1))/$(1)_spares.csv \
+	  SPARES_RECORD=$(call SPARES_WORK,$(1))/$(1)_spares_record.txt \
+	  RUN_SCRIPT=$(PROJECT_DIR)/flow/scripts/spares.tcl RUN_LOG_NAME_STEM=5_spares run
+	$(call SPARES_ORFS,$(1)) $(2) do-finish
+	$(call SPARES_ORFS,$(1)) $(2) do-gds
+	$(GDS_PYTHON) $(PROJECT_DIR)/flow/scripts/gds_stable.py $(call SPARES_RESULTS,$(1))/6_final.gds
+endef
+
+spares-tile:
+	$(call spares_stage,vsc_tile,)
+
+spares-top:
+	$(call spares_stage,vsc_top,$(SPARES_TOP_ARGS))
+
+# the tile of release 1.2's own views, one corner a session, as for the released tile
+spares-tile-abstract:
+	cp $(call SPARES_RESULTS,vsc_tile)/6_final.odb $(call SPARES_RESULTS,vsc_tile)/6_9_abstract.odb
+	grep -v -e '^set_driving_cell' -e '^set_case_analysis' $(call SPARES_RESULTS,vsc_tile)/6_final.sdc \
+	  > $(call SPARES_RESULTS,vsc_tile)/6_9_abstract.sdc
+	cp $(call SPARES_RESULTS,vsc_tile)/6_final.spef $(call SPARES_RESULTS,vsc_tile)/6_9_abstract.spef
+	$(foreach corner,slow typ fast,$(call SPARES_ORFS,vsc_tile) ABSTRACT_SOURCE=6_9_abstract CORNERS=$(corner) \
+	  do-generate_abstract && cp $(call SPARES_RESULTS,vsc_tile)/vsc_tile_$(corner).lib $(SPARES_TILE)_$(corner).lib &&) true
+	cp $(call SPARES_RESULTS,vsc_tile)/vsc_tile.lef $(SPARES_TILE).lef
+
+# the top of release 1.2's own views, for an integrator who places the converter as one block
+spares-top-abstract: $(call SPARES_RESULTS,vsc_top)/6_final.gds
+	cp $(call SPARES_RESULTS,vsc_top)/6_final.odb $(call SPARES_RESULTS,vsc_top)/6_9_abstract.odb
+	grep -v -e '^set_driving_cell' -e '^set_case_analysis' $(call SPARES_RESULTS,vsc_top)/6_final.sdc \
+	  > $(call SPARES_RESULTS,vsc_top)/6_9_abstract.sdc
+	cp $(call SPARES_RESULTS,vsc_top)/6_final.spef $(call SPARES_RESULTS,vsc_top)/6_9_abstract.spef
+	$(foreach corner,slow typ fast,$(call SPARES_ORFS,vsc_top) $(SPARES_TOP_ARGS) ABSTRACT_SOURCE=6_9_abstract \
+	  CORNERS=$(corner) do-generate_abstract \
+	  && cp $(call SPARES_RESULTS,vsc_top)/vsc_top_$(corner).lib $(call SPARES_WORK,vsc_top)/vsc_top_$(corner).lib &&) true
+	cp $(call SPARES_RESULTS,vsc_top)/vsc_top.lef $(call SPARES_WORK,vsc_top)/vsc_top.lef
+
+# each level of release 1.2 with its spares lit: the tile whole, the top's region
+spares-image:
+	QT_QPA_PLATFORM=offscreen DEF=$(call SPARES_RESULTS,vsc_tile)/6_final.def \
+	  IMAGE=$(call SPARES_WORK,vsc_tile)/vsc_tile_spares.full.png IMAGE_WIDTH=700 BLOCK_LEFS="" \
+	  openroad -no_init -exit $(PROJECT_DIR)/flow/scripts/spares_image.tcl
+	convert $(call SPARES_WORK,vsc_tile)/vsc_tile_spares.full.png -colors 32 PNG8:$(call SPARES_WORK,vsc_tile)/vsc_tile_spares.png
+	QT_QPA_PLATFORM=offscreen DEF=$(call SPARES_RESULTS,vsc_top)/6_final.def \
+	  IMAGE=$(call SPARES_WORK,vsc_top)/vsc_top_spares.full.png IMAGE_WIDTH=1000 IMAGE_AREA="0 0 1035 1342" \
+	  BLOCK_LEFS="$(SPARES_TILE).lef" openroad -no_init -exit $(PROJECT_DIR)/flow/scripts/spares_image.tcl
+	convert $(call SPARES_WORK,vsc_top)/vsc_top_spares.full.png -colors 32 PNG8:$(call SPARES_WORK,vsc_top)/vsc_top_spares.png
