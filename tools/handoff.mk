@@ -61,3 +61,20 @@ handoff-eco1:
 	  $(HANDOFF_ECO1)/vsc_top/
 	$(MAKE) handoff-modes handoff-read HANDOFF=$(HANDOFF_ECO1) VIEW_FINAL_vsc_top=$(ECO1_FINAL)
 	ls -l $(HANDOFF_ECO1)/*
+
+# release 1.2's hand-off in a folder of its own: both levels with their spares, and the
+# spare lists
+HANDOFF_SPARES = $(BUILD)/handoff_spares
+SPARES_FINAL = $(BUILD)/spares/$(1)/results/ihp-sg13g2/$(1)/base/6_final
+.PHONY: handoff-spares
+handoff-spares:
+	$(MAKE) -f flow/Makefile OPENROAD_EXE=$(shell command -v $(LAYPNR)) NUM_CORES=$(THREADS) spares-top-abstract
+	rm -rf $(HANDOFF_SPARES)
+	$(foreach level,vsc_tile vsc_top,mkdir -p $(HANDOFF_SPARES)/$(level) && \
+	  cp $(call SPARES_FINAL,$(level)).gds $(HANDOFF_SPARES)/$(level)/$(level).gds && \
+	  cp $(call SPARES_FINAL,$(level)).v $(HANDOFF_SPARES)/$(level)/$(level).v && \
+	  cp $(BUILD)/spares/$(level)/$(level).lef $(foreach corner,slow typ fast,$(BUILD)/spares/$(level)/$(level)_$(corner).lib) \
+	    $(BUILD)/spares/$(level)/$(level)_spares.csv $(HANDOFF_SPARES)/$(level)/ &&) true
+	$(MAKE) handoff-modes handoff-read HANDOFF=$(HANDOFF_SPARES) \
+	  VIEW_FINAL_vsc_tile=$(call SPARES_FINAL,vsc_tile) VIEW_FINAL_vsc_top=$(call SPARES_FINAL,vsc_top)
+	ls -l $(HANDOFF_SPARES)/*

@@ -165,6 +165,13 @@ sim:
 layout: $(TILE_NETLIST) $(TOP_NETLIST)
 	$(MAKE) -f flow/Makefile OPENROAD_EXE=$(shell command -v $(LAYPNR)) NUM_CORES=$(THREADS)
 	$(MAKE) layout-eco1
+	$(MAKE) layout-spares
+
+# release 1.2: the spares stages on the released tile and the ECO 1 top, the tile's views
+# between them
+.PHONY: layout-spares
+layout-spares:
+	$(MAKE) -f flow/Makefile OPENROAD_EXE=$(shell command -v $(LAYPNR)) NUM_CORES=$(THREADS) spares
 
 # CI's step: the tile must prove equal after synthesis and after routing, its last netlist, and the
 # top is proved after synthesis and after routing
