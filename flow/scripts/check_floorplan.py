@@ -93,28 +93,34 @@ def read_def(path):
     return die, components, pins, straps, blockages
 
 
-def pending_keys():
-    keys = set()
-    with open(os.path.join(PROJECT, "signoff", "pending")) as pending:
+# a pending row's first number bounds the figure that it excuses
+def pending_keys(path):
+    keys = {}
+    with open(path) as pending:
         for line in pending:
             if line.strip() and not line.startswith("#"):
-                keys.add(line.split()[0])
+                fields = line.split()
+                bound = re.match(r"-?\d+(\.\d+)?$", fields[1]) if len(fields) > 1 else None
+                keys[fields[0]] = float(fields[1]) if bound else None
     return keys
 
 
 class Check:
-    def __init__(self, level):
+    def __init__(self, level, pending):
         self.level = level
         self.misses = []
-        self.listed = pending_keys()
+        self.listed = pending_keys(pending)
 
     # a miss of a specification target may stand in signoff/pending under its own key
-    def expect(self, condition, message, key=None):
+    def expect(self, condition, message, key=None, figure=None):
         if condition:
             return
         if key and key in self.listed:
-            print(f"{self.level}: listed as {key}: {message}")
-            return
+            bound = self.listed[key]
+            if bound is None or figure is None or figure <= bound + TINY:
+                print(f"{self.level}: listed as {key}: {message}")
+                return
+            message += f", beyond the {bound} that signoff/pending lists"
         self.misses.append(message)
 
     def close(self, summary):
@@ -227,7 +233,8 @@ def check_tile(check, settings, die, components, pins, straps, sizes, classes):
     utilization = cell_area / free
     low, high = TILE_UTILIZATION
     check.expect(low - TINY <= utilization <= high + TINY,
-                 f"utilization {utilization:.3f} outside {low:.2f} to {high:.2f}", "tile_utilization")
+                 f"utilization {utilization:.3f} outside {low:.2f} to {high:.2f}", "tile_utilization",
+                 round(utilization, 3))
 
     # keep-outs: halos round every sram, nothing in the back-to-back gaps or the corridors
     bottom = min(box[1] for box in slots.values()) if slots else core[3]
@@ -330,7 +337,7 @@ def check_top(check, settings, die, components, pins, sizes, classes, placed=Non
     target = float(settings["PLAN_UTILIZATION"])
     check.expect(utilization <= target + UTILIZATION_BAND + TINY,
                  f"top region utilization {utilization:.3f} over {target + UTILIZATION_BAND:.2f}",
-                 "top_region_utilization")
+                 "top_region_utilization", round(utilization, 3))
 
     # keep-outs: nothing on the tiles, in their channels or in the halos; the clock strip holds
     # only buffers and inverters once placed (the repairs after the tree may use its rows), and
@@ -379,12 +386,17 @@ def check_top(check, settings, die, components, pins, sizes, classes, placed=Non
 def main():
     arguments = sys.argv[1:]
     placed_path = None
+    pending = os.path.join(PROJECT, "signoff", "pending")
+    if "--pending" in arguments:
+        index = arguments.index("--pending")
+        pending = arguments[index + 1]
+        del arguments[index:index + 2]
     if "--placed" in arguments:
         index = arguments.index("--placed")
         placed_path = arguments[index + 1]
         del arguments[index:index + 2]
     if len(arguments) < 2:
-        print("usage: check_floorplan.py LEVEL DEF [TILE_LEF] [--placed PLACED_DEF]")
+        print("usage: check_floorplan.py LEVEL DEF [TILE_LEF] [--placed PLACED_DEF] [--pending FILE]")
         return 2
     level, def_path = arguments[0], arguments[1]
     settings = read_config(level)
@@ -397,7 +409,7 @@ def main():
     sizes, classes = read_lef_sizes(lefs)
     die, components, pins, straps, _ = read_def(def_path)
 
-    check = Check(level)
+    check = Check(level, pending)
     common_checks(check, settings, pins, die)
     if level == "vsc_tile":
         summary = check_tile(check, settings, die, components, pins, straps, sizes, classes)

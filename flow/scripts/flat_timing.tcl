@@ -125,8 +125,27 @@ foreach side {max min} {
 set clk_registers [llength [all_registers -clock clk]]
 set hclk_registers [llength [all_registers -clock hclk]]
 set registers_total [llength [all_registers]]
+
+# spare flops of release 1.2 are held with their clock tied low, and are counted apart
+set clocked {}
+foreach register [concat [all_registers -clock clk] [all_registers -clock hclk]] {
+  dict set clocked [get_full_name $register] 1
+}
+set tied_spares 0
+foreach register [all_registers] {
+  set name [get_full_name $register]
+  if {[dict exists $clocked $name] || ![string match spare_* [lindex [split $name /] end]]} {
+    continue
+  }
+  set clock_net [get_nets -of_objects [get_pins $name/CLK]]
+  set drivers [get_pins -of_objects $clock_net -filter "direction == output"]
+  if {[llength $drivers] == 1 && [get_property [get_cells -of_objects $drivers] ref_name] eq "sg13g2_tielo"} {
+    incr tied_spares
+  }
+}
 puts $report [format "registers: %d, clk %d, hclk %d, no clock %d" $registers_total $clk_registers $hclk_registers \
-  [expr {$registers_total - $clk_registers - $hclk_registers}]]
+  [expr {$registers_total - $clk_registers - $hclk_registers - $tied_spares}]]
+puts $report "spare flops with their clock tied low: $tied_spares"
 
 # clock arrivals at the flops and srams of clk
 # a sink's arrival is the mean of its early and late arrival, so the derate is left out as in the budget

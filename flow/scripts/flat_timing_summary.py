@@ -41,6 +41,8 @@ def parse(path):
     found["missing"] = int(annotation.group(4)) + int(annotation.group(5))
     found["unclocked"] = int(search(r"^registers: \d+, clk \d+, hclk \d+, no clock (-?\d+)$", text,
                                     "register count").group(1))
+    found["tied_spares"] = int(search(r"^spare flops with their clock tied low: (\d+)$", text,
+                                      "spare flop count").group(1))
     for label in ("setup", "hold"):
         found[label] = float(search(rf"^{label}: slack {NUMBER} from", text, f"worst {label}").group(1))
     found["sites"] = {}
@@ -136,7 +138,8 @@ def main():
     row("drivers without parasitics", "0", lambda cell: cell[1] == 0,
         each(lambda found: (f"{found['missing']}", found["missing"])))
     row("registers reached by no clock", "0", lambda cell: cell[1] == 0,
-        each(lambda found: (f"{found['unclocked']}", found["unclocked"])))
+        each(lambda found: (f"{found['unclocked']}" + (f" ({found['tied_spares']} spares tied)"
+                                                       if found["tied_spares"] else ""), found["unclocked"])))
     row("setup slack, worst path", ">= 0", at_least(0.0), each(lambda found: (f"{found['setup']:+.3f}", found["setup"])))
     row("hold slack, worst path", ">= 0", at_least(0.0), each(lambda found: (f"{found['hold']:+.3f}", found["hold"])))
     row("insertion, clk to any flop or SRAM", f"<= {INSERTION_MAX}", at_most(INSERTION_MAX),

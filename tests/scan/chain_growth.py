@@ -21,8 +21,8 @@ def group_of(flop, groups):
     return None, None
 
 
-def chains(path, args):
-    netlist = Netlist(path, args.models, args.part)
+def chains(path, args, parts):
+    netlist = Netlist(path, args.models, parts)
     count = sum(1 for port in netlist.ports if port.startswith(f"{args.scan_in}["))
     traced = []
     for chain in range(count):
@@ -38,14 +38,17 @@ def main():
     parser.add_argument("patched")
     parser.add_argument("models", nargs="+")
     parser.add_argument("--part", action="append", default=[])
+    parser.add_argument("--released-part", action="append",
+                        help="block netlist of the released design, where it differs from --part")
     parser.add_argument("--scan-in", default="west_scan_in")
-    parser.add_argument("--group", action="append", default=[], required=True,
-                        help="new register bits and their clock, as NAME[HIGH:LOW]=CLOCK")
+    parser.add_argument("--group", action="append", default=[],
+                        help="new register bits and their clock, as NAME[HIGH:LOW]=CLOCK; with none, "
+                             "the chains must come back exactly as released")
     args = parser.parse_args()
     groups = [parse_group(text) for text in args.group]
 
-    before = chains(args.released, args)
-    after = chains(args.patched, args)
+    before = chains(args.released, args, args.part if args.released_part is None else args.released_part)
+    after = chains(args.patched, args, args.part)
     errors = []
     if len(before) != len(after):
         sys.exit(f"chain_growth: {len(before)} chains before, {len(after)} after")

@@ -11,6 +11,7 @@ INVERTER = re.compile(r"sg13g2_inv_\d+$")
 MODE_GATE = re.compile(r"sg13g2_and2_\d+$")
 TIE = {"sg13g2_tielo": 0, "sg13g2_tiehi": 1}
 MODE_PORT = "scan_mode"
+SPARE_TIED = ("CLK", "D", "SCD", "SCE", "RESET_B")
 
 IDENT = r"(?:\\\S+|[A-Za-z_][\w$]*(?:\[\d+\])?)"
 
@@ -288,6 +289,8 @@ def main():
     parser.add_argument("--scan-in", default="west_scan_in")
     parser.add_argument("--held", nargs="*", default=[],
                         help="ports that the testbench holds, so no capture from them is known")
+    parser.add_argument("--spare-prefix", default="spare_",
+                        help="name start of spare flops, which may stay off the chains when every input is tied low")
     args = parser.parse_args()
 
     netlist = Netlist(args.netlist, args.models, args.part)
@@ -298,6 +301,15 @@ def main():
     chained = set()
     for flops, *_ in chains:
         chained.update(flops)
+
+    # spare flops off the chains count as chained only with clock, data, scan and reset tied low
+    spares = set()
+    for name in scan_flops - chained:
+        if not name.split("/")[-1].startswith(args.spare_prefix):
+            continue
+        if all(netlist.backward(netlist.pin(name, pin)) == (0, False) for pin in SPARE_TIED):
+            spares.add(name)
+    chained.update(spares)
     clocks = [{netlist.clock_root(netlist.pin(name, "CLK")) for name in flops} for flops, *_ in chains]
 
     # flops whose capture the testbench can predict: data straight from a port or a tie,
@@ -361,7 +373,8 @@ def main():
         roots = ", ".join(sorted(str(root) for root in clocks[chain]))
         print(f"chain {chain}: {args.scan_in}[{chain}] -> {len(flops)} flops on {roots}, "
               f"{lockups} lockup latch -> {end}, last {flops[-1] if flops else 'none'}")
-    print(f"scan flops {len(scan_flops)}, on chains {len(chained)}, known captures {len(known)}")
+    print(f"scan flops {len(scan_flops)}, on chains {len(chained) - len(spares)}, "
+          f"spare flops tied low {len(spares)}, known captures {len(known)}")
 
 
 if __name__ == "__main__":
