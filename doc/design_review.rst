@@ -443,3 +443,109 @@ the crossing of the wider hold register, the reset values or the round trip.
      - None: the reset value matches ``BLEND_T``'s and costs one register type; the block
        behaves as release 1.0 until a commit brings a threshold.
      - The four-state check of the ECO design.
+
+Review of the spare cells
+-------------------------
+
+The plan of section Spare cells (:doc:`floorplan`), the stage and both sign-off
+configurations were given to a reviewer who had no part in them, with the requirements and
+the architecture's section on spare cells. The reviewer read the released and the stage's
+databases, timed the tile with and without its spares on their own parasitics, and checked
+placement, but ran no layout, proof or simulation. Decap and IR drop (neither level has
+decap, the tile's drop is unchanged), tie fanout and antennas (six pins a tie, one Via1 a
+pin, no violation) and the sign-off checks of the tile's first spares run held.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 32 30 24
+
+   * - case
+     - severity
+     - failing case
+     - answer
+     - covered by
+   * - SR-1
+     - high
+     - In the tile, 12,891 of 15,621 logic cells (the southern part) lie over 150 um from a
+       cluster, up to 470 um. The plan's route over ``u_beam_s2_even`` on Metal5 cannot be
+       drawn, since Metal5 runs east to west with eight supply stripes over the SRAM; only
+       the corridors remain (629 um of new wire at the median, 953 um at worst). The
+       clusters stand in the channels, against the architecture.
+     - Open. The southern part has 330 free sites (99.76% full), in gaps of at most 15
+       sites, which hold no cluster and no flop, and released cells may not move. The plan
+       now gives the corridor route and these figures. The deviation from the architecture
+       is stated in the plan and the README.
+     - Reach figures of the stage log (run ``spares``); the tile's sign-off.
+   * - SR-2
+     - medium
+     - The free-site scan drops the last gap of every row that ends west of ``u_tile_0``,
+       hiding 2,147 sites, half the room east of ``u_park_data``. The top's reach is
+       measured to a cluster's centre, which hides 679 cells over 200 um from any spare
+       flop.
+     - Fixed: the scan stops at a span beyond the row's end and no longer drops the gap
+       before it (132,425 free sites, the reviewer's count). The stage reports the reach
+       to a spare flop apart, and the plan states it (291 um in the strip east of
+       ``u_park_data``, where no gap for a flop lies nearer).
+     - Stage log and record of run ``spares``.
+   * - SR-3
+     - medium
+     - The recipe for clocking a spare flop fails in the top: 892 of 907 leaf drivers are
+       inverters, so a ``buf_4`` beside one clocks on the wrong edge, and a ``buf_4`` behind
+       a leaf adds 0.155 ns. The written reason for tying the clock (leaves at the fanout
+       limit) is untrue: 426 of 474 tile leaves and 481 of 907 top leaves have room.
+     - Fixed in the plan: a spare flop's clock pin joins a leaf net with fewer than eight
+       flops as it stands, and the stage writes the nearest such leaf for every spare flop
+       (at most 18 um in the tile, 130 um in the top). The reason for tying is the tree's
+       skew and hold as signed off and no clock power in unused flops.
+     - ``doc/spares/*_spare_clocks.csv``, written by the stage and compared by
+       ``make spares-list-check``.
+   * - SR-4
+     - medium
+     - Two top runs from the same start gave the same placement but 216 different nets.
+     - Wrong as stated: between those two runs the stage began to tie the spare flops'
+       clock pins, which changed the tie nets. Two runs of the final stage into separate
+       folders gave the same DEF and GDS byte for byte.
+     - The two runs in runs/spares.rst; CI's rebuild.
+   * - SR-5
+     - medium
+     - The top region's utilization goes from 0.723 to 0.742, with no pending row.
+     - Fixed: the pending row gives the new figure, and the floorplan check now excuses a
+       listed miss only up to the figure that its row gives (seen to fail with the row at
+       0.730).
+     - ``make floorplan-check-spares`` and ``floorplan-check-spares-bad``.
+   * - SR-6
+     - low to medium
+     - 367 tile spares overlap pin-strip regions by up to 3.34 um of their row, and the
+       spares take 534 sites of the rows that hold the SRAM inputs' hold delay.
+     - Open, stated in the plan. Those rows are the only free rows of the tile; the spares
+       are FIXED, so a later legalization leaves them, and each cluster now carries a delay
+       cell (SR-7).
+     - The plan; the placement check of the tile's sign-off.
+   * - SR-7
+     - medium
+     - A cluster has no delay cell, while the SRAM inputs beside the channel clusters need
+       up to about 1.4 ns of hold.
+     - Fixed: each cluster carries one ``sg13g2_dlygate4sd3_1`` (0.58 ns at the slow
+       corner), 16 cells a cluster.
+     - The spare lists.
+   * - SR-8
+     - low
+     - 104 released tile nets, seven clock leaves among them, were rerouted, contrary to
+       the plan's wording.
+     - Fixed in the plan, which gives the rerouted nets. The effect is a picosecond or two
+       (the reviewer's timing and the sign-off figures).
+     - ``nets_rerouted`` of the frozen check; the sign-off slack of both levels.
+   * - SR-9
+     - low
+     - The stage log prints hold slack without parasitics (-0.48 ns in the tile).
+     - Fixed: the stage prints no slack; sign-off and flat timing give it.
+     - Stage log.
+   * - SR-10
+     - low
+     - A diode from the antenna repair would escape the ``spare_*`` exception; the tile grid
+       divides by zero with fewer clusters than channels; the stamps miss the reach aim
+       and the tile's LEF; ``make signoff`` names neither spares level.
+     - Fixed: a new diode takes the name ``spare_antenna_N``; the division is guarded; the
+       stamps hash both; ``make signoff`` runs all five configurations and the checks of
+       release 1.2.
+     - ``make signoff`` from a clean checkout.

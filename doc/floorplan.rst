@@ -246,12 +246,15 @@ Spare cells
 
 Release 1.2 adds spare cells to the base layers of the released routed tile (release 1.0)
 and of the ECO 1 top (release 1.1), so that a later fix can be made in metal alone. Every
-released cell keeps its place, master and wiring. Fill gives way to the spares and is
-placed again around them. The levels hold no decap cells, because the fill list names fill
-cells alone (decap cells break the kit's Metal1 rules), so no decap is given up.
+released cell keeps its place and master. Fill gives way to the spares and is placed again
+around them. The levels hold no decap cells, because the fill list names fill cells alone
+(decap cells break the kit's Metal1 rules), so no decap is given up. The router moves some
+released wires aside to reach the spares' pins: in the tile 104 released nets, seven clock
+leaves among them (each 1.0 to 1.9 um longer), and in the top about 360. Sign-off timing
+moves by a picosecond or two (runs/spares.rst).
 
 Each level gets spare logic of about 2% of its logic cells, counted without fill, antenna
-diodes, tie cells and macros, in clusters of 15 cells:
+diodes, tie cells and macros, in clusters of 16 cells:
 
 ==========================  ==================================  =============================
 cell                        count in a cluster                  use
@@ -265,55 +268,75 @@ cell                        count in a cluster                  use
 ``sg13g2_xor2_1``           1                                   compare, parity
 ``sg13g2_a21oi_2``          1
 ``sg13g2_o21ai_1``          1
-``sg13g2_buf_4``            1                                   buffer or new clock leaf
+``sg13g2_buf_4``            1                                   buffer
+``sg13g2_dlygate4sd3_1``    1                                   hold delay, 0.58 ns slow
 ``sg13g2_sdfrbp_1``         2                                   the design's scan flop
-``sg13g2_tielo``            6                                   ties, up to 6 inputs each
+``sg13g2_tielo``            7                                   ties, up to 6 inputs each
 ==========================  ==================================  =============================
 
-A cluster has 36 inputs. Each is tied low through one of the cluster's own six tie cells,
-which drive six inputs each, below the library's fanout limit of 8. Outputs are left open.
-A spare flop has its clock, data, scan data, scan enable and reset all tied low, so it is
-held in reset with its output at 0. Its clock is tied rather than taken from the tree: the
-tree was built with leaf clusters of at most 8 sinks, at the fanout limit, so two sinks more
-per cluster would need new leaves, and the tree, its skew and its hold figures stay exactly
-as signed off, with no clock power in the spares. A later fix that needs a flop takes its
-clock from the nearest leaf with fewer than 8 sinks, or drives the cluster's ``sg13g2_buf_4``
-from a leaf net's driver as a new leaf. A cluster is 90.24 um of row (341 um2) and is named
-``spare_cNN_KIND_K``, its tie nets ``spare_cNN_tie_K``.
+A cluster has 37 inputs. Each is tied low through one of the cluster's own seven tie cells,
+which drive at most six inputs each, below the library's fanout limit of 8. Each tied pin
+joins its tie net by one Via1 of its own, so a pin can be lifted without touching the
+others. Outputs are left open. A cluster is named ``spare_cNN_KIND_K``, its tie nets
+``spare_cNN_tie_K``, and the cells are placed FIXED.
 
-=====================================  ================================  ==================
+A spare flop has its clock, data, scan data, scan enable and reset tied low, so it is held in
+reset with its output at 0 and stands on no scan chain. The clock is tied rather than taken
+from the tree so that the tree, its skew and its hold figures stay as signed off and no clock
+power goes to unused flops. The tree has room for them: a leaf net that clocks fewer than
+eight flops and nothing else takes one more sink. A later fix that uses a spare flop joins
+its clock pin to such a leaf net as it stands, since every leaf net carries the true clock
+(the top's leaves are driven by inverters from an inverted net, so a buffer beside a leaf
+driver would clock on the wrong edge, and a buffer behind a leaf adds about 0.155 ns, the
+whole site window). The stage writes the nearest such leaf for every spare flop, with its
+distance. Scan enable and scan data can be taken from a neighbouring chain flop, or the flop
+stays off the chains.
+
+=====================================  ================================  =========================
 item                                   tile                              top region
-=====================================  ================================  ==================
+=====================================  ================================  =========================
 logic cells                            15,621                            40,201
-clusters at 2%                         ceil(312.4 / 15) = 21             ceil(804.0 / 15) = 54
-clusters placed                        21                                7 x 8 = 56
-cells added (21 a cluster)             441                               1,176
-grid                                   7 a channel, 112.07 um apart      146.67 x 156.40 um
-greatest distance to a cluster         107 um in a channel,              168 um
-                                       470 um in the southern part
-=====================================  ================================  ==================
+clusters at 2%                         ceil(312.4 / 16) = 20             ceil(804.0 / 16) = 51
+clusters placed                        20, 7, 7 and 6 in the channels    7 x 8 = 56
+cells added (23 a cluster)             460                               1,288
+pitch                                  131 um along a channel            146.67 x 156.40 um
+greatest distance to a cluster         109 um in a channel,              177 um
+                                       471 um in the southern part
+greatest distance to a spare flop      107 um in a channel,              291 um
+                                       462 um in the southern part
+spare flop to a leaf with room         at most 18 um                     at most 130 um
+=====================================  ================================  =========================
 
 The figures are those of the stage runs in runs/spares.rst.
 
-The spares stand where the rows are free, never over an SRAM, in a pin strip, in a select
-band, in the tile's corridors (which have no rows), in the top's clock strip or outside the
-top region. In the tile, the southern part is full: its fill takes 330 sites, in gaps of one
-to nineteen sites, which hold no cluster. The clusters therefore stand in the channels, an
-equal share in each, spread evenly along it, in the two rows of each channel that the pin
-strip and select band regions cover only in part and that hold none of their registers.
-Every channel cell lies within 107 um of a cluster, but a southern cell can be up to 470 um
-from one, against the aim of about 150 um. A fix in the southern part takes spares from the
-channel of slot 2 and reaches them over ``u_beam_s2_even`` on Metal5 or through a corridor.
+The spares stand where the rows are free, never over an SRAM, in the tile's corridors (which
+have no rows), in the top's clock strip or outside the top region. A placement region (an
+SRAM's pin strip, a tile's select band) blocks the rows that it covers in full.
+
+In the tile, the southern part is full: its fill takes 330 sites, in gaps of one to fifteen
+sites, which hold no cluster. The clusters therefore stand in the channels, against the
+plan of the architecture, an equal share in each, spread evenly along it. They take the
+rows at the edges of the pin strips, which the pin strip regions cover in part (by up to
+3.34 um of the 3.78 um row) and which held no register, and the free sites of the rows
+beside the select bands, which also hold the SRAM inputs' hold delay cells. Every channel
+cell lies within 109 um of a cluster. A southern cell can be up to 471 um from one, against
+the aim of about 150 um, and 12,891 of the tile's cells lie beyond 150 um. Metal5 runs east
+to west and carries eight supply stripes over each SRAM, so no wire crosses an SRAM, and a
+fix in the southern part reaches the channel of slot 2 through a corridor, with 629 um of
+new wire each way at the median. The corridors use about half their Metal2 and Metal4
+tracks.
 
 In the top region, the pitch is the square root of the logic area over the cluster count,
 and the grid points that it gives are each moved to the nearest window with room: 3 by 3
 bins of 20 um whose gaps of six sites or more hold the cluster, and 5 by 5 bins with a gap for
 each flop. Where the dense logic east of ``u_park_data`` keeps such a window more than 50 um
 further away, the cluster takes a 5 by 5 window and its flops the nearest gaps that hold
-them. Every gate of a cluster lies within 49 um of its centre, and the flops of those
-clusters up to 372 um from it.
+them. Every gate of a cluster lies within 55 um of its centre, but the flops of those clusters
+stand up to 396 um from it, and parts of that strip lie up to 291 um from a spare flop. The
+spares raise the top region's utilization from 0.723 to 0.741, further over its band of
+0.72 (``signoff/pending``).
 
-A metal-only change takes a spare by cutting the pin's branch off its tie net and wiring the
-pin to the new net. The other pins on that tie stay tied. The spare list of each level
-(``vsc_tile_spares.csv`` and ``vsc_top_spares.csv``, written by the stage and handed off
-with the views) gives every spare's level, name, cell and place.
+A metal-only change takes a spare by removing the Via1 of the pin on its tie net and wiring
+the pin to the new net. The spare list of each level (``doc/spares``, written by the stage and
+handed off with the views) gives every spare's level, name, cell and place, and the clock
+list gives each spare flop's nearest leaf net with room.

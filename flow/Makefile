@@ -295,7 +295,7 @@ spares: $(call SPARES_RESULTS,vsc_top)/6_final.gds
 
 $(STAMPS)/spares_vsc_tile.route: $(TILE_RESULTS)/6_final.gds FORCE
 	@$(STAMP) $@ $(TILE_RESULTS)/6_final.odb $(TILE_RESULTS)/6_final.sdc $(PROJECT_DIR)/flow/scripts/spares.tcl \
-	  $(call LEVEL_INPUTS,vsc_tile) --value '$(SPARES_FRACTION) $(SPARES_TIE_FANOUT)'
+	  $(call LEVEL_INPUTS,vsc_tile) --value '$(SPARES_FRACTION) $(SPARES_TIE_FANOUT) $(SPARES_REACH_vsc_tile)'
 $(call SPARES_RESULTS,vsc_tile)/6_final.gds: $(STAMPS)/spares_vsc_tile.route
 	$(MAKE) -f $(FLOW_MAKEFILE) spares-tile
 
@@ -307,8 +307,8 @@ $(SPARES_TILE).lef: $(STAMPS)/spares_vsc_tile.views
 
 $(STAMPS)/spares_vsc_top.route: $(ECO1_RESULTS)/6_final.gds $(SPARES_TILE).lef FORCE
 	@$(STAMP) $@ $(ECO1_RESULTS)/6_final.odb $(ECO1_RESULTS)/6_final.sdc $(PROJECT_DIR)/flow/scripts/spares.tcl \
-	  $(call SPARES_RESULTS,vsc_tile)/6_final.gds $(foreach corner,slow typ fast,$(SPARES_TILE)_$(corner).lib) \
-	  $(call LEVEL_INPUTS,vsc_top) --value '$(SPARES_FRACTION) $(SPARES_TIE_FANOUT)'
+	  $(call SPARES_RESULTS,vsc_tile)/6_final.gds $(SPARES_TILE).lef $(foreach corner,slow typ fast,$(SPARES_TILE)_$(corner).lib) \
+	  $(call LEVEL_INPUTS,vsc_top) --value '$(SPARES_FRACTION) $(SPARES_TIE_FANOUT) $(SPARES_REACH_vsc_top)'
 $(call SPARES_RESULTS,vsc_top)/6_final.gds: $(STAMPS)/spares_vsc_top.route
 	$(MAKE) -f $(FLOW_MAKEFILE) spares-top
 
@@ -324,6 +324,7 @@ define spares_stage
 	$(call SPARES_ORFS,$(1)) $(2) SPARES_LEVEL=$(1) SPARES_FRACTION=$(SPARES_FRACTION) \
 	  SPARES_TIE_FANOUT=$(SPARES_TIE_FANOUT) SPARES_REACH=$(SPARES_REACH_$(1)) SPARES_LIST=$(call SPARES_WORK,$(1))/$(1)_spares.csv \
 	  SPARES_RECORD=$(call SPARES_WORK,$(1))/$(1)_spares_record.txt \
+	  SPARES_CLOCKS=$(call SPARES_WORK,$(1))/$(1)_spare_clocks.csv \
 	  RUN_SCRIPT=$(PROJECT_DIR)/flow/scripts/spares.tcl RUN_LOG_NAME_STEM=5_spares run
 	$(call SPARES_ORFS,$(1)) $(2) do-finish
 	$(call SPARES_ORFS,$(1)) $(2) do-gds

@@ -14,7 +14,7 @@ set cluster_kinds {
   nand2 sg13g2_nand2_2 nand2 sg13g2_nand2_2 nor2 sg13g2_nor2_2 nor2 sg13g2_nor2_2
   inv sg13g2_inv_4 inv sg13g2_inv_4 and2 sg13g2_and2_2 or2 sg13g2_or2_2 mux2 sg13g2_mux2_2
   xor2 sg13g2_xor2_1 a21oi sg13g2_a21oi_2 o21ai sg13g2_o21ai_1 buf sg13g2_buf_4
-  sdfrbp sg13g2_sdfrbp_1 sdfrbp sg13g2_sdfrbp_1
+  delay sg13g2_dlygate4sd3_1 sdfrbp sg13g2_sdfrbp_1 sdfrbp sg13g2_sdfrbp_1
 }
 set tie_master [$db findMaster sg13g2_tielo]
 
@@ -167,8 +167,10 @@ foreach row [$block getRows] {
   set row_end [$box xMax]
   foreach span [lsort -integer -index 0 $spans] {
     lassign $span sx0 sx1
-    if {$sx1 <= $start || $sx0 >= $row_end} {
-      set start [expr {max($start, min($sx1, $row_end))}]
+    if {$sx0 >= $row_end} {
+      break
+    }
+    if {$sx1 <= $start} {
       continue
     }
     if {$sx0 > $start} {
@@ -222,7 +224,7 @@ if {$level eq "vsc_tile"} {
     incr index
   }
   set grid "[llength $channels] channels, [join [lmap c $channels {expr {[lindex $c 2] - [lindex $c 0]}}] /] dbu long"
-  set pitch_x [expr {([lindex $channels 0 2] - [lindex $channels 0 0]) / double($clusters / $count)}]
+  set pitch_x [expr {([lindex $channels 0 2] - [lindex $channels 0 0]) / max(1.0, $clusters / $count)}]
   set pitch_y [expr {[lindex $channels 1 1] - [lindex $channels 0 1]}]
 } else {
   set x0 Inf; set y0 Inf; set x1 -Inf; set y1 -Inf
@@ -234,6 +236,13 @@ if {$level eq "vsc_tile"} {
   set pitch [expr {sqrt(($x1 - $x0) * double($y1 - $y0) / $clusters)}]
   set columns [expr {max(1, int(round(($x1 - $x0) / $pitch)))}]
   set rows [expr {max(1, int(round(($y1 - $y0) / $pitch)))}]
+  while {$columns * $rows < $clusters} {
+    if {($x1 - $x0) / double($columns) >= ($y1 - $y0) / double($rows)} {
+      incr columns
+    } else {
+      incr rows
+    }
+  }
   set targets {}
   for {set row 0} {$row < $rows} {incr row} {
     for {set column 0} {$column < $columns} {incr column} {
@@ -488,6 +497,85 @@ foreach cells $cluster_cells centre $centres {
 }
 puts "spares: a spare gate lies up to [um $spread] um from its cluster's centre, a spare flop up to [um $flop_spread] um"
 
+# reach of the spare flops alone, by part
+set spare_flops {}
+foreach inst $added {
+  if {[string match *sdfrbp* [[$inst getMaster] getName]]} {
+    lappend spare_flops $inst
+  }
+}
+set flop_reach {}
+set flop_beyond {}
+foreach cell $logic {
+  lassign $cell x y part
+  set best Inf
+  foreach flop $spare_flops {
+    lassign [center $flop] fx fy
+    set best [expr {min($best, hypot($x - $fx, $y - $fy))}]
+  }
+  if {![dict exists $flop_reach $part] || $best > [dict get $flop_reach $part]} {
+    dict set flop_reach $part $best
+  }
+  if {$best > $::env(SPARES_REACH) * $dbu} {
+    dict incr flop_beyond $part
+  }
+}
+dict for {part worst} $flop_reach {
+  set count [expr {[dict exists $flop_beyond $part] ? [dict get $flop_beyond $part] : 0}]
+  puts "spares: greatest distance to a spare flop in $part [um $worst] um; $count logic cells lie over\
+ $::env(SPARES_REACH) um from one"
+}
+
+# clock leaves with room for a spare flop: a leaf net that clocks flops alone, fewer than
+# eight of them. The leaf net carries the true clock, so a spare flop's clock pin joins it
+# as it stands
+set leaves {}
+foreach inst [$block getInsts] {
+  if {![regexp {^sg13g2_s?dfrbp} [[$inst getMaster] getName]] || [string match spare_* [$inst getName]]} {
+    continue
+  }
+  set net [[$inst findITerm CLK] getNet]
+  if {$net eq "NULL" || [dict exists $leaves [$net getName]]} {
+    continue
+  }
+  set sinks {}
+  set flops_only 1
+  foreach iterm [$net getITerms] {
+    if {[[$iterm getMTerm] getIoType] eq "INPUT"} {
+      if {![regexp {^sg13g2_s?dfrbp} [[[$iterm getInst] getMaster] getName]]} {
+        set flops_only 0
+      }
+      lappend sinks [center [$iterm getInst]]
+    }
+  }
+  if {$flops_only && [llength $sinks] < 8} {
+    dict set leaves [$net getName] $sinks
+  }
+}
+set stream [open $::env(SPARES_CLOCKS) w]
+puts $stream "# clock leaves for the spare flops of $level, release 1.2: written by flow/scripts/spares.tcl"
+puts $stream "# from the level's spares stage. Each line names the nearest leaf net with fewer than eight"
+puts $stream "# flops, its flops, and the distance in um from the spare flop to the nearest of them"
+puts $stream "level,flop,leaf_net,leaf_flops,distance"
+set leaf_reach 0
+foreach flop [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $spare_flops] {
+  lassign [center $flop] fx fy
+  set best {}
+  dict for {name sinks} $leaves {
+    foreach sink $sinks {
+      set d [expr {hypot([lindex $sink 0] - $fx, [lindex $sink 1] - $fy)}]
+      if {$best eq {} || $d < [lindex $best 0]} {
+        set best [list $d $name [llength $sinks]]
+      }
+    }
+  }
+  lassign $best d name count
+  set leaf_reach [expr {max($leaf_reach, $d)}]
+  puts $stream "$level,[$flop getName],$name,$count,[um $d]"
+}
+close $stream
+puts "spares: [dict size $leaves] clock leaves with room; every spare flop lies within [um $leaf_reach] um of a flop on one"
+
 # route the tie nets
 global_route -end_incremental
 
@@ -508,6 +596,17 @@ for {set pass 0} {$pass < 3 && [repair_antennas]} {incr pass} {
   detailed_route {*}$route_args
 }
 check_antennas -report_file $::env(REPORTS_DIR)/spares_antennas.log
+
+# a diode that the repair adds takes a spare's name, so that the frozen comparison counts
+# it with the stage's cells
+set diodes 0
+foreach inst [$block getInsts] {
+  if {[regexp {^sg13g2_antennanp} [[$inst getMaster] getName]] && ![dict exists $statuses [$inst getName]]} {
+    $inst rename "spare_antenna_$diodes"
+    lappend added $inst
+    incr diodes
+  }
+}
 if {![design_is_routed]} {
   error "spares: the design has unrouted nets"
 }
@@ -539,15 +638,7 @@ foreach name [dict keys $before] {
     incr resized
   }
 }
-set diodes 0
-foreach inst [$block getInsts] {
-  if {[regexp {^sg13g2_antennanp} [[$inst getMaster] getName]] && ![dict exists $statuses [$inst getName]]} {
-    incr diodes
-  }
-}
 puts "spares: released cells moved $moved, resized $resized, removed $removed; new antenna diodes $diodes"
-report_worst_slack -max
-report_worst_slack -min
 
 # spare list and record
 set stream [open $::env(SPARES_LIST) w]
@@ -576,6 +667,11 @@ dict for {part worst} $reach {
 }
 puts $stream "cluster_spread_um = [um $spread]"
 puts $stream "flop_spread_um = [um $flop_spread]"
+dict for {part worst} $flop_reach {
+  puts $stream "flop_reach_${part}_um = [um $worst]"
+}
+puts $stream "clock_leaves_with_room = [dict size $leaves]"
+puts $stream "clock_leaf_reach_um = [um $leaf_reach]"
 puts $stream "released_moved = $moved"
 puts $stream "released_resized = $resized"
 puts $stream "released_removed = $removed"
