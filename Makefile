@@ -10,6 +10,8 @@ include eco/eco1.mk
 include tools/eco1_synth.mk
 include tools/eco1_checks.mk
 include tests/eco1.mk
+include tests/spares.mk
+include tools/spares_checks.mk
 
 SIGNOFF ?= signoff
 JOBS ?= 4
@@ -55,9 +57,11 @@ layout-checks:
 # together per step; the groups stop at the first failure and the last line counts them
 CI_JOBS ?= 4
 CI_GROUP_layout = layout model-selftest sram-checks
-CI_GROUP_function = bench bench-eco1 early layout-checks
-CI_GROUP_structure = scan-sim-routed scan-sim-top scan-sim-top-eco1 xcheck xcheck-eco1 floorplan-check-eco1
-CI_GROUP_proofs = equivalence equivalence-eco1 flat-timing flat-timing-eco1
+CI_GROUP_function = bench bench-eco1 early layout-checks spares-list-check
+CI_GROUP_structure = scan-sim-routed scan-sim-top scan-sim-top-eco1 xcheck xcheck-eco1 floorplan-check-eco1 \
+                     scan-sim-top-spares xcheck-spares floorplan-check-spares
+CI_GROUP_proofs = equivalence equivalence-eco1 flat-timing flat-timing-eco1 equivalence-spares-tile \
+                  equivalence-spares-top flat-timing-spares
 CI_STEPS = layout function structure proofs
 test ci:
 	@passed=0; \
@@ -111,14 +115,17 @@ handoff: layout
 	$(MAKE) handoff-modes handoff-read
 	ls -l $(HANDOFF)/*
 	$(MAKE) handoff-eco1
+	$(MAKE) handoff-spares
 
-# every level from the committed files, the sign-off command on the tile, the top and the ECO 1 top, and
-# the project's own checks; a level that does not pass does not stop the others, and the target
+# every level from the committed files, the sign-off command on the five configurations of
+# releases 1.0, 1.1 and 1.2, and the project's own checks; a level that does not pass does not stop the others, and the target
 # fails at the end if any did. The command exits 0 on SIGNOFF OPEN, so each level's verdict is
 # read from its log.
 SIGNOFF_ARGS ?=
 OWN_CHECKS = sram-checks layout-checks scan-sim-routed scan-sim-top flat-timing xcheck equivalence \
-             scan-sim-top-eco1 flat-timing-eco1 xcheck-eco1 equivalence-eco1 floorplan-check-eco1
+             scan-sim-top-eco1 flat-timing-eco1 xcheck-eco1 equivalence-eco1 floorplan-check-eco1 \
+             spares-list-check scan-sim-top-spares flat-timing-spares xcheck-spares equivalence-spares-tile \
+             equivalence-spares-top floorplan-check-spares
 signoff_level = $(SIGNOFF) run signoff/$(1).toml -j $(JOBS) --out $(BUILD)/signoff/$(1) $(SIGNOFF_ARGS) \
 	  >$(BUILD)/signoff/$(1).log 2>&1; tail -n 3 $(BUILD)/signoff/$(1).log
 signoff: handoff
@@ -126,16 +133,18 @@ signoff: handoff
 	$(call signoff_level,vsc_tile); \
 	$(call signoff_level,vsc_top); \
 	$(call signoff_level,vsc_top_eco1); \
+	$(call signoff_level,vsc_tile_spares); \
+	$(call signoff_level,vsc_top_spares); \
 	failed=""; \
 	$(MAKE) --no-print-directory signoff-verdicts || failed="$$failed levels"; \
 	for check in $(OWN_CHECKS); do $(MAKE) $$check || failed="$$failed $$check"; done; \
 	if [ -n "$$failed" ]; then echo "signoff: not passed:$$failed"; exit 1; fi; \
-	echo "signoff: the tile, the top and the ECO 1 top SIGNOFF PASS and every own check passed"
+	echo "signoff: the five configurations of releases 1.0, 1.1 and 1.2 SIGNOFF PASS and every own check passed"
 
 # the verdict of each level's last whole run, from its log; a missing log or verdict fails
 signoff-verdicts:
 	@failed=""; \
-	for level in vsc_tile vsc_top vsc_top_eco1; do \
+	for level in vsc_tile vsc_top vsc_top_eco1 vsc_tile_spares vsc_top_spares; do \
 	  verdict=$$(grep -s '^SIGNOFF [A-Z]* ' $(BUILD)/signoff/$$level.log | tail -n 1); \
 	  echo "$$level: $${verdict:-no verdict in $(BUILD)/signoff/$$level.log}"; \
 	  case "$$verdict" in "SIGNOFF PASS "*) ;; *) failed="$$failed $$level";; esac; \
