@@ -696,3 +696,38 @@ they may be unknown while their valid is low. An unknown condition of an ``if`` 
 netlist can resolve an unknown that the RTL keeps, so the two runs can disagree. The
 netlist with the ``beam_ready`` flop's reset removed passes, because the synthesized logic
 loads a known value into that flop while the core is still in reset.
+
+Release 1.2
+-----------
+
+Release 1.2 changes no function, so its testbench, coverage and mutants are those of
+release 1.1, and the sign-off command runs them again in both spares configurations. The
+checks below run on the routed netlists of release 1.2 (``tests/spares.mk``,
+``tools/spares_checks.mk``):
+
+====================================  ====================================================  ============================
+check                                 what it shows                                         bad input that fails it
+====================================  ====================================================  ============================
+``scan-sim-top-spares``               every chain of the tile and of the top shifts and     a spare flop spliced into a
+                                      captures, and comes back flop for flop and in order   chain (tile and top)
+                                      as released; a spare flop stays off the chains only
+                                      with clock, data, scan and reset tied low
+``flat-timing-spares``                all 33 rows of flat timing with the top and the       a spare flop renamed in the
+                                      tile of release 1.2; spare flops with their clock     tile (4 registers reached by
+                                      tied low are counted apart                            no clock)
+``xcheck-spares``                     the four-state reset check on both routed netlists    a spare flop driving
+                                      with the kit's cell models                            ``beam_ready`` with its
+                                                                                            reset cut from its tie
+``equivalence-spares-tile``,          each level equals its released routed netlist         a spare inverter on a
+``equivalence-spares-top``            register by register; every added cell is a spare     register's data pin
+``floorplan-check-spares``            tile utilization in its band (0.625); the top         the top's pending row
+                                      region's 0.743 within its pending row                 bounded at 0.730
+``spares-list-check``                 the committed spare and clock lists equal the         one place changed in a copy
+                                      stage's
+====================================  ====================================================  ============================
+
+All passed on the final databases of run ``spares``. The four-state check covers reset and
+idle only and does not observe the spares' open outputs. The equivalence proofs compare
+routed netlists, and the link to the RTL rests on the proofs of releases 1.0 and 1.1. The
+chain comparison goes by flop name and order and does not compare each chain's clock with
+the released one.
