@@ -147,3 +147,18 @@ hold                               +0.123 ns                       +0.123 ns
 The goals set before the first sign-off were no cell moved, at most 2,200 cells added,
 900 removed and 3,600 nets rerouted. Run 2 would have missed the rerouted nets (4,709);
 run 11 meets all four.
+
+Sign-off with the threshold's edges
+-----------------------------------
+
+Review finding RV-5 asked for the threshold's reset edge in the ECO 1 case. The model's
+``blend_threshold`` case now adds four sweeps over a 16-word volume whose bytes are 0 or
+255 (255 over 0 at threshold 255, which must blend; 255 over 0 and 0 over 255 at threshold
+254, which must take the new sample; 0 over the initial store at threshold 0) and blends
+sweeps 3 to 8 with a second weight, 178 (``doc/verification.rst``, section ECO 1). A compare
+that is ``>=`` at threshold 255 alone passed the released case and fails the new one in all
+16 writes of the threshold-255 sweep; the plain ``>=`` fails as before. The layout is
+unchanged (ECO top GDS ``811e015a1a0bdc62d087815a4107a6e7``). The ECO top's sign-off ran
+again with ``--record`` (run ``eco1_signoff_second``) and gave SIGNOFF PASS with 31 checks:
+bench 16 of 16 runs, setup +0.348 ns, hold +0.132 ns, 219.03 mW, the same figures as the
+first sign-off, so ``runs/signoff.csv`` did not change.
