@@ -509,9 +509,9 @@ pin, no violation) and the sign-off checks of the tile's first spares run held.
    * - SR-5
      - medium
      - The top region's utilization goes from 0.723 to 0.742, with no pending row.
-     - Fixed: the pending row gives the new figure, and the floorplan check now excuses a
-       listed miss only up to the figure that its row gives (seen to fail with the row at
-       0.730).
+     - Fixed: the pending row gives the new figure (0.743, with the delay cells of SR-7),
+       and the floorplan check now excuses a listed miss only up to the figure that its row
+       gives (seen to fail with the row at 0.730).
      - ``make floorplan-check-spares`` and ``floorplan-check-spares-bad``.
    * - SR-6
      - low to medium

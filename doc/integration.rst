@@ -321,20 +321,64 @@ place are those of release 1.0. At the registers, ECO 1 adds ``BLEND_T`` at offs
 (:doc:`interface`, section Register map), which release 1.0 answers with an ERROR. No
 other register, port, timing budget or the round trip changed.
 
-=====================  ===========================  ===================================
-view                   ``build/handoff``            ``build/handoff_eco1``
-=====================  ===========================  ===================================
-``vsc_tile/*``         release 1.0                  release 1.0 (the same files)
-``vsc_top/*``          release 1.0                  release 1.1
-=====================  ===========================  ===================================
+Release 1.2 is release 1.1 with spare cells in the base layers of both levels (:doc:`floorplan`,
+section Spare cells). The function, ports, pins, outline, power grid, clock tree and every
+released cell's place and master are those of release 1.1; only fill gave way, and the
+router moved some released wires aside. The tile of release 1.2 has the same pins and
+outline, and the top of release 1.2 holds four copies of it.
 
-``make handoff`` writes both folders and reads every view of both back. Read back in a
+=====================  ===========================  ===========================  ===========================
+view                   ``build/handoff``            ``build/handoff_eco1``       ``build/handoff_spares``
+=====================  ===========================  ===========================  ===========================
+``vsc_tile/*``         release 1.0                  release 1.0 (the same files) release 1.2
+``vsc_top/*``          release 1.0                  release 1.1                  release 1.2
+spare lists            --                           --                           ``*_spares.csv`` in both
+=====================  ===========================  ===========================  ===========================
+
+``make handoff`` writes the three folders and reads every view back. Read back in a
 plain session, release 1.1's top gives setup +0.115 ns and hold +0.290 ns at the slow
 corner and hold +0.057 ns at the fast one in ``func`` (release 1.0: +0.110, +0.312 and
 +0.054 ns the same way), with all 389 pins in every corner's view. The figures in
 the sections above are those of release 1.0. For release 1.1 the sign-off of the ECO top
 (``signoff/vsc_top_eco1.toml``) gives its own figures, recorded in ``runs/signoff.csv``
 and summarized in ``runs/eco1.rst``.
+
+Read back the same way, release 1.2's top gives setup +0.094 ns and hold +0.288 ns at the
+slow corner and hold +0.041 ns at the fast one in ``func``, with all 389 pins. Its sign-off
+figures are in ``runs/spares.rst``.
+
+Spare cells
+~~~~~~~~~~~
+
+The tile holds 20 clusters of spare cells and the top region 56, each of 16 cells with seven
+``sg13g2_tielo`` cells of its own: two each of ``sg13g2_nand2_2``, ``sg13g2_nor2_2`` and
+``sg13g2_inv_4``, one each of ``sg13g2_and2_2``, ``sg13g2_or2_2``, ``sg13g2_mux2_2``,
+``sg13g2_xor2_1``, ``sg13g2_a21oi_2``, ``sg13g2_o21ai_1``, ``sg13g2_buf_4`` and
+``sg13g2_dlygate4sd3_1``, and two ``sg13g2_sdfrbp_1``. ``vsc_tile_spares.csv`` and
+``vsc_top_spares.csv`` give each spare's level, name, cell and place (lower left corner, um),
+and ``*_spare_clocks.csv`` the nearest clock leaf with room for each spare flop. The tile's
+clusters stand in its three channels, seven, seven and six, in the rows at the edges of the
+pin strips. Its southern part had no room, so a fix there runs its wires through a corridor.
+The top's clusters stand on a 7 by 8 grid over the top region.
+
+Every spare input is tied low through a tie net ``spare_cNN_tie_K`` that serves up to six
+pins, each by one Via1 of its own, and every output is open. A metal-only change takes a
+spare as follows:
+
+* Remove the pin's Via1 on its tie net (and the tie net's stub to it), then wire the pin to
+  its new net. The other pins on that tie stay tied.
+* A spare flop's clock pin joins the leaf net that ``*_spare_clocks.csv`` names, as it
+  stands: a leaf net with fewer than eight flops and nothing else, which carries the true
+  clock. Do not add a buffer in front of it, because a buffer beside a leaf driver of the top
+  (an inverter) clocks on the wrong edge, and one behind the leaf adds about 0.155 ns.
+* A spare flop's reset pin joins the reset net of its neighbours. Its scan pins may stay
+  tied, which keeps it off the chains.
+* Time the change flat (both levels) and run its equivalence against the RTL of the fix.
+
+No spare input toggles, so the spares add leakage alone: sign-off's power of the
+``workload`` at the typical corner is 41.51 mW for the tile of release 1.2 (41.50 mW in
+release 1.0) and 219.11 mW for the top (219.03 mW in release 1.1), run
+``signoff_clean_1_2``.
 
 Views and corners
 -----------------

@@ -35,6 +35,18 @@ tile_density         DRC            --        --        --         --        11 
 power_corners        power          --        --        --         --        --     --
 eco1                 GDS (ECO)      +0.39     0.0       +0.12      --        0      --
 eco1_signoff         sign-off       +0.348    0.0       +0.132     --        0      760,067 um2
+signoff_clean_1_1    sign-off       +0.088    0.0       +0.078     --        0      tile 315,250 um2
+                                    +0.314    0.0       +0.123                          top 746,976 um2
+                                    +0.348    0.0       +0.132                          ECO 760,067 um2
+eco1_signoff_second  sign-off       +0.348    0.0       +0.132     --        0      760,067 um2
+spares               GDS (spares)   +0.316    0.0       +0.079     --        0      --
+spares_signoff       sign-off       +0.088    0.0       +0.080     --        0      tile 322,546 um2
+signoff_clean_1_2    sign-off       +0.088    0.0       +0.078     --        0      tile 315,250 um2
+                                    +0.314    0.0       +0.123                          top 746,976 um2
+                                    +0.348    0.0       +0.132                          ECO 760,067 um2
+                                    +0.088    0.0       +0.080                          tile 322,546 um2
+                                    +0.347    0.0       +0.132                          top 780,490 um2
+antenna_strict       antenna        --        --        --         --        0      --
 ===================  =============  ========  ========  =========  ========  =====  ===========
 
 Slacks are those of the repair after the clock tree, on placement parasitics, at both
@@ -49,4 +61,12 @@ slacks at the GDS are those of the repair on the routed database, which extracts
 sign-off does; rc_correlation fitted the flow's wire parasitics to sign-off's extraction,
 and gds_rebuild shows that a rebuilt GDS is byte for byte the same. The slacks of
 top_floorplan, top_power_grid, top_gate_trim and top_outline_aspect are those of flat timing across both levels. ``runs/signoff.csv`` is written
-by the sign-off command (``signoff run ... --record``) after a whole run that is SIGNOFF PASS.
+by the sign-off command (``signoff run ... --record``) after a whole run that is SIGNOFF PASS. The slacks of
+spares are those of flat timing of the top and tile of release 1.2 (``runs/spares.rst``);
+signoff_clean_1_1 is ``make signoff`` from a fresh clone of release 1.1
+(``runs/signoff_clean_1_1.rst``), signoff_clean_1_2 the same from a fresh clone of release
+1.2 with all five configurations (``runs/signoff_clean_1_2.rst``), spares_signoff the tile's
+sign-off of 1.2 in the development build (the top's log of that run was lost, see
+``runs/spares.rst``), antenna_strict the antenna probe of release 1.2's GDS
+(``runs/antenna_strict.rst``), and eco1_signoff_second the ECO top's sign-off with the
+threshold's edge cases (``runs/eco1.rst``).

@@ -15,6 +15,22 @@ vsc_tile,setup_slack_ns,0.088039
 vsc_tile,synth_cells,12058
 vsc_tile,timed_endpoints,14360
 vsc_tile,wire_length_um,1.34752e+06
+vsc_tile_spares,bench_lanes,2
+vsc_tile_spares,bench_round_trip_max_cycles,31
+vsc_tile_spares,bench_round_trip_min_cycles,31
+vsc_tile_spares,bench_voxels_per_kcycle,5465
+vsc_tile_spares,cell_area_um2,322546
+vsc_tile_spares,core_area_um2,965533
+vsc_tile_spares,die_area_um2,1.09386e+06
+vsc_tile_spares,excepted_endpoints,0
+vsc_tile_spares,exceptions,3
+vsc_tile_spares,hold_slack_ns,0.080341
+vsc_tile_spares,period_ns,6.666
+vsc_tile_spares,power_mw,41.5081
+vsc_tile_spares,setup_slack_ns,0.087839
+vsc_tile_spares,synth_cells,12058
+vsc_tile_spares,timed_endpoints,14360
+vsc_tile_spares,wire_length_um,1.35625e+06
 vsc_top,bench_lanes,2
 vsc_top,bench_round_trip_max_cycles,31
 vsc_top,bench_round_trip_min_cycles,31
@@ -55,3 +71,23 @@ vsc_top_eco1,synth_cells,33501
 vsc_top_eco1,timed_endpoints,35835
 vsc_top_eco1,voxel_rate_margin,1465
 vsc_top_eco1,wire_length_um,2.42563e+06
+vsc_top_spares,bench_lanes,2
+vsc_top_spares,bench_round_trip_max_cycles,31
+vsc_top_spares,bench_round_trip_min_cycles,31
+vsc_top_spares,bench_voxels_per_kcycle,5465
+vsc_top_spares,cell_area_um2,780490
+vsc_top_spares,core_area_um2,5.83587e+06
+vsc_top_spares,die_area_um2,6.25304e+06
+vsc_top_spares,die_aspect,3.47257
+vsc_top_spares,excepted_endpoints,4523
+vsc_top_spares,exceptions,12
+vsc_top_spares,hold_slack_ns,0.131613
+vsc_top_spares,max_delays_ns,63.332
+vsc_top_spares,period_ns,6.666
+vsc_top_spares,power_mw,219.114
+vsc_top_spares,round_trip_spread,0
+vsc_top_spares,setup_slack_ns,0.347492
+vsc_top_spares,synth_cells,33501
+vsc_top_spares,timed_endpoints,35835
+vsc_top_spares,voxel_rate_margin,1465
+vsc_top_spares,wire_length_um,2.45421e+06
