@@ -116,7 +116,9 @@ event                         effect
                               held data has no reset and changes only while no transfer
                               can be in progress. ``COMMIT_BUSY`` reads 0 after the
                               reset. The slave takes a transfer in the first ``hclk``
-                              cycle after release.
+                              cycle after release. From ECO 2 (release 1.3) the
+                              ``COMMIT_DONE`` bit and its enable read 0 after the reset,
+                              and such a late commit sets nothing.
 both                          Each side as above.
 ============================  =================================================================
 
@@ -135,8 +137,10 @@ offset   name             kind  fields                                          
 0x000    CTRL             RW    0 ENABLE (S), 2 FRESH (S); write 1 to bit 1 COMMIT    0
 0x004    STATUS           RO    0 COMMIT_BUSY, 1 TILT_BUSY, 2 CORE_RESET,            --
                                 3 FAN_ERR (bad fans counted), 15:8 FAN_ERRORS
-0x008    IRQ_STATUS       W1C   0 SWEEP_DONE, 1 FAN_ERR                               0
-0x00C    IRQ_ENABLE       RW    0 SWEEP_DONE, 1 FAN_ERR                               0
+0x008    IRQ_STATUS       W1C   0 SWEEP_DONE, 1 FAN_ERR; 2 COMMIT_DONE (ECO 2,        0
+                                release 1.3)
+0x00C    IRQ_ENABLE       RW    0 SWEEP_DONE, 1 FAN_ERR; 2 COMMIT_DONE (ECO 2,        0
+                                release 1.3)
 0x010    VOL_NX           RW S  8:0, 1 to 504                                         368
 0x014    VOL_NY           RW S  8:0, 1 to 511                                         368
 0x018    VOL_NZ           RW S  8:0, 1 to 511                                         368
@@ -208,6 +212,50 @@ the previous snapshot's, and IRQ_STATUS.FAN_ERR when its FAN_ERRORS does. The fi
 snapshot after either reset is only recorded, so a reset raises no interrupt. A W1C
 write and a set of the same bit in one cycle leave the bit set. ``ahb_irq`` is the OR of
 the bits set in both IRQ_STATUS and IRQ_ENABLE.
+
+Commit-done interrupt (ECO 2, release 1.3)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Up to release 1.2 the host polls ``STATUS.COMMIT_BUSY`` after each commit to learn when
+the ``clk`` domain has taken the set, and bit 2 of IRQ_STATUS and IRQ_ENABLE reads 0 and
+ignores writes. ECO 2 (release 1.3) adds ``IRQ_STATUS.COMMIT_DONE`` (bit 2, W1C, reset 0)
+and ``IRQ_ENABLE.COMMIT_DONE`` (bit 2, RW, reset 0), and ``ahb_irq`` becomes the OR of
+bits 0 to 2 of IRQ_STATUS and IRQ_ENABLE taken bit by bit. Both bits are ``hclk``
+registers reset by ``ahb_hresetn`` alone; ``rst_n`` does not change them.
+
+``COMMIT_DONE`` is set at the rising ``hclk`` edge at which ``COMMIT_BUSY`` falls, so a
+read in any later cycle that returns ``COMMIT_BUSY`` = 0 for a commit also returns
+``COMMIT_DONE`` = 1 for it, unless the host has cleared it since. ``ahb_irq`` rises in the
+same cycle where the enable is set. Each commit that the ``clk`` domain takes and whose
+acknowledge the ``hclk`` side sees sets the bit once; nothing else sets it. A W1C write
+clears only the bits written 1, and a write of 1 to bit 2 in the cycle in which the bit is
+set leaves it set, as for bits 0 and 1. The snapshot rule (the first snapshot after either
+reset is only recorded) concerns bits 0 and 1 alone.
+
+==========================================  ================================================================
+case                                        outcome (ECO 2, release 1.3)
+==========================================  ================================================================
+Commit taken by the ``clk`` domain          ``COMMIT_DONE`` is set at the ``hclk`` edge at which
+                                            ``COMMIT_BUSY`` falls; ``ahb_irq`` rises with it if
+                                            ``IRQ_ENABLE.COMMIT_DONE`` is 1.
+Commit written while one is busy            Ignored as before (the hold register keeps the first set), and
+                                            sets nothing more: one ``COMMIT_DONE`` for the first commit.
+W1C write of bit 2 in the cycle of a set    The bit stays set, as for bits 0 and 1. A W1C write of bit 2 in
+                                            any other cycle clears it; a write of 0 to bit 2 leaves it.
+``rst_n`` low with a commit busy            ``COMMIT_BUSY`` stays 1 and the commit waits; it completes after
+                                            the core reset is released, and ``COMMIT_DONE`` is then set as
+                                            above. While ``rst_n`` is low the bit and its enable keep their
+                                            values.
+``ahb_hresetn`` low with a commit busy      After the reset ``COMMIT_DONE`` and ``IRQ_ENABLE.COMMIT_DONE``
+                                            read 0 and ``ahb_irq`` is low. The commit may still complete in
+                                            the ``clk`` domain (see Resets), but its late acknowledge sets
+                                            nothing: the bit stays 0 until a commit written after the reset
+                                            completes.
+Access in the first ``hclk`` cycle after    After ``ahb_hresetn``: IRQ_STATUS and IRQ_ENABLE read 0 in all
+either reset                                three bits, and a write there takes effect as in any other
+                                            cycle. After ``rst_n``: both read what they held before the
+                                            reset, with ``COMMIT_DONE`` still 0 for a commit that waits.
+==========================================  ================================================================
 
 Requests that meet
 ------------------

@@ -286,6 +286,14 @@ and moved to the ``clk`` domain as one set by a commit; tilt-table accesses go t
 way. Status and counters come back as periodic snapshots. :doc:`interface` gives the map
 and the crossing rules.
 
+ECO 2 (release 1.3, applied to the top of release 1.2 in metal alone) adds the
+commit-done interrupt: ``IRQ_STATUS.COMMIT_DONE`` and ``IRQ_ENABLE.COMMIT_DONE`` in bit 2,
+set at the ``hclk`` edge at which ``COMMIT_BUSY`` falls and reset by ``ahb_hresetn``
+alone, with ``ahb_irq`` the OR over bits 0 to 2 (:doc:`interface`, section Commit-done
+interrupt). In the ``hclk`` domain of ``u_regfile`` this is two registers, the next
+states of both, the interrupt's OR and bit 2 of the read data; it is mapped onto spare
+cells of release 1.2 (:doc:`eco2`).
+
 Units in the tile
 -----------------
 
