@@ -14,7 +14,9 @@ Utilization is the placed standard-cell area over the core area less the SRAMs. 
 counted at the size of the scan flop (``sg13g2_sdfrbp_1``, 68.95 um2) that replaces them
 after the floorplan, and a further 10% is allowed for the port and repair buffers and tie
 cells that placement adds. The target is 62% at both levels, and the tile must land
-between 60% and 64%.
+between 60% and 64%. Utilization counts the corridors, the gaps between SRAM pairs and the
+halos as room, although they hold no rows, so the room that is left in each part of a level
+is given by its placement density (section Placement density).
 
 Tile
 ----
@@ -333,10 +335,74 @@ each flop. Where the dense logic east of ``u_park_data`` keeps such a window mor
 further away, the cluster takes a 5 by 5 window and its flops the nearest gaps that hold
 them. Every gate of a cluster lies within 55 um of its centre, but the flops of those clusters
 stand up to 396 um from it, and parts of that strip lie up to 291 um from a spare flop. The
-spares raise the top region's utilization from 0.723 to 0.741, further over its band of
+spares raise the top region's utilization from 0.723 to 0.743, further over its band of
 0.72 (``signoff/pending``).
 
 A metal-only change takes a spare by removing the Via1 of the pin on its tie net and wiring
 the pin to the new net. The spare list of each level (``doc/spares``, written by the stage and
 handed off with the views) gives every spare's level, name, cell and place, and the clock
 list gives each spare flop's nearest leaf net with room.
+
+Placement density
+-----------------
+
+The placement density of a part is the area of its placed standard cells over its open row
+area, which is its row sites less those under a placement blockage or in a macro's halo.
+Logic, buffers, clock cells, tie cells and spares count as used. Fill counts as free, and
+antenna diodes are neither used nor free (decap would be counted with them, but neither
+level holds any). A free site is an open row site that nothing but fill covers, and a free
+run is an unbroken stretch of free sites in one row. A site is 0.48 x 3.78 um.
+
+The tile's utilization of 61.1% (62.5% with spares) divides its cell area by the core less
+the SRAMs, a quarter of which holds no rows. Placement density divides by the open rows of one
+part alone, so it shows where a fix, a hold buffer or a spare can still be placed: the
+tile's rows as a whole are 82.2% used (84.1% with spares), and its southern part 99.5%.
+
+The parts are found from the macros of the routed DEF. In the tile, the southern part is
+every row below the lowest SRAM, and a channel is the rows between the two SRAMs of a slot.
+The corridors and the gaps between pairs hold no rows. In the top, the top region is every
+row west of ``u_tile_0``'s west edge, the clock strip under it included. The clock strip
+is the rows under the tiles east of that edge, and the end channel the rows east of
+``u_tile_3``. The channels between tiles hold no rows. Free sites in rows that a region (a
+pin strip or a select band) covers in full can take only that region's cells, and they are
+given apart.
+
+===============  ==========  ==========  =======  ==========  ==========  ===========
+part             release     open sites  density  free sites  in regions  largest run
+===============  ==========  ==========  =======  ==========  ==========  ===========
+southern part    1.0         135,950     99.5%    330         0           15
+                 1.2         135,950     99.5%    330         0           15
+channel 0        1.0         22,890      45.3%    12,532      7,801       1,635
+                 1.2         22,890      50.5%    11,326      7,801       302
+channel 1        1.0         22,890      52.3%    10,917      7,575       1,635
+                 1.2         22,890      58.5%    9,510       7,575       248
+channel 2        1.0         29,430      53.7%    13,631      9,937       1,635
+                 1.2         29,430      58.5%    12,224      9,937       253
+tile rows        1.0         211,160     82.2%    37,410      25,313      1,635
+                 1.2         211,160     84.1%    33,390      25,313      302
+top region       1.0         558,345     73.4%    147,555     7,752       879
+                 1.1         558,345     74.7%    140,340     7,736       879
+                 1.2         558,345     76.7%    129,084     7,736       868
+clock strip      1.0 to 1.2  45,171      0.8%     44,779      0           7,525
+end channel      1.0 to 1.2  6,825       4.3%     6,314       0           21
+top rows         1.0         610,341     67.3%    198,648     7,752       7,525
+                 1.1         610,341     68.4%    191,433     7,736       7,525
+                 1.2         610,341     70.3%    180,177     7,736       7,525
+===============  ==========  ==========  =======  ==========  ==========  ===========
+
+The figures are those of run ``density_rv8`` on the routed layouts of releases 1.0 (commit
+5286a69), 1.1 (077b0af) and 1.2 (f1b2c2e). ``make density`` measures them with
+``flow/scripts/density.py`` and writes one report per level and release, with every row's
+free sites and largest free run, to ``build/density``. Release 1.3 leaves the base layers
+as they are, so these figures are the starting point of the next change to them.
+
+The southern part's 330 free sites lie in gaps of one to fifteen sites, and the 282 sites of
+its antenna diodes make up the rest of its rows. Only three gaps take the widest hold delay
+cell (``sg13g2_dlygate4sd3_1``, 9 sites) and none takes a scan flop (38 sites), so a fix in
+the southern part that adds more than a few small cells needs room made for it first. In
+release 1.0 each channel had two empty rows, those at the edges of its pin strips, which the
+strip regions cover in part, and the spares of release 1.2 stand in them. Outside the
+regions, the largest run in release 1.2 is 265 sites in channel 0, and in the other channels
+it is the one in the table. The clock strip takes only clock buffers and inverters besides
+antenna diodes, and the end channel holds the tie cells of ``u_tile_3``'s open inputs and
+their antenna diodes, so the top's room for logic is the top region's.
