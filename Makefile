@@ -12,6 +12,9 @@ include tools/eco1_checks.mk
 include tests/eco1.mk
 include tests/spares.mk
 include tools/spares_checks.mk
+include eco/eco2.mk
+include tools/eco2_synth.mk
+include flow/density.mk
 
 SIGNOFF ?= signoff
 JOBS ?= 4

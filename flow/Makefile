@@ -32,7 +32,8 @@ STAMPS = $(FLOW_BUILD)/stamps
 OTHER_LEVEL = $(if $(filter vsc_tile,$(1)),top,tile)
 LEVEL_INPUTS = $(PROJECT_DIR)/flow/$(1)/config.mk $(PROJECT_DIR)/flow/constraints/$(1).sdc \
                $(filter-out $(PROJECT_DIR)/flow/scripts/$(OTHER_LEVEL)_% $(PROJECT_DIR)/flow/scripts/flat_timing% \
-                   $(PROJECT_DIR)/flow/scripts/spares%, \
+                   $(PROJECT_DIR)/flow/scripts/spares% $(PROJECT_DIR)/flow/scripts/eco2% \
+                   $(PROJECT_DIR)/flow/scripts/read_% $(PROJECT_DIR)/flow/scripts/write_mode_sdc.tcl, \
                  $(wildcard $(PROJECT_DIR)/flow/scripts/*.tcl)) \
                $(wildcard $(PROJECT_DIR)/tools/*.tcl) $(PROJECT_DIR)/tools/pnr.mk
 TILE_RESULTS = $(call RESULTS,vsc_tile)
@@ -368,3 +369,43 @@ spares-image:
 	  IMAGE=$(call SPARES_WORK,vsc_top)/vsc_top_spares.full.png IMAGE_WIDTH=1000 IMAGE_AREA="0 0 1035 1342" \
 	  BLOCK_LEFS="$(SPARES_TILE).lef" openroad -no_init -exit $(PROJECT_DIR)/flow/scripts/spares_image.tcl
 	convert $(call SPARES_WORK,vsc_top)/vsc_top_spares.full.png -colors 32 PNG8:$(call SPARES_WORK,vsc_top)/vsc_top_spares.png
+
+# Release 1.3: ECO 2 in metal alone on the spare cells of the top of release 1.2, with the
+# tile of release 1.2. The connection list names every pin that the change joins
+ECO2_WORK = $(PROJECT_DIR)/build/eco2/flow
+ECO2_RESULTS = $(ECO2_WORK)/results/ihp-sg13g2/vsc_top/base
+ECO2_CONNECTIONS = $(PROJECT_DIR)/flow/vsc_top/eco2_connections.csv
+ECO2_ORFS = $(MAKE) -j1 -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(PROJECT_DIR)/flow/vsc_top/config.mk \
+            WORK_HOME=$(ECO2_WORK) NUM_CORES=$(NUM_CORES) $(SPARES_TOP_ARGS)
+
+.PHONY: eco2 eco2-routed eco2-abstract eco2-image
+eco2-routed: $(ECO2_RESULTS)/6_final.gds
+
+$(STAMPS)/eco2.route: $(call SPARES_RESULTS,vsc_top)/6_final.gds FORCE
+	@$(STAMP) $@ $(call SPARES_RESULTS,vsc_top)/6_final.odb $(call SPARES_RESULTS,vsc_top)/6_final.sdc \
+	  $(PROJECT_DIR)/flow/scripts/eco2.tcl $(ECO2_CONNECTIONS) $(call SPARES_RESULTS,vsc_tile)/6_final.gds \
+	  $(SPARES_TILE).lef $(foreach corner,slow typ fast,$(SPARES_TILE)_$(corner).lib) $(call LEVEL_INPUTS,vsc_top)
+$(ECO2_RESULTS)/6_final.gds: $(STAMPS)/eco2.route
+	$(MAKE) -f $(FLOW_MAKEFILE) eco2
+
+# a leaf has room while it drives fewer sinks than the limits' fanout of 8
+eco2:
+	rm -rf $(ECO2_WORK)
+	mkdir -p $(ECO2_RESULTS)
+	cp $(call SPARES_RESULTS,vsc_top)/6_final.odb $(ECO2_RESULTS)/eco2_start.odb
+	cp $(call SPARES_RESULTS,vsc_top)/6_final.sdc $(ECO2_RESULTS)/eco2_start.sdc
+	cp $(call SPARES_RESULTS,vsc_top)/6_final.sdc $(ECO2_RESULTS)/5_route.sdc
+	$(ECO2_ORFS) ECO2_CONNECTIONS=$(ECO2_CONNECTIONS) ECO_LEAF_FANOUT=8 ECO2_RECORD=$(ECO2_WORK)/eco2_record.txt \
+	  RUN_SCRIPT=$(PROJECT_DIR)/flow/scripts/eco2.tcl RUN_LOG_NAME_STEM=5_eco2 run
+	$(ECO2_ORFS) do-finish
+	$(ECO2_ORFS) do-gds
+	$(GDS_PYTHON) $(PROJECT_DIR)/flow/scripts/gds_stable.py $(ECO2_RESULTS)/6_final.gds
+
+# the top of release 1.3's own views, one corner a session as for the released top
+eco2-abstract: $(ECO2_RESULTS)/6_final.gds
+	cp $(ECO2_RESULTS)/6_final.odb $(ECO2_RESULTS)/6_9_abstract.odb
+	grep -v -e '^set_driving_cell' -e '^set_case_analysis' $(ECO2_RESULTS)/6_final.sdc > $(ECO2_RESULTS)/6_9_abstract.sdc
+	cp $(ECO2_RESULTS)/6_final.spef $(ECO2_RESULTS)/6_9_abstract.spef
+	$(foreach corner,slow typ fast,$(ECO2_ORFS) ABSTRACT_SOURCE=6_9_abstract CORNERS=$(corner) do-generate_abstract \
+	  && cp $(ECO2_RESULTS)/vsc_top_$(corner).lib $(ECO2_WORK)/vsc_top_$(corner).lib &&) true
+	cp $(ECO2_RESULTS)/vsc_top.lef $(ECO2_WORK)/vsc_top.lef
