@@ -1,0 +1,208 @@
+Releases
+========
+
+``vsc_top`` is released as the routed layouts of its two levels, the tile ``vsc_tile`` and
+the top with four copies of it, and each release is named by the commit that holds its
+files. Release 1.0 is the block as first signed off. Each later release changes the routed
+layout of the one before it in place, and no released cell is moved.
+
+A level counts as signed off only where the sign-off command gave SIGNOFF PASS on its
+configuration, and a run with ``--record`` writes its figures to ``runs/signoff.csv``. The
+project's own checks (floorplan, scan shift, flat timing, four-state reset, equivalence) run
+beside it in ``make signoff`` and replace none of its checks. The checksums are the md5 sums of each
+level's final GDS, which the flow writes without time stamps, so a rebuild of the same commit
+gives the same file (`Rebuilt GDS <../runs/gds_rebuild.rst>`__).
+
+Release 1.0
+-----------
+
+Commit ``5286a69``. Both levels are **signed off**: the tile (``tile_signoff_third``) and the
+top (``top_signoff_sixth``) each give SIGNOFF PASS from the sign-off command, and the
+project's own checks pass. The RTL is frozen at commit ``39c1eed``, with one attribute added
+since for the tile's floorplan (:doc:`specification`, section RTL freeze).
+
+=============================  ==============================  ======================================
+figure                         tile                            top
+=============================  ==============================  ======================================
+layout run                     ``tile_floorplan``              ``top_outline_aspect``, tiles by their
+                                                               views
+sign-off run                   ``tile_signoff_third``          ``top_signoff_sixth``
+verdict                        SIGNOFF PASS, 29 checks         SIGNOFF PASS, 30 checks
+setup, hold                    +0.088 ns, +0.078 ns            +0.314 ns, +0.123 ns
+clock-pin slew                 68 ps                           49 ps
+IR drop                        0.16%                           0.90%, with the supply fed at the
+                                                               strap ends only
+utilization                    61.1%                           --
+die                            890.40 x 1,228.50 um            4,659.84 x 1,341.90 um (6.25 mm2),
+                                                               aspect 3.47
+DRC, LVS                       clean, DRC with 862 rules       clean, DRC with the main rules
+ports                          every port buffered             --
+=============================  ==============================  ======================================
+
+Both verdicts are recorded in ``runs/signoff.csv``. The top's extra DRC rules pass in a run
+of their own (`Top DRC with the kit's extra rules <../runs/top_drc_extra.rst>`__).
+
+The tile's SRAM stack stands between two routing corridors with all logic but the channels'
+in a southern part (`Tile floorplan without the logic column
+<../runs/tile_floorplan.rst>`__). The core of the top alone is 3.69 times as long as tall,
+since the SRAM stack's width and the corridors that its channels' wires need set the tile's
+width. An empty band of 79.38 um along the north edge gives the outline its aspect
+(:doc:`floorplan`, section Top, and `Top outline within the aspect goal
+<../runs/top_outline_aspect.rst>`__).
+
+Flat timing across both levels (``make flat-timing``, run ``top_outline_aspect``) passes all
+33 rows. Every path between two sites meets setup and hold at both corners with the station
+hold allowance shared between sender and receiver. The five site means lie within 0.038 ns
+(slow) and 0.016 ns (fast), every site's registers within 0.103 ns of their mean, and every
+SRAM leads its read registers by 0.065 to 0.198 ns. After the tree the top region's mean is
+brought to the tiles', the delay chains behind its clock gates are trimmed and SRAMs short of
+their lead are hung on tree nets of the right polarity (`Top gated trees trimmed to the
+region's mean <../runs/top_gate_trim.rst>`__, `Top outline within the aspect goal
+<../runs/top_outline_aspect.rst>`__).
+
+The tile's synthesized and routed netlists and the top's synthesized and routed netlists are
+proved equal to the RTL (`Tools <../tools/README.rst>`__, section Equivalence). All eight
+chains of the routed top and the four of the routed tile shift and capture in simulation, and
+the four-state reset check passes.
+
+The routed tile (run ``tile_floorplan``) stacks its six SRAMs in three facing pairs between
+two routing corridors. Each slot's pin registers and neighbor select lie in the channel
+between its pair, and all other logic and the bus pins in the southern part. :doc:`floorplan`
+derives the outlines of both levels.
+
+.. image:: images/vsc_tile_routed.png
+   :width: 320
+
+Release 1.0 was rebuilt from a fresh clone of its commit (run ``release_1_0``), with GDS files
+byte for byte those of the development build:
+
+=========  ======================================
+GDS        md5
+=========  ======================================
+tile       ``bb5966fae9176eb2710a7a29f523e690``
+top        ``7649fae214a235b34cb756679f63a24d``
+=========  ======================================
+
+`Release 1.0 <../runs/release_1_0.rst>`__ holds that run, the release bars of both levels and
+the same run repeated on the replaced machine.
+
+Release 1.1
+-----------
+
+Commit ``077b0af``. ECO 1 on the routed top of release 1.0 adds the motion threshold
+``BLEND_T`` at 0x03C (:doc:`eco1`, and `ECO 1 on the released top <../runs/eco1.rst>`__). The
+tiles and every released cell's place are unchanged. The patch stands in ``eco/eco1/`` and
+applies to a copy under the build folder, so ``rtl/`` holds the released RTL. The top of
+release 1.1 is built in ``build/eco1/``.
+
+The ECO top is **signed off**: ``signoff/vsc_top_eco1.toml`` gives SIGNOFF PASS (31 checks,
+run ``eco1_signoff``) with its ``[frozen]`` table and goals met.
+
+=============================  ==============================  ==============================
+figure                         top of release 1.0              ECO 1 top
+=============================  ==============================  ==============================
+cells added, removed           --                              1,291, 98
+cells moved or resized         --                              none
+nets rerouted                  --                              2,586
+setup, hold                    +0.314 ns, +0.123 ns            +0.348 ns, +0.132 ns
+clock-pin slew                 49 ps                           66 ps
+IR drop                        0.90%                           0.90%
+power, typical                 218.29 mW                       219.03 mW
+DRC, LVS                       clean                           clean
+flat timing, setup, hold       +0.272 ns, +0.077 ns            +0.315 ns, +0.077 ns
+=============================  ==============================  ==============================
+
+The tiles, outline, pins and clock tree are unchanged but for the 40 new sinks. Flat timing
+passes all 33 rows (run ``eco1``), every chain shifts with the new bits in one group per
+register, and the four-state check passes. Equivalence proves the patched RTL equal to the
+routed ECO top through its synthesized netlist. The ECO's top region holds 0.723 of its
+area in cells, over its planned band of 0.72, which stands in ``signoff/pending``.
+
+The tile was signed off again with the SRAM access checks as an extra testbench (SIGNOFF
+PASS, 30 checks). The ECO top was signed off again with the threshold's edges added to
+the ECO 1 case (run ``eco1_signoff_second``, SIGNOFF PASS, 31 checks), with the same figures.
+
+=============  ======================================
+GDS            md5
+=============  ======================================
+ECO 1 top      ``811e015a1a0bdc62d087815a4107a6e7``
+tile           that of release 1.0
+=============  ======================================
+
+After ECO 1 landed in ``make``, a fresh clone of commit ``2b123bb`` (CI's layout step, with a
+cleared environment) rebuilt release 1.0 with the same checksums and the ECO top byte for
+byte as signed off. CI took 20 minutes 44 seconds from that commit, on the machine that was
+later replaced.
+
+``make signoff`` from a fresh clone of release 1.1 passed before release 1.2 began (run
+``signoff_clean_1_1``). The clone was of commit ``ee16f5d``, release 1.1 with the locked
+limits of release 1.2, and the run gave SIGNOFF PASS on the tile, the top and the ECO top in
+1 h 29 min, with the three GDS files above (`Clean sign-off of release 1.1
+<../runs/signoff_clean_1_1.rst>`__).
+
+Release 1.2
+-----------
+
+Commit ``f1b2c2e``, with its records from commit ``89ec490``. Spare cells are added in the
+base layers of the tile of release 1.0 and the ECO 1 top of release 1.1 (:doc:`floorplan`,
+section Spare cells, and `Spare cells of release 1.2 <../runs/spares.rst>`__). The function,
+pins, outline, clock tree and every released cell's place are unchanged. The tile takes 20
+clusters of 16 spare cells and the top region 56, listed in ``doc/spares/``.
+
+Both levels are **signed off**: ``signoff/vsc_tile_spares.toml`` and
+``signoff/vsc_top_spares.toml`` give SIGNOFF PASS (30 and 31 checks, run
+``signoff_clean_1_2``, recorded in ``runs/signoff.csv``) with their ``[frozen]`` tables and
+goals met.
+
+=============================  ==============================  ==============================
+figure                         tile                            top
+=============================  ==============================  ==============================
+cells added                    460                             1,288
+cells removed, moved, resized  none                            none
+nets rerouted                  247                             786
+setup, hold                    +0.088 ns, +0.080 ns            +0.347 ns, +0.132 ns
+IR drop                        0.16%                           0.90%
+power, typical                 41.51 mW (41.50 in 1.0)         219.11 mW (219.03 in 1.1)
+utilization                    62.5%                           top region 0.743
+=============================  ==============================  ==============================
+
+Flat timing of the top and tile of release 1.2 passes all 33 rows (setup +0.316 ns, hold
++0.079 ns, run ``spares``), every chain shifts and comes back as released, and the
+four-state check passes. Each level is proved equal to its released netlist register by
+register. The top region's utilization of 0.743 is over its band of 0.72 and stands in
+``signoff/pending``. The tile's southern part had no room for spares, so its clusters stand
+in the channels and the southern logic lies up to 471 um from one. Both stay open.
+
+``make signoff`` from a fresh clone of commit ``f1b2c2e`` rebuilt releases 1.0, 1.1 and 1.2
+with their checksums and gave SIGNOFF PASS on all five configurations with every own check
+passed, in 59 minutes (58 min 32 s of wall time). That commit holds release 1.2's files, and
+the commits after it change only records and documents (`Clean sign-off of release 1.2
+<../runs/signoff_clean_1_2.rst>`__). The sign-off of both levels in the development build
+(run ``spares_signoff``) gave the same figures, row for row in ``runs/signoff.csv``. Run
+``antenna_strict`` found no antenna miss in either GDS of release 1.2 with a stricter copy
+of the kit's antenna deck (`Antenna check without diode credit <../runs/antenna_strict.rst>`__).
+
+=========  ======================================
+GDS        md5
+=========  ======================================
+tile       ``658867d6672991fa013dbc3faff8b016``
+top        ``73e862fbc9a12962179fa3fa0f504a44``
+=========  ======================================
+
+CI (``.ci/run``, which calls ``make test JOBS=8``) passed from a fresh clone of commit
+``d791c73`` (release 1.2 with its records), with the spares stages and the checks of release
+1.2, with a cleared environment and an empty ``HOME``, in 18 minutes 12 seconds on this
+machine's 15 cores with nothing else running (``test: 4 passed, 0 failed``). That clone
+rebuilt releases 1.0 and 1.1 with their checksums and release 1.2 byte for byte as signed
+off. On the machine before it, CI took 33 minutes 10 seconds from commit ``cb27e6d``, with
+three sign-off runs beside it.
+
+The spare cells (run ``spares``) are drawn below alone with the macros: the tile's 20
+clusters in its three channels, and the top region's 56 (:doc:`floorplan`, section Spare
+cells).
+
+.. image:: images/vsc_tile_spares.png
+   :width: 320
+
+.. image:: images/vsc_top_spares.png
+   :width: 400
