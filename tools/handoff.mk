@@ -38,12 +38,28 @@ VIEW_RC_fast = fast
 handoff-read:
 	rm -f $(HANDOFF)/read_back.txt
 	$(foreach mode,func shift,$(foreach corner,slow typ fast,\
-	  MODE=$(mode) VIEW_CORNER=$(corner) VIEW_RC=$(VIEW_RC_$(corner)) VIEW_DIR=$(HANDOFF) VIEW_TECH_LEF=$(TECH_LEF) \
+	  (MODE=$(mode) VIEW_CORNER=$(corner) VIEW_RC=$(VIEW_RC_$(corner)) VIEW_DIR=$(HANDOFF) VIEW_TECH_LEF=$(TECH_LEF) \
 	  VIEW_LEFS="$(VIEW_LEFS)" VIEW_LIBS="$(VIEW_KIT_LIBS_$(corner))" \
 	  $(LAYPNR) -threads $(THREADS) -exit flow/scripts/read_views.tcl >$(HANDOFF)/read_$(mode)_$(corner).log 2>&1 \
-	  || (tail -n 20 $(HANDOFF)/read_$(mode)_$(corner).log; exit 1) && \
+	  || (tail -n 20 $(HANDOFF)/read_$(mode)_$(corner).log; exit 1)) && \
 	  grep "^views:" $(HANDOFF)/read_$(mode)_$(corner).log >>$(HANDOFF)/read_back.txt &&) true &&) true
 	cat $(HANDOFF)/read_back.txt
+	$(MAKE) handoff-read-tile HANDOFF=$(HANDOFF)
+
+# the tile timed alone from its own netlist, SPEF and SDC in the same sessions, with the worst
+# slack per clock in read_back_tile.txt. A session fails when a view can't be read, when a
+# driven net has no parasitics or when a clock below has no setup or hold figure
+VIEW_CLOCKS_vsc_tile = clk
+.PHONY: handoff-read-tile
+handoff-read-tile:
+	rm -f $(HANDOFF)/read_back_tile.txt
+	$(foreach mode,func shift,$(foreach corner,slow typ fast,\
+	  (MODE=$(mode) VIEW_CORNER=$(corner) VIEW_RC=$(VIEW_RC_$(corner)) VIEW_DIR=$(HANDOFF) VIEW_TECH_LEF=$(TECH_LEF) \
+	  VIEW_LEFS="$(VIEW_LEFS)" VIEW_LIBS="$(VIEW_KIT_LIBS_$(corner))" VIEW_CLOCKS="$(VIEW_CLOCKS_vsc_tile)" \
+	  $(LAYPNR) -threads $(THREADS) -exit flow/scripts/read_tile_views.tcl >$(HANDOFF)/read_tile_$(mode)_$(corner).log 2>&1 \
+	  || (tail -n 20 $(HANDOFF)/read_tile_$(mode)_$(corner).log; exit 1)) && \
+	  grep "^views: vsc_tile" $(HANDOFF)/read_tile_$(mode)_$(corner).log >>$(HANDOFF)/read_back_tile.txt &&) true &&) true
+	cat $(HANDOFF)/read_back_tile.txt
 
 # ECO 1's hand-off in a folder of its own: the top of release 1.1 beside the tile of release 1.0
 HANDOFF_ECO1 = $(BUILD)/handoff_eco1
