@@ -166,6 +166,7 @@ layout: $(TILE_NETLIST) $(TOP_NETLIST)
 	$(MAKE) -f flow/Makefile OPENROAD_EXE=$(shell command -v $(LAYPNR)) NUM_CORES=$(THREADS)
 	$(MAKE) layout-eco1
 	$(MAKE) layout-spares
+	$(MAKE) layout-eco2
 
 # release 1.2: the spares stages on the released tile and the ECO 1 top, the tile's views
 # between them
