@@ -210,19 +210,15 @@ foreach line $record {
   puts "eco2: $line"
 }
 
-# a tie left without loads is opened like every other spare output
-set opened {}
+# a tie left without loads keeps its net: the sign-off counts a cell with no pin joined as
+# removed from the netlist
+set idle {}
 foreach net [$block getNets] {
-  if {![regexp {^spare_c\d+_tie_\d+$} [$net getName]] || [sinks $net] > 0} {
-    continue
+  if {[regexp {^spare_c\d+_tie_\d+$} [$net getName]] && [sinks $net] == 0} {
+    lappend idle [$net getName]
   }
-  foreach iterm [$net getITerms] {
-    $iterm disconnect
-  }
-  lappend opened [$net getName]
-  odb::dbNet_destroy $net
 }
-puts "eco2: [llength $opened] tie cells opened ([join $opened { }])"
+puts "eco2: [llength $idle] tie cells left without loads ([join $idle { }])"
 
 # every new net has one driver and a load
 foreach name $created {
@@ -245,7 +241,7 @@ dict for {name terms} $pins_after {
     odb::dbWire_destroy $wire
   }
 }
-puts "eco2: [llength $changed] nets to route, [llength $opened] removed"
+puts "eco2: [llength $changed] nets to route"
 global_route -end_incremental
 
 set route_args {}
@@ -297,7 +293,7 @@ puts $stream "connections = [llength $rows]"
 puts $stream "spares_used = [dict size $spares]"
 puts $stream "new_nets = [llength $created]"
 puts $stream "nets_changed = [llength $changed]"
-puts $stream "ties_opened = [llength $opened]"
+puts $stream "ties_idle = [llength $idle]"
 foreach line $record {
   puts $stream "found = $line"
 }

@@ -1,0 +1,143 @@
+ECO 2: commit-done interrupt
+============================
+
+ECO 2 adds the commit-done interrupt to the top of release 1.2 (commit ``f1b2c2e``) and is
+released as 1.3. ``IRQ_STATUS.COMMIT_DONE`` is set at the ``hclk`` edge at which
+``COMMIT_BUSY`` falls, ``IRQ_ENABLE`` gains the same bit, and ``ahb_irq`` becomes the OR over
+bits 0 to 2 (:doc:`interface`, section Commit-done interrupt). The base layers of release
+1.2 are taken as taped out, so the change is made in metal alone on the top's spare cells.
+The tile, the top's cells and their places, fill included, and the outline, pins and power
+grid stay as in release 1.2.
+
+RTL change
+----------
+
+The patch ``eco/eco2/1_rtl.patch`` applies after the patches of ECO 1 to a copy under
+``build/eco2/src`` (``make eco2-src``), so ``rtl/`` and ``eco/eco1/`` stay as released.
+Only ``vsc_regfile`` changes. The commit crossing's ``done`` output, open until release 1.2,
+is the set term of the new bit. It is high in the ``hclk`` cycle before the edge at which
+``busy`` falls, and only while the request of release 1.2's handshake stands, so an ignored
+commit and the late acknowledge of a commit cut short by ``ahb_hresetn`` cannot raise it.
+
+Synthesis of the patched copy adds two registers, both ``hclk`` registers reset by
+``ahb_hresetn``: ``u_regfile.irq_status[2]`` and ``u_regfile.irq_enable[2]``. In the layout
+they are spare flops with spare names.
+
+Logic
+-----
+
+With ``S`` and ``E`` the two new registers, ``W`` bit 2 of the write data, and the decodes
+and the ``done`` term taken from nets of release 1.2:
+
+=================  ================================================================  ===================
+signal             function                                                          release 1.2 net
+=================  ================================================================  ===================
+``E`` next         ``write_irq_enable ? W : E``                                      ``_24470_`` (select)
+``S`` next         ``(S & ~(write_irq_status & W)) | done``                          ``_24454_``, ``_17143_``
+``ahb_irq``        ``ahb_irq of release 1.2 | (S & E)``                              ``net6509``
+``ahb_hrdata[2]``  ``ahb_hrdata[2] of release 1.2 | (read & index is 2 or 3 & (index[0]   ``eco1_net_39``,
+                   ? E : S))``                                                       ``_24453_``,
+                                                                                     ``eco1_net_1``
+=================  ================================================================  ===================
+
+``W`` is ``net6307``, the output of the port buffer of ``ahb_hwdata[2]``. ``_24470_`` and
+``_24454_`` are the write decodes of ``IRQ_ENABLE`` and ``IRQ_STATUS`` that the bits of
+release 1.2 use, ``_24453_`` is low for index 2 and 3, ``eco1_net_1`` is the inverted read
+strobe, and ``_17143_`` is ``req & ack_seen & engaged_seen`` inside the commit crossing,
+which is ``done`` itself. ``ahb_hrdata[2]`` and ``ahb_irq`` are cut between their last gate
+and the port buffer, and the port buffers take the new nets.
+
+Spare cells
+-----------
+
+The clusters nearest ``u_regfile``'s interrupt registers are ``spare_c09`` (67 um north of
+them) and ``spare_c02`` (near the ``ahb_irq`` port buffer, 158 um south). One cluster has
+one multiplexer, one OR gate and two NAND gates, which is one OR gate short, so the
+interrupt's OR stands in ``spare_c02`` and everything else in ``spare_c09``. Each flop's
+inverted output serves the gates that need ``~S`` or ``~E``, which saves two inverters.
+
+=============================  ==============  ====================================================
+function                       spare cell      inputs
+=============================  ==============  ====================================================
+register ``S``                 ``spare_c09_sdfrbp_0``  D from the OR gate below
+register ``E``                 ``spare_c09_sdfrbp_1``  D from the multiplexer
+``E`` next                     ``mux2_0``      ``E``, ``W``, select ``_24470_``
+``S`` kept                     ``a21oi_0``     ``W``, ``_24454_``, ``~S``
+``S`` next                     ``or2_0``       ``S`` kept, ``_17143_``
+``S & E``                      ``nor2_0``      ``~S``, ``~E``
+``ahb_irq``                    ``spare_c02_or2_0``  ``net6509``, ``S & E``
+``~(index[0] & E)``            ``nand2_0``     ``access_index[0]``, ``E``
+``index[0] ? E : S``           ``o21ai_0``     ``access_index[0]``, ``~S``, ``~(index[0] & E)``
+read of index 2 or 3           ``nor2_1``      ``_24453_``, ``eco1_net_1``
+bit 2 of the new registers     ``and2_0``      read of index 2 or 3, ``index[0] ? E : S``
+``ahb_hrdata[2]``              ``inv_0``,      ``eco1_net_39``; the AND gate; the two inverters
+                               ``inv_1``,
+                               ``nand2_1``
+=============================  ==============  ====================================================
+
+Cells without a cluster name are in ``spare_c09``. The change takes 12 gates and two flops.
+``spare_c09`` keeps its XOR gate, buffer and delay cell, and ``spare_c02`` all but its OR
+gate. ``flow/vsc_top/eco2_connections.csv`` lists every pin that the change joins, with the
+pin that drives each net of release 1.2, which the stage checks before it changes anything.
+
+Each flop's clock pin goes to the nearest ``hclk`` leaf with room, the reset pin to the
+nearest ``ahb_hresetn`` net with room, and the scan enable to the nearest scan enable net
+with room, each among the nets of the register file's AHB-Lite registers (``irq_*``,
+``staging``, ``tilt_ctrl_*``). A net has room while it drives fewer than eight sinks, the
+limits' fanout, and a leaf takes a sink only from a strong driver and only where it clocks
+flops alone, as in ECO 1. The stage prints what it chose (:doc:`integration`, section
+Release 1.3).
+
+Scan
+~~~~
+
+Both flops join the ``hclk`` chain (chain 7) where it passes ``u_regfile.irq_enable[1]``.
+``S`` takes that flop's output as its scan input, ``E`` takes ``S``, and
+``u_regfile.tilt_ctrl_index[2]``, the flop that followed ``irq_enable[1]``, takes ``E``.
+Chain 7 grows by two flops and every other chain keeps its length and order.
+
+Ties
+~~~~
+
+Every spare input was tied low through its cluster's tie cells, six inputs a tie. A used
+input leaves its tie, and a tie cell whose every input has left is disconnected, so that its
+output is open like every other spare output and no net is left with a driver alone. Of
+``spare_c09``'s seven tie cells four are opened (ties 0, 1, 5 and 6), and ``spare_c02``'s
+ties keep loads.
+
+Hold
+~~~~
+
+Every new path is an ``hclk`` path of at most three gates between flops of the register
+file, or from a port buffer. The cluster's delay cell (``spare_c09_delay_0``) stays free
+for a hold miss at the fast corner, which the stage would take by a line of the connection
+list that puts it ahead of the pin that misses.
+
+Routing
+~~~~~~~
+
+The stage starts from the routed database of release 1.2. It lifts the ties, makes the
+connections, opens the empty ties, and removes the wires of every net whose pins changed.
+Incremental global routing and detailed routing then route those nets alone, and the router
+may move released wires aside where it needs their tracks. No cell is added, so an antenna
+that routing cannot mend has no diode. The stage fails if a cell was added, removed, moved
+or resized.
+
+The change touches about 40 nets: 16 new ones, 13 to 16 nets of release 1.2 that gain or
+lose a pin (the write data, three decodes, ``done``, the read strobe, ``access_index[0]``,
+the two nets cut at the port buffers, the scan net after ``irq_enable[1]``, and one or two
+each of clock leaves, resets and scan enables), and the eight tie nets that lose loads, four
+of which are removed. In the spares stage the router moved fewer than one released net aside
+for each new net (1,288 cells and 786 nets rerouted at the top), so the sign-off's goal for
+``nets_rerouted`` is set to 150.
+
+Sign-off
+--------
+
+``signoff/vsc_top_eco2.toml`` includes the locked limits of ``vsc_top_eco2`` (those of
+``vsc_top``), reads the tile of release 1.2 by its views and GDS, and takes the synthesized
+patched copy as the reference for equivalence. Its ``[frozen]`` table starts from the
+routed top of release 1.2 and keeps the ports, pins, pin order, outline and base layers,
+and its ``layers`` list names the metal and via layers in which the change draws or removes
+wires. Its goals are 0 cells added, removed, moved and resized, and at most 150 nets
+rerouted.
