@@ -100,10 +100,10 @@ Ties
 ~~~~
 
 Every spare input was tied low through its cluster's tie cells, six inputs a tie. A used
-input leaves its tie, and a tie cell whose every input has left is disconnected, so that its
-output is open like every other spare output and no net is left with a driver alone. Of
-``spare_c09``'s seven tie cells four are opened (ties 0, 1, 5 and 6), and ``spare_c02``'s
-ties keep loads.
+input leaves its tie. Four of ``spare_c09``'s seven tie cells lose every load (ties 0, 1, 5
+and 6) and keep their nets with the driver alone, because sign-off counts a cell with no
+pin joined as removed from the netlist. A first layout that disconnected them gave
+``cells_removed`` 4. ``spare_c02``'s ties keep loads.
 
 Hold
 ~~~~
@@ -117,7 +117,7 @@ Routing
 ~~~~~~~
 
 The stage starts from the routed database of release 1.2. It lifts the ties, makes the
-connections, opens the empty ties, and removes the wires of every net whose pins changed.
+connections, and removes the wires of every net whose pins changed.
 Incremental global routing and detailed routing then route those nets alone, and the router
 may move released wires aside where it needs their tracks. No cell is added, so an antenna
 that routing cannot mend has no diode. The stage fails if a cell was added, removed, moved
@@ -126,9 +126,9 @@ or resized.
 The change touches about 40 nets: 16 new ones, 13 to 16 nets of release 1.2 that gain or
 lose a pin (the write data, three decodes, ``done``, the read strobe, ``access_index[0]``,
 the two nets cut at the port buffers, the scan net after ``irq_enable[1]``, and one or two
-each of clock leaves, resets and scan enables), and the eight tie nets that lose loads, four
-of which are removed. In the spares stage the router moved fewer than one released net aside
-for each new net (1,288 cells and 786 nets rerouted at the top), so the sign-off's goal for
+each of clock leaves, resets and scan enables), and the eight tie nets that lose loads.
+In the spares stage the router moved fewer than one released net aside for each new net
+(1,288 cells and 786 nets rerouted at the top), so the sign-off's goal for
 ``nets_rerouted`` is set to 150.
 
 Sign-off
