@@ -409,3 +409,12 @@ eco2-abstract: $(ECO2_RESULTS)/6_final.gds
 	$(foreach corner,slow typ fast,$(ECO2_ORFS) ABSTRACT_SOURCE=6_9_abstract CORNERS=$(corner) do-generate_abstract \
 	  && cp $(ECO2_RESULTS)/vsc_top_$(corner).lib $(ECO2_WORK)/vsc_top_$(corner).lib &&) true
 	cp $(ECO2_RESULTS)/vsc_top.lef $(ECO2_WORK)/vsc_top.lef
+
+# the part of the top region that the change takes, with the cells that it joins and their
+# nets' wires
+ECO2_IMAGE_AREA ?= 280 20 560 360
+eco2-image:
+	QT_QPA_PLATFORM=offscreen DEF=$(ECO2_RESULTS)/6_final.def IMAGE=$(ECO2_WORK)/vsc_top_eco2.full.png \
+	  IMAGE_WIDTH=900 IMAGE_AREA="$(ECO2_IMAGE_AREA)" BLOCK_LEFS="$(SPARES_TILE).lef" ECO2_CONNECTIONS=$(ECO2_CONNECTIONS) \
+	  openroad -no_init -exit $(PROJECT_DIR)/flow/scripts/eco2_image.tcl
+	convert $(ECO2_WORK)/vsc_top_eco2.full.png -colors 32 PNG8:$(ECO2_WORK)/vsc_top_eco2.png
