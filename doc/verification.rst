@@ -556,6 +556,214 @@ not in it, and no weight other than 77, 178 and the fresh sweep's 256. The edge 
 every byte of a sweep the same pair. It runs with one seed and one store stall profile, and
 the per-write check serves only cases without a core reset.
 
+ECO 2
+-----
+
+ECO 2 (release 1.3) adds ``IRQ_STATUS.COMMIT_DONE`` and ``IRQ_ENABLE.COMMIT_DONE`` in bit 2
+(:doc:`interface`, section Commit-done interrupt). Its reference model, testbench and cases
+are patches in ``eco/eco2/`` after the RTL change, written from the specification alone: the
+model and bench were finished and passing before the patched ``vsc_regfile.sv`` was read, and it
+was read then only to write the mutants' edits. As in ECO 1, the new run ``commit_done`` is an
+``[[extra_bench]]`` of ``signoff/vsc_top_eco2.toml``, with the same six bench files.
+
+* ``2_model.patch``: ``IRQ_ENABLE`` has three bits; the model keeps ``COMMIT_DONE``, set by
+  every commit that the bench waits for, cleared by a W1C write of bit 2 and by
+  ``ahb_hresetn`` (not by ``rst_n``). A commit written without waiting (``x``) is in flight
+  until a ``STATUS`` poll sees ``COMMIT_BUSY`` 0 or ``ahb_hresetn`` drops it, which sets
+  nothing; the model refuses a case that writes a commit while one is in flight, except in
+  the step made for it. Each read of IRQ_STATUS under a
+  mask with bit 2 must agree with the model, and an ``i`` step may expect ``ahb_irq`` low
+  only while the bit is clear or not enabled. Bits 0 and 1 come from snapshots, which the
+  model does not time, so the cases give them. ``regs`` now expects bit 2 after its commits
+  and ends with the bit enabled (``ahb_irq`` high) and cleared (low).
+* ``3_bench.patch``: the AHB-Lite master takes ``ahb_irq``, keeps IRQ_ENABLE as written
+  (cleared with ``ahb_hresetn``) and, in every run, compares ``ahb_irq`` in the data phase of
+  each IRQ_STATUS read with the OR of the bits read and enabled. It gains back-to-back
+  transfers, one address phase in every ``hclk`` cycle, each keeping its read data and the
+  ``ahb_irq`` of its data phase, both of which show the registers after the edge that starts
+  it. The new step kinds and reset.txt's fourth field are listed in
+  ``tests/cases/README.rst``.
+* ``4_cases.patch``: ``regs/steps.txt`` and the new ``commit_done`` case, made by
+  ``python3 -m model.gen_cases regs commit_done`` in the patched copy. Remaking every case
+  changes nothing else.
+
+The bench sees only the ports. ``COMMIT_BUSY`` comes from ``STATUS`` reads in every cycle after
+the commit's write, and ``COMMIT_DONE`` from ``ahb_irq`` in the same data phases with
+IRQ_ENABLE 4, so that bits 0 and 1, which snapshots set at any time, cannot show on it. The
+check is exact to the edge: ``COMMIT_BUSY`` reads 1 first and ``ahb_irq`` 0 up to the read in
+which ``COMMIT_BUSY`` first reads 0, ``ahb_irq`` is 1 from that read on, and ``COMMIT_BUSY``
+stays 0 over eight more reads.
+
+The case scans four sweeps of four fans (``NX = 240``, 9,300 store writes), and every check is
+a step alongside a fan, from its 200th word, so beams flow and gaps are scanned while it runs.
+``rst_n`` falls in the first sweep with 12 or more reads outstanding, and the replay carries
+the rest. Every commit commits the same set except the second of the busy case, whose
+``VOL_BASE`` differs and which is the last commit before the next sweep starts, so the store
+would show it taken.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 12 64
+
+   * - case of the specification
+     - step, where
+     - checks
+   * - commit taken by the ``clk`` domain
+     - ``k``, five times; ``j`` and the commit after ``rst_n`` alike
+     - Bit 2 cleared in the cycle before the commit's write, then ``STATUS`` in every cycle:
+       the set and ``ahb_irq`` at the edge at which ``COMMIT_BUSY`` falls, as above, then
+       IRQ_STATUS reads bit 2 set. Once with IRQ_ENABLE 0: ``ahb_irq`` stays low and the bit
+       reads 1.
+   * - commit written while one is busy
+     - ``j``, last fan of sweep 1
+     - Commit, ``VOL_BASE`` write, second commit, in consecutive cycles. The first ``STATUS``
+       read after the second commit's edge reads ``COMMIT_BUSY`` 1 and ``ahb_irq`` 0 (bit 2
+       is also 0 in the data phases of the three writes), so the second was written while
+       the first was busy and before it ended. One exact set follows, ``COMMIT_BUSY`` stays
+       0, and after a W1C ``ahb_irq`` stays low for 96 cycles. The store contents show the
+       first set applied to sweep 2.
+   * - W1C of bit 2 in the cycle of a set
+     - ``v``, sweep 1
+     - The commit, then a W1C write of bit 2 in each of the next 48 cycles: ``ahb_irq`` is
+       high in exactly one data phase (the set wins in its cycle, the next write clears it),
+       ``COMMIT_BUSY`` then reads 0 and bit 2 reads 0.
+   * - W1C at other times, a write of 0
+     - ``y``, four times
+     - Read, write, two reads of IRQ_STATUS in consecutive cycles: writes of 0 and of 3 leave
+       bit 2 set and ``ahb_irq`` high, a write of 4 clears both at the write's edge, bits 0 and
+       1 set before and written 0 stay set.
+   * - ``rst_n`` low with a commit busy
+     - reset.txt, sweep 0
+     - With bit 2 set and enabled, the commit is written and ``rst_n`` falls within about one
+       ``hclk`` cycle, before the ``clk`` domain can see the request. For the next 40 cycles
+       ``ahb_irq`` stays high; ``STATUS`` reads ``COMMIT_BUSY`` and ``CORE_RESET``,
+       IRQ_STATUS bit 2 and IRQ_ENABLE 4. A W1C with ``rst_n`` still low clears the bit and
+       ``COMMIT_BUSY`` still reads 1. After the release the commit completes with the exact
+       set above.
+   * - ``ahb_hresetn`` low with a commit busy
+     - ``h 1``, sweep 2
+     - Bit 2 set and enabled (``ahb_irq`` high), a commit written without waiting, a
+       ``STATUS`` read with ``COMMIT_BUSY`` 1, then ``ahb_hresetn`` low for one cycle.
+       ``ahb_irq`` is low at the first edge, IRQ_STATUS and IRQ_ENABLE read 0, and with bit 2
+       enabled again nothing sets it over 128 cycles and a tilt read (``o``). The next commit
+       sets it.
+   * - access in the first ``hclk`` cycle
+     - after each reset
+     - After ``ahb_hresetn`` (one cycle low): IRQ_STATUS read in the first cycle, 0 in all
+       three bits. After ``ahb_hresetn`` (four cycles): IRQ_ENABLE written ``fffffffc`` in the
+       first cycle, read back 4 in the next, and the next commit raises ``ahb_irq``. After
+       ``rst_n``, released 1 to 4 ns after a falling ``hclk`` edge away from any ``clk`` edge:
+       IRQ_STATUS read in the first cycle (bits 1:0 as held, bit 2 0 for the waiting commit),
+       IRQ_ENABLE 4 in the second.
+   * - ``ahb_irq`` against status and enable
+     - ``q``, six times; every IRQ_STATUS read
+     - Every IRQ_ENABLE value written (with bits 31:3 set) and read back, each followed by an
+       IRQ_STATUS read, with IRQ_STATUS 3, 2, 0, 4, 5 and 1 (polled after ``SWEEP_COUNT``,
+       ``FAN_ERRORS`` and the W1C writes make them). The run fails unless 1, 2 and 4 were read
+       with all eight enables.
+   * - nothing else sets the bit
+     - ``o``, three windows
+     - Bit 2 cleared and enabled, no commit in flight, a tilt read and 64 to 128 cycles with
+       snapshots arriving: ``ahb_irq`` stays low and the bit reads 0.
+
+Each check that fails calls the bench's ``fail`` (``commit_done:`` in the message), and the
+run ends ``BENCH FAIL`` with ``$error``. Its last lines before the verdict count the checks, for
+example ``commit_done: 295 checks and 84 IRQ_STATUS reads against ahb_irq, 0 failed in all;
+commits checked: 7 at COMMIT_BUSY's fall, 1 written while busy, 1 under W1C writes, 1 waiting
+through rst_n; 4 IRQ_STATUS writes, 324 quiet cycles; IRQ_STATUS values read with all 8
+enables: 0 1 2 3 4 5``. ``COMMIT_BUSY`` fell three to six reads after a commit's write.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - run
+     - result
+   * - ``signoff run signoff/vsc_top_eco2.toml --only lock,design,bench -j 4 --out
+       /var/cache/tb-eco2/bench_final``
+     - SIGNOFF PARTIAL with lock, design and bench passed: the twelve runs pass (bench 16 of 16
+       items)
+   * - the extra runs on the sign-off's Verilator build (``bench_final/bench/obj/bench
+       +verilator+seed+1 +test=NAME +period_ns=6.666``), since the bench check runs only
+       design.json's runs
+     - ``blend_threshold`` passes in 61,081 cycles, ``commit_done`` in 45,542 cycles (295
+       checks)
+   * - the fourteen runs in the four-state simulator on ``build/eco2/src``, built as ``make
+       sim`` builds them
+     - all pass; ``commit_done`` in 46,487 cycles (296 checks)
+   * - release 1.2's RTL (``build/eco1/src/rtl``) with the patched bench and cases, in both
+       simulators
+     - ``commit_done`` fails (106 checks, the first ``IRQ_STATUS reads 00000000 before the
+       core reset, where the case has bit 2 set``) and ``regs`` fails (``register 000c reads
+       00000003, expected 00000007``); the other twelve pass
+   * - ``make commit-done-mutants`` (``tests/eco2.mk``, work folders under
+       ``/var/cache/tb-eco2/commit_done_mutants``)
+     - the copy without an edit passes and all twelve mutants below fail, in 11 s
+
+``make commit-done-mutants`` copies ``build/eco2/src`` once for each mutant, edits
+``rtl/top/vsc_regfile.sv`` with one perl substitution, runs ``+test=commit_done`` in the
+four-state simulator and prints the first failing line. It fails if the copy without an edit
+fails, if an edit leaves the file as it was, or if a mutant passes; both were tried, with an
+edit that matches nothing and one that only adds a comment. The first failing line of each:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - fault
+     - first failing line
+   * - a W1C of bit 2 wins over a set in its cycle
+     - ``commit_done: ahb_irq high in 0 of the 49 cycles of W1C writes of bit 2 in which the
+       commit completed, expected exactly 1``
+   * - bit 2 left out of ``ahb_irq``
+     - ``ahb: ahb_irq is 0 in the data phase of an IRQ_STATUS read of 00000004 with
+       IRQ_ENABLE 4, expected 1``
+   * - a commit written while busy sets the bit
+     - ``commit_done: commit with a second written while busy: ahb_irq 1 with IRQ_ENABLE 4 2
+       cycles before COMMIT_BUSY fell``
+   * - the bit set one cycle after ``COMMIT_BUSY`` falls
+     - ``commit_done: commit that waited through rst_n: ahb_irq 0 with IRQ_ENABLE 4 0 cycles
+       after the edge at which COMMIT_BUSY fell, expected 1``
+   * - the bit set by the synchronized acknowledge without the request (as a late acknowledge
+       would set it)
+     - ``commit_done: ahb_irq high in 4 of the 49 cycles of W1C writes ...``
+   * - IRQ_ENABLE bit 2 not written
+     - ``ahb: ahb_irq is 0 in the data phase of an IRQ_STATUS read of 00000004 with
+       IRQ_ENABLE 4, expected 1``
+   * - ``ahb_hresetn`` keeps a set ``COMMIT_DONE``
+     - ``bench: register 0008 reads 00000004, expected 00000000`` (first cycle after the reset)
+   * - ``ahb_hresetn`` keeps a set enable
+     - ``bench: register 000c reads 00000004, expected 00000000``
+   * - ``rst_n`` clears ``COMMIT_DONE``
+     - ``commit_done: IRQ_STATUS reads 00000000 with rst_n low, expected bit 2 kept``
+   * - a tilt access's acknowledge sets the bit
+     - ``commit_done: COMMIT_DONE set with no commit (ahb_irq high 101 of 108 cycles,
+       IRQ_STATUS 00000005)``
+   * - the bit set at the commit's write
+     - ``commit_done: commit that waited through rst_n: ahb_irq 0 with IRQ_ENABLE 4 0 cycles
+       after the edge at which COMMIT_BUSY fell, expected 1``
+   * - IRQ_STATUS reads bit 2 as 0
+     - ``ahb: ahb_irq is 1 in the data phase of an IRQ_STATUS read of 00000000 with
+       IRQ_ENABLE 4, expected 0``
+
+Not covered by the run:
+
+* A late acknowledge after ``ahb_hresetn`` is checked only by its outcome. The ``clk`` side drops
+  its acknowledge three ``clk`` edges after the request falls, and the reset clears the
+  ``hclk`` synchronizers, so with a reset of one cycle or more the ``hclk`` side sees no old
+  acknowledge after the release. A fault that sets the bit from it therefore shows only where
+  it also sets the bit in normal running (the mutant above). Whether the ``clk`` domain took the
+  commit before that reset is not shown either, since that commit's set equals the active one.
+* ``rst_n`` falls only before the ``clk`` domain can see the commit's request. A commit taken
+  by the ``clk`` domain, with its acknowledge still crossing when ``rst_n`` falls, is not run.
+* A commit written in the cycle in which ``COMMIT_BUSY`` falls, ``ahb_hresetn`` and ``rst_n`` low
+  together, and IRQ_STATUS 6 and 7 with every enable are not run.
+* That a commit sets the bit only once shows only as no second set after a W1C.
+* With IRQ_ENABLE 0 the set's cycle is not seen, only that ``ahb_irq`` stays low and the bit
+  reads 1 afterwards.
+* One seed, one store profile and the fixed clock periods; the cycle of the set depends on the
+  clocks' phase, which the run does not vary.
+
 Equivalence
 -----------
 
