@@ -94,3 +94,24 @@ handoff-spares:
 	$(MAKE) handoff-modes handoff-read HANDOFF=$(HANDOFF_SPARES) \
 	  VIEW_FINAL_vsc_tile=$(call SPARES_FINAL,vsc_tile) VIEW_FINAL_vsc_top=$(call SPARES_FINAL,vsc_top)
 	ls -l $(HANDOFF_SPARES)/*
+
+# release 1.3's hand-off in a folder of its own: the top of release 1.3 beside the tile of
+# release 1.2, and the spare list of the top with the spares that ECO 2 uses marked
+HANDOFF_ECO2 = $(BUILD)/handoff_eco2
+ECO2_FINAL = $(BUILD)/eco2/flow/results/ihp-sg13g2/vsc_top/base/6_final
+.PHONY: handoff-eco2
+handoff-eco2:
+	$(MAKE) -f flow/Makefile OPENROAD_EXE=$(shell command -v $(LAYPNR)) NUM_CORES=$(THREADS) eco2-abstract
+	rm -rf $(HANDOFF_ECO2)
+	mkdir -p $(HANDOFF_ECO2)/vsc_tile $(HANDOFF_ECO2)/vsc_top
+	cp $(HANDOFF_SPARES)/vsc_tile/vsc_tile.gds $(HANDOFF_SPARES)/vsc_tile/vsc_tile.v $(HANDOFF_SPARES)/vsc_tile/vsc_tile.lef \
+	  $(HANDOFF_SPARES)/vsc_tile/vsc_tile_*.lib $(HANDOFF_SPARES)/vsc_tile/vsc_tile_spares.csv $(HANDOFF_ECO2)/vsc_tile/
+	cp $(ECO2_FINAL).gds $(HANDOFF_ECO2)/vsc_top/vsc_top.gds
+	cp $(ECO2_FINAL).v $(HANDOFF_ECO2)/vsc_top/vsc_top.v
+	cp $(BUILD)/eco2/flow/vsc_top.lef $(foreach corner,slow typ fast,$(BUILD)/eco2/flow/vsc_top_$(corner).lib) \
+	  $(HANDOFF_ECO2)/vsc_top/
+	$(PYTHON) flow/scripts/eco2_spares.py doc/spares/vsc_top_spares.csv flow/vsc_top/eco2_connections.csv \
+	  >$(HANDOFF_ECO2)/vsc_top/vsc_top_spares.csv
+	$(MAKE) handoff-modes handoff-read HANDOFF=$(HANDOFF_ECO2) \
+	  VIEW_FINAL_vsc_tile=$(call SPARES_FINAL,vsc_tile) VIEW_FINAL_vsc_top=$(ECO2_FINAL)
+	ls -l $(HANDOFF_ECO2)/*
