@@ -9,7 +9,7 @@ DR rows come from the review of the architecture plan, IR rows from a second rea
 that plan, SR rows from the review of this specification, and FR rows from the reviews of
 the tile's second floorplan, which dropped the logic column, and of the top's taller die.
 ER rows come from the review of ECO 1 (:doc:`eco1`), given the requirements, the
-specification change and the ECO plan.
+specification change and the ECO plan, and E2 rows from the review of ECO 2 (:doc:`eco2`).
 
 Review of the plan
 ------------------
@@ -549,3 +549,86 @@ pin, no violation) and the sign-off checks of the tile's first spares run held.
        stamps hash both; ``make signoff`` runs all five configurations and the checks of
        release 1.2.
      - ``make signoff`` from a clean checkout.
+
+Review of ECO 2
+---------------
+
+The plan of ECO 2 (:doc:`eco2`), the stage's script with its connection list and make rules,
+and the sign-off configuration of release 1.3 were given to a reviewer who had no part in
+them, with the requirements and the specification. The reviewer traced the released nets in
+the netlist of release 1.2, checked every new net's function against the RTL of release 1.3
+over all 4,096 combinations of its inputs, and read the stage's first layout and the report
+of its first sign-off run (``eco2_first``), but ran no layout, proof or sign-off. The
+released decodes, the read data with no transfer, the ties, the fanout of every net that
+gains a load, the output budgets of ``ahb_hrdata[2]`` and ``ahb_irq``, the chain order and
+the new flops' resets and scan enables held.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 32 30 24
+
+   * - case
+     - severity
+     - failing case
+     - answer
+     - covered by
+   * - E2-1
+     - high
+     - ``_17141_`` is ``req & ~(ack_seen & engaged_seen)``, not the crossing's ``done``, so
+       ``COMMIT_DONE`` would rise while ``COMMIT_BUSY`` is still 1, and while ``rst_n`` is
+       low with a commit busy (1,028 of 4,096 input combinations wrong).
+     - Fixed: the OR gate takes ``_17143_`` (``_43581_``, ``req & ack_seen &
+       engaged_seen``). The first sign-off run had already failed on it.
+     - Sign-off's ``equiv`` and ``rtl`` (``ahb_irq`` and ``ahb_hrdata[2]`` differed in
+       ``eco2_first``, pass in ``eco2_layout``); the ``commit_done`` run; the reviewer's
+       exhaustive check, which finds no mismatch with ``_17143_``.
+   * - E2-2
+     - high
+     - The ``[frozen]`` table's ``layers`` list is read by the sign-off as layers that must
+       not change, so a list of the changed layers fails every metal-only change (Metal1:
+       30 changes in ``eco2_first``).
+     - Fixed: the list names the layers that the change leaves alone (Cont and the layers
+       above Metal5), and the plan gives the changed masks.
+     - Sign-off's ``frozen``.
+   * - E2-3
+     - high
+     - Tie cells whose every load was taken were disconnected, and sign-off counted them as
+       removed (``cells_removed`` 4 against a goal of 0).
+     - Fixed: such a tie keeps its net with the driver alone; the structure check passes.
+     - Sign-off's ``frozen``, ``goals`` and ``structure``.
+   * - E2-4
+     - medium
+     - The new flops keep spare names, and the register item of the equivalence check passed
+       while ``irq_status[2]`` had no partner; only the outputs caught it.
+     - Fixed: the new registers' output nets take the names of the synthesized registers'
+       outputs, so that a proof can pair them by net.
+     - Sign-off's ``equiv``; the project's own proof of release 1.3.
+   * - E2-5
+     - low
+     - The goal of 150 rerouted nets rested on "fewer than one net moved aside for each new
+       net", but the spares stage moved about one aside for each (392 new, 786 rerouted).
+     - Fixed in the plan: about 80 nets are expected. The goal, set before the first run,
+       stays at 150; the stage reroutes 41.
+     - ``nets_rerouted`` of the frozen check.
+   * - E2-6
+     - low
+     - A hold repair with the delay cell takes three lines of the connection list, not one,
+       and a cluster has one delay cell. The stage printed hold slack without parasitics.
+     - Fixed in the plan; no repair is needed (+0.146 ns at the fast corner on the worst new
+       path). The stage prints no slack.
+     - Sign-off's ``slack``; flat timing of release 1.3.
+   * - E2-7
+     - low
+     - The plan had no answer for an antenna that only a diode would mend.
+     - Fixed in the plan: the router's jumper first, then a split with the cluster's free
+       buffer. The router needed one jumper and the check finds no violation.
+     - Sign-off's ``antenna``.
+   * - E2-8
+     - low
+     - The four-state check releases both resets together. After ``ahb_hresetn`` alone
+       ``ahb_irq`` is 0 in the netlist of release 1.3, and after ``rst_n`` alone from power-up
+       it is unknown, as the specification allows and as in release 1.2, but neither is
+       stated or tested.
+     - Open: stated here, and the reviewer's netlist trace shows both. The four-state check
+       was not extended with a single-reset run.
+     - The four-state check of release 1.3 (both resets).

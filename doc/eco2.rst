@@ -21,7 +21,9 @@ commit and the late acknowledge of a commit cut short by ``ahb_hresetn`` cannot 
 
 Synthesis of the patched copy adds two registers, both ``hclk`` registers reset by
 ``ahb_hresetn``: ``u_regfile.irq_status[2]`` and ``u_regfile.irq_enable[2]``. In the layout
-they are spare flops with spare names.
+they are spare flops that keep their spare names, since a renamed cell counts as removed and
+added, and their output nets take the names of the synthesized registers' outputs so that a
+proof can pair them by net.
 
 Logic
 -----
@@ -109,9 +111,12 @@ Hold
 ~~~~
 
 Every new path is an ``hclk`` path of at most three gates between flops of the register
-file, or from a port buffer. The cluster's delay cell (``spare_c09_delay_0``) stays free
-for a hold miss at the fast corner, which the stage would take by a line of the connection
-list that puts it ahead of the pin that misses.
+file, or from a port buffer. At the fast corner the least hold slack of a new path is
++0.146 ns, on the scan path from ``S`` to ``E`` across two leaves, so no delay is needed. A
+miss would be mended with the cluster's one delay cell (``spare_c09_delay_0``) by three
+lines of the connection list: the delay cell's input on the net that misses, its output on a
+new net, and the missing pin moved to that net. Each cluster has one delay cell, so a second
+miss takes a cell of another cluster.
 
 Routing
 ~~~~~~~
@@ -120,16 +125,18 @@ The stage starts from the routed database of release 1.2. It lifts the ties, mak
 connections, and removes the wires of every net whose pins changed.
 Incremental global routing and detailed routing then route those nets alone, and the router
 may move released wires aside where it needs their tracks. No cell is added, so an antenna
-that routing cannot mend has no diode. The stage fails if a cell was added, removed, moved
-or resized.
+that routing cannot mend has no diode: the global router first changes layer on the long
+wire (a jumper), and a net that still breaks the rule would be split with the cluster's free
+buffer (``spare_c09_buf_0``) by lines of the connection list. The stage fails if a cell was
+added, removed, moved or resized.
 
 The change touches about 40 nets: 16 new ones, 13 to 16 nets of release 1.2 that gain or
 lose a pin (the write data, three decodes, ``done``, the read strobe, ``access_index[0]``,
 the two nets cut at the port buffers, the scan net after ``irq_enable[1]``, and one or two
 each of clock leaves, resets and scan enables), and the eight tie nets that lose loads.
-In the spares stage the router moved fewer than one released net aside for each new net
-(1,288 cells and 786 nets rerouted at the top), so the sign-off's goal for
-``nets_rerouted`` is set to 150.
+In the spares stage of the top the router moved about one released net aside for each new
+net (392 new nets, 786 rerouted), so about 80 nets are expected, and the sign-off's goal for
+``nets_rerouted``, set before the first run, is 150.
 
 Sign-off
 --------
@@ -137,7 +144,23 @@ Sign-off
 ``signoff/vsc_top_eco2.toml`` includes the locked limits of ``vsc_top_eco2`` (those of
 ``vsc_top``), reads the tile of release 1.2 by its views and GDS, and takes the synthesized
 patched copy as the reference for equivalence. Its ``[frozen]`` table starts from the
-routed top of release 1.2 and keeps the ports, pins, pin order, outline and base layers,
-and its ``layers`` list names the metal and via layers in which the change draws or removes
-wires. Its goals are 0 cells added, removed, moved and resized, and at most 150 nets
-rerouted.
+routed top of release 1.2 and keeps the ports, pins, pin order, outline and base layers.
+The sign-off holds the layers that the table's ``layers`` list names unchanged, so the list
+names those that the change leaves alone (``Cont``, ``TopVia1``, ``TopMetal1``, ``TopVia2``,
+``TopMetal2``), not those that it changes. Its goals are 0 cells added, removed, moved and
+resized, and at most 150 nets rerouted.
+
+Masks
+~~~~~
+
+The change draws and removes wires on Metal1 to Metal5 and their vias Via1 to Via4, nine
+masks. The wires that it removes reach Metal4 (``eco1_net_1``, ``net6509`` and the reset and
+scan enable nets among them), so Metal1 to Metal4 and Via1 to Via3 change whatever the new
+routes take. The router takes Metal5 and Via4 on seven nets (``_17143_``'s route, the clock
+leaf ``clknet_leaf_32_hclk``, ``eco1_net_1``, ``eco1_net_39``, ``net6509``, ``access_index[0]``
+and the ``S & E`` net to ``spare_c02``). Two tries to keep the change below Metal5 failed: a
+top routing layer of Metal4 for the whole route makes the router take every released Metal5
+wire for a violation (12,227 left after three rounds), and a global route without room on
+Metal5 still gave routes there. GatPoly, Cont, TopVia1, TopMetal1, TopVia2 and TopMetal2 are
+unchanged, and the sign-off's ``[frozen]`` table holds Cont and the layers above Metal5.
+

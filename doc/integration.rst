@@ -327,13 +327,13 @@ released cell's place and master are those of release 1.1; only fill gave way, a
 router moved some released wires aside. The tile of release 1.2 has the same pins and
 outline, and the top of release 1.2 holds four copies of it.
 
-=====================  ===========================  ===========================  ===========================
-view                   ``build/handoff``            ``build/handoff_eco1``       ``build/handoff_spares``
-=====================  ===========================  ===========================  ===========================
-``vsc_tile/*``         release 1.0                  release 1.0 (the same files) release 1.2
-``vsc_top/*``          release 1.0                  release 1.1                  release 1.2
-spare lists            --                           --                           ``*_spares.csv`` in both
-=====================  ===========================  ===========================  ===========================
+=====================  ===========================  =============================  ===========================
+view                   ``build/handoff``            ``build/handoff_eco1``         ``build/handoff_spares``
+=====================  ===========================  =============================  ===========================
+``vsc_tile/*``         release 1.0                  release 1.0 (the same files)   release 1.2
+``vsc_top/*``          release 1.0                  release 1.1                    release 1.2
+spare lists            --                           --                             ``*_spares.csv`` in both
+=====================  ===========================  =============================  ===========================
 
 ``make handoff`` writes the three folders and reads every view back. Read back in a
 plain session, release 1.1's top gives setup +0.115 ns and hold +0.290 ns at the slow
@@ -379,6 +379,58 @@ No spare input toggles, so the spares add leakage alone: sign-off's power of the
 ``workload`` at the typical corner is 41.51 mW for the tile of release 1.2 (41.50 mW in
 release 1.0) and 219.11 mW for the top (219.03 mW in release 1.1), run
 ``signoff_clean_1_2``.
+
+Release 1.3
+~~~~~~~~~~~
+
+Release 1.3 is the top of release 1.2 with ECO 2 (:doc:`eco2`), made in metal alone, beside
+the tile of release 1.2. Its base layers are those of release 1.2: every cell, fill
+included, keeps its master and place, and the ports, pins, outline and power grid are
+unchanged. At the registers, bit 2 of ``IRQ_STATUS`` (``COMMIT_DONE``, W1C) and of
+``IRQ_ENABLE`` is new, and ``ahb_irq`` is the OR over bits 0 to 2 (:doc:`interface`, section
+Commit-done interrupt). A driver written for release 1.2 that leaves ``IRQ_ENABLE`` bit 2
+clear sees ``ahb_irq`` as before, but its IRQ_STATUS reads show bit 2 set after each commit,
+so it must mask bit 2 where it compares the whole register.
+
+===============================  ============================================================
+view                             ``build/handoff_eco2``
+===============================  ============================================================
+``vsc_tile/*``                   release 1.2, the same files as in ``build/handoff_spares``
+``vsc_top/*``                    release 1.3: GDS, netlist, LEF, Liberty at each corner,
+                                 SPEF and SDC
+``vsc_top/vsc_top_spares.csv``   release 1.2's spare list with a column ``used`` that marks
+                                 the 14 spares of ECO 2 (also
+                                 ``doc/spares/vsc_top_spares_1_3.csv``)
+===============================  ============================================================
+
+Against release 1.2 the change redraws Metal1 to Metal5 and Via1 to Via4, nine masks; Cont,
+the front end and TopVia1 to TopMetal2 are unchanged (:doc:`eco2`, section Masks). It uses
+spare cells of two clusters of the top region:
+
+======================  ================  ============================================
+spare                   cell              use
+======================  ================  ============================================
+``spare_c09_sdfrbp_0``  ``sdfrbp_1``      ``IRQ_STATUS.COMMIT_DONE``
+``spare_c09_sdfrbp_1``  ``sdfrbp_1``      ``IRQ_ENABLE.COMMIT_DONE``
+``spare_c09_mux2_0``    ``mux2_2``        enable's next state
+``spare_c09_a21oi_0``   ``a21oi_2``       status kept through a W1C write
+``spare_c09_or2_0``     ``or2_2``         status's next state
+``spare_c09_nor2_0``    ``nor2_2``        status and enable
+``spare_c02_or2_0``     ``or2_2``         ``ahb_irq``
+``spare_c09_nand2_0``,  ``nand2_2``,      bit 2 of the read data
+``spare_c09_o21ai_0``,  ``o21ai_1``,
+``spare_c09_nor2_1``,   ``nor2_2``,
+``spare_c09_and2_0``,   ``and2_2``,
+``spare_c09_inv_0``,    ``inv_4``,
+``spare_c09_inv_1``,    ``inv_4``,
+``spare_c09_nand2_1``   ``nand2_2``
+======================  ================  ============================================
+
+Both new flops join the ``hclk`` chain ``scan_in[7]`` to ``scan_out[7]`` after
+``u_regfile.irq_enable[1]``, so that chain is two flops longer and every other chain is as in
+release 1.2. Their resets are ``ahb_hresetn`` in both modes. Timing at the ports is that of
+release 1.2; sign-off gives setup +0.347 ns and hold +0.132 ns at the top, the figures of
+release 1.2.
 
 Views and corners
 -----------------

@@ -696,8 +696,8 @@ enables: 0 1 2 3 4 5``. ``COMMIT_BUSY`` fell three to six reads after a commit's
      - ``commit_done`` fails (106 checks, the first ``IRQ_STATUS reads 00000000 before the
        core reset, where the case has bit 2 set``) and ``regs`` fails (``register 000c reads
        00000003, expected 00000007``); the other twelve pass
-   * - ``make commit-done-mutants`` (``tests/eco2.mk``, work folders under
-       ``/var/cache/tb-eco2/commit_done_mutants``)
+   * - ``make commit-done-mutants`` (``tests/eco2.mk``, work folders then under
+       ``/var/cache/tb-eco2/commit_done_mutants``, now ``build/eco2/mutants``)
      - the copy without an edit passes and all twelve mutants below fail, in 11 s
 
 ``make commit-done-mutants`` copies ``build/eco2/src`` once for each mutant, edits
@@ -939,3 +939,157 @@ idle only and does not observe the spares' open outputs. The equivalence proofs 
 routed netlists, and the link to the RTL rests on the proofs of releases 1.0 and 1.1. The
 chain comparison goes by flop name and order and does not compare each chain's clock with
 the released one.
+
+Release 1.3
+-----------
+
+Release 1.3 changes the top alone, in metal on spare cells of release 1.2, and keeps the
+tile of release 1.2. The checks of release 1.2 run on the routed ECO 2 top beside that tile
+(``tests/eco2_checks.mk``, ``tools/eco2_checks.mk``). They read the stage's results in
+``build/eco2/flow`` and the patched copy as they stand and rebuild neither, and their work
+folders are under ``build/eco2/checks``. The proof and the four-state check copy the RTL and
+the bench out of the patched copy first, since the copy can be rebuilt while they run.
+
+====================================  ====================================================  ============================
+check                                 what it shows                                         bad input that fails it
+====================================  ====================================================  ============================
+``flat-timing-eco2``                  all 33 rows of flat timing with the top of release    the third tile without
+                                      1.3 and the tile of release 1.2; the spare flops      parasitics
+                                      with their clock tied low are those of release 1.2
+                                      less the two that became registers
+``scan-sim-top-eco2``                 every chain shifts and captures; chain 7 is that of   the two new flops in the
+                                      release 1.2 with exactly the two new flops after      other order, and both moved
+                                      ``u_regfile.irq_enable[1]`` and ahead of              to a ``clk`` chain
+                                      ``u_regfile.tilt_ctrl_index[2]``, and every other
+                                      chain is as released
+``xcheck-eco2``                       the four-state reset check on both routed netlists    both new flops with their
+                                      with the patched copy's bench, ``ahb_irq`` included   reset cut off
+``floorplan-check-eco2``              the top's floorplan targets, with figures equal to    the top's pending row
+                                      those of release 1.2                                  bounded at 0.730
+``equivalence-eco2``                  the patched RTL equals its synthesized netlist, and   the OR gate that sets
+                                      that netlist equals the routed top register by        ``COMMIT_DONE`` with its
+                                      register                                              second input on a tie
+====================================  ====================================================  ============================
+
+Each target has a ``-bad`` twin, which passes only when the check fails on its bad input.
+All ten passed with ``THREADS=4`` on the databases that the stage wrote with
+``nets_changed = 40`` in ``build/eco2/flow/eco2_record.txt``.
+
+Flat timing
+~~~~~~~~~~~
+
+The worst slacks are those of release 1.2 in every session, so no new path is the worst:
+
+=======  ======  ==========  =========
+mode     corner  setup (ns)  hold (ns)
+=======  ======  ==========  =========
+func     slow    +0.316      +0.259
+func     fast    +1.836      +0.079
+shift    slow    +10.265     +0.259
+shift    fast    +13.633     +0.079
+=======  ======  ==========  =========
+
+The summary reads ``flat timing: 33 rows judged, 33 pass, 0 fail``. Each session counts 16,633
+registers, 15,747 on ``clk`` and 616 on ``hclk`` (614 in release 1.2), none without a clock,
+and 270 spare flops with their clock tied low (272 in release 1.2), 110 at the top and 40 in
+each tile. ``flat-timing-eco2-bad`` leaves ``u_tile_2`` without parasitics, and the session
+refused it (``flat timing: 17479 drivers without parasitics, 219 in part``).
+
+Scan chains
+~~~~~~~~~~~
+
+``tests/scan/chain_growth.py`` takes new flops by instance name with ``--insert
+AFTER:NEW[,NEW...]=CLOCK``, since the spare flops keep their spare names. The flops must follow
+``AFTER`` directly and in the order given, on a chain of that clock, and the flop that followed
+``AFTER`` in the released chain must follow them. The shift passed on all eight chains
+(48,212 shifted bits and 66 known captures compared, 8,052 of 16,585 flops changed in the
+capture), and the comparison with the routed top of release 1.2 passed:
+
+=====  ======  ===========  ===========
+chain  clock   release 1.2  release 1.3
+=====  ======  ===========  ===========
+0-2    clk     2,520        2,520
+3      clk     2,524        2,524
+4      clk     1,888        1,888
+5-6    clk     1,864        1,864
+7      hclk    613          615
+=====  ======  ===========  ===========
+
+.. code-block:: text
+
+   chain 7: spare_c09_sdfrbp_0, spare_c09_sdfrbp_1 after u_regfile.irq_enable[1]$_DFFE_PN0P_, ahead of u_regfile.tilt_ctrl_index[2]$_DFFE_PN0P_
+
+``scan-sim-top-eco2-bad`` rewires the scan inputs in two copies of the top. In the first the
+two flops are taken in the other order, and in the second both are moved ahead of
+``u_averager.threshold[3]`` on chain 4. The comparison failed on each:
+
+.. code-block:: text
+
+   chain growth: spare_c09_sdfrbp_0, spare_c09_sdfrbp_1: not in this order right after u_regfile.irq_enable[1]
+   chain growth: chain 4: spare_c09_sdfrbp_0, spare_c09_sdfrbp_1 on a chain of clk, hclk, not hclk
+   chain growth: spare_c09_sdfrbp_0, spare_c09_sdfrbp_1: u_regfile.irq_enable[1] is not on chain 4
+
+Four-state reset check
+~~~~~~~~~~~~~~~~~~~~~~
+
+The routed top and tile passed with the kit's cell models (``XCHECK PASS, 400 clk and 160
+hclk cycles without an unknown control output``). ``xcheck-eco2-bad`` connects the reset pins
+of both new flops to an undriven net in a copy of the top, and ``ahb_irq`` was unknown in all
+160 ``hclk`` checks (``XCHECK ahb_irq is 0000000x at 87000``, then ``XCHECK FAIL, 160 unknown
+control outputs``). A copy with one of the
+two resets cut passes, because ``ahb_irq`` takes the AND of the two flops and the other
+flop's 0 masks the unknown one.
+
+Floorplan
+~~~~~~~~~
+
+The top of release 1.3 gives the line of release 1.2 unchanged (``floorplan holds (4659.84 x
+1341.90 um, aspect 3.47, top region 1028.16 um, utilization 0.743)``), and the target fails if
+the two outputs differ. With the pending row bounded at 0.730 the check reported ``MISS top
+region utilization 0.743 over 0.72, beyond the 0.73 that signoff/pending lists``.
+
+Equivalence
+~~~~~~~~~~~
+
+The proofs follow those of ECO 1. The patched RTL is proved against the synthesized copy
+(``build/eco2/synth/vsc_top.v``) with its stages as hints, and that netlist against the
+netlist written from the stage's ``6_final.odb``, register by register, with ``scan_en`` and
+``scan_mode`` held at 0. Fill and diode cells and ``scan_out`` are taken off as before.
+
+The checker pairs registers by name, and by behaviour where no name matches. A pair found
+by behaviour that differs ends undecided (exit 2, ``unmatched-registers``), so in the
+routed copy ``spare_c09_sdfrbp_0`` and ``spare_c09_sdfrbp_1`` take the instance names of
+``u_regfile.irq_status[2]`` and ``u_regfile.irq_enable[2]`` in the synthesized netlist
+(``EQ_ECO2_PAIRS``). The names only tell the checker which registers to compare, so a wrong
+pair fails and cannot pass. The unpaired registers must be exactly the 110 spare flops left
+and the four lockup latches of the top's chains.
+
+=======================================  ==============  ====  =========
+proof                                    verdict         exit  wall time
+=======================================  ==============  ====  =========
+RTL against the synthesized netlist      EQUIVALENT      0     5.5 s
+synthesized against routed netlist       EQUIVALENT      0     2.4 s
+the same on the bad copy                 NOT-EQUIVALENT  1     1.1 s
+=======================================  ==============  ====  =========
+
+The whole of ``equivalence-eco2`` took 9 s. On the bad copy the checker gave:
+
+.. code-block:: text
+
+   Found difference for PO: u_regfile.irq_status[2]$_DFF_PN0_:data (index 0)
+   diagnosis: suspect: spare_c09_tielo_4 (sg13g2_tielo) net spare_c09_tie_4, should be the golden's _25169_; a change here can mend all
+   Verdict: NOT-EQUIVALENT (exit 1)
+
+Without the names the same bad copy ended ``INCONCLUSIVE (exit 2): unmatched-registers``.
+The stage's first database, whose OR gate took ``_17141_`` (``req & ~(ack_seen &
+engaged_seen)``) in place of ``done``, ended NOT-EQUIVALENT in the same way, with ``req`` 1 and
+``ack_seen`` 0. The connection list now takes ``_17143_``, the output of ``_43581_``, which is
+``req & ack_seen & engaged_seen``.
+
+Not checked
+~~~~~~~~~~~
+
+The four-state check covers reset and idle only, so it sees no commit and no read of bit 2.
+The flat timing gives the worst path of each session and does not report the new paths on
+their own. The chain comparison goes by flop name and order, and the proofs compare the
+routed top with the synthesized copy, so the tile rests on the checks of release 1.2.

@@ -83,12 +83,20 @@ close $stream
 puts "eco2: [llength $rows] connections"
 
 # the released nets of the list, each checked against its driver in release 1.2
+set new_nets {}
 foreach row $rows {
   lassign $row cell pin name driver
-  if {[string match eco2_* $name] || [string match @* $name]} {
+  if {[string match @* $name]} {
     continue
   }
   set net [$block findNet $name]
+  if {$driver eq ""} {
+    if {$net ne "NULL"} {
+      utl::error FLW 931 "eco2: the new net $name is a net of release 1.2"
+    }
+    dict set new_nets $name 1
+    continue
+  }
   if {$net eq "NULL"} {
     utl::error FLW 921 "eco2: no net $name in the top of release 1.2"
   }
@@ -188,7 +196,7 @@ foreach row $rows {
   if {[string match @* $name]} {
     lassign [nearest_net $name $inst] reach net
     lappend record "$cell/$pin [$net getName] [um $reach] um"
-  } elseif {[string match eco2_* $name]} {
+  } elseif {[dict exists $new_nets $name]} {
     set net [$block findNet $name]
     if {$net eq "NULL"} {
       set net [odb::dbNet_create $block $name]
@@ -284,9 +292,6 @@ puts "eco2: cells added $added, removed $removed, moved $moved, resized $resized
 if {$added + $removed + $moved + $resized > 0} {
   utl::error FLW 930 "eco2: the change touched the base layers"
 }
-
-report_worst_slack -max
-report_worst_slack -min
 
 set stream [open $::env(ECO2_RECORD) w]
 puts $stream "connections = [llength $rows]"
