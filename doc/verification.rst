@@ -1068,8 +1068,8 @@ and the four lockup latches of the top's chains.
 proof                                    verdict         exit  wall time
 =======================================  ==============  ====  =========
 RTL against the synthesized netlist      EQUIVALENT      0     5.5 s
-synthesized against routed netlist       EQUIVALENT      0     2.4 s
-the same on the bad copy                 NOT-EQUIVALENT  1     1.1 s
+synthesized against routed netlist       EQUIVALENT      0     1.8 s
+the same on the bad copy                 NOT-EQUIVALENT  1     1.0 s
 =======================================  ==============  ====  =========
 
 The whole of ``equivalence-eco2`` took 9 s. On the bad copy the checker gave:
