@@ -14,6 +14,9 @@ include tests/spares.mk
 include tools/spares_checks.mk
 include eco/eco2.mk
 include tools/eco2_synth.mk
+include tests/eco2.mk
+include tests/eco2_checks.mk
+include tools/eco2_checks.mk
 include flow/density.mk
 
 SIGNOFF ?= signoff
@@ -60,11 +63,12 @@ layout-checks:
 # together per step; the groups stop at the first failure and the last line counts them
 CI_JOBS ?= 4
 CI_GROUP_layout = layout model-selftest sram-checks
-CI_GROUP_function = bench bench-eco1 early layout-checks spares-list-check
+CI_GROUP_function = bench bench-eco1 bench-eco2 commit-done-mutants early layout-checks spares-list-check
 CI_GROUP_structure = scan-sim-routed scan-sim-top scan-sim-top-eco1 xcheck xcheck-eco1 floorplan-check-eco1 \
-                     scan-sim-top-spares xcheck-spares floorplan-check-spares
+                     scan-sim-top-spares xcheck-spares floorplan-check-spares scan-sim-top-eco2 xcheck-eco2 \
+                     floorplan-check-eco2
 CI_GROUP_proofs = equivalence equivalence-eco1 flat-timing flat-timing-eco1 equivalence-spares-tile \
-                  equivalence-spares-top flat-timing-spares
+                  equivalence-spares-top flat-timing-spares equivalence-eco2 flat-timing-eco2
 CI_STEPS = layout function structure proofs
 test ci:
 	@passed=0; \
@@ -83,6 +87,13 @@ $(foreach group,$(CI_STEPS),$(eval ci-$(group): $(CI_GROUP_$(group))))
 bench-eco1: $(ECO1_SRC)/design.json
 	$(SIGNOFF) run signoff/vsc_top_eco1.toml --only lock,design,bench,coverage,mutants -j $(JOBS) \
 	  --out $(BUILD)/signoff/bench_eco1
+
+# function checks of release 1.3: the patched copy's bench with the commit-done run, coverage
+# and mutants
+.PHONY: bench-eco2
+bench-eco2: $(ECO2_SRC)/design.json
+	$(SIGNOFF) run signoff/vsc_top_eco2.toml --only lock,design,bench,coverage,mutants -j $(JOBS) \
+	  --out $(BUILD)/signoff/bench_eco2
 
 scan-sim-placed:
 	$(MAKE) scan-sim SCAN_DB=$(BUILD)/flow/vsc_tile/results/ihp-sg13g2/vsc_tile/base/3_place.odb
@@ -119,16 +130,18 @@ handoff: layout
 	ls -l $(HANDOFF)/*
 	$(MAKE) handoff-eco1
 	$(MAKE) handoff-spares
+	$(MAKE) handoff-eco2
 
-# every level from the committed files, the sign-off command on the five configurations of
-# releases 1.0, 1.1 and 1.2, and the project's own checks; a level that does not pass does not stop the others, and the target
+# every level from the committed files, the sign-off command on the six configurations of
+# releases 1.0 to 1.3, and the project's own checks; a level that does not pass does not stop the others, and the target
 # fails at the end if any did. The command exits 0 on SIGNOFF OPEN, so each level's verdict is
 # read from its log.
 SIGNOFF_ARGS ?=
 OWN_CHECKS = sram-checks layout-checks scan-sim-routed scan-sim-top flat-timing xcheck equivalence \
              scan-sim-top-eco1 flat-timing-eco1 xcheck-eco1 equivalence-eco1 floorplan-check-eco1 \
              spares-list-check scan-sim-top-spares flat-timing-spares xcheck-spares equivalence-spares-tile \
-             equivalence-spares-top floorplan-check-spares
+             equivalence-spares-top floorplan-check-spares commit-done-mutants scan-sim-top-eco2 flat-timing-eco2 \
+             xcheck-eco2 equivalence-eco2 floorplan-check-eco2
 signoff_level = $(SIGNOFF) run signoff/$(1).toml -j $(JOBS) --out $(BUILD)/signoff/$(1) $(SIGNOFF_ARGS) \
 	  >$(BUILD)/signoff/$(1).log 2>&1; tail -n 3 $(BUILD)/signoff/$(1).log
 signoff: handoff
@@ -138,16 +151,17 @@ signoff: handoff
 	$(call signoff_level,vsc_top_eco1); \
 	$(call signoff_level,vsc_tile_spares); \
 	$(call signoff_level,vsc_top_spares); \
+	$(call signoff_level,vsc_top_eco2); \
 	failed=""; \
 	$(MAKE) --no-print-directory signoff-verdicts || failed="$$failed levels"; \
 	for check in $(OWN_CHECKS); do $(MAKE) $$check || failed="$$failed $$check"; done; \
 	if [ -n "$$failed" ]; then echo "signoff: not passed:$$failed"; exit 1; fi; \
-	echo "signoff: the five configurations of releases 1.0, 1.1 and 1.2 SIGNOFF PASS and every own check passed"
+	echo "signoff: the six configurations of releases 1.0 to 1.3 SIGNOFF PASS and every own check passed"
 
 # the verdict of each level's last whole run, from its log; a missing log or verdict fails
 signoff-verdicts:
 	@failed=""; \
-	for level in vsc_tile vsc_top vsc_top_eco1 vsc_tile_spares vsc_top_spares; do \
+	for level in vsc_tile vsc_top vsc_top_eco1 vsc_tile_spares vsc_top_spares vsc_top_eco2; do \
 	  verdict=$$(grep -s '^SIGNOFF [A-Z]* ' $(BUILD)/signoff/$$level.log | tail -n 1); \
 	  echo "$$level: $${verdict:-no verdict in $(BUILD)/signoff/$$level.log}"; \
 	  case "$$verdict" in "SIGNOFF PASS "*) ;; *) failed="$$failed $$level";; esac; \

@@ -71,6 +71,26 @@ vsc_top_eco1,synth_cells,33501
 vsc_top_eco1,timed_endpoints,35835
 vsc_top_eco1,voxel_rate_margin,1465
 vsc_top_eco1,wire_length_um,2.42563e+06
+vsc_top_eco2,bench_lanes,2
+vsc_top_eco2,bench_round_trip_max_cycles,31
+vsc_top_eco2,bench_round_trip_min_cycles,31
+vsc_top_eco2,bench_voxels_per_kcycle,5465
+vsc_top_eco2,cell_area_um2,780490
+vsc_top_eco2,core_area_um2,5.83587e+06
+vsc_top_eco2,die_area_um2,6.25304e+06
+vsc_top_eco2,die_aspect,3.47257
+vsc_top_eco2,excepted_endpoints,4527
+vsc_top_eco2,exceptions,12
+vsc_top_eco2,hold_slack_ns,0.131613
+vsc_top_eco2,max_delays_ns,63.332
+vsc_top_eco2,period_ns,6.666
+vsc_top_eco2,power_mw,219.122
+vsc_top_eco2,round_trip_spread,0
+vsc_top_eco2,setup_slack_ns,0.34748
+vsc_top_eco2,synth_cells,33435
+vsc_top_eco2,timed_endpoints,35849
+vsc_top_eco2,voxel_rate_margin,1465
+vsc_top_eco2,wire_length_um,2.45583e+06
 vsc_top_spares,bench_lanes,2
 vsc_top_spares,bench_round_trip_max_cycles,31
 vsc_top_spares,bench_round_trip_min_cycles,31
