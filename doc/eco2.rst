@@ -31,16 +31,25 @@ Logic
 With ``S`` and ``E`` the two new registers, ``W`` bit 2 of the write data, and the decodes
 and the ``done`` term taken from nets of release 1.2:
 
-=================  ================================================================  ===================
-signal             function                                                          release 1.2 net
-=================  ================================================================  ===================
-``E`` next         ``write_irq_enable ? W : E``                                      ``_24470_`` (select)
-``S`` next         ``(S & ~(write_irq_status & W)) | done``                          ``_24454_``, ``_17143_``
-``ahb_irq``        ``ahb_irq of release 1.2 | (S & E)``                              ``net6509``
-``ahb_hrdata[2]``  ``ahb_hrdata[2] of release 1.2 | (read & index is 2 or 3 & (index[0]   ``eco1_net_39``,
-                   ? E : S))``                                                       ``_24453_``,
-                                                                                     ``eco1_net_1``
-=================  ================================================================  ===================
+.. list-table::
+   :header-rows: 1
+   :widths: 16 54 30
+
+   * - signal
+     - function
+     - release 1.2 nets
+   * - ``E`` next
+     - ``write_irq_enable ? W : E``
+     - ``_24470_`` (select)
+   * - ``S`` next
+     - ``(S & ~(write_irq_status & W)) | done``
+     - ``_24454_``, ``_17143_``
+   * - ``ahb_irq``
+     - ``ahb_irq`` of release 1.2 ``| (S & E)``
+     - ``net6509``
+   * - ``ahb_hrdata[2]``
+     - ``ahb_hrdata[2]`` of release 1.2 ``| (read & index is 2 or 3 & (index[0] ? E : S))``
+     - ``eco1_net_39``, ``_24453_``, ``eco1_net_1``
 
 ``W`` is ``net6307``, the output of the port buffer of ``ahb_hwdata[2]``. ``_24470_`` and
 ``_24454_`` are the write decodes of ``IRQ_ENABLE`` and ``IRQ_STATUS`` that the bits of
@@ -58,24 +67,49 @@ one multiplexer, one OR gate and two NAND gates, which is one OR gate short, so 
 interrupt's OR stands in ``spare_c02`` and everything else in ``spare_c09``. Each flop's
 inverted output serves the gates that need ``~S`` or ``~E``, which saves two inverters.
 
-=============================  ==============  ====================================================
-function                       spare cell      inputs
-=============================  ==============  ====================================================
-register ``S``                 ``spare_c09_sdfrbp_0``  D from the OR gate below
-register ``E``                 ``spare_c09_sdfrbp_1``  D from the multiplexer
-``E`` next                     ``mux2_0``      ``E``, ``W``, select ``_24470_``
-``S`` kept                     ``a21oi_0``     ``W``, ``_24454_``, ``~S``
-``S`` next                     ``or2_0``       ``S`` kept, ``_17143_``
-``S & E``                      ``nor2_0``      ``~S``, ``~E``
-``ahb_irq``                    ``spare_c02_or2_0``  ``net6509``, ``S & E``
-``~(index[0] & E)``            ``nand2_0``     ``access_index[0]``, ``E``
-``index[0] ? E : S``           ``o21ai_0``     ``access_index[0]``, ``~S``, ``~(index[0] & E)``
-read of index 2 or 3           ``nor2_1``      ``_24453_``, ``eco1_net_1``
-bit 2 of the new registers     ``and2_0``      read of index 2 or 3, ``index[0] ? E : S``
-``ahb_hrdata[2]``              ``inv_0``,      ``eco1_net_39``; the AND gate; the two inverters
-                               ``inv_1``,
-                               ``nand2_1``
-=============================  ==============  ====================================================
+.. list-table::
+   :header-rows: 1
+   :widths: 28 28 44
+
+   * - function
+     - spare cell
+     - inputs
+   * - register ``S``
+     - ``spare_c09_sdfrbp_0``
+     - D from the OR gate below
+   * - register ``E``
+     - ``spare_c09_sdfrbp_1``
+     - D from the multiplexer
+   * - ``E`` next
+     - ``mux2_0``
+     - ``E``, ``W``, select ``_24470_``
+   * - ``S`` kept
+     - ``a21oi_0``
+     - ``W``, ``_24454_``, ``~S``
+   * - ``S`` next
+     - ``or2_0``
+     - ``S`` kept, ``_17143_``
+   * - ``S & E``
+     - ``nor2_0``
+     - ``~S``, ``~E``
+   * - ``ahb_irq``
+     - ``spare_c02_or2_0``
+     - ``net6509``, ``S & E``
+   * - ``~(index[0] & E)``
+     - ``nand2_0``
+     - ``access_index[0]``, ``E``
+   * - ``index[0] ? E : S``
+     - ``o21ai_0``
+     - ``access_index[0]``, ``~S``, ``~(index[0] & E)``
+   * - read of index 2 or 3
+     - ``nor2_1``
+     - ``_24453_``, ``eco1_net_1``
+   * - bit 2 of the new registers
+     - ``and2_0``
+     - read of index 2 or 3, ``index[0] ? E : S``
+   * - ``ahb_hrdata[2]``
+     - ``inv_0``, ``inv_1``, ``nand2_1``
+     - ``eco1_net_39``, the AND gate, the two inverters
 
 Cells without a cluster name are in ``spare_c09``. The change takes 12 gates and two flops.
 ``spare_c09`` keeps its XOR gate, buffer and delay cell, and ``spare_c02`` all but its OR
@@ -87,8 +121,28 @@ nearest ``ahb_hresetn`` net with room, and the scan enable to the nearest scan e
 with room, each among the nets of the register file's AHB-Lite registers (``irq_*``,
 ``staging``, ``tilt_ctrl_*``). A net has room while it drives fewer than eight sinks, the
 limits' fanout, and a leaf takes a sink only from a strong driver and only where it clocks
-flops alone, as in ECO 1. The stage prints what it chose (:doc:`integration`, section
-Release 1.3).
+flops alone, as in ECO 1. The stage chose these nets (the distance is from the spare flop
+to the nearest released flop on the net):
+
+=========================  ========================  ===============  ===============
+flop                       clock leaf                reset            scan enable
+=========================  ========================  ===============  ===============
+``spare_c09_sdfrbp_0``     ``clknet_leaf_45_hclk``,  ``net45041``,    ``net41852``,
+                           26 um                     26 um            26 um
+``spare_c09_sdfrbp_1``     ``clknet_leaf_32_hclk``,  ``net45031``,    ``net41789``,
+                           102 um                    102 um           133 um
+=========================  ========================  ===============  ===============
+
+The second flop stands 76 um north of the first, where the cluster's rows had room in
+release 1.2, so its nearest leaf with room is farther away. Each leaf keeps a strong driver
+and seven sinks.
+
+.. image:: images/vsc_top_eco2.png
+   :width: 420
+
+The part of the top region that the change takes (x 280 to 560 um, y 20 to 360 um, run
+``eco2_stage_named``): the 14 spares and the released cells that the connection list names,
+with the wires of every net on their pins, clock leaves and resets included.
 
 Scan
 ~~~~

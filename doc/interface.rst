@@ -135,7 +135,7 @@ domain only through a commit, at the start of the next sweep.
 offset   name             kind  fields                                                reset
 =======  ===============  ====  ====================================================  =======
 0x000    CTRL             RW    0 ENABLE (S), 2 FRESH (S); write 1 to bit 1 COMMIT    0
-0x004    STATUS           RO    0 COMMIT_BUSY, 1 TILT_BUSY, 2 CORE_RESET,            --
+0x004    STATUS           RO    0 COMMIT_BUSY, 1 TILT_BUSY, 2 CORE_RESET,             --
                                 3 FAN_ERR (bad fans counted), 15:8 FAN_ERRORS
 0x008    IRQ_STATUS       W1C   0 SWEEP_DONE, 1 FAN_ERR; 2 COMMIT_DONE (ECO 2,        0
                                 release 1.3)

@@ -47,6 +47,13 @@ signoff_clean_1_2    sign-off       +0.088    0.0       +0.078     --        0  
                                     +0.088    0.0       +0.080                          tile 322,546 um2
                                     +0.347    0.0       +0.132                          top 780,490 um2
 antenna_strict       antenna        --        --        --         --        0      --
+density_rv8          analysis       --        --        --         --        --     --
+eco2_stage_first     GDS (ECO 2)    --        --        --         --        0      --
+eco2_first           sign-off       +0.347    0.0       +0.132     --        0      780,490 um2
+eco2_top_metal4      detailed rt.   --        --        --         --        12227  --
+eco2_layout          sign-off       +0.347    0.0       +0.132     --        0      780,490 um2
+vsc_top_eco2         sign-off       +0.347    0.0       +0.132     --        0      780,490 um2
+eco2_checks          flat timing    +0.316    0.0       +0.079     --        --     --
 ===================  =============  ========  ========  =========  ========  =====  ===========
 
 Slacks are those of the repair after the clock tree, on placement parasitics, at both
@@ -69,4 +76,10 @@ signoff_clean_1_1 is ``make signoff`` from a fresh clone of release 1.1
 sign-off of 1.2 in the development build (the top's log of that run was lost, see
 ``runs/spares.rst``), antenna_strict the antenna probe of release 1.2's GDS
 (``runs/antenna_strict.rst``), and eco1_signoff_second the ECO top's sign-off with the
-threshold's edge cases (``runs/eco1.rst``).
+threshold's edge cases (``runs/eco1.rst``). density_rv8 measured the placement density of
+each part (``runs/density_rv8.rst``). The eco2 runs are the ECO 2 stage and its sign-off runs
+(``runs/eco2.rst``): eco2_first failed equivalence, frozen and goals, eco2_top_metal4 is the
+stage with Metal4 as the top routing layer, which did not close, eco2_layout passed every
+check but the function checks, and vsc_top_eco2 is the development build's whole sign-off
+(SIGNOFF PASS, 31 checks). eco2_checks is the flat timing of the top of release 1.3 with the
+tile of release 1.2 (``doc/verification.rst``, section Release 1.3).
