@@ -225,9 +225,11 @@ registers reset by ``ahb_hresetn`` alone; ``rst_n`` does not change them.
 
 ``COMMIT_DONE`` is set at the rising ``hclk`` edge at which ``COMMIT_BUSY`` falls, so a
 read in any later cycle that returns ``COMMIT_BUSY`` = 0 for a commit also returns
-``COMMIT_DONE`` = 1 for it, unless the host has cleared it since. ``ahb_irq`` rises in the
-same cycle where the enable is set. Each commit that the ``clk`` domain takes and whose
-acknowledge the ``hclk`` side sees sets the bit once; nothing else sets it. A W1C write
+``COMMIT_DONE`` = 1 for it, unless the host has cleared it since. If
+``IRQ_ENABLE.COMMIT_DONE`` is 1, ``ahb_irq`` rises at the same edge. Each commit that the
+``clk`` domain takes and whose acknowledge the ``hclk`` side sees sets the bit once; nothing
+else sets it. A commit written in the cycle before that edge is written while
+``COMMIT_BUSY`` is 1, so it is ignored like any other commit written while busy. A W1C write
 clears only the bits written 1, and a write of 1 to bit 2 in the cycle in which the bit is
 set leaves it set, as for bits 0 and 1. The snapshot rule (the first snapshot after either
 reset is only recorded) concerns bits 0 and 1 alone.
