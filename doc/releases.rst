@@ -206,3 +206,58 @@ cells).
 
 .. image:: images/vsc_top_spares.png
    :width: 400
+
+Release 1.3
+-----------
+
+Commit ``592fdf7``, with its records from the commits after it. ECO 2 (:doc:`eco2`) adds the
+commit-done interrupt to the top of release 1.2 in metal alone, on 14 spare cells of the
+clusters ``spare_c09`` and ``spare_c02``: ``IRQ_STATUS`` and ``IRQ_ENABLE`` bit 2
+``COMMIT_DONE``, and ``ahb_irq`` over bits 0 to 2 (:doc:`interface`, section Commit-done
+interrupt). The tile is that of release 1.2. Every cell of the top, fill included, keeps its
+master and place, and the ports, pins, outline and power grid are unchanged. The change
+redraws Metal1 to Metal5 and Via1 to Via4 and leaves Cont and the layers above Metal5 as
+they were.
+
+The top is **signed off**: ``signoff/vsc_top_eco2.toml`` gives SIGNOFF PASS (31 checks,
+run ``signoff_clean_1_3``, recorded in ``runs/signoff.csv``) with its ``[frozen]`` table and
+goals met.
+
+=============================  ==============================
+figure                         top of release 1.3
+=============================  ==============================
+cells added                    0
+cells removed, moved, resized  none
+nets rerouted                  41 (goal at most 150)
+setup, hold                    +0.347 ns, +0.132 ns
+power, typical                 219.12 mW (219.11 in 1.2)
+bench runs                     12 of 12, ``blend_threshold`` and ``commit_done``
+line and branch coverage       99.8%, 98.8%
+mutants                        29 of 30 and 20 of 20
+=============================  ==============================
+
+Flat timing of the top of release 1.3 with the tile of release 1.2 passes all 33 rows
+(setup +0.316 ns, hold +0.079 ns, as in release 1.2). Every chain shifts, chain 7 two flops
+longer with the new flops after ``u_regfile.irq_enable[1]``, the four-state check passes,
+and the patched RTL is proved equal to the routed top through its synthesized netlist. The
+``commit_done`` run fails on all twelve mutants of the new logic (:doc:`verification`,
+sections ECO 2 and Release 1.3). The records of the stage are in `ECO 2 stage and sign-off
+<../runs/eco2.rst>`__.
+
+=========  ======================================
+GDS        md5
+=========  ======================================
+top        ``537f0089a6fc9bc6a7374e5efe43aa12``
+=========  ======================================
+
+``make signoff`` from a fresh clone of commit ``592fdf7`` rebuilt releases 1.0, 1.1 and 1.2
+with their checksums and release 1.3 byte for byte, and gave SIGNOFF PASS on all six
+configurations with every own check passed, in 73 min 59 s (`Clean sign-off of release 1.3
+<../runs/signoff_clean_1_3.rst>`__). The development build's whole run of the top (run
+``vsc_top_eco2``) gave the same figures, row for row in ``runs/signoff.csv``.
+
+.. image:: images/vsc_top_eco2.png
+   :width: 360
+
+The part of the top region that ECO 2 takes, with its 14 spares and the released cells that
+it joins and their nets' wires (run ``eco2_stage_named``, :doc:`eco2`).

@@ -54,6 +54,12 @@ eco2_top_metal4      detailed rt.   --        --        --         --        122
 eco2_layout          sign-off       +0.347    0.0       +0.132     --        0      780,490 um2
 vsc_top_eco2         sign-off       +0.347    0.0       +0.132     --        0      780,490 um2
 eco2_checks          flat timing    +0.316    0.0       +0.079     --        --     --
+signoff_clean_1_3    sign-off       +0.088    0.0       +0.078     --        0      tile 315,250 um2
+                                    +0.314    0.0       +0.123                          top 746,976 um2
+                                    +0.348    0.0       +0.132                          ECO 760,067 um2
+                                    +0.088    0.0       +0.080                          tile 322,546 um2
+                                    +0.347    0.0       +0.132                          top 780,490 um2
+                                    +0.347    0.0       +0.132                          ECO 2 780,490 um2
 ===================  =============  ========  ========  =========  ========  =====  ===========
 
 Slacks are those of the repair after the clock tree, on placement parasitics, at both
