@@ -587,8 +587,9 @@ the new flops' resets and scan enables held.
      - The ``[frozen]`` table's ``layers`` list is read by the sign-off as layers that must
        not change, so a list of the changed layers fails every metal-only change (Metal1:
        30 changes in ``eco2_first``).
-     - Fixed: the list names the layers that the change leaves alone (Cont and the layers
-       above Metal5), and the plan gives the changed masks.
+     - Fixed: the list names the layers that the change leaves alone (Cont, Via4, Metal5 and
+       the layers above, since the stage keeps its nets to Metal2 to Metal4), and the plan
+       gives the changed masks.
      - Sign-off's ``frozen``.
    * - E2-3
      - high
@@ -608,14 +609,14 @@ the new flops' resets and scan enables held.
      - The goal of 150 rerouted nets rested on "fewer than one net moved aside for each new
        net", but the spares stage moved about one aside for each (392 new, 786 rerouted).
      - Fixed in the plan: about 80 nets are expected. The goal, set before the first run,
-       stays at 150; the stage reroutes 41.
+       stays at 150; the stage reroutes 42.
      - ``nets_rerouted`` of the frozen check.
    * - E2-6
      - low
      - A hold repair with the delay cell takes three lines of the connection list, not one,
        and a cluster has one delay cell. The stage printed hold slack without parasitics.
-     - Fixed in the plan; no repair is needed (+0.146 ns at the fast corner on the worst new
-       path). The stage prints no slack.
+     - Fixed in the plan; no repair is needed (+0.144 ns at the fast corner on the worst new
+       path, from the flat timing of release 1.3). The stage prints no slack.
      - Sign-off's ``slack``; flat timing of release 1.3.
    * - E2-7
      - low

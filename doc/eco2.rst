@@ -166,7 +166,8 @@ Hold
 
 Every new path is an ``hclk`` path of at most three gates between flops of the register
 file, or from a port buffer. At the fast corner the least hold slack of a new path is
-+0.146 ns, on the scan path from ``S`` to ``E`` across two leaves, so no delay is needed. A
++0.144 ns, on the scan path from ``S`` to ``E`` across two leaves (flat timing of release
+1.3, which reports the paths through the cells of the change apart), so no delay is needed. A
 miss would be mended with the cluster's one delay cell (``spare_c09_delay_0``) by three
 lines of the connection list: the delay cell's input on the net that misses, its output on a
 new net, and the missing pin moved to that net. Each cluster has one delay cell, so a second
@@ -175,10 +176,16 @@ miss takes a cell of another cluster.
 Routing
 ~~~~~~~
 
-The stage starts from the routed database of release 1.2. It lifts the ties, makes the
-connections, and removes the wires of every net whose pins changed.
-Incremental global routing and detailed routing then route those nets alone, and the router
-may move released wires aside where it needs their tracks. No cell is added, so an antenna
+The stage starts from the routed database of release 1.2. It lifts the ties and makes the
+connections. A net of release 1.2 that only gains pins keeps its wire, and the route adds
+the branches to the new pins. A net that loses a pin has its wire removed, since that wire
+still reaches the pin that another net now holds: the eight tie nets that give up inputs,
+``net6509`` and ``eco1_net_39`` at the port buffers, and ``irq_enable[1]`` in the scan
+chain, 11 nets in all. Every net whose pins changed keeps to Metal2 to Metal4 (the setting
+``ECO2_LAYERS`` of ``flow/Makefile``), in both routers, through the layout tool's own command
+for a net's layers, which stands in a hook of ``tools/``. Incremental global routing and
+detailed routing then route those nets alone, and the router may move released wires aside
+where it needs their tracks. No cell is added, so an antenna
 that routing cannot mend has no diode: the global router first changes layer on the long
 wire (a jumper), and a net that still breaks the rule would be split with the cluster's free
 buffer (``spare_c09_buf_0``) by lines of the connection list. The stage fails if a cell was
@@ -200,21 +207,27 @@ Sign-off
 patched copy as the reference for equivalence. Its ``[frozen]`` table starts from the
 routed top of release 1.2 and keeps the ports, pins, pin order, outline and base layers.
 The sign-off holds the layers that the table's ``layers`` list names unchanged, so the list
-names those that the change leaves alone (``Cont``, ``TopVia1``, ``TopMetal1``, ``TopVia2``,
-``TopMetal2``), not those that it changes. Its goals are 0 cells added, removed, moved and
+names those that the change leaves alone (``Cont``, ``Via4``, ``Metal5``, ``TopVia1``,
+``TopMetal1``, ``TopVia2``, ``TopMetal2``), not those that it changes. Its goals are 0 cells added, removed, moved and
 resized, and at most 150 nets rerouted.
 
 Masks
 ~~~~~
 
-The change draws and removes wires on Metal1 to Metal5 and their vias Via1 to Via4, nine
-masks. The wires that it removes reach Metal4 (``eco1_net_1``, ``net6509`` and the reset and
-scan enable nets among them), so Metal1 to Metal4 and Via1 to Via3 change whatever the new
-routes take. The router takes Metal5 and Via4 on seven nets (``_17143_``'s route, the clock
-leaf ``clknet_leaf_32_hclk``, ``eco1_net_1``, ``eco1_net_39``, ``net6509``, ``access_index[0]``
-and the ``S & E`` net to ``spare_c02``). Two tries to keep the change below Metal5 failed: a
-top routing layer of Metal4 for the whole route makes the router take every released Metal5
-wire for a violation (12,227 left after three rounds), and a global route without room on
-Metal5 still gave routes there. GatPoly, Cont, TopVia1, TopMetal1, TopVia2 and TopMetal2 are
-unchanged, and the sign-off's ``[frozen]`` table holds Cont and the layers above Metal5.
+The change draws and removes wires on Metal1 to Metal4 and their vias Via1 to Via3, seven
+masks. Via4, Metal5, Cont and the layers above Metal5 stay as taped out, and the sign-off's
+``[frozen]`` table holds them. Metal4 and Via3 cannot be held: the wires that the stage must
+remove reach Metal4 (``net6509``, ``eco1_net_39`` and the ties ``spare_c09_tie_5`` and
+``spare_c09_tie_6``), so Metal1 to Metal4 and Via1 to Via3 change whatever the new routes
+take.
 
+The first layouts of the stage changed nine masks, with Metal5 and Via4 on seven nets
+(``_17143_``'s route, the clock leaf ``clknet_leaf_32_hclk``, ``eco1_net_1``,
+``eco1_net_39``, ``net6509``, ``access_index[0]`` and the ``S & E`` net to ``spare_c02``).
+Two tries to keep them below Metal5 failed: a top routing layer of Metal4 for the whole
+route makes the router take every released Metal5 wire for a violation (12,227 left after
+three rounds), and a global route without room on Metal5 still gave detailed routes there.
+The third try, the stage as it stands, keeps the wires of the nets that only gain pins and
+bounds the layers of the changed nets alone, and leaves Metal5 and Via4 unchanged
+(`ECO 2 stage and sign-off <../runs/eco2.rst>`__, run ``eco2_metal4``). GatPoly is not a
+layer of the layout and is held by ``base_layers``.

@@ -403,8 +403,9 @@ view                             ``build/handoff_eco2``
                                  ``doc/spares/vsc_top_spares_1_3.csv``)
 ===============================  ============================================================
 
-Against release 1.2 the change redraws Metal1 to Metal5 and Via1 to Via4, nine masks; Cont,
-the front end and TopVia1 to TopMetal2 are unchanged (:doc:`eco2`, section Masks). It uses
+Against release 1.2 the change redraws Metal1 to Metal4 and Via1 to Via3, seven masks; Cont,
+the front end, Via4, Metal5 and TopVia1 to TopMetal2 are unchanged (:doc:`eco2`, section
+Masks). It uses
 spare cells of two clusters of the top region:
 
 ======================  ================  ============================================

@@ -1,6 +1,7 @@
 FLOW_MAKEFILE := $(abspath $(lastword $(MAKEFILE_LIST)))
 PROJECT_DIR := $(abspath $(dir $(FLOW_MAKEFILE))/..)
 include $(PROJECT_DIR)/tools/pnr.mk
+include $(PROJECT_DIR)/tools/eco2_pnr.mk
 
 export PROJECT_DIR
 export FLOW_BUILD ?= $(PROJECT_DIR)/build/flow
@@ -35,7 +36,7 @@ LEVEL_INPUTS = $(PROJECT_DIR)/flow/$(1)/config.mk $(PROJECT_DIR)/flow/constraint
                    $(PROJECT_DIR)/flow/scripts/spares% $(PROJECT_DIR)/flow/scripts/eco2% \
                    $(PROJECT_DIR)/flow/scripts/read_% $(PROJECT_DIR)/flow/scripts/write_mode_sdc.tcl, \
                  $(wildcard $(PROJECT_DIR)/flow/scripts/*.tcl)) \
-               $(wildcard $(PROJECT_DIR)/tools/*.tcl) $(PROJECT_DIR)/tools/pnr.mk
+               $(filter-out $(PROJECT_DIR)/tools/eco2_%,$(wildcard $(PROJECT_DIR)/tools/*.tcl)) $(PROJECT_DIR)/tools/pnr.mk
 TILE_RESULTS = $(call RESULTS,vsc_tile)
 TOP_RESULTS = $(call RESULTS,vsc_top)
 TILE_VIEWS = $(foreach corner,slow typ fast,$(FLOW_BUILD)/vsc_tile/vsc_tile_$(corner).lib) $(FLOW_BUILD)/vsc_tile/vsc_tile.lef
@@ -375,6 +376,10 @@ spares-image:
 ECO2_WORK = $(PROJECT_DIR)/build/eco2/flow
 ECO2_RESULTS = $(ECO2_WORK)/results/ihp-sg13g2/vsc_top/base
 ECO2_CONNECTIONS = $(PROJECT_DIR)/flow/vsc_top/eco2_connections.csv
+# the routing layers of the nets that the change touches: Metal5 and the layers above it, and
+# Via4, stay as released (doc/eco2.rst, section Masks). The layout tool's hook that applies
+# them is ECO2_ROUTE_SETTINGS
+ECO2_LAYERS = Metal2-Metal4
 ECO2_ORFS = $(MAKE) -j1 -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(PROJECT_DIR)/flow/vsc_top/config.mk \
             WORK_HOME=$(ECO2_WORK) NUM_CORES=$(NUM_CORES) $(SPARES_TOP_ARGS)
 
@@ -384,7 +389,8 @@ eco2-routed: $(ECO2_RESULTS)/6_final.gds
 $(STAMPS)/eco2.route: $(call SPARES_RESULTS,vsc_top)/6_final.gds FORCE
 	@$(STAMP) $@ $(call SPARES_RESULTS,vsc_top)/6_final.odb $(call SPARES_RESULTS,vsc_top)/6_final.sdc \
 	  $(PROJECT_DIR)/flow/scripts/eco2.tcl $(ECO2_CONNECTIONS) $(call SPARES_RESULTS,vsc_tile)/6_final.gds \
-	  $(SPARES_TILE).lef $(foreach corner,slow typ fast,$(SPARES_TILE)_$(corner).lib) $(call LEVEL_INPUTS,vsc_top)
+	  $(SPARES_TILE).lef $(foreach corner,slow typ fast,$(SPARES_TILE)_$(corner).lib) $(call LEVEL_INPUTS,vsc_top) \
+	  $(ECO2_ROUTE_SETTINGS) --value '$(ECO2_LAYERS) $(ECO2_ROUTE_SETTINGS)'
 $(ECO2_RESULTS)/6_final.gds: $(STAMPS)/eco2.route
 	$(MAKE) -f $(FLOW_MAKEFILE) eco2
 
@@ -396,6 +402,7 @@ eco2:
 	cp $(call SPARES_RESULTS,vsc_top)/6_final.sdc $(ECO2_RESULTS)/eco2_start.sdc
 	cp $(call SPARES_RESULTS,vsc_top)/6_final.sdc $(ECO2_RESULTS)/5_route.sdc
 	$(ECO2_ORFS) ECO2_CONNECTIONS=$(ECO2_CONNECTIONS) ECO_LEAF_FANOUT=8 ECO2_RECORD=$(ECO2_WORK)/eco2_record.txt \
+	  ECO2_LAYERS=$(ECO2_LAYERS) ECO2_ROUTE_SETTINGS=$(ECO2_ROUTE_SETTINGS) \
 	  RUN_SCRIPT=$(PROJECT_DIR)/flow/scripts/eco2.tcl RUN_LOG_NAME_STEM=5_eco2 run
 	$(ECO2_ORFS) do-finish
 	$(ECO2_ORFS) do-gds

@@ -40,8 +40,47 @@ run                         what it showed
                             registers' outputs (review finding E2-4). Routing as before, 41
                             nets changed; GDS ``537f0089a6fc9bc6a7374e5efe43aa12``.
 ``eco2_layers_probe``       A copy of the configuration with every layer in ``layers``, run
-                            for ``frozen`` alone to measure the masks (below).
+                            for ``frozen`` alone to measure the masks: nine changed.
+``eco2_keep_wires``         Third try at Metal5, from a scratch copy of the stage: the 13
+                            released nets that only gain pins keep their wires and only the 11
+                            that lose a pin are cleared. The router went on from the kept wires
+                            (DRT-9862), no violation, but new branches still took Metal5 and
+                            Via4.
+``eco2_guides_metal3``      Scratch copy: routing layers Metal2 to Metal3 for the incremental
+                            global route, as the design's setting. Kept for the detailed route
+                            too, every released net with wire above Metal3 was routed anew
+                            (76,110 violations, not routed); set back to Metal5 before the
+                            detailed route, the guides of the changed nets lay on Metal1 to
+                            Metal3 alone, yet eight nets still got Metal5 wire, with or without
+                            timing in the detailed route.
+``eco2_net_layers_metal3``  Scratch copy: the layout tool's own bound on a net's layers, Metal2
+                            to Metal3, on the 40 changed nets. Metal5 and Via4 unchanged, but
+                            kept wires on Metal4 were routed anew and the router moved released
+                            neighbours, 54 nets in all.
+``eco2_metal4``             The stage as it stands: kept wires, and the 40 changed nets bound
+                            to Metal2 to Metal4 (``ECO2_LAYERS``, hook
+                            ``tools/eco2_route.tcl``). 11 nets cleared, violations 2, 1, 0 over
+                            the router's rounds, no antenna, no cell added, removed, moved or
+                            resized; GDS ``3bfe6056dca489527cf52a8a058ef030``. The same bound
+                            with every changed wire cleared also kept Metal5, with about as many
+                            nets changed; kept wires were chosen because a released net keeps
+                            its route.
+``eco2_layers_probe2``      The probe of ``eco2_layers_probe`` on ``eco2_metal4``: seven masks
+                            change, Via4 and Metal5 do not (below); 42 nets rerouted.
+``eco2_metal4_signoff``     The whole sign-off of ``eco2_metal4`` with ``Via4`` and ``Metal5``
+                            added to ``layers``, after the tile's own sign-off in the same
+                            build: SIGNOFF PASS, 31 checks, recorded in ``runs/signoff.csv``
+                            (setup 0.347488 ns in place of 0.34748, wire length 2.45585e+06 um
+                            in place of 2.45583e+06; the other 18 rows unchanged). 42 nets
+                            rerouted.
+``eco2_checks_metal4``      Flat timing of ``eco2_metal4`` with the tile of release 1.2: 33 of 33
+                            rows, setup +0.316 ns, hold +0.079 ns, and the worst paths through
+                            the 14 cells of the change reported apart (below).
 ==========================  ===================================================================
+
+The tries ``eco2_keep_wires`` to ``eco2_net_layers_metal3`` ran from scratch copies of the
+stage that were not kept; their nets were counted by comparing each net's wiring in the DEF
+with that of release 1.2.
 
 Connections found by the stage
 ------------------------------
@@ -65,19 +104,20 @@ with no load.
 Masks
 -----
 
-Run ``eco2_layers_probe`` (sign-off's ``frozen`` with every layer listed) counts the nets
-whose wires or vias changed on each layer:
+Run ``eco2_layers_probe2`` (sign-off's ``frozen`` with every layer listed, on the stage as it
+stands) counts the nets whose wires or vias changed on each layer; ``eco2_layers_probe`` did
+the same on the first layout (``537f0089...``):
 
-=======  ======  ======  ======  ======  ======  ======  ======  ======  ======  ===========
-layer    Metal1  Via1    Metal2  Via2    Metal3  Via3    Metal4  Via4    Metal5  Cont, Top*
-=======  ======  ======  ======  ======  ======  ======  ======  ======  ======  ===========
-nets     29      29      41      40      40      21      21      7       7       0
-=======  ======  ======  ======  ======  ======  ======  ======  ======  ======  ===========
+===============  ======  ======  ======  ======  ======  ======  ======  ======  ======  ===========
+run              Metal1  Via1    Metal2  Via2    Metal3  Via3    Metal4  Via4    Metal5  Cont, Top*
+===============  ======  ======  ======  ======  ======  ======  ======  ======  ======  ===========
+first layout     29      29      41      40      40      21      21      7       7       0
+``eco2_metal4``  26      26      41      39      40      22      22      0       0       0
+===============  ======  ======  ======  ======  ======  ======  ======  ======  ======  ===========
 
-So nine masks change: Metal1 to Metal5 and Via1 to Via4. The wires removed from
-``eco1_net_1``, ``eco1_net_39`` and ``net6509`` lie on Metal4, so no route could keep Metal4
-and Via3 unchanged; Metal5 and Via4 come from the seven nets listed in the plan, and the two
-tries above did not remove them.
+So seven masks change: Metal1 to Metal4 and Via1 to Via3. The wires removed from
+``net6509``, ``eco1_net_39`` and the ties ``spare_c09_tie_5`` and ``spare_c09_tie_6`` lie on
+Metal4, so no route could keep Metal4 and Via3 unchanged.
 
 Timing and figures
 ------------------
@@ -87,16 +127,23 @@ figure                 release 1.2           release 1.3
 =====================  ====================  ====================
 setup, every corner    +0.347 ns             +0.347 ns
 hold, every corner     +0.132 ns             +0.132 ns
-least hold, new paths  --                    +0.146 ns (fast, ``S`` to ``E`` scan path)
+least hold, new paths  --                    +0.144 ns (fast, ``S`` to ``E`` scan path)
+least setup, new       --                    +4.907 ns (slow, ``access_index[0]`` to
+paths                                        ``ahb_hrdata[2]``)
 power, typical         219.11 mW             219.12 mW
 cells added            1,288                 0
 cells removed, moved,  0                     0
 resized
-nets rerouted          786                   41 (goal at most 150)
+nets rerouted          786                   42 (goal at most 150)
+masks changed          --                    7: Metal1 to Metal4, Via1 to Via3
 =====================  ====================  ====================
 
-The worst paths of the top are those of release 1.2; the new paths are ``hclk`` paths with
-over 5 ns of setup slack at the slow corner.
+Release 1.3's figures are those of ``eco2_metal4_signoff`` and, for the new paths, of
+``eco2_checks_metal4`` (flat timing, paths that leave an output of one of the 14 cells of the
+change or end at one of their inputs other than a clock pin, in each mode at both corners).
+The worst paths of the top are those of release 1.2. The first layout's sign-off gave the
+same slacks, 41 nets rerouted and 219.12 mW; its least hold on a new path, +0.146 ns on the
+same scan path, came from a session that was not kept.
 
 What failed or was not run
 --------------------------
@@ -105,4 +152,6 @@ What failed or was not run
   ``req & ~(ack_seen & engaged_seen)``. The stage's own check of each released net compares
   its driver's name, not its function, so only sign-off's equivalence caught it.
 * The stage's early slack prints were without parasitics (-0.28 ns hold) and were dropped.
-* The masks could not be kept below Metal5.
+* The first layouts could not keep the masks below Metal5; the third try
+  (``eco2_metal4``) did. Metal4 and Via3 cannot be held, since wires that the stage must
+  remove lie on Metal4.

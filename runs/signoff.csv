@@ -86,11 +86,11 @@ vsc_top_eco2,max_delays_ns,63.332
 vsc_top_eco2,period_ns,6.666
 vsc_top_eco2,power_mw,219.122
 vsc_top_eco2,round_trip_spread,0
-vsc_top_eco2,setup_slack_ns,0.34748
+vsc_top_eco2,setup_slack_ns,0.347488
 vsc_top_eco2,synth_cells,33435
 vsc_top_eco2,timed_endpoints,35849
 vsc_top_eco2,voxel_rate_margin,1465
-vsc_top_eco2,wire_length_um,2.45583e+06
+vsc_top_eco2,wire_length_um,2.45585e+06
 vsc_top_spares,bench_lanes,2
 vsc_top_spares,bench_round_trip_max_cycles,31
 vsc_top_spares,bench_round_trip_min_cycles,31

@@ -237,8 +237,8 @@ max = 150
 [frozen]
 start = "build/spares/vsc_top/results/ihp-sg13g2/vsc_top/base/6_final.def"
 keep = ["ports", "pins", "pin_order", "outline", "base_layers"]
-# the sign-off holds the layers listed here unchanged. The change draws on Metal1 to Metal5
-# and Via1 to Via4 (ECO 2: commit-done interrupt, section Routing), so Cont and the
-# layers above Metal5 stay as taped out
-layers = ["Cont", "TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
+# the sign-off holds the layers listed here unchanged. The change draws on Metal1 to Metal4
+# and Via1 to Via3 (ECO 2: commit-done interrupt, section Masks), so Cont, Via4, Metal5 and
+# the layers above stay as taped out
+layers = ["Cont", "Via4", "Metal5", "TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
 reason = "release 1.3 changes the function in metal alone on the spare cells of release 1.2: the base layers, every cell and its place, fill included, stay as taped out"

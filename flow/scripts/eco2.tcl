@@ -236,20 +236,45 @@ foreach name $created {
   }
 }
 
-# only the nets whose pins changed are routed again
+# only the nets whose pins changed are routed again. A net of release 1.2 that only gains
+# pins keeps its wire, and the route adds the branches to the new pins; a net that loses a
+# pin loses its wire, which still reaches the pin that another net now holds
 set changed {}
+set cleared {}
 set pins_after [net_pins]
 dict for {name terms} $pins_after {
   if {[dict exists $pins_before $name] && [dict get $pins_before $name] eq $terms} {
     continue
   }
   lappend changed $name
+  if {![dict exists $pins_before $name]} {
+    continue
+  }
+  set lost 0
+  foreach term [dict get $pins_before $name] {
+    if {[lsearch -exact $terms $term] < 0} {
+      set lost 1
+    }
+  }
   set wire [[$block findNet $name] getWire]
-  if {$wire ne "NULL"} {
+  if {$lost && $wire ne "NULL"} {
     odb::dbWire_destroy $wire
+    lappend cleared $name
   }
 }
-puts "eco2: [llength $changed] nets to route"
+puts "eco2: [llength $changed] nets to route, [llength $cleared] of them cleared ([join $cleared { }])"
+
+# the changed nets keep to the layers ECO2_LAYERS, so that the masks above stay as released;
+# the layout tool's own command for a net's layers is in the hook ECO2_ROUTE_SETTINGS
+set eco2_route_nets {}
+foreach name $changed {
+  lappend eco2_route_nets [$block findNet $name]
+}
+if {[info exists ::env(ECO2_ROUTE_SETTINGS)] && $::env(ECO2_ROUTE_SETTINGS) ne ""} {
+  source $::env(ECO2_ROUTE_SETTINGS)
+} else {
+  puts "eco2: no hook ECO2_ROUTE_SETTINGS, so the changed nets may take any routing layer"
+}
 global_route -end_incremental
 
 set route_args {}
@@ -298,6 +323,8 @@ puts $stream "connections = [llength $rows]"
 puts $stream "spares_used = [dict size $spares]"
 puts $stream "new_nets = [llength $created]"
 puts $stream "nets_changed = [llength $changed]"
+puts $stream "nets_cleared = [llength $cleared]"
+puts $stream "layers = $::env(ECO2_LAYERS)"
 puts $stream "ties_idle = [llength $idle]"
 foreach line $record {
   puts $stream "found = $line"
