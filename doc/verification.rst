@@ -972,8 +972,11 @@ check                                 what it shows                             
 ====================================  ====================================================  ============================
 
 Each target has a ``-bad`` twin, which passes only when the check fails on its bad input.
-All ten passed with ``THREADS=4`` on the databases that the stage wrote with
-``nets_changed = 40`` in ``build/eco2/flow/eco2_record.txt``.
+All ten passed with ``THREADS=4`` on the databases that the stage first wrote with
+``nets_changed = 40`` in ``build/eco2/flow/eco2_record.txt``. On the stage as it stands
+(run ``eco2_metal4``: kept wires and the changed nets on Metal2 to Metal4, ``nets_cleared =
+11``) the five checks passed again with the figures below (run ``eco2_checks_metal4``); the
+``-bad`` twins were not run again on that layout.
 
 Flat timing
 ~~~~~~~~~~~
@@ -994,6 +997,26 @@ registers, 15,747 on ``clk`` and 616 on ``hclk`` (614 in release 1.2), none with
 and 270 spare flops with their clock tied low (272 in release 1.2), 110 at the top and 40 in
 each tile. ``flat-timing-eco2-bad`` leaves ``u_tile_2`` without parasitics, and the session
 refused it (``flat timing: 17479 drivers without parasitics, 219 in part``).
+
+Each session also reports the worst setup and the worst hold path through the 14 cells of the
+change (``FLAT_THROUGH``): paths that leave an output of one of them, and paths that end at
+one of their inputs other than a clock pin. The check fails if a report lacks either line,
+but it does not judge the slack, which the rows above already cover. Run
+``eco2_checks_metal4``:
+
+=======  ======  ==========================================  ======================================
+mode     corner  worst setup through the change (ns)         worst hold through the change (ns)
+=======  ======  ==========================================  ======================================
+func     slow    +4.907, ``access_index[0]`` to              +0.487, ``S`` to ``E``'s ``SCD``
+                 ``ahb_hrdata[2]``
+func     fast    +7.463, the same path                       +0.144, the same path
+shift    slow    +23.633, ``scan_en`` to ``S``'s ``SCE``     +0.487, ``S`` to ``E``'s ``SCD``
+shift    fast    +28.599, the same path                      +0.144, the same path
+=======  ======  ==========================================  ======================================
+
+With ``ECO2_CELLS=no_such_cell`` the two slow sessions stopped with ``no cell matches
+FLAT_THROUGH`` (make then started no other), no report held the two lines, and
+``flat-timing-eco2`` failed; that was run once by hand and is not a ``-bad`` target.
 
 Scan chains
 ~~~~~~~~~~~
@@ -1090,6 +1113,6 @@ Not checked
 ~~~~~~~~~~~
 
 The four-state check covers reset and idle only, so it sees no commit and no read of bit 2.
-The flat timing gives the worst path of each session and does not report the new paths on
-their own. The chain comparison goes by flop name and order, and the proofs compare the
+The flat timing reports the worst paths through the cells of the change but does not judge
+them apart from the rows. The chain comparison goes by flop name and order, and the proofs compare the
 routed top with the synthesized copy, so the tile rests on the checks of release 1.2.

@@ -15,7 +15,12 @@ ECO2_RELEASED_TOP_DEF ?= $(SPARES_TOP_RESULTS)/6_final.def
 
 # flat timing
 ECO2_FLAT = $(ECO2_CHECKS)/flat_timing
-ECO2_FLAT_ARGS = FLAT_BUILD=$(ECO2_FLAT) FLAT_TOP_RESULTS=$(ECO2_TOP_RESULTS) FLAT_TILE_RESULTS=$(ECO2_TILE_RESULTS)
+# the worst paths through the cells of the change are reported apart
+ECO2_CELLS = spare_c09_sdfrbp_0 spare_c09_sdfrbp_1 spare_c09_mux2_0 spare_c09_a21oi_0 spare_c09_or2_0 \
+             spare_c09_nor2_0 spare_c09_nor2_1 spare_c09_nand2_0 spare_c09_nand2_1 spare_c09_o21ai_0 \
+             spare_c09_and2_0 spare_c09_inv_0 spare_c09_inv_1 spare_c02_or2_0
+ECO2_FLAT_ARGS = FLAT_BUILD=$(ECO2_FLAT) FLAT_TOP_RESULTS=$(ECO2_TOP_RESULTS) FLAT_TILE_RESULTS=$(ECO2_TILE_RESULTS) \
+                 FLAT_THROUGH="$(ECO2_CELLS)"
 ECO2_FLAT_REPORTS = $(patsubst $(FLAT_BUILD)/%,$(ECO2_FLAT)/%,$(FLAT_REPORTS))
 
 # the two spare flops that became registers leave the count of spares with their clock tied low
@@ -36,6 +41,9 @@ flat-timing-eco2:
 	  echo "$$(basename $$report .txt): $$(grep '^registers:' $$report), spares tied $$tied of $$expected"; \
 	  test "$$tied" = "$$expected" || { echo "$$report counts $$tied spare flops tied, not $$expected"; status=1; }; done; \
 	echo "spare flops: top $(call spare_flops,$(ECO2_TOP_NETLIST)) (release 1.2 $(call spare_flops,$(ECO2_RELEASED_TOP))), each of $(words $(FLAT_TILES)) tiles $(call spare_flops,$(ECO2_TILE_NETLIST))"; \
+	for report in $(ECO2_FLAT_REPORTS); do \
+	  through=$$(grep -c '^through: ' $$report); sed -n "s/^through: /$$(basename $$report .txt): /p" $$report; \
+	  test "$$through" = 2 || { echo "$$report lacks the paths through the cells of the change"; status=1; }; done; \
 	grep -q -E '^flat timing: 33 rows judged, 33 pass, 0 fail$$' $(ECO2_FLAT)/summary.txt \
 	  || { echo "flat timing: not all 33 rows pass"; status=1; }; \
 	exit $$status

@@ -121,6 +121,38 @@ foreach side {max min} {
   puts $report $paths
 }
 
+# the worst paths through the cells that FLAT_THROUGH names (instance patterns, such as those
+# of an ECO): paths that leave one of their outputs, and paths that end at one of their
+# inputs other than a clock pin
+if {[info exists ::env(FLAT_THROUGH)] && $::env(FLAT_THROUGH) ne ""} {
+  set cells [get_cells $::env(FLAT_THROUGH)]
+  if {$cells eq ""} {
+    error "no cell matches FLAT_THROUGH"
+  }
+  set outputs [get_pins -of_objects $cells -filter "direction == output"]
+  set inputs {}
+  foreach pin [get_pins -of_objects $cells -filter "direction == input"] {
+    if {[get_property $pin lib_pin_name] ne "CLK"} {
+      lappend inputs $pin
+    }
+  }
+  foreach {side label} {max setup min hold} {
+    set paths [concat [find_timing_paths -path_delay $side -through $outputs -group_path_count 1] \
+                 [find_timing_paths -path_delay $side -to $inputs -group_path_count 1]]
+    set worst ""
+    foreach path $paths {
+      if {$worst eq "" || [get_property $path slack] < [get_property $worst slack]} {
+        set worst $path
+      }
+    }
+    if {$worst eq ""} {
+      error "no $label path through FLAT_THROUGH"
+    }
+    puts $report [format "through: %s slack %.3f from %s to %s, %d cells" $label [get_property $worst slack] \
+      [get_full_name [get_property $worst startpoint]] [get_full_name [get_property $worst endpoint]] [llength $cells]]
+  }
+}
+
 # registers by clock
 set clk_registers [llength [all_registers -clock clk]]
 set hclk_registers [llength [all_registers -clock hclk]]
