@@ -60,6 +60,9 @@ signoff_clean_1_3    sign-off       +0.088    0.0       +0.078     --        0  
                                     +0.088    0.0       +0.080                          tile 322,546 um2
                                     +0.347    0.0       +0.132                          top 780,490 um2
                                     +0.347    0.0       +0.132                          ECO 2 780,490 um2
+eco2_metal4          GDS (ECO 2)    --        --        --         --        0      --
+eco2_metal4_signoff  sign-off       +0.347    0.0       +0.132     --        0      780,490 um2
+eco2_checks_metal4   flat timing    +0.316    0.0       +0.079     --        --     --
 ===================  =============  ========  ========  =========  ========  =====  ===========
 
 Slacks are those of the repair after the clock tree, on placement parasitics, at both
@@ -88,4 +91,9 @@ each part (``runs/density_rv8.rst``). The eco2 runs are the ECO 2 stage and its 
 stage with Metal4 as the top routing layer, which did not close, eco2_layout passed every
 check but the function checks, and vsc_top_eco2 is the development build's whole sign-off
 (SIGNOFF PASS, 31 checks). eco2_checks is the flat timing of the top of release 1.3 with the
-tile of release 1.2 (``doc/verification.rst``, section Release 1.3).
+tile of release 1.2 (``doc/verification.rst``, section Release 1.3). eco2_metal4 is the
+stage as it stands, which keeps the wires of nets that only gain pins and the changed nets on
+Metal2 to Metal4, so that seven masks change where the first layout changed nine;
+eco2_metal4_signoff is its whole sign-off (SIGNOFF PASS, 31 checks, recorded) and
+eco2_checks_metal4 its flat timing. signoff_clean_1_3 was run on the first layout of
+release 1.3.
