@@ -210,34 +210,40 @@ cells).
 Release 1.3
 -----------
 
-Commit ``592fdf7``, with its records from the commits after it. ECO 2 (:doc:`eco2`) adds the
+Commit ``21b3862``, with its records from the commits after it. ECO 2 (:doc:`eco2`) adds the
 commit-done interrupt to the top of release 1.2 in metal alone, on 14 spare cells of the
 clusters ``spare_c09`` and ``spare_c02``: ``IRQ_STATUS`` and ``IRQ_ENABLE`` bit 2
 ``COMMIT_DONE``, and ``ahb_irq`` over bits 0 to 2 (:doc:`interface`, section Commit-done
 interrupt). The tile is that of release 1.2. Every cell of the top, fill included, keeps its
 master and place, and the ports, pins, outline and power grid are unchanged. The change
-redraws Metal1 to Metal5 and Via1 to Via4 and leaves Cont and the layers above Metal5 as
-they were.
+redraws Metal1 to Metal4 and Via1 to Via3, seven masks, and leaves Cont, Via4, Metal5 and the
+layers above as they were. The first layout of the stage (commit ``592fdf7``, GDS
+``537f0089a6fc9bc6a7374e5efe43aa12``) changed nine masks, with Metal5 and Via4; the stage
+now keeps the wires of the nets that only gain pins and bounds the changed nets to Metal2 to
+Metal4 (`ECO 2 stage and sign-off <../runs/eco2.rst>`__, run ``eco2_metal4``).
 
-The top is **signed off**: ``signoff/vsc_top_eco2.toml`` gives SIGNOFF PASS (31 checks,
-run ``signoff_clean_1_3``, recorded in ``runs/signoff.csv``) with its ``[frozen]`` table and
-goals met.
+The top is **signed off**: ``signoff/vsc_top_eco2.toml`` gives SIGNOFF PASS (31 checks, run
+``eco2_metal4_signoff`` in the development build, recorded in ``runs/signoff.csv``, and
+the clean run ``signoff_clean_1_3b``) with its ``[frozen]`` table, which holds Via4 and Metal5 too, and its goals met.
 
 =============================  ==============================
 figure                         top of release 1.3
 =============================  ==============================
 cells added                    0
 cells removed, moved, resized  none
-nets rerouted                  41 (goal at most 150)
+nets rerouted                  42 (goal at most 150)
+masks changed                  7 (Metal1 to Metal4, Via1 to
+                               Via3)
 setup, hold                    +0.347 ns, +0.132 ns
 power, typical                 219.12 mW (219.11 in 1.2)
 bench runs                     12 of 12, ``blend_threshold`` and ``commit_done``
-line and branch coverage       99.8%, 98.8%
+line and branch coverage       99.9%, 98.9%
 mutants                        29 of 30 and 20 of 20
 =============================  ==============================
 
 Flat timing of the top of release 1.3 with the tile of release 1.2 passes all 33 rows
-(setup +0.316 ns, hold +0.079 ns, as in release 1.2). Every chain shifts, chain 7 two flops
+(setup +0.316 ns, hold +0.079 ns, as in release 1.2), and the worst new path has +0.144 ns of
+hold at the fast corner (run ``eco2_checks_metal4``). Every chain shifts, chain 7 two flops
 longer with the new flops after ``u_regfile.irq_enable[1]``, the four-state check passes,
 and the patched RTL is proved equal to the routed top through its synthesized netlist. The
 ``commit_done`` run fails on all twelve mutants of the new logic (:doc:`verification`,
@@ -247,14 +253,24 @@ sections ECO 2 and Release 1.3). The records of the stage are in `ECO 2 stage an
 =========  ======================================
 GDS        md5
 =========  ======================================
-top        ``537f0089a6fc9bc6a7374e5efe43aa12``
+top        ``3bfe6056dca489527cf52a8a058ef030``
 =========  ======================================
 
-``make signoff`` from a fresh clone of commit ``592fdf7`` rebuilt releases 1.0, 1.1 and 1.2
+``make signoff`` from a fresh clone of commit ``21b3862`` rebuilt releases 1.0, 1.1 and 1.2
 with their checksums and release 1.3 byte for byte, and gave SIGNOFF PASS on all six
-configurations with every own check passed, in 73 min 59 s (`Clean sign-off of release 1.3
-<../runs/signoff_clean_1_3.rst>`__). The development build's whole run of the top (run
-``vsc_top_eco2``) gave the same figures, row for row in ``runs/signoff.csv``.
+configurations with every own check passed, in 2 h 26 min 39 s (`Clean sign-off of release
+1.3, second layout <../runs/signoff_clean_1_3b.rst>`__); ``runs/signoff.csv`` was written
+again unchanged. The first layout had passed the same way from commit ``592fdf7`` (`Clean
+sign-off of release 1.3 <../runs/signoff_clean_1_3.rst>`__).
+
+CI (``.ci/run``, which calls ``make test JOBS=8``) passed from a fresh clone of commit
+``21b3862`` with a cleared environment and an empty ``HOME``, in 34 minutes 59 seconds on
+this machine's 15 cores with nothing else running (``test: 4 passed, 0 failed``), about five
+minutes over the aim of about 30. Since release 1.2's CI of 18 minutes, CI gained the ECO 2
+stage, its bench with coverage and mutants, the commit-done mutants and the five checks of
+release 1.3; the groups were not timed one by one. The clone rebuilt releases 1.0 to 1.2 with their checksums and release 1.3 byte
+for byte as signed off. An earlier CI run from commit ``1b9dbbb`` (the first layout) also
+passed, in 37 minutes 15 seconds, with layouts of the development build running beside it.
 
 .. image:: images/vsc_top_eco2.png
    :width: 360

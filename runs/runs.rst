@@ -63,6 +63,12 @@ signoff_clean_1_3    sign-off       +0.088    0.0       +0.078     --        0  
 eco2_metal4          GDS (ECO 2)    --        --        --         --        0      --
 eco2_metal4_signoff  sign-off       +0.347    0.0       +0.132     --        0      780,490 um2
 eco2_checks_metal4   flat timing    +0.316    0.0       +0.079     --        --     --
+signoff_clean_1_3b   sign-off       +0.088    0.0       +0.078     --        0      tile 315,250 um2
+                                    +0.314    0.0       +0.123                          top 746,976 um2
+                                    +0.348    0.0       +0.132                          ECO 760,067 um2
+                                    +0.088    0.0       +0.080                          tile 322,546 um2
+                                    +0.347    0.0       +0.132                          top 780,490 um2
+                                    +0.347    0.0       +0.132                          ECO 2 780,490 um2
 ===================  =============  ========  ========  =========  ========  =====  ===========
 
 Slacks are those of the repair after the clock tree, on placement parasitics, at both
@@ -96,4 +102,5 @@ stage as it stands, which keeps the wires of nets that only gain pins and the ch
 Metal2 to Metal4, so that seven masks change where the first layout changed nine;
 eco2_metal4_signoff is its whole sign-off (SIGNOFF PASS, 31 checks, recorded) and
 eco2_checks_metal4 its flat timing. signoff_clean_1_3 was run on the first layout of
-release 1.3.
+release 1.3, and signoff_clean_1_3b is ``make signoff`` from a fresh clone of release 1.3 as
+it stands (``runs/signoff_clean_1_3b.rst``).

@@ -1,6 +1,10 @@
 Clean sign-off of release 1.3
 =============================
 
+This run signed off the first layout of release 1.3 (commit ``592fdf7``, nine masks). Release
+1.3 is now commit ``21b3862``, with seven masks, and its clean run is
+`Clean sign-off of release 1.3, second layout <signoff_clean_1_3b.rst>`__.
+
 Run ``signoff_clean_1_3``. ``make signoff JOBS=12 SIGNOFF_ARGS=--record`` ran from a fresh
 clone of commit ``592fdf7`` (release 1.3's design, flow, configurations and checks; the
 commits after it change records, documents and the specification's wording only) into an
