@@ -16,6 +16,7 @@ include eco/eco2.mk
 include tools/eco2_synth.mk
 include tests/eco2.mk
 include tests/eco2_checks.mk
+include tests/eco2_resets.mk
 include tools/eco2_checks.mk
 include flow/density.mk
 
@@ -66,7 +67,7 @@ CI_GROUP_layout = layout model-selftest sram-checks
 CI_GROUP_function = bench bench-eco1 bench-eco2 commit-done-mutants early layout-checks spares-list-check
 CI_GROUP_structure = scan-sim-routed scan-sim-top scan-sim-top-eco1 xcheck xcheck-eco1 floorplan-check-eco1 \
                      scan-sim-top-spares xcheck-spares floorplan-check-spares scan-sim-top-eco2 xcheck-eco2 \
-                     floorplan-check-eco2
+                     xcheck-eco2-resets floorplan-check-eco2
 CI_GROUP_proofs = equivalence equivalence-eco1 flat-timing flat-timing-eco1 equivalence-spares-tile \
                   equivalence-spares-top flat-timing-spares equivalence-eco2 flat-timing-eco2
 CI_STEPS = layout function structure proofs
@@ -141,7 +142,7 @@ OWN_CHECKS = sram-checks layout-checks scan-sim-routed scan-sim-top flat-timing 
              scan-sim-top-eco1 flat-timing-eco1 xcheck-eco1 equivalence-eco1 floorplan-check-eco1 \
              spares-list-check scan-sim-top-spares flat-timing-spares xcheck-spares equivalence-spares-tile \
              equivalence-spares-top floorplan-check-spares commit-done-mutants scan-sim-top-eco2 flat-timing-eco2 \
-             xcheck-eco2 equivalence-eco2 floorplan-check-eco2
+             xcheck-eco2 xcheck-eco2-resets equivalence-eco2 floorplan-check-eco2
 signoff_level = $(SIGNOFF) run signoff/$(1).toml -j $(JOBS) --out $(BUILD)/signoff/$(1) $(SIGNOFF_ARGS) \
 	  >$(BUILD)/signoff/$(1).log 2>&1; tail -n 3 $(BUILD)/signoff/$(1).log
 signoff: handoff

@@ -756,8 +756,10 @@ Not covered by the run:
   commit before that reset is not shown either, since that commit's set equals the active one.
 * ``rst_n`` falls only before the ``clk`` domain can see the commit's request. A commit taken
   by the ``clk`` domain, with its acknowledge still crossing when ``rst_n`` falls, is not run.
-* A commit written in the cycle in which ``COMMIT_BUSY`` falls, ``ahb_hresetn`` and ``rst_n`` low
-  together, and IRQ_STATUS 6 and 7 with every enable are not run.
+* IRQ_STATUS 6 and 7 with every enable are not run. A commit written in the cycle in which
+  ``COMMIT_BUSY`` falls, one written in the cycle after it, and both resets low together with a
+  commit busy run at the end of the run since review finding RV-11, which also runs it with a
+  second seed (`Reset cases of ECO 2 <../runs/eco2_resets.rst>`__).
 * That a commit sets the bit only once shows only as no second set after a W1C.
 * With IRQ_ENABLE 0 the set's cycle is not seen, only that ``ahb_irq`` stays low and the bit
   reads 1 afterwards.
@@ -1061,7 +1063,9 @@ of both new flops to an undriven net in a copy of the top, and ``ahb_irq`` was u
 160 ``hclk`` checks (``XCHECK ahb_irq is 0000000x at 87000``, then ``XCHECK FAIL, 160 unknown
 control outputs``). A copy with one of the
 two resets cut passes, because ``ahb_irq`` takes the AND of the two flops and the other
-flop's 0 masks the unknown one.
+flop's 0 masks the unknown one. ``xcheck-eco2-resets`` (``tests/eco2_resets.mk``) runs the
+check with one reset at a time, and its ``-bad`` twin fails such a copy and one whose reset
+pin is on a core reset net (`Reset cases of ECO 2 <../runs/eco2_resets.rst>`__).
 
 Floorplan
 ~~~~~~~~~

@@ -69,6 +69,7 @@ signoff_clean_1_3b   sign-off       +0.088    0.0       +0.078     --        0  
                                     +0.088    0.0       +0.080                          tile 322,546 um2
                                     +0.347    0.0       +0.132                          top 780,490 um2
                                     +0.347    0.0       +0.132                          ECO 2 780,490 um2
+eco2_resets          checks         --        --        --         --        --     --
 ===================  =============  ========  ========  =========  ========  =====  ===========
 
 Slacks are those of the repair after the clock tree, on placement parasitics, at both
@@ -103,4 +104,6 @@ Metal2 to Metal4, so that seven masks change where the first layout changed nine
 eco2_metal4_signoff is its whole sign-off (SIGNOFF PASS, 31 checks, recorded) and
 eco2_checks_metal4 its flat timing. signoff_clean_1_3 was run on the first layout of
 release 1.3, and signoff_clean_1_3b is ``make signoff`` from a fresh clone of release 1.3 as
-it stands (``runs/signoff_clean_1_3b.rst``).
+it stands (``runs/signoff_clean_1_3b.rst``). eco2_resets runs the four-state check of release 1.3 with
+one reset at a time and adds the commit written as ``COMMIT_BUSY`` falls, both resets low
+together and a second seed to the ``commit_done`` run (``runs/eco2_resets.rst``).

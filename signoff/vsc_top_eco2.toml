@@ -196,7 +196,9 @@ names = ["ahb_htrans[0]"]
 reason = "a register slave treats sequential and non-sequential transfers alike, so only htrans[1] tells a transfer from idle or busy"
 
 # the threshold's and the commit-done interrupt's runs: the bench of release 1.0 has the
-# twelve runs that a bench may hold
+# twelve runs that a bench may hold. The commit-done run goes twice, with the simulator's own
+# seed and with seed 2, which moves the store's latencies and stalls and the beam bubbles and
+# so the phase of every commit against clk (RV-11)
 [[extra_bench]]
 top = "vsc_tb"
 files = ["build/eco2/src/tb/vsc_tb_write_check.sv", "build/eco2/src/tb/vsc_tb_ahb_master.sv",
@@ -209,7 +211,7 @@ top = "vsc_tb"
 files = ["build/eco2/src/tb/vsc_tb_write_check.sv", "build/eco2/src/tb/vsc_tb_ahb_master.sv",
          "build/eco2/src/tb/vsc_tb_beam_driver.sv", "build/eco2/src/tb/vsc_tb_store.sv",
          "build/eco2/src/tb/vsc_tb_monitor.sv", "build/eco2/src/tb/vsc_tb.sv"]
-plusargs = ["+test=commit_done"]
+plusargs = ["+test=commit_done", "+test=commit_done +seed=2"]
 
 # the stage's size, set before its first sign-off from the plan (ECO 2: commit-done
 # interrupt, section Routing): no cell is added, removed, moved or resized, and the nets

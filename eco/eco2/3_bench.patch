@@ -225,7 +225,7 @@
  endmodule
 --- a/tb/vsc_tb.sv
 +++ b/tb/vsc_tb.sv
-@@ -15,6 +15,12 @@
+@@ -15,6 +15,15 @@
    localparam int POLL_LIMIT = 4000;
    localparam int READ_HOLD = 8;
    localparam int WRITE_HOLD = 4;
@@ -235,10 +235,13 @@
 +  localparam int FALL_POLLS = 64;
 +  localparam int FALL_AFTER = 8;
 +  localparam int SET_WRITES = 48;
++  localparam int FALL_TRIES = 6;
++  localparam int BOTH_RESET_CYCLES = 6;
++  localparam int LATE_CYCLES = 96;
  
    typedef struct {
      int          fan;
-@@ -102,6 +108,23 @@
+@@ -102,6 +111,27 @@
    int watchdog_cycles = 0;
    int reset_outstanding = 0;
  
@@ -254,6 +257,10 @@
 +  int          done_quiet = 0;
 +  int          done_first_cycle = 0;
 +  int          done_core_reset = 0;
++  int          done_fall_in = 0;
++  int          done_fall_after = 0;
++  int          done_fall_tries = 0;
++  int          done_both_resets = 0;
 +  bit          watching = 1'b0;
 +  int          watch_highs = 0;
 +  int          watch_cycles = 0;
@@ -262,7 +269,7 @@
    assign ahb_hready = ahb_hreadyout;
  
    vsc_top dut (
-@@ -155,7 +178,8 @@
+@@ -155,7 +185,8 @@
      .hwdata    (ahb_hwdata),
      .hreadyout (ahb_hreadyout),
      .hrdata    (ahb_hrdata),
@@ -272,7 +279,7 @@
    );
  
    vsc_tb_beam_driver u_beam (
-@@ -400,7 +424,7 @@
+@@ -400,7 +431,7 @@
  
      fd = open_case("reset.txt", 1'b0);
      if (fd != 0) begin
@@ -281,7 +288,7 @@
        $fclose(fd);
        read_regs("regs_after.txt", regs_after);
      end
-@@ -468,13 +492,14 @@
+@@ -468,13 +499,14 @@
  
    // the next transfer's address phase starts with the release, so the slave sees both at one edge.
    // Alongside a fan, the clk side is also checked at the first clk edge after the release.
@@ -298,7 +305,7 @@
        bubbles = u_beam.bubble_permille;
        u_beam.bubble_permille = 0;
        release_ps = longint'($realtime * 1000.0) + 8 * longint'(HCLK_PERIOD * 500.0);
-@@ -488,7 +513,7 @@
+@@ -488,7 +520,7 @@
          first_clk_cycle(first_edge, position, bubbles);
        join_none
      end
@@ -307,7 +314,7 @@
        @(negedge hclk);
      end
      ahb_hresetn = 1'b1;
-@@ -510,6 +535,7 @@
+@@ -510,6 +542,7 @@
      if (ahb_irq !== 1'b0) begin
        fail($sformatf("ahb_irq is %b at the first hclk edge after the AHB-Lite reset, expected 0", ahb_irq));
      end
@@ -315,7 +322,7 @@
    endtask
  
    // the store holds reads over the last eight cycles before the first clk edge after the release
-@@ -602,7 +628,13 @@
+@@ -602,7 +635,13 @@
            end
          end
          "s": wait_writes(int'(steps[n].a));
@@ -330,7 +337,7 @@
          "i": poll_irq(steps[n].a[0]);
          "l": next_last_word = int'(steps[n].a);
          "g": next_restart_word = int'(steps[n].a);
-@@ -707,12 +739,19 @@
+@@ -707,12 +746,19 @@
      while (!(u_store.writes >= reset_after && u_store.outstanding >= 12)) begin
        @(posedge clk);
      end
@@ -350,7 +357,7 @@
    endtask
  
    // core reset with the block idle
-@@ -735,12 +774,18 @@
+@@ -735,12 +781,18 @@
      repeat (cycles) begin
        @(posedge clk);
      end
@@ -370,7 +377,7 @@
      fork
        begin
          if (lead) begin
-@@ -751,10 +796,15 @@
+@@ -751,10 +803,15 @@
        begin
          // nothing was busy and no fan was bad before the reset. CORE_RESET is left out because
          // its fall after the release has no stated latency, so this read may see either value.
@@ -390,7 +397,7 @@
          end
          run_regs(regs_after);
          run_steps(0, 0, steps.size());
-@@ -763,6 +813,369 @@
+@@ -763,6 +820,564 @@
      run_fans(1, 1'b1, aborted);
    endtask
  
@@ -730,6 +737,201 @@
 +    done_first_cycle++;
 +  endtask
 +
++  // RV-11: a commit written in the cycle in which COMMIT_BUSY falls, and both resets low together,
++  // after the run's own checks (test commit_done alone). A commit's latency depends on the phase
++  // of hclk against clk, which repeats every two hclk cycles (five clk cycles), so each try first
++  // measures it with a commit of its own (a probe) and then repeats that sequence with a second
++  // commit in place of a STATUS read. The probe's sequence takes one cycle more than its
++  // transfers, and one leading read is added where that is odd, so that the repeat starts an even
++  // number of cycles after the probe. The second commit's data phase then ends at the edge at which
++  // the probe's COMMIT_BUSY fell ("in"), or at the one after it ("after"). Whether it did is read
++  // off ahb_irq with bit 2 alone enabled: COMMIT_DONE is set at the edge at which COMMIT_BUSY falls,
++  // so ahb_irq is 0 in the second commit's data phase and 1 in the next exactly when that edge
++  // ends it. A try that lands elsewhere is counted, and the next try takes the other phase.
++
++  // the first poll of the last sequence that reads COMMIT_BUSY 0, or -1
++  function automatic int seq_fall();
++    logic [31:0] value;
++    for (int n = u_ahb.seq_first_poll; n < u_ahb.seq_count(); n++) begin
++      value = u_ahb.seq_rdata(n);
++      if (value[0] === 1'b0) begin
++        return n;
++      end
++    end
++    return -1;
++  endfunction
++
++  // a commit whose data phase ends at the edge at which COMMIT_BUSY falls is ignored like any other
++  // written while busy: COMMIT_BUSY reads 0 from the next cycle on, COMMIT_DONE is set once, for
++  // the first commit, and after a W1C nothing sets it again. One written in the cycle after is
++  // taken: COMMIT_BUSY reads 1 in the next cycle and falls again later
++  task automatic fall_commit_check(input logic [31:0] control, input bit after);
++    string where;
++    int probe;
++    int pad;
++    int second;
++    int fall;
++    bit hit;
++    logic [31:0] value;
++    logic before_level;
++    logic level;
++    logic next_level;
++    where = after ? "in the cycle after the one in which COMMIT_BUSY fell" : "in the cycle in which COMMIT_BUSY fell";
++    u_ahb.write(IRQ_ENABLE, COMMIT_DONE);
++    hit = 1'b0;
++    for (int attempt = 0; attempt < FALL_TRIES && !hit; attempt++) begin
++      done_fall_tries++;
++      u_ahb.seq_clear();
++      u_ahb.seq_add(1'b1, IRQ_STATUS, COMMIT_DONE);
++      u_ahb.seq_add(1'b1, CTRL, control);
++      u_ahb.seq_run(FALL_POLLS, FALL_AFTER);
++      check_fall("probe for a commit written as COMMIT_BUSY falls", 1);
++      probe = seq_fall();
++      if (probe < 3) begin
++        return;
++      end
++      pad = (u_ahb.seq_count() + 1 + attempt) % 2;
++      second = pad + probe - 1 + int'(after);
++      u_ahb.seq_clear();
++      repeat (pad) begin
++        u_ahb.seq_add(1'b0, IRQ_ENABLE, '0);
++      end
++      u_ahb.seq_add(1'b1, IRQ_STATUS, COMMIT_DONE);
++      u_ahb.seq_add(1'b1, CTRL, control);
++      while (u_ahb.seq_count() < second) begin
++        u_ahb.seq_add(1'b0, STATUS, '0);
++      end
++      u_ahb.seq_add(1'b1, CTRL, control);
++      u_ahb.seq_run(FALL_POLLS, FALL_AFTER);
++      before_level = u_ahb.seq_irq(second - 1);
++      level = u_ahb.seq_irq(second);
++      next_level = u_ahb.seq_irq(second + 1);
++      fall = seq_fall();
++      hit = after ? (before_level === 1'b0 && level === 1'b1) : (level === 1'b0 && next_level === 1'b1);
++      $display("%t commit_done: try %0d of a commit written %s: ahb_irq %b%b%b around it, leading reads %0d, %s",
++               $realtime, attempt + 1, where, before_level, level, next_level, pad, hit ? "placed" : "missed");
++      if (!hit) begin
++        check(fall >= 0, $sformatf("COMMIT_BUSY still reads 1 after %0d reads, after a try of a commit written %s",
++                                   FALL_POLLS, where));
++        continue;
++      end
++      for (int n = pad + 2; n < second; n++) begin
++        value = u_ahb.seq_rdata(n);
++        check(value[0] === 1'b1, $sformatf("COMMIT_BUSY reads 0 %0d cycles before the commit written %s", second - n,
++                                           where));
++      end
++      value = u_ahb.seq_rdata(second + 1);
++      if (after) begin
++        check(value[0] === 1'b1, $sformatf("COMMIT_BUSY reads 0 in the cycle after a commit written %s: it was not taken",
++                                           where));
++        check(fall > second + 1, $sformatf("COMMIT_BUSY never fell for the commit written %s", where));
++        done_fall_after++;
++        continue;
++      end
++      check(value[0] === 1'b0, $sformatf("COMMIT_BUSY reads 1 in the cycle after a commit written %s: it was taken, not ignored",
++                                         where));
++      for (int n = second + 1; n < u_ahb.seq_count(); n++) begin
++        value = u_ahb.seq_rdata(n);
++        check(value[0] === 1'b0 && u_ahb.seq_irq(n) === 1'b1,
++              $sformatf("STATUS reads %h with ahb_irq %b %0d cycles after a commit written %s, expected COMMIT_BUSY 0 and ahb_irq 1",
++                        value, u_ahb.seq_irq(n), n - second, where));
++      end
++      u_ahb.write(IRQ_STATUS, COMMIT_DONE);
++      watch_start();
++      repeat (LATE_CYCLES) begin
++        @(negedge hclk);
++      end
++      u_ahb.read(STATUS, value);
++      check(value[0] === 1'b0, $sformatf("COMMIT_BUSY set again after a commit written %s", where));
++      u_ahb.read(IRQ_STATUS, value);
++      watch_stop();
++      check(watch_highs == 0 && value[2] === 1'b0,
++            $sformatf("COMMIT_DONE set again after the W1C (ahb_irq high %0d of %0d cycles, IRQ_STATUS %h): the commit written %s set it",
++                      watch_highs, watch_cycles, value, where));
++      done_fall_in++;
++    end
++    check(hit, $sformatf("no commit written %s in %0d tries", where, FALL_TRIES));
++  endtask
++
++  // both resets fall together at a falling hclk edge while a commit is busy, with COMMIT_DONE set
++  // and all three enables set so that ahb_irq is high, are held over BOTH_RESET_CYCLES hclk cycles
++  // and rise together beside a falling hclk edge. ahb_irq is low from the fall on, IRQ_STATUS and
++  // IRQ_ENABLE read 0 in the first hclk cycle after the release and COMMIT_BUSY 0, the commit that
++  // was busy sets nothing with all three enabled, and a commit written afterwards sets the bit at
++  // COMMIT_BUSY's fall. The monitor checks the clk side's quiet window as for every core reset
++  task automatic both_resets_check(input logic [31:0] control);
++    logic [31:0] value;
++    u_ahb.seq_clear();
++    u_ahb.seq_add(1'b1, IRQ_ENABLE, 32'h7);
++    u_ahb.seq_add(1'b1, IRQ_STATUS, 32'h7);
++    u_ahb.seq_add(1'b1, CTRL, control);
++    u_ahb.seq_run(FALL_POLLS, FALL_AFTER);
++    check_fall("commit before both resets", 2);
++    u_ahb.seq_clear();
++    u_ahb.seq_add(1'b1, CTRL, control);
++    u_ahb.seq_add(1'b0, STATUS, '0);
++    u_ahb.seq_add(1'b0, IRQ_STATUS, '0);
++    u_ahb.seq_run(0, 0);
++    value = u_ahb.seq_rdata(1);
++    check(value[0] === 1'b1, $sformatf("STATUS reads %h after a commit, expected COMMIT_BUSY before both resets", value));
++    value = u_ahb.seq_rdata(2);
++    check(value[2] === 1'b1 && u_ahb.seq_irq(2) === 1'b1,
++          $sformatf("IRQ_STATUS reads %h with ahb_irq %b before both resets, expected bit 2 set and ahb_irq 1", value,
++                    u_ahb.seq_irq(2)));
++    @(negedge hclk);
++    rst_n = 1'b0;
++    ahb_hresetn = 1'b0;
++    u_ahb.irq_enable = 3'b000;
++    $display("%t commit_done: rst_n and ahb_hresetn asserted together with a commit busy", $realtime);
++    #(0.1);
++    check(ahb_irq === 1'b0, $sformatf("ahb_irq is %b as both resets fall, expected 0", ahb_irq));
++    repeat (BOTH_RESET_CYCLES) begin
++      @(negedge hclk);
++      check(ahb_irq === 1'b0, $sformatf("ahb_irq is %b with both resets low, expected 0", ahb_irq));
++    end
++    release_beside_hclk();
++    rst_n = 1'b1;
++    ahb_hresetn = 1'b1;
++    ahb_release_time = $realtime;
++    u_ahb.free_at = $realtime;
++    fork
++      first_hclk_cycle();
++    join_none
++    u_ahb.seq_clear();
++    u_ahb.seq_add(1'b0, IRQ_STATUS, '0);
++    u_ahb.seq_add(1'b0, IRQ_ENABLE, '0);
++    u_ahb.seq_add(1'b0, STATUS, '0);
++    u_ahb.seq_run(0, 0);
++    value = u_ahb.seq_rdata(0);
++    check(value === 32'd0 && u_ahb.seq_irq(0) === 1'b0,
++          $sformatf("IRQ_STATUS reads %h with ahb_irq %b in the first hclk cycle after both resets, expected 0 and 0",
++                    value, u_ahb.seq_irq(0)));
++    value = u_ahb.seq_rdata(1);
++    check(value === 32'd0, $sformatf("IRQ_ENABLE reads %h in the second hclk cycle after both resets, expected 0", value));
++    value = u_ahb.seq_rdata(2);
++    check(value[0] === 1'b0, $sformatf("STATUS reads %h after both resets, expected COMMIT_BUSY 0", value));
++    u_ahb.write(IRQ_ENABLE, 32'h7);
++    watch_start();
++    repeat (LATE_CYCLES) begin
++      @(negedge hclk);
++    end
++    u_ahb.read(IRQ_STATUS, value);
++    watch_stop();
++    check(watch_highs == 0 && value === 32'd0,
++          $sformatf("IRQ_STATUS %h and ahb_irq high in %0d of %0d cycles after both resets with all three enabled, expected 0 and none: the commit busy at the resets set a bit",
++                    value, watch_highs, watch_cycles));
++    u_ahb.read(STATUS, value);
++    check(value[0] === 1'b0, $sformatf("STATUS reads %h %0d cycles after both resets, expected COMMIT_BUSY 0", value,
++                                       LATE_CYCLES));
++    u_ahb.write(IRQ_ENABLE, COMMIT_DONE);
++    u_ahb.seq_clear();
++    u_ahb.seq_add(1'b1, IRQ_STATUS, COMMIT_DONE);
++    u_ahb.seq_add(1'b1, CTRL, control);
++    u_ahb.seq_run(FALL_POLLS, FALL_AFTER);
++    check_fall("commit after both resets", 1);
++    done_both_resets++;
++  endtask
++
 +  function automatic void commit_done_report();
 +    string full;
 +    int reads;
@@ -752,18 +954,23 @@
 +        check(reads == 8, $sformatf("IRQ_STATUS %0d read with %0d of the 8 IRQ_ENABLE values only", s, reads));
 +      end
 +    end
-+    $display("commit_done: %0d checks and %0d IRQ_STATUS reads against ahb_irq, %0d failed in all; commits checked: %0d at COMMIT_BUSY's fall, %0d written while busy, %0d under W1C writes, %0d waiting through rst_n; %0d IRQ_STATUS writes, %0d quiet cycles; IRQ_STATUS values read with all 8 enables:%s",
-+             done_checks, u_ahb.irq_checks, total_errors(), done_edges, done_ignored, done_set_w1c, done_core_reset,
-+             done_writes, done_quiet, full);
++    $display("commit_done: %0d checks and %0d IRQ_STATUS reads against ahb_irq, %0d failed in all; commits checked: %0d at COMMIT_BUSY's fall, %0d written while busy, %0d written in the cycle of the fall and %0d in the cycle after it (%0d tries), %0d under W1C writes, %0d waiting through rst_n, %0d busy at both resets; %0d IRQ_STATUS writes, %0d quiet cycles; IRQ_STATUS values read with all 8 enables:%s",
++             done_checks, u_ahb.irq_checks, total_errors(), done_edges, done_ignored, done_fall_in, done_fall_after,
++             done_fall_tries, done_set_w1c, done_core_reset, done_both_resets, done_writes, done_quiet, full);
 +  endfunction
 +
    // results
  
    task automatic check_writes(input string when);
-@@ -929,6 +1342,7 @@
+@@ -929,6 +1544,12 @@
      end
      check_contents();
      u_write_check.report();
++    if (test == "commit_done") begin
++      fall_commit_check(32'h3, 1'b0);
++      fall_commit_check(32'h3, 1'b1);
++      both_resets_check(32'h3);
++    end
 +    commit_done_report();
      if (measure) begin
        report_figures();
