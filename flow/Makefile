@@ -33,7 +33,7 @@ STAMPS = $(FLOW_BUILD)/stamps
 OTHER_LEVEL = $(if $(filter vsc_tile,$(1)),top,tile)
 LEVEL_INPUTS = $(PROJECT_DIR)/flow/$(1)/config.mk $(PROJECT_DIR)/flow/constraints/$(1).sdc \
                $(filter-out $(PROJECT_DIR)/flow/scripts/$(OTHER_LEVEL)_% $(PROJECT_DIR)/flow/scripts/flat_timing% \
-                   $(PROJECT_DIR)/flow/scripts/spares% $(PROJECT_DIR)/flow/scripts/eco2% \
+                   $(PROJECT_DIR)/flow/scripts/spares% $(PROJECT_DIR)/flow/scripts/eco2% $(PROJECT_DIR)/flow/scripts/fill% \
                    $(PROJECT_DIR)/flow/scripts/read_% $(PROJECT_DIR)/flow/scripts/write_mode_sdc.tcl, \
                  $(wildcard $(PROJECT_DIR)/flow/scripts/*.tcl)) \
                $(filter-out $(PROJECT_DIR)/tools/eco2_%,$(wildcard $(PROJECT_DIR)/tools/*.tcl)) $(PROJECT_DIR)/tools/pnr.mk
@@ -425,3 +425,47 @@ eco2-image:
 	  IMAGE_WIDTH=900 IMAGE_AREA="$(ECO2_IMAGE_AREA)" BLOCK_LEFS="$(SPARES_TILE).lef" ECO2_CONNECTIONS=$(ECO2_CONNECTIONS) \
 	  openroad -no_init -exit $(PROJECT_DIR)/flow/scripts/eco2_image.tcl
 	convert $(ECO2_WORK)/vsc_top_eco2.full.png -colors 32 PNG8:$(ECO2_WORK)/vsc_top_eco2.png
+
+# Release 1.4: fill in each level's stream alone, the tile of release 1.2 and the top of release
+# 1.3 (doc/fill.rst). The top's stream carries the filled tile. Nothing in either database
+# changes: each level's database of release 1.4 is its release's, read and written again, since
+# sign-off's frozen check refuses a start that is the final database's very file
+FILL_WORK = $(PROJECT_DIR)/build/fill
+FILL_DATABASE = $(PROJECT_DIR)/flow/scripts/fill_database.tcl
+FILL_TILE = $(FILL_WORK)/vsc_tile/vsc_tile.gds
+FILL_TOP = $(FILL_WORK)/vsc_top/vsc_top.gds
+FILL_SCRIPT = $(PROJECT_DIR)/flow/scripts/fill.py
+# space of metal fill to every wire, and to the wires of clock nets (doc/fill.rst, section Shapes)
+FILL_METAL_SPACE = 0.5
+FILL_CLOCK_SPACE = 1.0
+FILL_SETTINGS = --metal-space $(FILL_METAL_SPACE) --clock-space $(FILL_CLOCK_SPACE)
+
+.PHONY: fill fill-image
+fill: $(FILL_TOP)
+
+$(STAMPS)/fill.tile: $(call SPARES_RESULTS,vsc_tile)/6_final.gds FORCE
+	@$(STAMP) $@ $(call SPARES_RESULTS,vsc_tile)/6_final.gds $(call SPARES_RESULTS,vsc_tile)/6_final.def $(FILL_SCRIPT) \
+	  $(FILL_DATABASE) --value '$(FILL_SETTINGS)'
+$(FILL_TILE): $(STAMPS)/fill.tile
+	mkdir -p $(@D)
+	$(GDS_PYTHON) $(FILL_SCRIPT) --gds $(call SPARES_RESULTS,vsc_tile)/6_final.gds \
+	  --def $(call SPARES_RESULTS,vsc_tile)/6_final.def --top vsc_tile \
+	  --layers Activ,GatPoly,Metal1,Metal2,Metal3,Metal4,Metal5,TopMetal1 $(FILL_SETTINGS) --jobs $(NUM_CORES) \
+	  --out $@.tmp >$(@D)/fill.txt
+	DEF=$(call SPARES_RESULTS,vsc_tile)/6_final.def OUT=$(@D)/vsc_tile.def BLOCK_LEFS= \
+	  openroad -no_init -exit $(FILL_DATABASE) >$(@D)/database.log
+	mv $@.tmp $@
+	cat $(@D)/fill.txt
+
+$(STAMPS)/fill.top: $(ECO2_RESULTS)/6_final.gds $(FILL_TILE) FORCE
+	@$(STAMP) $@ $(ECO2_RESULTS)/6_final.gds $(ECO2_RESULTS)/6_final.def $(FILL_TILE) $(FILL_SCRIPT) \
+	  $(FILL_DATABASE) $(SPARES_TILE).lef --value '$(FILL_SETTINGS)'
+$(FILL_TOP): $(STAMPS)/fill.top
+	mkdir -p $(@D)
+	$(GDS_PYTHON) $(FILL_SCRIPT) --gds $(ECO2_RESULTS)/6_final.gds --def $(ECO2_RESULTS)/6_final.def --top vsc_top \
+	  --keep-out-cells vsc_tile --over-cells TopMetal2 --filled-child vsc_tile=$(FILL_TILE) \
+	  $(FILL_SETTINGS) --jobs $(NUM_CORES) --out $@.tmp >$(@D)/fill.txt
+	DEF=$(ECO2_RESULTS)/6_final.def OUT=$(@D)/vsc_top.def BLOCK_LEFS=$(SPARES_TILE).lef \
+	  openroad -no_init -exit $(FILL_DATABASE) >$(@D)/database.log
+	mv $@.tmp $@
+	cat $(@D)/fill.txt
