@@ -167,6 +167,7 @@ layout: $(TILE_NETLIST) $(TOP_NETLIST)
 	$(MAKE) layout-eco1
 	$(MAKE) layout-spares
 	$(MAKE) layout-eco2
+	$(MAKE) -f flow/Makefile fill NUM_CORES=$(THREADS)
 
 # release 1.2: the spares stages on the released tile and the ECO 1 top, the tile's views
 # between them
