@@ -17,6 +17,7 @@ include tools/eco2_synth.mk
 include tests/eco2.mk
 include tests/eco2_checks.mk
 include tests/eco2_resets.mk
+include tests/fill_checks.mk
 include tools/eco2_checks.mk
 include flow/density.mk
 

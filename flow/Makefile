@@ -469,3 +469,10 @@ $(FILL_TOP): $(STAMPS)/fill.top
 	  openroad -no_init -exit $(FILL_DATABASE) >$(@D)/database.log
 	mv $@.tmp $@
 	cat $(@D)/fill.txt
+
+# the fill at the south-west corner of the tile's SRAM stack, over the southern part's cells
+FILL_IMAGE_AREA ?= 30 230 150 350
+fill-image: $(FILL_TILE)
+	QT_QPA_PLATFORM=offscreen $(GDS_PYTHON) $(PROJECT_DIR)/flow/scripts/fill_image.py $(FILL_TILE) vsc_tile \
+	  $(FILL_WORK)/vsc_tile_fill.full.png $(FILL_IMAGE_AREA)
+	convert $(FILL_WORK)/vsc_tile_fill.full.png -colors 32 PNG8:$(FILL_WORK)/vsc_tile_fill.png

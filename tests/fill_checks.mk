@@ -1,0 +1,31 @@
+# release 1.4: each filled stream holds its release's stream unchanged, and fill only where the
+# plan puts it (doc/fill.rst)
+FILL_BUILD = $(BUILD)/fill
+FILL_CHECK = $(BUILD)/fill_check
+FILL_RELEASED_TILE = $(BUILD)/spares/vsc_tile/results/ihp-sg13g2/vsc_tile/base/6_final.gds
+FILL_RELEASED_TOP = $(BUILD)/eco2/flow/results/ihp-sg13g2/vsc_top/base/6_final.gds
+FILL_CHECK_TILE = $(PYTHON) flow/scripts/fill_check.py --released $(FILL_RELEASED_TILE) --top vsc_tile --no-top-metal2
+FILL_CHECK_TOP = $(PYTHON) flow/scripts/fill_check.py --released $(FILL_RELEASED_TOP) --top vsc_top \
+                 --filled-child vsc_tile=$(FILL_BUILD)/vsc_tile/vsc_tile.gds
+
+.PHONY: fill-check fill-check-bad
+fill-check:
+	mkdir -p $(FILL_CHECK)
+	status=0; \
+	$(FILL_CHECK_TILE) --filled $(FILL_BUILD)/vsc_tile/vsc_tile.gds >$(FILL_CHECK)/vsc_tile.txt 2>&1 || status=1; \
+	$(FILL_CHECK_TOP) --filled $(FILL_BUILD)/vsc_top/vsc_top.gds >$(FILL_CHECK)/vsc_top.txt 2>&1 || status=1; \
+	tail -n 1 $(FILL_CHECK)/vsc_tile.txt $(FILL_CHECK)/vsc_top.txt; exit $$status
+
+# a copy of the filled tile with a Metal2 wire added and an Activ fill box over its first
+# instance, both of which the check must report
+fill-check-bad:
+	mkdir -p $(FILL_CHECK)/bad
+	$(PYTHON) -c 'import sys, klayout.db as db; layout = db.Layout(); layout.read(sys.argv[1]); top = layout.cell("vsc_tile"); \
+	  top.shapes(layout.layer(10, 0)).insert(db.DBox(100, 100, 101, 110)); \
+	  box = next(iter(top.each_inst())).bbox(); top.shapes(layout.layer(1, 22)).insert(box); layout.write(sys.argv[2])' \
+	  $(FILL_BUILD)/vsc_tile/vsc_tile.gds $(FILL_CHECK)/bad/vsc_tile.gds
+	if $(FILL_CHECK_TILE) --filled $(FILL_CHECK)/bad/vsc_tile.gds >$(FILL_CHECK)/bad/vsc_tile.txt 2>&1; then \
+	  echo "fill check passed a tile with a wire added and fill over a cell"; exit 1; fi
+	grep -q "('vsc_tile', 10, 0): released" $(FILL_CHECK)/bad/vsc_tile.txt
+	grep -q "fill shapes on layer 1 over an instance" $(FILL_CHECK)/bad/vsc_tile.txt
+	grep "fill check" $(FILL_CHECK)/bad/vsc_tile.txt
