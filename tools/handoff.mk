@@ -115,3 +115,17 @@ handoff-eco2:
 	$(MAKE) handoff-modes handoff-read HANDOFF=$(HANDOFF_ECO2) \
 	  VIEW_FINAL_vsc_tile=$(call SPARES_FINAL,vsc_tile) VIEW_FINAL_vsc_top=$(ECO2_FINAL)
 	ls -l $(HANDOFF_ECO2)/*
+
+# release 1.4: the views of releases 1.2 and 1.3 with the filled streams, read back as those
+HANDOFF_FILL = $(BUILD)/handoff_fill
+.PHONY: handoff-fill
+handoff-fill:
+	$(MAKE) -f flow/Makefile NUM_CORES=$(THREADS) fill
+	rm -rf $(HANDOFF_FILL)
+	mkdir -p $(HANDOFF_FILL)
+	cp -r $(HANDOFF_ECO2)/vsc_tile $(HANDOFF_ECO2)/vsc_top $(HANDOFF_FILL)/
+	cp $(BUILD)/fill/vsc_tile/vsc_tile.gds $(HANDOFF_FILL)/vsc_tile/vsc_tile.gds
+	cp $(BUILD)/fill/vsc_top/vsc_top.gds $(HANDOFF_FILL)/vsc_top/vsc_top.gds
+	$(MAKE) handoff-modes handoff-read HANDOFF=$(HANDOFF_FILL) \
+	  VIEW_FINAL_vsc_tile=$(call SPARES_FINAL,vsc_tile) VIEW_FINAL_vsc_top=$(ECO2_FINAL)
+	ls -l $(HANDOFF_FILL)/*
