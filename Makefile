@@ -60,17 +60,16 @@ layout-checks:
 	$(PYTHON) flow/scripts/check_stage.py vsc_tile $(call STAGE_DIRS,vsc_tile) signoff/pending
 	$(PYTHON) flow/scripts/check_stage.py vsc_top $(call STAGE_DIRS,vsc_top) signoff/pending
 
-# what CI runs on every landing: both levels and the ECO to the gds, then the checks on the
-# routed layouts. Independent steps run side by side in four groups, with their output kept
-# together per step; the groups stop at the first failure and the last line counts them
+# what CI runs on every landing: every level to the gds and the fill of release 1.4, then the
+# checks of the release's design and layouts (the tile of release 1.2 and the top of release
+# 1.3 with fill). The checks of the older releases run in make signoff alone. Independent
+# steps run side by side in four groups, with their output kept together per step; the groups
+# stop at the first failure and the last line counts them
 CI_JOBS ?= 4
 CI_GROUP_layout = layout model-selftest sram-checks
-CI_GROUP_function = bench bench-eco1 bench-eco2 commit-done-mutants early layout-checks spares-list-check
-CI_GROUP_structure = scan-sim-routed scan-sim-top scan-sim-top-eco1 xcheck xcheck-eco1 floorplan-check-eco1 \
-                     scan-sim-top-spares xcheck-spares floorplan-check-spares scan-sim-top-eco2 xcheck-eco2 \
-                     xcheck-eco2-resets floorplan-check-eco2
-CI_GROUP_proofs = equivalence equivalence-eco1 flat-timing flat-timing-eco1 equivalence-spares-tile \
-                  equivalence-spares-top flat-timing-spares equivalence-eco2 flat-timing-eco2
+CI_GROUP_function = bench-eco2 commit-done-mutants early layout-checks spares-list-check
+CI_GROUP_structure = scan-sim-top-eco2 xcheck-eco2 xcheck-eco2-resets floorplan-check-eco2 fill-check fill-check-bad
+CI_GROUP_proofs = equivalence-spares-tile equivalence-eco2 flat-timing-eco2
 CI_STEPS = layout function structure proofs
 test ci:
 	@passed=0; \
@@ -133,9 +132,10 @@ handoff: layout
 	$(MAKE) handoff-eco1
 	$(MAKE) handoff-spares
 	$(MAKE) handoff-eco2
+	$(MAKE) handoff-fill
 
-# every level from the committed files, the sign-off command on the six configurations of
-# releases 1.0 to 1.3, and the project's own checks; a level that does not pass does not stop the others, and the target
+# every level from the committed files, the sign-off command on the eight configurations of
+# releases 1.0 to 1.4, and the project's own checks; a level that does not pass does not stop the others, and the target
 # fails at the end if any did. The command exits 0 on SIGNOFF OPEN, so each level's verdict is
 # read from its log.
 SIGNOFF_ARGS ?=
@@ -143,7 +143,7 @@ OWN_CHECKS = sram-checks layout-checks scan-sim-routed scan-sim-top flat-timing 
              scan-sim-top-eco1 flat-timing-eco1 xcheck-eco1 equivalence-eco1 floorplan-check-eco1 \
              spares-list-check scan-sim-top-spares flat-timing-spares xcheck-spares equivalence-spares-tile \
              equivalence-spares-top floorplan-check-spares commit-done-mutants scan-sim-top-eco2 flat-timing-eco2 \
-             xcheck-eco2 xcheck-eco2-resets equivalence-eco2 floorplan-check-eco2
+             xcheck-eco2 xcheck-eco2-resets equivalence-eco2 floorplan-check-eco2 fill-check
 signoff_level = $(SIGNOFF) run signoff/$(1).toml -j $(JOBS) --out $(BUILD)/signoff/$(1) $(SIGNOFF_ARGS) \
 	  >$(BUILD)/signoff/$(1).log 2>&1; tail -n 3 $(BUILD)/signoff/$(1).log
 signoff: handoff
@@ -154,16 +154,18 @@ signoff: handoff
 	$(call signoff_level,vsc_tile_spares); \
 	$(call signoff_level,vsc_top_spares); \
 	$(call signoff_level,vsc_top_eco2); \
+	$(call signoff_level,vsc_tile_fill); \
+	$(call signoff_level,vsc_top_fill); \
 	failed=""; \
 	$(MAKE) --no-print-directory signoff-verdicts || failed="$$failed levels"; \
 	for check in $(OWN_CHECKS); do $(MAKE) $$check || failed="$$failed $$check"; done; \
 	if [ -n "$$failed" ]; then echo "signoff: not passed:$$failed"; exit 1; fi; \
-	echo "signoff: the six configurations of releases 1.0 to 1.3 SIGNOFF PASS and every own check passed"
+	echo "signoff: the eight configurations of releases 1.0 to 1.4 SIGNOFF PASS and every own check passed"
 
 # the verdict of each level's last whole run, from its log; a missing log or verdict fails
 signoff-verdicts:
 	@failed=""; \
-	for level in vsc_tile vsc_top vsc_top_eco1 vsc_tile_spares vsc_top_spares vsc_top_eco2; do \
+	for level in vsc_tile vsc_top vsc_top_eco1 vsc_tile_spares vsc_top_spares vsc_top_eco2 vsc_tile_fill vsc_top_fill; do \
 	  verdict=$$(grep -s '^SIGNOFF [A-Z]* ' $(BUILD)/signoff/$$level.log | tail -n 1); \
 	  echo "$$level: $${verdict:-no verdict in $(BUILD)/signoff/$$level.log}"; \
 	  case "$$verdict" in "SIGNOFF PASS "*) ;; *) failed="$$failed $$level";; esac; \
