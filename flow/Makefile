@@ -439,6 +439,8 @@ FILL_SCRIPT = $(PROJECT_DIR)/flow/scripts/fill.py
 FILL_METAL_SPACE = 0.5
 FILL_CLOCK_SPACE = 1.0
 FILL_SETTINGS = --metal-space $(FILL_METAL_SPACE) --clock-space $(FILL_CLOCK_SPACE)
+# the clock nets from the top's pins to the roots of their trees, which the database marks as signal
+FILL_TOP_CLOCKS = clk,hclk
 
 .PHONY: fill fill-image
 fill: $(FILL_TOP)
@@ -459,11 +461,11 @@ $(FILL_TILE): $(STAMPS)/fill.tile
 
 $(STAMPS)/fill.top: $(ECO2_RESULTS)/6_final.gds $(FILL_TILE) FORCE
 	@$(STAMP) $@ $(ECO2_RESULTS)/6_final.gds $(ECO2_RESULTS)/6_final.def $(FILL_TILE) $(FILL_SCRIPT) \
-	  $(FILL_DATABASE) $(SPARES_TILE).lef --value '$(FILL_SETTINGS)'
+	  $(FILL_DATABASE) $(SPARES_TILE).lef --value '$(FILL_SETTINGS) $(FILL_TOP_CLOCKS)'
 $(FILL_TOP): $(STAMPS)/fill.top
 	mkdir -p $(@D)
 	$(GDS_PYTHON) $(FILL_SCRIPT) --gds $(ECO2_RESULTS)/6_final.gds --def $(ECO2_RESULTS)/6_final.def --top vsc_top \
-	  --keep-out-cells vsc_tile --over-cells TopMetal2 --filled-child vsc_tile=$(FILL_TILE) \
+	  --keep-out-cells vsc_tile --over-cells TopMetal2 --filled-child vsc_tile=$(FILL_TILE) --wide-nets $(FILL_TOP_CLOCKS) \
 	  $(FILL_SETTINGS) --jobs $(NUM_CORES) --out $@.tmp >$(@D)/fill.txt
 	DEF=$(ECO2_RESULTS)/6_final.def OUT=$(@D)/vsc_top.def BLOCK_LEFS=$(SPARES_TILE).lef \
 	  openroad -no_init -exit $(FILL_DATABASE) >$(@D)/database.log

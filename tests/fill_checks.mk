@@ -16,16 +16,18 @@ fill-check:
 	$(FILL_CHECK_TOP) --filled $(FILL_BUILD)/vsc_top/vsc_top.gds >$(FILL_CHECK)/vsc_top.txt 2>&1 || status=1; \
 	tail -n 1 $(FILL_CHECK)/vsc_tile.txt $(FILL_CHECK)/vsc_top.txt; exit $$status
 
-# a copy of the filled tile with a Metal2 wire added and an Activ fill box over its first
-# instance, both of which the check must report
+# a copy of the filled tile with a Metal2 wire added, an Activ fill box over its first instance
+# and a Metal2 fill box at the west edge, all of which the check must report
 fill-check-bad:
 	mkdir -p $(FILL_CHECK)/bad
 	$(PYTHON) -c 'import sys, klayout.db as db; layout = db.Layout(); layout.read(sys.argv[1]); top = layout.cell("vsc_tile"); \
 	  top.shapes(layout.layer(10, 0)).insert(db.DBox(100, 100, 101, 110)); \
-	  box = next(iter(top.each_inst())).bbox(); top.shapes(layout.layer(1, 22)).insert(box); layout.write(sys.argv[2])' \
+	  box = next(iter(top.each_inst())).bbox(); top.shapes(layout.layer(1, 22)).insert(box); \
+	  top.shapes(layout.layer(10, 22)).insert(db.DBox(0.5, 600, 1.5, 605)); layout.write(sys.argv[2])' \
 	  $(FILL_BUILD)/vsc_tile/vsc_tile.gds $(FILL_CHECK)/bad/vsc_tile.gds
 	if $(FILL_CHECK_TILE) --filled $(FILL_CHECK)/bad/vsc_tile.gds >$(FILL_CHECK)/bad/vsc_tile.txt 2>&1; then \
 	  echo "fill check passed a tile with a wire added and fill over a cell"; exit 1; fi
 	grep -q "('vsc_tile', 10, 0): released" $(FILL_CHECK)/bad/vsc_tile.txt
 	grep -q "fill shapes on layer 1 over an instance" $(FILL_CHECK)/bad/vsc_tile.txt
+	grep -q "fill shapes on layer 10 nearer the outline" $(FILL_CHECK)/bad/vsc_tile.txt
 	grep "fill check" $(FILL_CHECK)/bad/vsc_tile.txt

@@ -5,24 +5,24 @@ import sys
 
 import klayout.db as db
 
-# fill shapes per layer: gds layer, box width and height, pitch in x and y, space to every
-# drawn shape of the layer, and whether the layer forms devices
-# fill shapes per layer: gds layer, boxes (width, height, pitch in x and y) tried largest first,
-# space to every drawn shape of the layer, and whether the layer forms devices. The largest box
-# keeps a fixed grid from the die's origin; the smaller ones fit each remaining gap, long side
-# along the layer's routing direction
+# fill shapes per layer: gds layer, pieces of the free region no larger than a box, then boxes
+# (width, height, pitch in x and y) tried largest first, each in what the larger ones left, long
+# side along the layer's routing direction; space to every drawn shape of the layer, least space
+# between fill shapes, and whether the layer forms devices
 ACROSS = [(2.0, 2.0, 2.42, 2.42), (4.0, 1.0, 4.42, 1.42)]
 ALONG = [(2.0, 2.0, 2.42, 2.42), (1.0, 4.0, 1.42, 4.42)]
 LAYERS = {
-    "Activ":     dict(gds=1,   boxes=[(3.4, 3.4, 5.0, 5.0)],                     space=0.42, device=True),
-    "GatPoly":   dict(gds=5,   boxes=[(5.0, 1.4, 8.6, 5.0)],                     space=1.1,  device=True),
-    "Metal1":    dict(gds=8,   boxes=[(5.0, 2.0, 6.2, 3.2)] + ACROSS,            space=1.0,  device=False),
-    "Metal2":    dict(gds=10,  pieces=(5.0, 10.0), boxes=ALONG,                  space=1.0,  device=False),
-    "Metal3":    dict(gds=30,  pieces=(10.0, 5.0), boxes=ACROSS,                 space=1.0,  device=False),
-    "Metal4":    dict(gds=50,  pieces=(5.0, 10.0), boxes=ALONG,                  space=1.0,  device=False),
-    "Metal5":    dict(gds=67,  boxes=[(5.0, 2.0, 6.2, 3.2)] + ACROSS,            space=1.0,  device=False),
-    "TopMetal1": dict(gds=126, boxes=[(5.0, 10.0, 8.0, 13.0), (5.0, 5.0, 8.0, 8.0)], space=3.0,  device=False),
-    "TopMetal2": dict(gds=134, boxes=[(10.0, 5.0, 13.0, 8.0), (5.0, 5.0, 8.0, 8.0)], space=3.0,  device=False),
+    "Activ":     dict(gds=1,   boxes=[(3.4, 3.4, 5.0, 5.0)],             space=0.42, gap=0.42, device=True),
+    "GatPoly":   dict(gds=5,   boxes=[(5.0, 1.4, 8.6, 5.0)],             space=1.1,  gap=0.8,  device=True),
+    "Metal1":    dict(gds=8,   boxes=[(5.0, 2.0, 6.2, 3.2)] + ACROSS,    space=0.5,  gap=0.42, device=False),
+    "Metal2":    dict(gds=10,  pieces=(5.0, 5.0), boxes=ALONG,           space=0.5,  gap=0.42, device=False),
+    "Metal3":    dict(gds=30,  pieces=(5.0, 5.0), boxes=ACROSS,          space=0.5,  gap=0.42, device=False),
+    "Metal4":    dict(gds=50,  pieces=(5.0, 5.0), boxes=ALONG,           space=0.5,  gap=0.42, device=False),
+    "Metal5":    dict(gds=67,  boxes=[(5.0, 2.0, 6.2, 3.2)] + ACROSS,    space=0.5,  gap=0.42, device=False),
+    "TopMetal1": dict(gds=126, boxes=[(5.0, 10.0, 8.0, 13.0), (5.0, 5.0, 8.0, 8.0)], space=3.0, gap=3.0,
+                      device=False),
+    "TopMetal2": dict(gds=134, boxes=[(10.0, 5.0, 13.0, 8.0), (5.0, 5.0, 8.0, 8.0)], space=3.0, gap=3.0,
+                      device=False),
 }
 FILL_DATATYPE = 22
 STATE = {}
@@ -31,7 +31,9 @@ ROUTING = {"Metal1", "Metal2", "Metal3", "Metal4", "Metal5", "TopMetal1", "TopMe
 # metal fill pieces are at least 1 um wide and 4 um2 large
 MIN_WIDTH = 1.0
 MIN_AREA = 4.0
-FILL_SPACE = 0.42
+
+# boxes are fitted cell by cell, so that a later change moves the fill of its own cells alone
+CELL_SIZE = 50.0
 
 # device fill keeps 1.2 um from every instance, beyond the kit's 1.1 um to Cont and GatPoly and
 # 1.0 um to NWell, which lie inside the cells
@@ -41,8 +43,8 @@ INSTANCE_SPACE = 1.2
 SRAM_LAYERS = {"Metal1", "Metal2", "Metal3", "Metal4"}
 
 
-def parse_def(path, clock_layers):
-    """die area, block pins and clock wires (as boxes per layer) from the routed DEF"""
+def parse_def(path, clock_layers, wide_nets):
+    """die area and the wires of clock nets and of the nets named (as boxes per layer) from the routed DEF"""
     units = 1000
     die = None
     clock = {}
@@ -70,7 +72,8 @@ def parse_def(path, clock_layers):
             statement.extend(words)
             if words[-1] != ";":
                 continue
-            if "USE" in statement and statement[statement.index("USE") + 1] == "CLOCK":
+            clock_net = "USE" in statement and statement[statement.index("USE") + 1] == "CLOCK"
+            if clock_net or (len(statement) > 1 and statement[1] in wide_nets):
                 for layer, box in wire_boxes(statement, units, widths):
                     if layer in clock_layers:
                         clock.setdefault(layer, []).append(box)
@@ -106,8 +109,12 @@ def wire_boxes(statement, units, widths):
             previous = point
             index += 4 if statement[index + 3] == ")" else 5
             continue
-        if word == "RECT":
-            index += 6
+        # a patch, given relative to the last point
+        if word == "RECT" and previous is not None and layer in widths:
+            dx1, dy1, dx2, dy2 = (int(value) for value in statement[index + 2:index + 6])
+            yield layer, db.DBox((previous[0] + dx1) / units, (previous[1] + dy1) / units,
+                                 (previous[0] + dx2) / units, (previous[1] + dy2) / units)
+            index += 7
             continue
         index += 1
 
@@ -139,7 +146,7 @@ def fill_pieces(allowed, spec, unit, outline):
     for y in range(box.bottom + step - gap, box.top, step):
         cuts.insert(db.Box(box.left, y, box.right, y + gap))
     least = round(MIN_WIDTH / unit)
-    space = round(FILL_SPACE / unit)
+    space = round(spec["gap"] / unit)
     pieces = allowed - cuts
     for attempt in range(4):
         pieces = pieces.sized(-least // 2).sized(least // 2) - cuts
@@ -165,6 +172,14 @@ def fill_layer(layout, top, name, allowed, unit, outline):
     target = layout.layer(spec["gds"], FILL_DATATYPE)
     fill_space = round(spec["space"] / unit)
     placed = fill_pieces(allowed, spec, unit, outline) if "pieces" in spec else db.Region()
+    box = outline.bbox()
+    cell_lines = db.Region()
+    step = round(CELL_SIZE / unit)
+    for x in range(box.left + step, box.right, step):
+        cell_lines.insert(db.Box(x - fill_space // 2, box.bottom, x + fill_space - fill_space // 2, box.top))
+    for y in range(box.bottom + step, box.top, step):
+        cell_lines.insert(db.Box(box.left, y - fill_space // 2, box.right, y + fill_space - fill_space // 2))
+    allowed = allowed - cell_lines
     for width, height, step_x, step_y in spec["boxes"]:
         fill_cell = layout.create_cell(f"fill_{name}")
         box = db.Box(0, 0, round(width / unit), round(height / unit))
@@ -181,7 +196,7 @@ def fill_layer(layout, top, name, allowed, unit, outline):
     # shapes that still break the least width or space of fill are left out
     placed.merge()
     least = round(MIN_WIDTH / unit) if not spec["device"] else 1
-    space = round(FILL_SPACE / unit)
+    space = round(spec["gap"] / unit)
     faults = placed.width_check(least).polygons() + placed.space_check(space).polygons() + \
         placed.notch_check(space).polygons()
     dropped = placed.interacting(faults).count()
@@ -231,9 +246,10 @@ def main():
     parser.add_argument("--top", required=True)
     parser.add_argument("--out", required=True)
     parser.add_argument("--layers", default=",".join(LAYERS))
-    parser.add_argument("--metal-space", type=float, help="space to every drawn shape on Metal1 to Metal5, um")
+    parser.add_argument("--metal-space", type=float, default=0.5, help="space to every drawn shape on Metal1 to Metal5, um")
     parser.add_argument("--edge", type=float, default=2.0, help="margin inside the outline, um")
-    parser.add_argument("--clock-space", type=float, default=2.0, help="space to clock wires, um")
+    parser.add_argument("--clock-space", type=float, default=1.0, help="space to the wires of clock nets, um")
+    parser.add_argument("--wide-nets", default="", help="nets that keep the clock space too, by name")
     parser.add_argument("--keep-out-cells", default="", help="instances of these cells get no fill on any layer "
                         "but those of --over-cells")
     parser.add_argument("--over-cells", default="", help="layers filled over the cells of --keep-out-cells")
@@ -251,8 +267,8 @@ def main():
         for name in ("Metal1", "Metal2", "Metal3", "Metal4", "Metal5"):
             LAYERS[name]["space"] = args.metal_space
     names = [name for name in args.layers.split(",") if name]
-    die, clock = parse_def(args.def_path, ROUTING)
-    outline = db.Region(db.DBox(die).to_itype(unit))
+    die, clock = parse_def(args.def_path, ROUTING, set(filter(None, args.wide_nets.split(","))))
+    outline = db.Region(die.to_itype(unit))
 
     # the child's own fill, copied from its filled stream into its cell here
     if args.filled_child:

@@ -7,6 +7,10 @@ import klayout.db as db
 FILL_DATATYPE = 22
 DEVICE_LAYERS = (1, 5)
 TOP_METAL2 = 134
+BOUNDARY = (189, 4)
+# least distance of fill to the outline: device layers, TopMetal1 and 2, the other metals
+EDGE = {1: 1.2, 5: 1.2, 126: 3.0, 134: 3.0}
+METAL_EDGE = 2.0
 
 
 def digest(cell, layout, layer_index):
@@ -87,6 +91,16 @@ def main():
             faults.append(f"{over.count()} fill shapes on layer {layer} over an instance")
     if args.no_top_metal2 and not fill.get(TOP_METAL2, db.Region()).is_empty():
         faults.append("TopMetal2 fill in a level that has none")
+
+    # fill keeps its margin from the outline, against the chip's wires and fill beside the block
+    boundary = db.Region(top.shapes(filled.layer(*BOUNDARY)))
+    if boundary.is_empty():
+        faults.append("no outline on 189/4 in the top cell")
+    for layer, region in sorted(fill.items()):
+        margin = round(EDGE.get(layer, METAL_EDGE) / filled.dbu)
+        outside = region - boundary.sized(-margin)
+        if not outside.is_empty():
+            faults.append(f"{outside.count()} fill shapes on layer {layer} nearer the outline than {EDGE.get(layer, METAL_EDGE)} um")
 
     for layer, region in sorted(fill.items()):
         print(f"fill on layer {layer}: {region.count()} shapes")
