@@ -68,7 +68,8 @@ layout-checks:
 CI_JOBS ?= 4
 CI_GROUP_layout = layout model-selftest sram-checks
 CI_GROUP_function = bench-eco2 commit-done-mutants early layout-checks spares-list-check
-CI_GROUP_structure = scan-sim-top-eco2 xcheck-eco2 xcheck-eco2-resets floorplan-check-eco2 fill-check fill-check-bad
+CI_GROUP_structure = scan-sim-top-eco2 xcheck-eco2 xcheck-eco2-resets floorplan-check-eco2 fill-check fill-check-bad \
+                     fill-netlists-bad
 CI_GROUP_proofs = equivalence-spares-tile equivalence-eco2 flat-timing-eco2
 CI_STEPS = layout function structure proofs
 test ci:
@@ -143,7 +144,7 @@ OWN_CHECKS = sram-checks layout-checks scan-sim-routed scan-sim-top flat-timing 
              scan-sim-top-eco1 flat-timing-eco1 xcheck-eco1 equivalence-eco1 floorplan-check-eco1 \
              spares-list-check scan-sim-top-spares flat-timing-spares xcheck-spares equivalence-spares-tile \
              equivalence-spares-top floorplan-check-spares commit-done-mutants scan-sim-top-eco2 flat-timing-eco2 \
-             xcheck-eco2 xcheck-eco2-resets equivalence-eco2 floorplan-check-eco2 fill-check
+             xcheck-eco2 xcheck-eco2-resets equivalence-eco2 floorplan-check-eco2 fill-check fill-netlists
 signoff_level = $(SIGNOFF) run signoff/$(1).toml -j $(JOBS) --out $(BUILD)/signoff/$(1) $(SIGNOFF_ARGS) \
 	  >$(BUILD)/signoff/$(1).log 2>&1; tail -n 3 $(BUILD)/signoff/$(1).log
 signoff: handoff

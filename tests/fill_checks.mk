@@ -31,3 +31,27 @@ fill-check-bad:
 	grep -q "fill shapes on layer 1 over an instance" $(FILL_CHECK)/bad/vsc_tile.txt
 	grep -q "fill shapes on layer 10 nearer the outline" $(FILL_CHECK)/bad/vsc_tile.txt
 	grep "fill check" $(FILL_CHECK)/bad/vsc_tile.txt
+
+# each level's routed netlist of release 1.4 against its release's, both written by one writer:
+# they must be the same text. The -bad twin holds the tile of release 1.2 against that of 1.0,
+# which lacks the spare cells
+FILL_SPARES_TILE_LEF = $(BUILD)/spares/vsc_tile/vsc_tile.lef
+fill_netlist = DEF=$(1) OUT=$(2) BLOCK_LEFS=$(3) openroad -no_init -exit flow/scripts/fill_netlist.tcl >$(2).log 2>&1
+.PHONY: fill-netlists fill-netlists-bad
+fill-netlists:
+	mkdir -p $(FILL_CHECK)/netlists
+	$(call fill_netlist,$(BUILD)/spares/vsc_tile/results/ihp-sg13g2/vsc_tile/base/6_final.def,$(FILL_CHECK)/netlists/tile_released.v,)
+	$(call fill_netlist,$(FILL_BUILD)/vsc_tile/vsc_tile.def,$(FILL_CHECK)/netlists/tile_filled.v,)
+	$(call fill_netlist,$(BUILD)/eco2/flow/results/ihp-sg13g2/vsc_top/base/6_final.def,$(FILL_CHECK)/netlists/top_released.v,$(FILL_SPARES_TILE_LEF))
+	$(call fill_netlist,$(FILL_BUILD)/vsc_top/vsc_top.def,$(FILL_CHECK)/netlists/top_filled.v,$(FILL_SPARES_TILE_LEF))
+	cmp $(FILL_CHECK)/netlists/tile_released.v $(FILL_CHECK)/netlists/tile_filled.v
+	cmp $(FILL_CHECK)/netlists/top_released.v $(FILL_CHECK)/netlists/top_filled.v
+	grep -c '^ *[a-z0-9_]* [^ ]* (' $(FILL_CHECK)/netlists/tile_filled.v $(FILL_CHECK)/netlists/top_filled.v
+	echo "fill netlists: both levels equal their releases"
+
+fill-netlists-bad: fill-netlists
+	mkdir -p $(FILL_CHECK)/netlists/bad
+	$(call fill_netlist,$(BUILD)/flow/vsc_tile/results/ihp-sg13g2/vsc_tile/base/6_final.def,$(FILL_CHECK)/netlists/bad/tile_1_0.v,)
+	if cmp -s $(FILL_CHECK)/netlists/bad/tile_1_0.v $(FILL_CHECK)/netlists/tile_filled.v; then \
+	  echo "fill netlists: the tile of release 1.0 passed as that of release 1.4"; exit 1; fi
+	echo "fill netlists: the tile of release 1.0 differs from that of release 1.4, as it must"
