@@ -3,7 +3,7 @@ import multiprocessing
 
 import klayout.db as db
 
-# the kit's density layers: drawn and fill shapes together, as the density rules count them
+# the kit's density layers: drawn and fill shapes together, as the window rules count them
 LAYERS = [("Activ", 1), ("GatPoly", 5), ("Metal1", 8), ("Metal2", 10), ("Metal3", 30), ("Metal4", 50),
           ("Metal5", 67), ("TopMetal1", 126), ("TopMetal2", 134)]
 DRAWN_AND_FILL = (0, 22)
@@ -32,12 +32,11 @@ def measure(entry):
             region.insert(top.begin_shapes_rec(index))
     region.merge()
     box = top.dbbox()
-    total = region.area() * layout.dbu ** 2 / box.area()
     ratios = []
     for window in windows(box):
         clip = db.Region(window.to_itype(layout.dbu))
         ratios.append((region & clip).area() * layout.dbu ** 2 / window.area())
-    return name, total, min(ratios), max(ratios), len(ratios)
+    return name, min(ratios), max(ratios), len(ratios)
 
 
 def main():
@@ -51,9 +50,9 @@ def main():
     with multiprocessing.get_context("fork").Pool(args.jobs) as pool:
         results = pool.map(measure, LAYERS)
     print(f"{args.gds}: {STREAM['top'].name}")
-    print(f"{'layer':10s} {'die %':>7s} {'least window %':>15s} {'greatest window %':>18s} windows")
-    for name, total, least, greatest, count in results:
-        print(f"{name:10s} {100 * total:7.2f} {100 * least:15.2f} {100 * greatest:18.2f} {count:7d}")
+    print(f"{'layer':10s} {'least window %':>15s} {'greatest window %':>18s} windows")
+    for name, least, greatest, count in results:
+        print(f"{name:10s} {100 * least:15.2f} {100 * greatest:18.2f} {count:7d}")
 
 
 if __name__ == "__main__":
