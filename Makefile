@@ -18,6 +18,7 @@ include tests/eco2.mk
 include tests/eco2_checks.mk
 include tests/eco2_resets.mk
 include tests/fill_checks.mk
+include tests/fill_timing.mk
 include tools/eco2_checks.mk
 include flow/density.mk
 
@@ -144,7 +145,8 @@ OWN_CHECKS = sram-checks layout-checks scan-sim-routed scan-sim-top flat-timing 
              scan-sim-top-eco1 flat-timing-eco1 xcheck-eco1 equivalence-eco1 floorplan-check-eco1 \
              spares-list-check scan-sim-top-spares flat-timing-spares xcheck-spares equivalence-spares-tile \
              equivalence-spares-top floorplan-check-spares commit-done-mutants scan-sim-top-eco2 flat-timing-eco2 \
-             xcheck-eco2 xcheck-eco2-resets equivalence-eco2 floorplan-check-eco2 fill-check fill-netlists
+             xcheck-eco2 xcheck-eco2-resets equivalence-eco2 floorplan-check-eco2 fill-check fill-netlists \
+             fill-timing fill-flat-timing
 signoff_level = $(SIGNOFF) run signoff/$(1).toml -j $(JOBS) --out $(BUILD)/signoff/$(1) $(SIGNOFF_ARGS) \
 	  >$(BUILD)/signoff/$(1).log 2>&1; tail -n 3 $(BUILD)/signoff/$(1).log
 signoff: handoff

@@ -80,7 +80,15 @@ foreach line [split $annotation "\n"] {
   } elseif {$section eq "none" && [string trim $line] ne ""} {
     set pin [get_pins -quiet [string trim $line]]
     if {$pin eq ""} {
-      lappend missing [string trim $line]
+      # an input port whose net has no load, such as ahb_htrans[0], which an extraction may leave out
+      set net [get_nets -quiet [string trim $line]]
+      if {[get_ports -quiet [string trim $line]] ne "" && $net ne ""
+          && [llength [get_pins -quiet -of_objects $net -filter "direction == input"]] == 0
+          && [llength [get_ports -quiet -of_objects $net -filter "direction == output"]] == 0} {
+        incr unloaded
+      } else {
+        lappend missing [string trim $line]
+      }
       continue
     }
     set net [get_nets -quiet -of_objects $pin]
