@@ -630,6 +630,112 @@ the new flops' resets and scan enables held.
        ``ahb_irq`` is 0 in the netlist of release 1.3, and after ``rst_n`` alone from power-up
        it is unknown, as the specification allows and as in release 1.2, but neither is
        stated or tested.
-     - Open: stated here, and the reviewer's netlist trace shows both. The four-state check
-       was not extended with a single-reset run.
-     - The four-state check of release 1.3 (both resets).
+     - Fixed in release 1.4 (review finding RV-11): the four-state check runs on the routed
+       top with each reset alone and passes, and the ``commit_done`` run has both resets low
+       together, a commit written as ``COMMIT_BUSY`` falls and a second seed.
+     - ``xcheck-eco2-resets`` and its ``-bad`` twin; the ``commit_done`` run
+       (`Reset cases of ECO 2 <../runs/eco2_resets.rst>`__).
+
+Review of the fill
+------------------
+
+The plan of the fill (:doc:`fill`), the stage's script and make rules, the requirements and
+the kit's density and fill rules were given to a reviewer who had no part in them, asked to
+break them with concrete cases. The reviewer filled the tile again with the stage, measured
+the probe streams of both levels with small scripts and ran the kit's fill rules on the tile,
+but ran no sign-off.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 32 30 24
+
+   * - case
+     - severity
+     - failing case
+     - answer
+     - covered by
+   * - FL-1
+     - high
+     - Metal2 to Metal4 pieces of 5 x 10 um: the kit's deck judges the greatest fill width on the box (MnFil.a2), 5,131, 3,687 and 6,931 markers in the tile.
+     - Fixed: pieces of at most 5 x 5 um. The first tile sign-off had failed on the same rule.
+     - Sign-off's ``drc`` of ``vsc_tile_fill`` and ``vsc_top_fill``.
+   * - FL-2
+     - high
+     - The outline was read to whole microns, so fill came 1.5 um from the tile's north edge and TopMetal1 fill 2.9 um from the top's.
+     - Fixed: the outline is kept in database units.
+     - ``fill-check`` holds every fill shape to its margin from the outline; its ``-bad`` twin fails a shape at the edge.
+   * - FL-3
+     - high
+     - GatPoly fill 0.635 to 0.76 um apart where the kit asks 0.8 um (GFil.c), seven pairs in the tile.
+     - Fixed: each layer has its own least space between fill shapes.
+     - Sign-off's ``drc`` of the tile (with the kit's extra rules).
+   * - FL-4
+     - --
+     - An 800 um window over the SRAM stack, where the macros obstruct Metal1 to Metal4.
+     - Holds: the deck reports no window on the filled top; the macros' own metal and the fill between them keep every window over 25%.
+     - Run ``fill_density``; sign-off's ``drc`` of ``vsc_top_fill`` with density rules.
+   * - FL-5
+     - --
+     - A fill shape that touches or comes near a pin or a supply strap, at the top also the Metal5 wires and TopMetal1 pads inside the tiles' outlines.
+     - Holds: no fill within 0.5 um of a drawn or pin shape (3 um on the top metals).
+     - Sign-off's ``drc`` and ``lvs``; the fill timing's shapes step fails on fill that touches a wire.
+   * - FL-6
+     - --
+     - Activ or GatPoly fill over a tile or an SRAM.
+     - Holds: no device fill within 1.1 um of an instance.
+     - ``fill-check`` (no device fill over an instance); its ``-bad`` twin.
+   * - FL-7
+     - --
+     - TopMetal2 fill between the block grid's straps over a tile.
+     - Holds: every shape 3 um from the straps and from other fill.
+     - Sign-off's ``drc`` of ``vsc_top_fill``.
+   * - FL-8
+     - medium
+     - Fill beside a clock trunk: the clock patches were left out of the clock space, and the top's ``clk`` from the pin to the spine's root is marked as signal.
+     - Fixed: patches are read, and ``clk`` and ``hclk`` are named to the stage.
+     - Run ``fill_timing`` (the ``clk`` insertion delay grows 0.27 ns at the slow corner with grounded fill, and no slack goes negative).
+   * - FL-9
+     - medium
+     - LVS of floating fill: Magic joins metal fill to metal, so a fill shape that touched a wire would be a short.
+     - Holds: fill keeps its space; the LVS of both levels passes with the fill.
+     - Sign-off's ``lvs`` of ``vsc_tile_fill`` and ``vsc_top_fill``.
+   * - FL-10
+     - medium
+     - The top's DRC with density rules runs on one thread and took 30 min for the density deck alone on the unfilled top.
+     - Measured: the density deck took 785 s with four threads on the filled top; the top's sign-off run time is in the Releases document.
+     - Sign-off of ``vsc_top_fill``.
+   * - FL-11
+     - --
+     - Determinism of the stream.
+     - Holds: the tile's stream rebuilds byte for byte with one and with eight processes.
+     - Run ``fill`` (`Fill <../runs/fill.rst>`__).
+   * - FL-12
+     - medium
+     - Boxes fitted for each free region as a whole: a 20 um wire moved Metal5 fill 406 um away, against the plan.
+     - Fixed: boxes are fitted within 50 um cells; the same wire now changes fill within 8.8 um.
+     - Run ``fill_change``.
+   * - FL-13
+     - low
+     - Fill near the die's edge against the chip's wires to the block's pins.
+     - Fixed with FL-2: 2 um on metal, 3 um on the top metals.
+     - ``fill-check``.
+   * - FL-14
+     - --
+     - Fill between a tile's edge and the top's wires.
+     - Holds: top fill keeps its space from the tile's outline and tile fill stays 2 um inside it.
+     - Sign-off's ``drc`` of ``vsc_top_fill``.
+   * - FL-15
+     - low
+     - The timing with fill grounds only each level's own fill, so the top's TopMetal2 fill over a tile never meets the tile's wires, and the stage had no way to keep fill off a named net.
+     - Listed in the record of the timing with fill; the stage takes ``--wide-nets``.
+     - Run ``fill_timing``.
+   * - FL-16
+     - --
+     - The kit's maximum density rules.
+     - Holds: the highest layer is Metal4 at 49.2% of the top, against 60%.
+     - Run ``fill_density``.
+   * - FL-17
+     - low
+     - The plan included a table file that did not exist; the stage's defaults differed from the plan's spaces; a duplicated comment.
+     - Fixed.
+     - --

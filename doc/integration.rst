@@ -72,8 +72,8 @@ Every gap is at least the layer's spacing rule, so the block needs no halo for s
 chip shapes may stand at its outline. TopMetal2 reaches the west and east edges only at the
 strap ends, which are pins. What the design does need is room for the chip's wires to reach
 the 389 signal pins on the south, west and north edges, and the TopMetal2 strap ends on the
-west and east edges. How wide that routing room must be was not measured. Metal density over
-windows that span the outline was not checked either (see Views and corners).
+west and east edges. How wide that routing room must be was not measured. From release 1.4
+the block comes filled (see Release 1.4).
 
 Supply
 ~~~~~~
@@ -433,6 +433,48 @@ release 1.2. Their resets are ``ahb_hresetn`` in both modes. Timing at the ports
 release 1.2; sign-off gives setup +0.347 ns and hold +0.132 ns at the top, the figures of
 release 1.2.
 
+Release 1.4
+~~~~~~~~~~~
+
+Release 1.4 is the tile of release 1.2 and the top of release 1.3 with fill (:doc:`fill`), for
+a tape-out of every mask. The databases, netlists, LEF, Liberty, SPEF and SDC are those of
+releases 1.2 and 1.3; only the two streams change. Each level's fill is shapes of datatype 22
+in its own top cell: the tile fills Activ, GatPoly, Metal1 to Metal5 and TopMetal1 inside its
+outline, and the top fills the same layers in the top region, the clock strip and the
+channels, and TopMetal2 over the whole die between the block grid's straps. ``make handoff``
+writes these views into ``build/handoff_fill``.
+
+Every mask changes against release 1.3, since each layer that the fill uses carries new
+shapes; the vias, Cont and the implant layers do not. The chip's fill must keep out of the
+block's outline on every fill layer (Activ, GatPoly, Metal1 to Metal5, TopMetal1 and
+TopMetal2), and keep the kit's fill spaces from its edge. The block keeps its own fill 2 um
+from the outline on Metal1 to Metal5, 1.2 um on Activ and GatPoly and 3 um on TopMetal1 and
+TopMetal2. With its fill, the block meets every density rule of the kit on its own (run
+``fill_density``):
+
+===========  ===========  ========================
+layer        block (%)    kit's global range (%)
+===========  ===========  ========================
+Activ        36.81        35 to 55
+GatPoly      16.49        15 or more
+Metal1       42.12        35 to 60
+Metal2       39.81        35 to 60
+Metal3       41.85        35 to 60
+Metal4       49.24        35 to 60
+Metal5       43.66        35 to 60
+TopMetal1    37.15        25 to 70
+TopMetal2    49.61        25 to 70
+===========  ===========  ========================
+
+Sign-off times the databases without fill. Measured with each level's fill grounded, a
+pessimistic bound (run ``fill_timing``), the worst setup slack at the slow corner falls from
++0.088 to +0.067 ns in the tile and from +0.347 to +0.287 ns at the top, hold gets no worse,
+and flat timing across both levels passes with +0.258 ns setup and +0.085 ns hold. The fill
+adds up to 0.27 ns to the ``clk`` insertion delay at the slow corner, so the mean clock
+arrival of the hand-off views (see Mean arrival) is early by up to that much against the
+filled layout, which widens the ports' input budgets and narrows their output budgets by the
+same amount at most.
+
 Views and corners
 -----------------
 
@@ -498,11 +540,11 @@ Not checked, or resting on the typical corner alone:
 
 * The top's sign-off DRC ran the kit's 590 main rules with the tiles and SRAMs as black boxes.
   The extra rules passed at the top in a run of their own on the same GDS (862 rules, run
-  ``top_drc_extra``). The block carries no metal or active fill. One DRC of the released
-  tile with the kit's density rules (run ``tile_density``, ``runs/tile_density.rst``) fails
-  11 of them (AFil.g, M1.j to M5.j, M2Fil.h, M4Fil.h, M5Fil.h, TM1.c, TM2.c), all minimum
-  density or fill coverage; the chip's fill must bring every window to the kit's minimum.
-  Density was not run at the top.
+  ``top_drc_extra``). Releases 1.0 to 1.3 carry no metal or active fill and break the kit's
+  minimum density rules (run ``tile_density``). Release 1.4 comes filled, and its top's
+  sign-off runs the kit's density rules over the whole block, tiles included (see Release
+  1.4). The top's sign-off of release 1.4 does not run the kit's extra rules, which hold most
+  of the fill's width and space rules; the tile's does.
 * LVS at the top treats the tiles and SRAMs as black boxes. The tile passed its own LVS, and
   the SRAMs are the kit's.
 * The IR drop is static, with the top fed at its strap ends (see Supply). Dynamic drop was not
