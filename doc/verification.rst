@@ -1120,3 +1120,75 @@ The four-state check covers reset and idle only, so it sees no commit and no rea
 The flat timing reports the worst paths through the cells of the change but does not judge
 them apart from the rows. The chain comparison goes by flop name and order, and the proofs compare the
 routed top with the synthesized copy, so the tile rests on the checks of release 1.2.
+
+Release 1.4
+-----------
+
+Release 1.4 adds fill to the streams of the tile of release 1.2 and the top of release 1.3 and
+changes nothing in either database (:doc:`fill`). Each level's database of release 1.4 is its
+release's, read and written again, so the checks of releases 1.2 and 1.3 on those databases
+hold for release 1.4 as they are: flat timing (33 rows), the scan shift of every chain, the
+four-state check and the floorplan check. What the fill itself could break is checked by
+these:
+
+================================  ====================================================  ==============================
+check                             what it shows                                         bad input that fails it
+================================  ====================================================  ==============================
+``fill-check``                    every cell of each filled stream equals its           a Metal2 wire added, Activ
+                                  release's on every layer but the fill, the fill       fill over a cell and a Metal2
+                                  stands only in the level's own top cell (and the      fill box at the tile's edge
+                                  tile's cell of the top equals the filled tile), no
+                                  device fill over an instance, no TopMetal2 fill in
+                                  the tile, every fill shape at its margin from the
+                                  outline
+``fill-netlists``                 each level's routed netlist of release 1.4, written   the tile of release 1.0 in
+                                  by one writer, is the same text as its release's      place of that of 1.2
+``fill-timing``                   worst setup and hold and the ten worst paths of       a slack limit of 1 ns; fill
+                                  each level, mode and corner with the level's fill     crowded beside ``net3695``;
+                                  grounded, none negative                               fill onto its wires
+``fill-flat-timing``              the 33 rows of flat timing across both levels with    (the rows of ``flat-timing``)
+                                  the fill's parasitics
+================================  ====================================================  ==============================
+
+The sign-off command judges the rest at each level: DRC with the filled stream (at the top
+with the kit's density rules), LVS with the fill, and a ``[frozen]`` table that finds nothing
+added, removed, moved, resized or rerouted against the released database.
+
+Where each check runs
+~~~~~~~~~~~~~~~~~~~~~
+
+CI (``make test``) builds every level from the committed files, the fill included, and runs
+the checks of the release's own design and layouts. ``make signoff`` runs the sign-off command
+on all eight configurations and every own check of every release.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 10 30
+
+   * - checks
+     - CI
+     - ``make signoff``
+   * - layout of every level and the fill, ``model-selftest``, ``sram-checks``
+     - yes
+     - yes
+   * - lock, design, bench, coverage and mutants of the current design (``bench-eco2``), ``commit-done-mutants``
+     - yes
+     - yes (the sign-off of ``vsc_top_eco2``)
+   * - ``early`` on both placed levels, ``layout-checks``, ``spares-list-check``
+     - yes
+     - yes
+   * - ``scan-sim-top-eco2``, ``xcheck-eco2``, ``xcheck-eco2-resets``, ``floorplan-check-eco2``, ``fill-check``, ``fill-netlists``, with ``fill-check-bad`` and ``fill-netlists-bad``
+     - yes
+     - yes
+   * - ``equivalence-spares-tile`` (the tile's last netlist), ``equivalence-eco2`` (the top's), ``flat-timing-eco2``
+     - yes
+     - yes
+   * - ``fill-timing``, ``fill-flat-timing``
+     - no
+     - yes
+   * - bench, coverage and mutants of releases 1.0 and 1.1 (``bench``, ``bench-eco1``)
+     - no
+     - yes (their sign-offs)
+   * - the checks of releases 1.0 to 1.2 (``scan-sim-routed``, ``scan-sim-top``, ``flat-timing``, ``xcheck``, ``equivalence`` and their ``-eco1`` and ``-spares`` forms)
+     - no
+     - yes

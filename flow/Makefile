@@ -479,16 +479,14 @@ fill-image: $(FILL_TILE)
 	  $(FILL_WORK)/vsc_tile_fill.full.png $(FILL_IMAGE_AREA)
 	convert $(FILL_WORK)/vsc_tile_fill.full.png -colors 32 PNG8:$(FILL_WORK)/vsc_tile_fill.png
 
-# least and greatest 800 um window of each layer, released and filled, for runs/fill_windows.txt
+# least and greatest 800 um window of each layer of the tile, released and filled, for
+# runs/fill_windows.txt (the top's streams take too long for the script)
 FILL_DENSITY = $(FILL_WORK)/density
-fill-density: $(FILL_TOP)
+fill-density: $(FILL_TILE)
 	mkdir -p $(FILL_DENSITY)
 	$(GDS_PYTHON) $(PROJECT_DIR)/flow/scripts/density_windows.py $(call SPARES_RESULTS,vsc_tile)/6_final.gds \
 	  --jobs $(NUM_CORES) >$(FILL_DENSITY)/released_tile.txt
 	$(GDS_PYTHON) $(PROJECT_DIR)/flow/scripts/density_windows.py $(FILL_TILE) --jobs $(NUM_CORES) >$(FILL_DENSITY)/filled_tile.txt
-	$(GDS_PYTHON) $(PROJECT_DIR)/flow/scripts/density_windows.py $(ECO2_RESULTS)/6_final.gds \
-	  --jobs $(NUM_CORES) >$(FILL_DENSITY)/released_top.txt
-	$(GDS_PYTHON) $(PROJECT_DIR)/flow/scripts/density_windows.py $(FILL_TOP) --jobs $(NUM_CORES) >$(FILL_DENSITY)/filled_top.txt
 	(echo "written by make -f flow/Makefile fill-density (flow/scripts/density_windows.py)"; \
-	  for stream in released_tile filled_tile released_top filled_top; do echo; echo $$stream; \
+	  for stream in released_tile filled_tile; do echo; echo $$stream; \
 	  tail -n +2 $(FILL_DENSITY)/$$stream.txt; done) >$(FILL_DENSITY)/windows.txt
