@@ -36,7 +36,8 @@ fill-check-bad:
 # they must be the same text. The -bad twin holds the tile of release 1.2 against that of 1.0,
 # which lacks the spare cells
 FILL_SPARES_TILE_LEF = $(BUILD)/spares/vsc_tile/vsc_tile.lef
-fill_netlist = DEF=$(1) OUT=$(2) BLOCK_LEFS=$(3) openroad -no_init -exit flow/scripts/fill_netlist.tcl >$(2).log 2>&1
+FILL_FLOW_HOME = $(or $(FLOW_HOME),/opt/orfs/flow)
+fill_netlist = DEF=$(1) OUT=$(2) BLOCK_LEFS=$(3) FLOW_HOME=$(FILL_FLOW_HOME) PDK_ROOT=$(PDK_ROOT) openroad -no_init -exit flow/scripts/fill_netlist.tcl >$(2).log 2>&1
 .PHONY: fill-netlists fill-netlists-bad
 fill-netlists:
 	mkdir -p $(FILL_CHECK)/netlists
