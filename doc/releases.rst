@@ -277,3 +277,81 @@ passed, in 37 minutes 15 seconds, with layouts of the development build running 
 
 The part of the top region that ECO 2 takes, with its 14 spares and the released cells that
 it joins and their nets' wires (run ``eco2_stage_named``, :doc:`eco2`).
+
+Release 1.4
+-----------
+
+Commit ``ea693d4``, with its records from the commits after it. Release 1.4 is the tile of
+release 1.2 and the top of release 1.3 with metal and active fill in each level's stream
+(:doc:`fill`), for a tape-out of every mask. Nothing in either database changes: every cell,
+wire, via and pin is as released, and the netlists, LEF, Liberty, SPEF and SDC are those of
+releases 1.2 and 1.3. The mask of every fill layer (Activ, GatPoly, Metal1 to Metal5,
+TopMetal1, and TopMetal2 at the top) changes against release 1.3; Cont, the vias, the wells
+and the implants do not.
+
+Both levels are **signed off** with their ``[frozen]`` tables and goals, the top with the
+kit's density rules over the whole block, tiles included:
+
+=============================  ==============================  ==============================
+figure                         tile (``vsc_tile_fill``)        top (``vsc_top_fill``)
+=============================  ==============================  ==============================
+verdict                        SIGNOFF PASS, 30 checks         SIGNOFF PASS, 31 checks
+cells added, removed, moved,   0                               0
+resized
+nets rerouted                  0                               0
+frozen items                   23 of 23                        23 of 23
+setup, hold (sign-off, no      +0.088 ns, +0.080 ns            +0.347 ns, +0.132 ns
+fill)
+setup, hold with the fill      +0.067 ns, +0.084 ns            +0.287 ns, +0.132 ns
+grounded (``fill_timing``)
+density (kit's deck)           every rule but TopMetal2's      every rule, globally and in
+                               (the block grid's layer)        every window
+sign-off run time              24 min (``-j 4``)               60 min (``-j 6``), DRC 3,576 s
+=============================  ==============================  ==============================
+
+=============  ======================================
+GDS            md5
+=============  ======================================
+tile           ``555082b7a69698a7864437cba3a49ea2``
+top            ``16e969a24b4377500929fb45344252f8``
+=============  ======================================
+
+Both runs used ``--record``. In the development build the tile's whole run wrote to another
+folder while a run of the tile's DRC and LVS alone on the same stream stood in
+``build/signoff/vsc_tile_fill``, so that the top could start early. The top's first run then
+passed 30 checks, DRC with the density rules among them (3,728 s), and failed ``levels``
+alone, since that report said SIGNOFF PARTIAL. The tile's whole run (SIGNOFF PASS) was moved
+into ``build/signoff/vsc_tile_fill`` and the top run again, as ``make signoff`` runs them. The
+first filled tile had failed its sign-off on the kit's greatest fill width (`Fill of release
+1.4 <../runs/fill.rst>`__).
+
+The own checks of release 1.4 passed in the development build: ``fill-check`` and
+``fill-netlists`` with their ``-bad`` twins, ``fill-timing`` (no slack below 0 in any mode or
+corner of either level) and ``fill-flat-timing`` (33 of 33 rows with the fill, +0.258 ns setup
+and +0.085 ns hold). The checks of release 1.3 on the same databases (flat timing, scan shift,
+four-state, floorplan, equivalence) hold for release 1.4 as they are. ``make handoff`` wrote
+the views of release 1.4 into ``build/handoff_fill`` and read them back with the figures of
+release 1.3.
+
+CI (``.ci/run``, ``make test JOBS=8``) passed from a fresh clone of commit ``ea693d4`` with a
+cleared environment and an empty ``HOME`` in 34 minutes 23 seconds (``test: 4 passed, 0
+failed``; layout 16.5 min, function 11.5 min, structure 6 min, proofs under a minute). The
+top's sign-off ran beside it at six threads, so CI alone was not timed; against release 1.3's
+35 minutes with nothing beside it, CI dropped the checks of releases 1.0 to 1.2 and gained the
+fill stage and its checks. An earlier CI run from ``3ced15c`` failed in the structure group,
+since the netlist check's writer lacked the flow's folder in a cleared environment
+(mended in ``ea693d4``).
+
+``make signoff`` was not run from a clean checkout for release 1.4: its eight configurations
+take about two and a half hours on this machine, beyond this working session. Releases 1.0 to
+1.3 were rebuilt by CI from the clone with their checksums (tile 1.0 ``bb5966fa...``, top 1.0
+``7649fae2...``, ECO 1 ``811e015a...``, tile 1.2 ``658867d6...``, top 1.2 ``73e862fb...``, top
+1.3 ``3bfe6056...``), and the streams of release 1.4 byte for byte.
+
+.. image:: images/vsc_tile_fill.png
+   :width: 360
+
+Fill at the south-west corner of an SRAM of the tile's stack, over the southern part's cells:
+Activ fill (orange) and Metal3 fill (green) in the SRAM's halo, Metal2 fill pieces (blue) in
+the free tracks between the cells' wires, Metal1 fill (red) beside the rails (``make -f
+flow/Makefile fill-image``, stream ``555082b7...``).

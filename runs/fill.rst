@@ -40,6 +40,19 @@ an answer and was stopped, so the top's windows rest on the deck's rules alone.
 .. include:: fill_windows.txt
    :literal:
 
+tile_fill_density
+-----------------
+
+The tile's DRC with the kit's density rules, from a copy of ``signoff/vsc_tile_fill.toml`` in the
+build folder with ``[decks] density = true`` as its only change, on the filled tile
+(``signoff run build/tmp/vsc_tile_fill_density.toml --only drc -j 2``, 2,247 s), passes every
+rule but the global TopMetal2 density, which the tile never fills:
+
+::
+
+    FAIL  drc          3 of 4 items passed, 2247 s
+            fail rule/TM2.c: 1 of '5.25. TM2.c: Min. global TopMetal2 density [%]: 25.00.' at (445.20, 614.25) in vsc_tile
+
 Tile sign-off, first fill
 -------------------------
 
@@ -96,3 +109,19 @@ Not checked
 The kit's extra rules, which hold most fill width and space rules, run in the tile's
 sign-off but not the top's (``[decks] extra_rules = false``); the stage checks width, space
 and notch of its own fill. The fill was not run through the kit's own fill script.
+
+Sign-off of release 1.4
+-----------------------
+
+::
+
+    PASS  frozen       23 of 23 items passed, 648 s
+    PASS  drc          3 of 3 items passed, 3576 s
+    PASS  levels       1 of 1 items passed, 0 s
+    SIGNOFF PASS vsc_top_fill: 31 passed; not applicable: rebuilt, faults, record
+    SIGNOFF PASS vsc_tile_fill: 30 passed; not applicable: rebuilt, levels, faults, record
+
+Both frozen checks give 0 cells added, removed, moved and resized and 0 nets rerouted. The
+top's first whole run failed ``levels`` alone, because the tile's report that it read came
+from a run of the tile's DRC and LVS only (`Releases <../doc/releases.rst>`__, section
+Release 1.4).

@@ -70,6 +70,13 @@ signoff_clean_1_3b   sign-off       +0.088    0.0       +0.078     --        0  
                                     +0.347    0.0       +0.132                          top 780,490 um2
                                     +0.347    0.0       +0.132                          ECO 2 780,490 um2
 eco2_resets          checks         --        --        --         --        --     --
+fill_density         density        --        --        --         --        0      --
+fill_change          fill           --        --        --         --        --     --
+vsc_tile_fill        sign-off       +0.088    0.0       +0.080     --        0      tile 322,546 um2
+vsc_top_fill         sign-off       +0.347    0.0       +0.132     --        0      top 780,490 um2
+fill_timing          timing, fill   +0.067    --        +0.084     --        --     tile
+                                    +0.287    --        +0.132                          top
+fill_flat_timing     flat timing    +0.258    --        +0.085     --        --     --
 ===================  =============  ========  ========  =========  ========  =====  ===========
 
 Slacks are those of the repair after the clock tree, on placement parasitics, at both
@@ -107,3 +114,8 @@ release 1.3, and signoff_clean_1_3b is ``make signoff`` from a fresh clone of re
 it stands (``runs/signoff_clean_1_3b.rst``). eco2_resets runs the four-state check of release 1.3 with
 one reset at a time and adds the commit written as ``COMMIT_BUSY`` falls, both resets low
 together and a second seed to the ``commit_done`` run (``runs/eco2_resets.rst``).
+fill_density is the kit's density deck on the released and filled streams of both levels,
+fill_change a small change filled again, and vsc_tile_fill and vsc_top_fill the sign-offs of
+release 1.4 (`Fill of release 1.4 <../runs/fill.rst>`__). fill_timing and fill_flat_timing
+time both levels with their fill grounded (`Timing with fill <../runs/fill_timing.rst>`__).
+

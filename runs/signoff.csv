@@ -15,6 +15,22 @@ vsc_tile,setup_slack_ns,0.088039
 vsc_tile,synth_cells,12058
 vsc_tile,timed_endpoints,14360
 vsc_tile,wire_length_um,1.34752e+06
+vsc_tile_fill,bench_lanes,2
+vsc_tile_fill,bench_round_trip_max_cycles,31
+vsc_tile_fill,bench_round_trip_min_cycles,31
+vsc_tile_fill,bench_voxels_per_kcycle,5465
+vsc_tile_fill,cell_area_um2,322546
+vsc_tile_fill,core_area_um2,965533
+vsc_tile_fill,die_area_um2,1.09386e+06
+vsc_tile_fill,excepted_endpoints,0
+vsc_tile_fill,exceptions,3
+vsc_tile_fill,hold_slack_ns,0.080341
+vsc_tile_fill,period_ns,6.666
+vsc_tile_fill,power_mw,41.5081
+vsc_tile_fill,setup_slack_ns,0.087839
+vsc_tile_fill,synth_cells,12058
+vsc_tile_fill,timed_endpoints,14360
+vsc_tile_fill,wire_length_um,1.35625e+06
 vsc_tile_spares,bench_lanes,2
 vsc_tile_spares,bench_round_trip_max_cycles,31
 vsc_tile_spares,bench_round_trip_min_cycles,31
@@ -91,6 +107,26 @@ vsc_top_eco2,synth_cells,33435
 vsc_top_eco2,timed_endpoints,35849
 vsc_top_eco2,voxel_rate_margin,1465
 vsc_top_eco2,wire_length_um,2.45585e+06
+vsc_top_fill,bench_lanes,2
+vsc_top_fill,bench_round_trip_max_cycles,31
+vsc_top_fill,bench_round_trip_min_cycles,31
+vsc_top_fill,bench_voxels_per_kcycle,5465
+vsc_top_fill,cell_area_um2,780490
+vsc_top_fill,core_area_um2,5.83587e+06
+vsc_top_fill,die_area_um2,6.25304e+06
+vsc_top_fill,die_aspect,3.47257
+vsc_top_fill,excepted_endpoints,4527
+vsc_top_fill,exceptions,12
+vsc_top_fill,hold_slack_ns,0.131613
+vsc_top_fill,max_delays_ns,63.332
+vsc_top_fill,period_ns,6.666
+vsc_top_fill,power_mw,219.122
+vsc_top_fill,round_trip_spread,0
+vsc_top_fill,setup_slack_ns,0.347488
+vsc_top_fill,synth_cells,33435
+vsc_top_fill,timed_endpoints,35849
+vsc_top_fill,voxel_rate_margin,1465
+vsc_top_fill,wire_length_um,2.45585e+06
 vsc_top_spares,bench_lanes,2
 vsc_top_spares,bench_round_trip_max_cycles,31
 vsc_top_spares,bench_round_trip_min_cycles,31
