@@ -64,7 +64,9 @@ presented. ``beam_first`` restarts the word count. A ``beam_last`` that does not
 beam 59 word 31, or its absence there, a ``beam_first`` in the middle of a fan, or a
 fan's first word without ``beam_first``, each count a bad fan; the fan still ends by
 count, and a fan without ``beam_first`` takes the motor sample of its first word's
-acceptance.
+acceptance. A fan counts once in ``FAN_ERRORS``, when it ends or a ``beam_first``
+restarts it, however many of these faults it has (specification, section Beam
+distributor).
 
 Volume store
 ------------
@@ -85,7 +87,8 @@ the store:
   issued before a reset returns after it.
 
 The block is sized for a read accepted within 4 cycles and answered 16 to 26 cycles
-after acceptance; a slower store lowers the rate but loses no word. Write data is
+after acceptance; a slower store lowers the rate but loses no word. The rate figures
+assume a store that accepts a read and a write in every cycle. Write data is
 ``vs_wr_data`` under ``vs_wr_mask``; masked-off bytes keep their old value.
 
 Resets
@@ -134,7 +137,8 @@ domain only through a commit, at the start of the next sweep.
 =======  ===============  ====  ====================================================  =======
 offset   name             kind  fields                                                reset
 =======  ===============  ====  ====================================================  =======
-0x000    CTRL             RW    0 ENABLE (S), 2 FRESH (S); write 1 to bit 1 COMMIT    0
+0x000    CTRL             RW    0 ENABLE (S), 2 FRESH (S); write 1 to bit 1           0
+                                COMMIT, which reads 0
 0x004    STATUS           RO    0 COMMIT_BUSY, 1 TILT_BUSY, 2 CORE_RESET,             --
                                 3 FAN_ERR (bad fans counted), 15:8 FAN_ERRORS
 0x008    IRQ_STATUS       W1C   0 SWEEP_DONE, 1 FAN_ERR; 2 COMMIT_DONE (ECO 2,        0
@@ -159,14 +163,15 @@ offset   name             kind  fields                                          
 0x050    LAT_MIN          RO    least round trip, tile ``t`` in bits ``8t+7:8t``       --
 0x054    LAT_MAX          RO    greatest round trip, tile ``t`` in bits ``8t+7:8t``    --
 0x058    FAN_COUNT        RO    15:0 fans completed                                   --
-0x05C    SWEEP_COUNT      RO    15:0 sweeps whose scanning has ended                  --
-0x060    WORD_COUNT       RO    31:0 words accepted by the store                      --
+0x05C    SWEEP_COUNT      RO    15:0 sweeps that have ended, scanned or not           --
+0x060    WORD_COUNT       RO    31:0 writes accepted by the store                     --
 =======  ===============  ====  ====================================================  =======
 
-Reads of RW registers return what was written, in the fields listed, and 0 elsewhere,
-except that a write outside a field's stated range is clamped into it (``VOL_NX`` 1 to
-504, ``VOL_NY`` and ``VOL_NZ`` at least 1, ``BEAM_DB`` 1 to 256, ``COL_ZOFF`` at least 1,
-``BLEND_W`` at most 256) and reads back clamped. ``FAN_ERRORS`` (a saturating count of
+Reads of RW registers other than TILT_DATA return what was written, in the fields
+listed, and 0 elsewhere, except that a write outside a field's stated range is clamped
+into it (``VOL_NX`` 1 to 504, ``VOL_NY`` and ``VOL_NZ`` at least 1, ``BEAM_DB`` 1 to
+256, ``COL_ZOFF`` at least 1, ``BLEND_W`` at most 256) and reads back clamped. Bits
+above a field are dropped before the clamp (a write of 0x200 to ``VOL_NX`` gives 1). ``FAN_ERRORS`` (a saturating count of
 bad fans), ``FAN_ERR`` and the counters come from the last snapshot. In release 1.0,
 offset 0x03C is not listed and gets the ERROR response. ECO 1 (release 1.1) adds
 ``BLEND_T`` there.
@@ -176,14 +181,16 @@ Commit
 
 Writing 1 to ``CTRL.COMMIT`` copies the staging settings into a hold register and starts
 a transfer to the ``clk`` domain; ``COMMIT_BUSY`` is set until the ``clk`` domain has
-taken the set. A commit written while one is busy is ignored. A CTRL write that sets
+taken the set. A commit written while one is busy is ignored, but the write still sets
+ENABLE and FRESH in the staging registers. A CTRL write that sets
 COMMIT together with ENABLE or FRESH commits the values that it writes. The ``clk`` domain applies
 the set that it last took at the start of the next sweep, after every write of the old
 sweep has been accepted by the store, so a sweep in progress never changes. A set taken
 in the very cycle in which a sweep starts applies to the sweep after it. A commit
 also clears the latency monitor (LAT_MIN to 255 and LAT_MAX to 0 in every byte) when
 the ``clk`` domain takes it. ``FRESH`` applies to one sweep: the ``clk`` domain clears
-its copy when a sweep starts with it.
+its copy when a sweep starts with it. A sweep starts, for its settings and ``FRESH``, at
+its first gap, so a sweep of one fan has none and leaves ``FRESH`` set.
 
 From ECO 1 (release 1.1) the set includes ``BLEND_T``, so the hold register and the set
 taken by the ``clk`` domain are eight bits wider. ``BLEND_T`` crosses like every other
@@ -197,7 +204,8 @@ A write to ``TILT_CTRL`` starts an access to entry ``INDEX`` of ``u_tilt_fwd``
 (``DIR`` = 0) or ``u_tilt_rev`` (``DIR`` = 1): a write of ``TILT_DATA`` with
 ``WRITE`` = 1, else a read. ``TILT_BUSY`` is set until it completes; a write to
 ``TILT_CTRL`` while busy is ignored. In the ``clk`` domain the access waits for a cycle
-in which the frame geometry does not read the tables. A read's data returns with the
+in which the frame geometry does not read the tables. The access takes ``TILT_DATA``
+as it stands when ``TILT_CTRL`` is written. A read's data returns with the
 access's acknowledge, held stable until the ``hclk`` side has taken it, so
 ``TILT_DATA`` holds the new entry once ``TILT_BUSY`` reads 0. A fan presented after the access
 completed uses the new entry; a fan presented before it uses the old one.
@@ -211,7 +219,9 @@ SWEEP_COUNT and WORD_COUNT every time the previous one has been taken, about eve
 the previous snapshot's, and IRQ_STATUS.FAN_ERR when its FAN_ERRORS does. The first
 snapshot after either reset is only recorded, so a reset raises no interrupt. A W1C
 write and a set of the same bit in one cycle leave the bit set. ``ahb_irq`` is the OR of
-the bits set in both IRQ_STATUS and IRQ_ENABLE.
+the bits set in both IRQ_STATUS and IRQ_ENABLE. After ``ahb_hresetn`` the snapshot
+fields (STATUS bits 3 and 15:8, LAT_MIN, LAT_MAX and the counters) read 0 until the
+first snapshot arrives.
 
 Commit-done interrupt (ECO 2, release 1.3)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -110,8 +110,8 @@ interval ``[j_lo(k), j_hi(k))`` clipped to ``[0, NY)``. How the hardware finds t
 interval is its own choice; the result must equal this definition. ``theta_col`` of a
 member column can fall just outside the gap through rounding, which the clamp of ``f``
 absorbs. A gap with either frame angle outside plus or minus 80 degrees (beyond
-14,563 units in magnitude) is skipped, so the walk always ends. Store addresses wrap
-modulo 2^24.
+14,563 units in magnitude) is skipped, so the walk always ends, but it still moves
+``F`` to ``thB`` when ``thB`` lies beyond ``F``. Store addresses wrap modulo 2^24.
 
 Interpolation
 ~~~~~~~~~~~~~
@@ -182,8 +182,12 @@ write bus with its global beam, word, frame slot and tile mask (bit ``t`` set wh
 ends with the count at beam 59 word 31; a ``beam_last`` elsewhere, or a missing
 ``beam_last`` there, counts a bad fan (``FAN_ERR``), and the fan still ends by count.
 A ``beam_first`` in the middle of a fan also counts a bad fan and restarts the fan in
-the same slot, with the motor sample latched when the restarting word is presented. A word without ``beam_first`` at the start of a fan counts a bad fan and
-starts the fan all the same, with the motor sample of its acceptance.
+the same slot, with the motor sample latched when the restarting word is presented.
+The restarted fan replaces the aborted one: it takes its fan index, and its direction
+is compared with the fan before it. A word without ``beam_first`` at the start of a fan
+counts a bad fan and starts the fan all the same, with the motor sample of its
+acceptance. A fan counts once in ``FAN_ERRORS``, when it ends or a ``beam_first``
+restarts it, however many of these faults it has.
 ``beam_ready`` is low while the next fan's first word would need a frame slot that is
 not free, and while the core is in reset.
 
@@ -222,7 +226,7 @@ Column scheduler
 At a sweep's first gap it waits until the averager is empty (every write of the old
 sweep accepted by the store), then loads the committed settings (geometry, ``BLEND_W``,
 ``FRESH``, ``ENABLE``) and computes the sector table: for each sector the first and last
-voxel ``i`` that lies in it. With ``ENABLE`` clear, ready gaps are freed without
+voxel ``i`` that lies in it. With ``ENABLE`` clear, ready gaps are retired without
 scanning.
 
 For each gap it sends a frame update command (slots of A and B, ``DB``) to all tiles,
@@ -377,7 +381,8 @@ give tiles 0 to 3 12, 13, 13 and 11 segments, so a row takes at least 52 cycles,
 voxels a cycle. The goal is at least ``2 * LANES`` voxels a cycle over a sweep, and at
 least 3.34 for 50-million-voxel volumes at ten sweeps a second at 150 MHz. It holds for
 volumes that span all four sectors; a volume over fewer beams leaves tiles idle (at
-``DB = 82`` only tiles 0 and 1 work, 3.8 voxels a cycle).
+``DB = 82`` only tiles 0 and 1 work, 3.8 voxels a cycle). The rate figures assume a
+store that accepts a read and a write in every cycle.
 
 The averager's sizes follow from the store latency that the block is specified
 against: a read is accepted within 4 cycles and returns its word 16 to 26 cycles after
@@ -385,8 +390,12 @@ acceptance. A read is issued at dispatch, so its word is back 16 to 30 cycles af
 dispatch, before its result at 31, and every word takes the bypass. The old-word queue
 of 16 covers the 15 cycles by which an old word can lead at one word a cycle. A store
 that answers later, or stalls, sends words to the park queue; dispatch then stops until
-the park queue is empty, so the block recovers at the cost of the stall and never loses
-a word. The park queue holds the 36 words that can be in flight when it starts to
+the park queue is empty, so the block never loses a word. A stall costs far more than
+its own length, because the write queue fills, every word in flight parks and dispatch
+stops until the park queue has drained. With ``NX = 368`` and every other transfer
+accepted at once, one cycle of ``vs_wr_ready`` low with a write waiting in every 400
+cycles costs 42 to 44 cycles of dispatch each and lowers the rate from 6.73 to about
+6.0 voxels a cycle. The park queue holds the 36 words that can be in flight when it starts to
 fill, with room to spare.
 
 Memories
@@ -446,7 +455,7 @@ figure                                                            limit
 insertion, ``clk`` pin to any flop or SRAM, both levels           5.1 ns
 mean arrival of the five sites (top region, four tiles)           0.2 ns window
 registers within one site, from that site's mean                  0.15 ns
-SRAM clock ahead of its read-data registers                       0.1 to 0.3 ns
+SRAM clock ahead of its read-data registers                       0 to 0.3 ns
 skew between any two flops or SRAMs, both levels                  0.8 ns
 ================================================================  ========
 
