@@ -20,6 +20,8 @@ include tests/eco2_resets.mk
 include tests/fill_checks.mk
 include tests/fill_timing.mk
 include tools/eco2_checks.mk
+include eco/eco3.mk
+include tools/eco3_synth.mk
 include flow/density.mk
 
 SIGNOFF ?= signoff
