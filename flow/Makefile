@@ -2,6 +2,7 @@ FLOW_MAKEFILE := $(abspath $(lastword $(MAKEFILE_LIST)))
 PROJECT_DIR := $(abspath $(dir $(FLOW_MAKEFILE))/..)
 include $(PROJECT_DIR)/tools/pnr.mk
 include $(PROJECT_DIR)/tools/eco2_pnr.mk
+include $(PROJECT_DIR)/tools/eco3_pnr.mk
 
 export PROJECT_DIR
 export FLOW_BUILD ?= $(PROJECT_DIR)/build/flow
@@ -33,10 +34,10 @@ STAMPS = $(FLOW_BUILD)/stamps
 OTHER_LEVEL = $(if $(filter vsc_tile,$(1)),top,tile)
 LEVEL_INPUTS = $(PROJECT_DIR)/flow/$(1)/config.mk $(PROJECT_DIR)/flow/constraints/$(1).sdc \
                $(filter-out $(PROJECT_DIR)/flow/scripts/$(OTHER_LEVEL)_% $(PROJECT_DIR)/flow/scripts/flat_timing% \
-                   $(PROJECT_DIR)/flow/scripts/spares% $(PROJECT_DIR)/flow/scripts/eco2% $(PROJECT_DIR)/flow/scripts/fill% \
+                   $(PROJECT_DIR)/flow/scripts/spares% $(PROJECT_DIR)/flow/scripts/eco2% $(PROJECT_DIR)/flow/scripts/eco3% $(PROJECT_DIR)/flow/scripts/fill% \
                    $(PROJECT_DIR)/flow/scripts/read_% $(PROJECT_DIR)/flow/scripts/write_mode_sdc.tcl, \
                  $(wildcard $(PROJECT_DIR)/flow/scripts/*.tcl)) \
-               $(filter-out $(PROJECT_DIR)/tools/eco2_%,$(wildcard $(PROJECT_DIR)/tools/*.tcl)) $(PROJECT_DIR)/tools/pnr.mk
+               $(filter-out $(PROJECT_DIR)/tools/eco2_% $(PROJECT_DIR)/tools/eco3_%,$(wildcard $(PROJECT_DIR)/tools/*.tcl)) $(PROJECT_DIR)/tools/pnr.mk
 TILE_RESULTS = $(call RESULTS,vsc_tile)
 TOP_RESULTS = $(call RESULTS,vsc_top)
 TILE_VIEWS = $(foreach corner,slow typ fast,$(FLOW_BUILD)/vsc_tile/vsc_tile_$(corner).lib) $(FLOW_BUILD)/vsc_tile/vsc_tile.lef
@@ -490,3 +491,72 @@ fill-density: $(FILL_TILE)
 	(echo "written by make -f flow/Makefile fill-density (flow/scripts/density_windows.py)"; \
 	  for stream in released_tile filled_tile; do echo; echo $$stream; \
 	  tail -n +2 $(FILL_DENSITY)/$$stream.txt; done) >$(FILL_DENSITY)/windows.txt
+
+# Release 1.5: ECO 3 in metal alone on the spare cells of the top of release 1.3, with the tile
+# of release 1.2, and the fill of release 1.4 done again on the changed top. The connection
+# list names every pin that the change joins
+ECO3_WORK = $(PROJECT_DIR)/build/eco3/flow
+ECO3_RESULTS = $(ECO3_WORK)/results/ihp-sg13g2/vsc_top/base
+ECO3_CONNECTIONS = $(PROJECT_DIR)/flow/vsc_top/eco3_connections.csv
+# the changed nets keep to Metal2-Metal4 as in ECO 2, so that Via4 and the layers above stay as
+# released (doc/eco3.rst, section Masks)
+ECO3_LAYERS = Metal2-Metal4
+ECO3_ORFS = $(MAKE) -j1 -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(PROJECT_DIR)/flow/vsc_top/config.mk \
+            WORK_HOME=$(ECO3_WORK) NUM_CORES=$(NUM_CORES) $(SPARES_TOP_ARGS)
+
+.PHONY: eco3 eco3-routed eco3-abstract eco3-image fill-eco3
+eco3-routed: $(ECO3_RESULTS)/6_final.gds
+
+$(STAMPS)/eco3.route: $(ECO2_RESULTS)/6_final.gds FORCE
+	@$(STAMP) $@ $(ECO2_RESULTS)/6_final.odb $(ECO2_RESULTS)/6_final.sdc \
+	  $(PROJECT_DIR)/flow/scripts/eco3.tcl $(ECO3_CONNECTIONS) $(call SPARES_RESULTS,vsc_tile)/6_final.gds \
+	  $(SPARES_TILE).lef $(foreach corner,slow typ fast,$(SPARES_TILE)_$(corner).lib) $(call LEVEL_INPUTS,vsc_top) \
+	  $(ECO3_ROUTE_SETTINGS) --value '$(ECO3_LAYERS) $(ECO3_ROUTE_SETTINGS)'
+$(ECO3_RESULTS)/6_final.gds: $(STAMPS)/eco3.route
+	$(MAKE) -f $(FLOW_MAKEFILE) eco3
+
+eco3:
+	rm -rf $(ECO3_WORK)
+	mkdir -p $(ECO3_RESULTS)
+	cp $(ECO2_RESULTS)/6_final.odb $(ECO3_RESULTS)/eco3_start.odb
+	cp $(ECO2_RESULTS)/6_final.sdc $(ECO3_RESULTS)/eco3_start.sdc
+	cp $(ECO2_RESULTS)/6_final.sdc $(ECO3_RESULTS)/5_route.sdc
+	$(ECO3_ORFS) ECO3_CONNECTIONS=$(ECO3_CONNECTIONS) ECO_LEAF_FANOUT=8 ECO3_RECORD=$(ECO3_WORK)/eco3_record.txt \
+	  ECO3_LAYERS=$(ECO3_LAYERS) ECO3_ROUTE_SETTINGS=$(ECO3_ROUTE_SETTINGS) \
+	  RUN_SCRIPT=$(PROJECT_DIR)/flow/scripts/eco3.tcl RUN_LOG_NAME_STEM=5_eco3 run
+	$(ECO3_ORFS) do-finish
+	$(ECO3_ORFS) do-gds
+	$(GDS_PYTHON) $(PROJECT_DIR)/flow/scripts/gds_stable.py $(ECO3_RESULTS)/6_final.gds
+
+# the top of release 1.5's own views, one corner a session as for the released top
+eco3-abstract: $(ECO3_RESULTS)/6_final.gds
+	cp $(ECO3_RESULTS)/6_final.odb $(ECO3_RESULTS)/6_9_abstract.odb
+	grep -v -e '^set_driving_cell' -e '^set_case_analysis' $(ECO3_RESULTS)/6_final.sdc > $(ECO3_RESULTS)/6_9_abstract.sdc
+	cp $(ECO3_RESULTS)/6_final.spef $(ECO3_RESULTS)/6_9_abstract.spef
+	$(foreach corner,slow typ fast,$(ECO3_ORFS) ABSTRACT_SOURCE=6_9_abstract CORNERS=$(corner) do-generate_abstract \
+	  && cp $(ECO3_RESULTS)/vsc_top_$(corner).lib $(ECO3_WORK)/vsc_top_$(corner).lib &&) true
+	cp $(ECO3_RESULTS)/vsc_top.lef $(ECO3_WORK)/vsc_top.lef
+
+# the parts of the top region that the change takes, with the cells that it joins and their
+# nets' wires
+ECO3_IMAGE_AREA ?= 0 0 600 620
+eco3-image:
+	QT_QPA_PLATFORM=offscreen DEF=$(ECO3_RESULTS)/6_final.def IMAGE=$(ECO3_WORK)/vsc_top_eco3.full.png \
+	  IMAGE_WIDTH=900 IMAGE_AREA="$(ECO3_IMAGE_AREA)" BLOCK_LEFS="$(SPARES_TILE).lef" ECO2_CONNECTIONS=$(ECO3_CONNECTIONS) \
+	  openroad -no_init -exit $(PROJECT_DIR)/flow/scripts/eco2_image.tcl
+	convert $(ECO3_WORK)/vsc_top_eco3.full.png -colors 32 PNG8:$(ECO3_WORK)/vsc_top_eco3.png
+
+# the changed top filled as release 1.4's, over the same filled tile
+FILL_ECO3 = $(PROJECT_DIR)/build/eco3/fill/vsc_top.gds
+fill-eco3: $(FILL_ECO3)
+
+$(STAMPS)/fill.eco3: $(ECO3_RESULTS)/6_final.gds $(FILL_TILE) FORCE
+	@$(STAMP) $@ $(ECO3_RESULTS)/6_final.gds $(ECO3_RESULTS)/6_final.def $(FILL_TILE) $(FILL_SCRIPT) \
+	  $(FILL_DATABASE) $(SPARES_TILE).lef --value '$(FILL_SETTINGS) $(FILL_TOP_CLOCKS)'
+$(FILL_ECO3): $(STAMPS)/fill.eco3
+	mkdir -p $(@D)
+	$(GDS_PYTHON) $(FILL_SCRIPT) --gds $(ECO3_RESULTS)/6_final.gds --def $(ECO3_RESULTS)/6_final.def --top vsc_top \
+	  --keep-out-cells vsc_tile --over-cells TopMetal2 --filled-child vsc_tile=$(FILL_TILE) --wide-nets $(FILL_TOP_CLOCKS) \
+	  $(FILL_SETTINGS) --jobs $(NUM_CORES) --out $@.tmp >$(@D)/fill.txt
+	mv $@.tmp $@
+	cat $(@D)/fill.txt
