@@ -22,6 +22,8 @@ include tests/fill_timing.mk
 include tools/eco2_checks.mk
 include eco/eco3.mk
 include tools/eco3_synth.mk
+include tools/eco3_mutants.mk
+include tests/eco3_mutants.mk
 include flow/density.mk
 
 SIGNOFF ?= signoff
@@ -179,3 +181,17 @@ signoff-verdicts:
 
 clean:
 	rm -rf $(BUILD)/vsc_tile $(BUILD)/vsc_top $(BUILD)/flow $(BUILD)/signoff
+
+# the filled top of release 1.5 through the kit's extra DRC rules once, which sign-off leaves
+# out at this size (extra_rules = false in every top configuration): the configuration is
+# copied into the build folder with those rules on and a longer patience, and only drc runs
+DRC_EXTRA = $(BUILD)/signoff/top_eco3_drc_extra
+DRC_EXTRA_CONFIG = $(BUILD)/tmp/vsc_top_eco3_extra.toml
+.PHONY: drc-extra-eco3
+drc-extra-eco3:
+	mkdir -p $(dir $(DRC_EXTRA_CONFIG))
+	sed -e 's/^extra_rules = false$$/extra_rules = true/' -e 's/^design = .*/&\npatience = 6/' \
+	  signoff/vsc_top_eco3.toml >$(DRC_EXTRA_CONFIG)
+	grep -qx 'extra_rules = true' $(DRC_EXTRA_CONFIG) && grep -qx 'patience = 6' $(DRC_EXTRA_CONFIG)
+	$(SIGNOFF) run $(DRC_EXTRA_CONFIG) --only drc -j $(JOBS) --out $(DRC_EXTRA) >$(DRC_EXTRA).log 2>&1; \
+	  grep -v '^ *note: scan_in' $(DRC_EXTRA).log; grep -q '^PASS  drc ' $(DRC_EXTRA).log
