@@ -129,3 +129,25 @@ handoff-fill:
 	$(MAKE) handoff-modes handoff-read HANDOFF=$(HANDOFF_FILL) \
 	  VIEW_FINAL_vsc_tile=$(call SPARES_FINAL,vsc_tile) VIEW_FINAL_vsc_top=$(ECO2_FINAL)
 	ls -l $(HANDOFF_FILL)/*
+
+# release 1.5: the filled tile of release 1.4 beside the top of release 1.5 with its fill, and
+# the top's spare list with the spares of ECO 2 and ECO 3 marked
+HANDOFF_ECO3 = $(BUILD)/handoff_eco3
+ECO3_FINAL = $(BUILD)/eco3/flow/results/ihp-sg13g2/vsc_top/base/6_final
+.PHONY: handoff-eco3
+handoff-eco3:
+	$(MAKE) -f flow/Makefile OPENROAD_EXE=$(shell command -v $(LAYPNR)) NUM_CORES=$(THREADS) eco3-abstract
+	$(MAKE) -f flow/Makefile NUM_CORES=$(THREADS) fill-eco3
+	rm -rf $(HANDOFF_ECO3)
+	mkdir -p $(HANDOFF_ECO3)/vsc_top
+	cp -r $(HANDOFF_FILL)/vsc_tile $(HANDOFF_ECO3)/
+	cp $(BUILD)/eco3/fill/vsc_top.gds $(HANDOFF_ECO3)/vsc_top/vsc_top.gds
+	cp $(ECO3_FINAL).v $(HANDOFF_ECO3)/vsc_top/vsc_top.v
+	cp $(BUILD)/eco3/flow/vsc_top.lef $(foreach corner,slow typ fast,$(BUILD)/eco3/flow/vsc_top_$(corner).lib) \
+	  $(HANDOFF_ECO3)/vsc_top/
+	$(PYTHON) flow/scripts/eco3_spares.py doc/spares/vsc_top_spares_1_3.csv flow/vsc_top/eco3_connections.csv \
+	  >$(HANDOFF_ECO3)/vsc_top/vsc_top_spares.csv
+	cmp $(HANDOFF_ECO3)/vsc_top/vsc_top_spares.csv doc/spares/vsc_top_spares_1_5.csv
+	$(MAKE) handoff-modes handoff-read HANDOFF=$(HANDOFF_ECO3) \
+	  VIEW_FINAL_vsc_tile=$(call SPARES_FINAL,vsc_tile) VIEW_FINAL_vsc_top=$(ECO3_FINAL)
+	ls -l $(HANDOFF_ECO3)/*
