@@ -24,6 +24,8 @@ include eco/eco3.mk
 include tools/eco3_synth.mk
 include tools/eco3_mutants.mk
 include tests/eco3_mutants.mk
+include tests/eco3_checks.mk
+include tools/eco3_checks.mk
 include flow/density.mk
 
 SIGNOFF ?= signoff
@@ -65,17 +67,17 @@ layout-checks:
 	$(PYTHON) flow/scripts/check_stage.py vsc_tile $(call STAGE_DIRS,vsc_tile) signoff/pending
 	$(PYTHON) flow/scripts/check_stage.py vsc_top $(call STAGE_DIRS,vsc_top) signoff/pending
 
-# what CI runs on every landing: every level to the gds and the fill of release 1.4, then the
-# checks of the release's design and layouts (the tile of release 1.2 and the top of release
-# 1.3 with fill). The checks of the older releases run in make signoff alone. Independent
+# what CI runs on every landing: every level to the gds with the fills of releases 1.4 and 1.5,
+# then the checks of the current release's design and layouts (the filled tile of release 1.4
+# and the filled top of release 1.5). The checks of the older releases run in make signoff alone. Independent
 # steps run side by side in four groups, with their output kept together per step; the groups
 # stop at the first failure and the last line counts them
 CI_JOBS ?= 4
 CI_GROUP_layout = layout model-selftest sram-checks
-CI_GROUP_function = bench-eco2 commit-done-mutants early layout-checks spares-list-check
-CI_GROUP_structure = scan-sim-top-eco2 xcheck-eco2 xcheck-eco2-resets floorplan-check-eco2 fill-check fill-check-bad \
-                     fill-netlists-bad
-CI_GROUP_proofs = equivalence-spares-tile equivalence-eco2 flat-timing-eco2
+CI_GROUP_function = bench-eco3 eco3-mutants early layout-checks spares-list-check
+CI_GROUP_structure = scan-sim-top-eco3 xcheck-eco3 xcheck-eco3-resets floorplan-check-eco3 fill-check-eco3 \
+                     fill-check-eco3-bad
+CI_GROUP_proofs = equivalence-spares-tile equivalence-eco3 flat-timing-eco3
 CI_STEPS = layout function structure proofs
 test ci:
 	@passed=0; \
@@ -101,6 +103,12 @@ bench-eco1: $(ECO1_SRC)/design.json
 bench-eco2: $(ECO2_SRC)/design.json
 	$(SIGNOFF) run signoff/vsc_top_eco2.toml --only lock,design,bench,coverage,mutants -j $(JOBS) \
 	  --out $(BUILD)/signoff/bench_eco2
+
+# function checks of release 1.5: the patched copy's bench with ECO 3's runs, coverage and mutants
+.PHONY: bench-eco3
+bench-eco3: $(ECO3_SRC)/design.json
+	$(SIGNOFF) run signoff/vsc_top_eco3.toml --only lock,design,bench,coverage,mutants -j $(JOBS) \
+	  --out $(BUILD)/signoff/bench_eco3
 
 scan-sim-placed:
 	$(MAKE) scan-sim SCAN_DB=$(BUILD)/flow/vsc_tile/results/ihp-sg13g2/vsc_tile/base/3_place.odb
@@ -139,9 +147,10 @@ handoff: layout
 	$(MAKE) handoff-spares
 	$(MAKE) handoff-eco2
 	$(MAKE) handoff-fill
+	$(MAKE) handoff-eco3
 
-# every level from the committed files, the sign-off command on the eight configurations of
-# releases 1.0 to 1.4, and the project's own checks; a level that does not pass does not stop the others, and the target
+# every level from the committed files, the sign-off command on the nine configurations of
+# releases 1.0 to 1.5, and the project's own checks; a level that does not pass does not stop the others, and the target
 # fails at the end if any did. The command exits 0 on SIGNOFF OPEN, so each level's verdict is
 # read from its log.
 SIGNOFF_ARGS ?=
@@ -150,7 +159,8 @@ OWN_CHECKS = sram-checks layout-checks scan-sim-routed scan-sim-top flat-timing 
              spares-list-check scan-sim-top-spares flat-timing-spares xcheck-spares equivalence-spares-tile \
              equivalence-spares-top floorplan-check-spares commit-done-mutants scan-sim-top-eco2 flat-timing-eco2 \
              xcheck-eco2 xcheck-eco2-resets equivalence-eco2 floorplan-check-eco2 fill-check fill-netlists \
-             fill-timing fill-flat-timing
+             fill-timing fill-flat-timing eco3-mutants scan-sim-top-eco3 flat-timing-eco3 xcheck-eco3 \
+             xcheck-eco3-resets equivalence-eco3 floorplan-check-eco3 fill-check-eco3
 signoff_level = $(SIGNOFF) run signoff/$(1).toml -j $(JOBS) --out $(BUILD)/signoff/$(1) $(SIGNOFF_ARGS) \
 	  >$(BUILD)/signoff/$(1).log 2>&1; tail -n 3 $(BUILD)/signoff/$(1).log
 signoff: handoff
@@ -163,16 +173,17 @@ signoff: handoff
 	$(call signoff_level,vsc_top_eco2); \
 	$(call signoff_level,vsc_tile_fill); \
 	$(call signoff_level,vsc_top_fill); \
+	$(call signoff_level,vsc_top_eco3); \
 	failed=""; \
 	$(MAKE) --no-print-directory signoff-verdicts || failed="$$failed levels"; \
 	for check in $(OWN_CHECKS); do $(MAKE) $$check || failed="$$failed $$check"; done; \
 	if [ -n "$$failed" ]; then echo "signoff: not passed:$$failed"; exit 1; fi; \
-	echo "signoff: the eight configurations of releases 1.0 to 1.4 SIGNOFF PASS and every own check passed"
+	echo "signoff: the nine configurations of releases 1.0 to 1.5 SIGNOFF PASS and every own check passed"
 
 # the verdict of each level's last whole run, from its log; a missing log or verdict fails
 signoff-verdicts:
 	@failed=""; \
-	for level in vsc_tile vsc_top vsc_top_eco1 vsc_tile_spares vsc_top_spares vsc_top_eco2 vsc_tile_fill vsc_top_fill; do \
+	for level in vsc_tile vsc_top vsc_top_eco1 vsc_tile_spares vsc_top_spares vsc_top_eco2 vsc_tile_fill vsc_top_fill vsc_top_eco3; do \
 	  verdict=$$(grep -s '^SIGNOFF [A-Z]* ' $(BUILD)/signoff/$$level.log | tail -n 1); \
 	  echo "$$level: $${verdict:-no verdict in $(BUILD)/signoff/$$level.log}"; \
 	  case "$$verdict" in "SIGNOFF PASS "*) ;; *) failed="$$failed $$level";; esac; \
