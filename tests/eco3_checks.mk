@@ -12,7 +12,7 @@ ECO3_RELEASED_TOP_DEF ?= $(ECO2_TOP_RESULTS)/6_final.def
 
 # cells of the change
 ECO3_USED_FLOPS = spare_c08_sdfrbp_0 spare_c08_sdfrbp_1 spare_c22_sdfrbp_0 spare_c22_sdfrbp_1
-ECO3_CELLS = spare_c03_mux2_0 spare_c14_nor2_0 spare_c08_and2_0 spare_c22_and2_0 $(ECO3_USED_FLOPS)
+ECO3_CELLS = spare_c03_mux2_0 spare_c16_nand2_0 spare_c14_nor2_0 spare_c08_and2_0 spare_c22_and2_0 $(ECO3_USED_FLOPS)
 
 .PHONY: flat-timing-eco3 flat-timing-eco3-bad scan-sim-top-eco3 scan-sim-top-eco3-bad \
         xcheck-eco3 xcheck-eco3-bad xcheck-eco3-resets xcheck-eco3-resets-bad \
