@@ -475,6 +475,46 @@ arrival of the hand-off views (see Mean arrival) is early by up to that much aga
 filled layout, which widens the ports' input budgets and narrows their output budgets by the
 same amount at most.
 
+Release 1.5
+~~~~~~~~~~~
+
+Release 1.5 is the top of release 1.3 with ECO 3 (:doc:`eco3`), made in metal alone and
+filled again as in release 1.4, beside the filled tile of release 1.4. Its base layers are
+those of release 1.3, and the ports, pins, outline, power grid, register map and port timing
+are unchanged. The block now does what the specification and the interface require in three
+cases where releases 1.0 to 1.4 did not: a gap's only or last member column is written
+within its own gap, a sweep whose first gap is skipped covers the angles from its first fan,
+and a commit or tilt access that the ``clk`` domain took just before ``rst_n`` fell waits
+through the core reset (``COMMIT_BUSY`` or ``TILT_BUSY`` stays 1) and is taken again after it.
+A driver needs no change. ``make handoff`` writes the views of release 1.5 into
+``build/handoff_eco3``.
+
+Against release 1.3 the change redraws Metal1 to Metal4 and Via1 to Via3, the seven masks
+that ECO 2 changed; Cont, the front end, Via4, Metal5 and TopVia1 to TopMetal2 are unchanged
+(:doc:`eco3`, section Masks). Against release 1.4 the fill masks change as well, since the
+fill keeps its spaces to the new wires. It uses nine spares of five clusters
+(``doc/spares/vsc_top_spares_1_5.csv`` marks them with those of ECO 2):
+
+========================  ================  ==========================================
+spare                     cell              use
+========================  ================  ==========================================
+``spare_c03_mux2_0``      ``mux2_2``        column unit, the CORDIC's done cycle busy
+``spare_c16_nand2_0``     ``nand2_2``       scan front, ``GAP_CHECK`` decode
+``spare_c14_nor2_0``      ``nor2_2``        scan front, first-fan select
+``spare_c08_sdfrbp_0``,   ``sdfrbp_1``      commit handshake, ``hclk`` copy of the core
+``spare_c08_sdfrbp_1``                      reset
+``spare_c08_and2_0``      ``and2_2``        commit handshake, acknowledge
+``spare_c22_sdfrbp_0``,   ``sdfrbp_1``      tilt handshake, ``hclk`` copy of the core
+``spare_c22_sdfrbp_1``                      reset
+``spare_c22_and2_0``      ``and2_2``        tilt handshake, acknowledge
+========================  ================  ==========================================
+
+The four new flops are ``hclk`` registers reset by the core reset, which ``rst_n`` asserts at
+once and which is released through each pair. In scan mode their reset is the ``rst_n`` pin,
+as for every core register. They join the ``hclk`` chain ``scan_in[7]`` to ``scan_out[7]``,
+which is four flops longer than in release 1.3; every other chain is as in release 1.3. The
+sign-off gives setup +0.347 ns and hold +0.132 ns at the top, the figures of release 1.3.
+
 Views and corners
 -----------------
 

@@ -1154,12 +1154,95 @@ The sign-off command judges the rest at each level: DRC with the filled stream (
 with the kit's density rules), LVS with the fill, and a ``[frozen]`` table that finds nothing
 added, removed, moved, resized or rerouted against the released database.
 
+Release 1.5
+-----------
+
+Release 1.5 mends three faults of the top region in metal on spare cells of the top of
+release 1.3, beside the filled tile of release 1.4, and fills the changed top again
+(:doc:`eco3`). Six runs of the patched copy's bench test the mends against the
+specification and the interface; each fails on the copy of release 1.3 and passes on that of
+release 1.5:
+
+=========================  =======================================================================
+run                        what it checks
+=========================  =======================================================================
+``one_column_gap``         gaps of one member column each write their column before the next
+                           fan, with data from their own fans
+``column_outside_volume``  a one-column gap with nothing to write, then a set committed with
+                           ``FRESH`` and a sweep: no write outside the new set's volume
+``last_column_late``       a last member column 117 rows after the one before it is written
+                           before the next fan
+``front_skipped``          a sweep whose first gap is skipped covers ``[1000, 4000)`` in its
+                           next gap, two later skipped gaps leave the front, and a direction-0
+                           sweep whose first gap is skipped covers ``[-4000, -1000)``
+``front_first_sweep``      the same as the first sweep after power-up and after ``rst_n``
+``commit_core_reset``      commits and tilt writes with ``rst_n`` asserted after the ``clk``
+                           domain has taken them and before the busy bit falls (650 ns resets
+                           and 1 ns pulses): the busy bit stays 1 through the reset,
+                           ``COMMIT_DONE`` and ``ahb_irq`` rise only as it falls after the
+                           release, and the sweeps after show the last set in force
+=========================  =======================================================================
+
+Every write is checked against the reference model, and a bounded wait of 6,000 ``clk``
+cycles before the next fan names any word not yet written. ``make eco3-mutants`` plants 12
+faults in the three mends (each undone, taken a cycle late, limited to one direction or to the
+row feed, the reset copy released after one flop, reset by ``ahb_hresetn`` or clocked by
+``clk``) and passes only if each fails one of the six runs; all 12 are caught, and the fourteen
+runs of release 1.3's bench catch one of them.
+
+The checks of release 1.3 run on the routed top of release 1.5 beside the tile of release 1.2
+(``tests/eco3_checks.mk``, ``tools/eco3_checks.mk``), with work folders under
+``build/eco3/checks``:
+
+====================================  ====================================================  ============================
+check                                 what it shows                                         bad input that fails it
+====================================  ====================================================  ============================
+``flat-timing-eco3``                  all 33 rows of flat timing, with the worst setup      the third tile without
+                                      and hold path through all nine cells of the change    parasitics, and a cell of
+                                      in each session; four spare flops fewer tied          the change that matches
+                                                                                            nothing
+``scan-sim-top-eco3``                 every chain shifts and captures; chain 7 is that of   the commit pair in the other
+                                      release 1.3 with the commit pair after                order, and the tilt pair
+                                      ``u_regfile.u_commit_crossing.data_held[72]`` and     moved to a ``clk`` chain
+                                      the tilt pair after ``u_regfile.tilt_data_read[31]``
+``xcheck-eco3``                       the four-state reset check on both routed netlists    ECO 2's two registers with
+                                                                                            their reset cut
+``xcheck-eco3-resets``                the same with ``ahb_hresetn`` alone and ``rst_n``     the commit pair's reset
+                                      alone, each with a commit                             pins undriven
+``floorplan-check-eco3``              the floorplan figures equal to those of release 1.3   the top's pending row
+                                                                                            bounded at 0.730
+``equivalence-eco3``                  the patched RTL equals its synthesized netlist, and   the commit handshake's AND
+                                      that netlist equals the routed top register by        gate with an input on a tie
+                                      register, the new flops paired by name
+``fill-check-eco3``                   the filled stream of release 1.5 equals its routed    release 1.4's filled stream
+                                      stream in every cell but the fill, as ``fill-check``  in its place, and a fill box
+                                      does for release 1.4                                  inside a cell
+====================================  ====================================================  ============================
+
+All seven and their ``-bad`` twins passed on the stage as it stands (run ``eco3_checks``).
+The scan check found that a first layout had moved the scan input of ``front[9]`` behind
+the new select gate, which the functional proofs cannot see.
+
+Not checked in release 1.5:
+
+* The four-state check of the routed top sees nothing of ECO 3 in reset and idle: open inputs
+  on the new gates and the new flops with their resets cut pass it. The single-reset check
+  sees unknown commit-side flops only because it makes a commit.
+* No check at the ports tells which reset the new flops take. The routed proof does (a copy
+  with the commit pair on an ``ahb_hresetn`` net was NOT-EQUIVALENT), but that copy is not a
+  target.
+* No simulation of a routed netlist makes a tilt access, so the tilt pair runs only in the RTL
+  bench.
+* Two of the 12 mutants are caught only by a bound of two ``hclk`` cycles from the release of
+  ``rst_n`` to the fall of ``COMMIT_BUSY`` and by 1 ns pulses of ``rst_n``; the specification
+  gives neither a commit latency nor a least ``rst_n`` width.
+
 Where each check runs
 ~~~~~~~~~~~~~~~~~~~~~
 
-CI (``make test``) builds every level from the committed files, the fill included, and runs
-the checks of the release's own design and layouts. ``make signoff`` runs the sign-off command
-on all eight configurations and every own check of every release.
+CI (``make test``) builds every level from the committed files, both fills included, and runs
+the checks of the current release's design and layouts. ``make signoff`` runs the sign-off
+command on all nine configurations and every own check of every release.
 
 .. list-table::
    :header-rows: 1
@@ -1168,27 +1251,30 @@ on all eight configurations and every own check of every release.
    * - checks
      - CI
      - ``make signoff``
-   * - layout of every level and the fill, ``model-selftest``, ``sram-checks``
+   * - layout of every level and both fills, ``model-selftest``, ``sram-checks``
      - yes
      - yes
-   * - lock, design, bench, coverage and mutants of the current design (``bench-eco2``), ``commit-done-mutants``
+   * - lock, design, bench, coverage and mutants of the current design (``bench-eco3``), ``eco3-mutants``
      - yes
-     - yes (the sign-off of ``vsc_top_eco2``)
+     - yes (the sign-off of ``vsc_top_eco3``)
    * - ``early`` on both placed levels, ``layout-checks``, ``spares-list-check``
      - yes
      - yes
-   * - ``scan-sim-top-eco2``, ``xcheck-eco2``, ``xcheck-eco2-resets``, ``floorplan-check-eco2``, ``fill-check``, ``fill-netlists``, with ``fill-check-bad`` and ``fill-netlists-bad``
+   * - ``scan-sim-top-eco3``, ``xcheck-eco3``, ``xcheck-eco3-resets``, ``floorplan-check-eco3``, ``fill-check-eco3`` with ``fill-check-eco3-bad``
      - yes
      - yes
-   * - ``equivalence-spares-tile`` (the tile's last netlist), ``equivalence-eco2`` (the top's), ``flat-timing-eco2``
+   * - ``equivalence-spares-tile`` (the tile's last netlist), ``equivalence-eco3`` (the top's), ``flat-timing-eco3``
      - yes
      - yes
-   * - ``fill-timing``, ``fill-flat-timing``
+   * - the checks of releases 1.3 and 1.4 (``commit-done-mutants``, the ``-eco2`` checks, ``fill-check``, ``fill-netlists``, ``fill-timing``, ``fill-flat-timing``)
      - no
      - yes
-   * - bench, coverage and mutants of releases 1.0 and 1.1 (``bench``, ``bench-eco1``)
+   * - bench, coverage and mutants of releases 1.0, 1.1 and 1.3 (``bench``, ``bench-eco1``, ``bench-eco2``)
      - no
      - yes (their sign-offs)
    * - the checks of releases 1.0 to 1.2 (``scan-sim-routed``, ``scan-sim-top``, ``flat-timing``, ``xcheck``, ``equivalence`` and their ``-eco1`` and ``-spares`` forms)
      - no
      - yes
+   * - the kit's extra DRC rules on the filled top of release 1.5 (``drc-extra-eco3``)
+     - no
+     - no (run once, ``top_eco3_drc_extra``)
