@@ -333,7 +333,8 @@ four-state, floorplan, equivalence) hold for release 1.4 as they are. ``make han
 the views of release 1.4 into ``build/handoff_fill`` and read them back with the figures of
 release 1.3.
 
-CI (``.ci/run``, ``make test JOBS=8``) passed from a fresh clone of commit ``ea693d4`` with a
+CI passed on the landing of ``0c2cbd3`` in 1,903 s. CI (``.ci/run``, ``make test JOBS=8``)
+had also passed from a fresh clone of commit ``ea693d4`` with a
 cleared environment and an empty ``HOME`` in 34 minutes 23 seconds (``test: 4 passed, 0
 failed``; layout 16.5 min, function 11.5 min, structure 6 min, proofs under a minute). The
 top's sign-off ran beside it at six threads, so CI alone was not timed; against release 1.3's
@@ -355,3 +356,62 @@ Fill at the south-west corner of an SRAM of the tile's stack, over the southern 
 Activ fill (orange) and Metal3 fill (green) in the SRAM's halo, Metal2 fill pieces (blue) in
 the free tracks between the cells' wires, Metal1 fill (red) beside the rails (``make -f
 flow/Makefile fill-image``, stream ``555082b7...``).
+
+Release 1.5
+-----------
+
+Commit ``0061490``, with its records from the commits after it. Release 1.5 is the top of
+release 1.3 with ECO 3 (:doc:`eco3`) made in metal alone on nine spare cells, filled again as
+in release 1.4, beside the filled tile of release 1.4. ECO 3 mends three faults of the top
+region present from release 1.0: a gap's only or last member column was held back to the next
+gap, a sweep whose first gap was skipped kept the previous sweep's scan front, and a commit or
+tilt access taken just before ``rst_n`` fell completed in the core reset and was lost. No cell
+is added, removed, moved or resized against release 1.3, and seven masks change (Metal1 to
+Metal4, Via1 to Via3) besides the fill.
+
+The top is **signed off** (``vsc_top_eco3``, with ``--record``), with the kit's density rules
+over the whole block; the tile is that of release 1.4, whose sign-off ran again in the same
+build (SIGNOFF PASS):
+
+=============================  ==============================================================
+figure                         top (``vsc_top_eco3``)
+=============================  ==============================================================
+verdict                        SIGNOFF PASS, 31 checks
+bench                          the twelve runs, the threshold and commit-done runs and ECO 3's
+                               six runs pass; coverage 99.8% of lines and 98.8% of branches;
+                               mutants 96.7% (all) and 100% (control)
+cells added, removed, moved,   0
+resized
+nets rerouted                  75 (goal at most 200)
+frozen items                   12 of 12
+setup, hold                    +0.347 ns, +0.132 ns
+power, typical                 219.14 mW
+sign-off run time              31 min (``-j 6``), DRC with density 1,746 s
+=============================  ==============================================================
+
+=============  ======================================
+GDS            md5
+=============  ======================================
+tile           ``555082b7a69698a7864437cba3a49ea2``
+top            ``1610849642996b45e40a4b97f2782540``
+top, routed    ``812b1badfad928fc6be61ce8e1a74e24``
+=============  ======================================
+
+The own checks of release 1.5 and their ``-bad`` twins passed in the development build
+(`ECO 3 stage, fill and sign-off <../runs/eco3.rst>`__): flat timing with the tile of release
+1.2 (33 of 33 rows, +0.316 ns setup, +0.079 ns hold), the scan shift of every chain, the
+four-state checks, the floorplan check, the proofs, the fill check and ``eco3-mutants`` (12 of
+12). ``make handoff`` wrote the views of release 1.5 into ``build/handoff_eco3`` and read them
+back with the figures of release 1.3 (``func`` at the slow corner: setup +0.094 ns, hold
++0.290 ns).
+
+CI (``.ci/run``, ``make test JOBS=8``) passed from a fresh clone of commit ``0061490`` with a
+cleared environment and an empty ``HOME`` in 1,198 s (``test: 4 passed, 0 failed``), with the
+top's sign-off and the extra DRC run beside it. The clone rebuilt every stream with the
+checksums above and those of releases 1.0 to 1.4.
+
+``make signoff`` was not run from a clean checkout for releases 1.4 and 1.5: its nine
+configurations take about four hours on this machine. Both releases' configurations passed in
+the development build, and the older configurations were last run together from a clean
+checkout for release 1.3 (``signoff_clean_1_3b``).
+

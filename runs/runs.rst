@@ -77,6 +77,12 @@ vsc_top_fill         sign-off       +0.347    0.0       +0.132     --        0  
 fill_timing          timing, fill   +0.067    --        +0.084     --        --     tile
                                     +0.287    --        +0.132                          top
 fill_flat_timing     flat timing    +0.258    --        +0.085     --        --     --
+eco3_stage_first     GDS (ECO 3)    --        --        --         --        0      --
+eco3_try4            sign-off       +0.254    0.0       +0.132     --        --     --
+eco3_stage_fourth    GDS (ECO 3)    +0.254    0.0       +0.132     --        0      --
+eco3_stage           GDS (ECO 3)    --        --        --         --        0      --
+eco3_checks          checks         +0.316    0.0       +0.079     --        --     --
+vsc_top_eco3         sign-off       +0.347    0.0       +0.132     --        0      top 780,490 um2
 ===================  =============  ========  ========  =========  ========  =====  ===========
 
 Slacks are those of the repair after the clock tree, on placement parasitics, at both
@@ -118,4 +124,10 @@ fill_density is the kit's density deck on the released and filled streams of bot
 fill_change a small change filled again, and vsc_tile_fill and vsc_top_fill the sign-offs of
 release 1.4 (`Fill of release 1.4 <../runs/fill.rst>`__). fill_timing and fill_flat_timing
 time both levels with their fill grounded (`Timing with fill <../runs/fill_timing.rst>`__).
+The eco3 runs are the ECO 3 stage, its partial sign-offs and its checks (`ECO 3 stage, fill
+and sign-off <../runs/eco3.rst>`__): eco3_stage_first changed Metal5 and Via4 on five nets,
+eco3_try4 is a partial sign-off of the second stage, eco3_stage_fourth had its new select path
+as the top's worst, eco3_stage is the stage as it stands, eco3_checks the own checks of
+release 1.5 on it (flat timing slacks), and vsc_top_eco3 its whole sign-off (SIGNOFF PASS, 31
+checks, recorded).
 

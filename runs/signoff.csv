@@ -107,6 +107,26 @@ vsc_top_eco2,synth_cells,33435
 vsc_top_eco2,timed_endpoints,35849
 vsc_top_eco2,voxel_rate_margin,1465
 vsc_top_eco2,wire_length_um,2.45585e+06
+vsc_top_eco3,bench_lanes,2
+vsc_top_eco3,bench_round_trip_max_cycles,31
+vsc_top_eco3,bench_round_trip_min_cycles,31
+vsc_top_eco3,bench_voxels_per_kcycle,5465
+vsc_top_eco3,cell_area_um2,780490
+vsc_top_eco3,core_area_um2,5.83587e+06
+vsc_top_eco3,die_area_um2,6.25304e+06
+vsc_top_eco3,die_aspect,3.47257
+vsc_top_eco3,excepted_endpoints,4551
+vsc_top_eco3,exceptions,12
+vsc_top_eco3,hold_slack_ns,0.131613
+vsc_top_eco3,max_delays_ns,63.332
+vsc_top_eco3,period_ns,6.666
+vsc_top_eco3,power_mw,219.139
+vsc_top_eco3,round_trip_spread,0
+vsc_top_eco3,setup_slack_ns,0.347455
+vsc_top_eco3,synth_cells,33471
+vsc_top_eco3,timed_endpoints,35873
+vsc_top_eco3,voxel_rate_margin,1465
+vsc_top_eco3,wire_length_um,2.45921e+06
 vsc_top_fill,bench_lanes,2
 vsc_top_fill,bench_round_trip_max_cycles,31
 vsc_top_fill,bench_round_trip_min_cycles,31
