@@ -298,6 +298,10 @@ interrupt). In the ``hclk`` domain of ``u_regfile`` this is two registers, the n
 states of both, the interrupt's OR and bit 2 of the read data; it is mapped onto spare
 cells of release 1.2 (:doc:`eco2`).
 
+ECO 3 (release 1.5, applied to the top of release 1.3 in metal alone) adds no function. It
+makes the column unit, the scan front and the commit and tilt handshakes meet this
+specification and the interface where releases 1.0 to 1.4 did not (:doc:`eco3`).
+
 Units in the tile
 -----------------
 
