@@ -583,8 +583,10 @@ Not checked, or resting on the typical corner alone:
   ``top_drc_extra``). Releases 1.0 to 1.3 carry no metal or active fill and break the kit's
   minimum density rules (run ``tile_density``). Release 1.4 comes filled, and its top's
   sign-off runs the kit's density rules over the whole block, tiles included (see Release
-  1.4). The top's sign-off of release 1.4 does not run the kit's extra rules, which hold most
-  of the fill's width and space rules; the tile's does.
+  1.4). The top's sign-off does not run the kit's extra rules, which hold most of the fill's
+  width and space rules; the tile's does. The filled top of release 1.5 passed them in a run
+  of their own (862 rules and density, run ``top_eco3_drc_extra``); the filled top of release
+  1.4 was not run with them.
 * LVS at the top treats the tiles and SRAMs as black boxes. The tile passed its own LVS, and
   the SRAMs are the kit's.
 * The IR drop is static, with the top fed at its strap ends (see Supply). Dynamic drop was not

@@ -83,6 +83,7 @@ eco3_stage_fourth    GDS (ECO 3)    +0.254    0.0       +0.132     --        0  
 eco3_stage           GDS (ECO 3)    --        --        --         --        0      --
 eco3_checks          checks         +0.316    0.0       +0.079     --        --     --
 vsc_top_eco3         sign-off       +0.347    0.0       +0.132     --        0      top 780,490 um2
+top_eco3_drc_extra   DRC            --        --        --         --        0      --
 ===================  =============  ========  ========  =========  ========  =====  ===========
 
 Slacks are those of the repair after the clock tree, on placement parasitics, at both
@@ -129,5 +130,6 @@ and sign-off <../runs/eco3.rst>`__): eco3_stage_first changed Metal5 and Via4 on
 eco3_try4 is a partial sign-off of the second stage, eco3_stage_fourth had its new select path
 as the top's worst, eco3_stage is the stage as it stands, eco3_checks the own checks of
 release 1.5 on it (flat timing slacks), and vsc_top_eco3 its whole sign-off (SIGNOFF PASS, 31
-checks, recorded).
+checks, recorded). top_eco3_drc_extra is the top's DRC of release 1.5 with the kit's extra
+rules (``runs/top_eco3_drc_extra.rst``).
 
