@@ -9,7 +9,8 @@ DR rows come from the review of the architecture plan, IR rows from a second rea
 that plan, SR rows from the review of this specification, and FR rows from the reviews of
 the tile's second floorplan, which dropped the logic column, and of the top's taller die.
 ER rows come from the review of ECO 1 (:doc:`eco1`), given the requirements, the
-specification change and the ECO plan, and E2 rows from the review of ECO 2 (:doc:`eco2`).
+specification change and the ECO plan, E2 rows from the review of ECO 2 (:doc:`eco2`), and E3
+rows from the review of ECO 3 (:doc:`eco3`).
 
 Review of the plan
 ------------------
@@ -739,3 +740,48 @@ but ran no sign-off.
      - The plan included a table file that did not exist; the stage's defaults differed from the plan's spaces; a duplicated comment.
      - Fixed.
      - --
+
+Review of ECO 3
+---------------
+
+The plan of ECO 3 (:doc:`eco3`), its RTL patch, the connection list and stage, the routed
+netlists of releases 1.3 and 1.5 and the sign-off configuration of release 1.5 were given to
+a reviewer who had no part in them, with the defect report, the specification and the
+interface. The reviewer traced the netlists with small scripts and timed the reset paths in
+OpenSTA on the routed netlist of release 1.5, but ran no simulation, proof or sign-off. The
+column mend (the ``done`` cycle is the only one in which a column is in the unit while it
+reads idle), the scan front mend (a first gap out of range, skipped with ``ENABLE`` clear or
+with ``G = 0``, a sweep of one fan, sweeps back to back, the first sweep after a reset), the
+reset mend in the RTL (a stale acknowledge, a ``rst_n`` pulse shorter than an ``hclk``
+period, a commit written in the core reset, both resets in either order, a tilt read across
+``rst_n``), every load of ``ack_seen``, the new flops' clock, reset, scan enable and D, the
+multiplexer's polarity, the first gap flop's hold path, the scan pins behind moved nets and the
+extent of the change held.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 32 30 24
+
+   * - case
+     - severity
+     - failing case
+     - answer
+     - covered by
+   * - E3-1
+     - moderate
+     - ``core_live`` is cleared at once by the core reset and reaches, through ``done`` and
+       no synchronizer, the D pins of ``hclk`` flops that ``ahb_hresetn`` alone resets
+       (``busy``, ``req``, ``COMMIT_DONE``, and ``tilt_data_read`` on the tilt side). If
+       ``rst_n`` falls in the one ``hclk`` cycle in which ``done`` is 1, the fall reaches those
+       pins 4.430 to 4.732 ns (commit) and 4.943 to 6.316 ns (tilt) after ``rst_n`` at the slow
+       corner, so an edge within that window can let ``busy`` fall while ``req`` stays, set
+       ``COMMIT_DONE`` while ``COMMIT_BUSY`` stays 1, or load part of ``TILT_DATA``, and any
+       of those flops can go metastable.
+     - Open. The mend holds the acknowledge off at once, as the interface requires, and so
+       samples an asynchronous event in several flops. A mend would let one ``hclk`` flop
+       alone take the gated ``done`` and drive ``busy``, ``req`` and ``COMMIT_DONE`` from it,
+       which moves their fall by a cycle and needs a flop per handshake. The sign-off lists
+       the crossing for the copy's release only.
+     - Not covered. The RTL bench cannot show it; the windows come from the reviewer's
+       timing of the routed netlist. Their width at the fast corner and the rate were not
+       worked out.

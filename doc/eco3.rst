@@ -149,6 +149,15 @@ select, also gave ``u_scheduler.front[9]`` its scan input on chain 5, so that pi
 the first gap flop's own output and chain 5 stays as released. In scan mode the core reset is the ``rst_n`` pin, which
 the tester holds high while it shifts.
 
+Reset assertion
+~~~~~~~~~~~~~~~
+
+The copy of the core reset cuts ``done`` as soon as ``rst_n`` falls, as the interface
+requires, so a fall in the one ``hclk`` cycle in which ``done`` is 1 reaches several
+``hclk`` flops that ``ahb_hresetn`` alone resets, through no synchronizer. An ``hclk`` edge
+that comes 4.4 to 4.7 ns after the fall of ``rst_n`` (slow corner, commit side) can leave
+``busy`` and ``req`` in disagreement or metastable (:doc:`design_review`, E3-1). This is open.
+
 Ties
 ~~~~
 
