@@ -57,8 +57,8 @@ die area                          1.094 mm2           6.253 mm2
 die aspect                        --                  3.47
 synthesized cells                 12,058              32,633
 power, ``workload``, typical      41.50 mW            218.29 mW
-bench voxel rate                  5,465 per 1,000 cycles
-round trip, every tile            31 cycles, equal
+bench voxel rate                  --                  5,465 per 1,000 cycles
+round trip, every tile            --                  31 cycles, equal
 ================================  ==================  ==================
 
 The top's figures come with the tiles by their views, which the tile's own run signs off.
