@@ -343,11 +343,8 @@ fill stage and its checks. An earlier CI run from ``3ced15c`` failed in the stru
 since the netlist check's writer lacked the flow's folder in a cleared environment
 (mended in ``ea693d4``).
 
-``make signoff`` was not run from a clean checkout for release 1.4: its eight configurations
-take about two and a half hours on this machine, beyond this working session. Releases 1.0 to
-1.3 were rebuilt by CI from the clone with their checksums (tile 1.0 ``bb5966fa...``, top 1.0
-``7649fae2...``, ECO 1 ``811e015a...``, tile 1.2 ``658867d6...``, top 1.2 ``73e862fb...``, top
-1.3 ``3bfe6056...``), and the streams of release 1.4 byte for byte.
+Release 1.4's two configurations were signed off from a clean checkout in the clean run of
+release 1.5 (`Clean sign-off of release 1.5 <../runs/signoff_clean_1_5.rst>`__).
 
 .. image:: images/vsc_tile_fill.png
    :width: 360
@@ -410,8 +407,9 @@ cleared environment and an empty ``HOME`` in 1,198 s (``test: 4 passed, 0 failed
 top's sign-off and the extra DRC run beside it. The clone rebuilt every stream with the
 checksums above and those of releases 1.0 to 1.4.
 
-``make signoff`` was not run from a clean checkout for releases 1.4 and 1.5: its nine
-configurations take about four hours on this machine. Both releases' configurations passed in
-the development build, and the older configurations were last run together from a clean
-checkout for release 1.3 (``signoff_clean_1_3b``).
+``make signoff JOBS=12 SIGNOFF_ARGS=--record`` ran from a fresh clone of commit ``3ef80df``
+into an empty build folder (run ``signoff_clean_1_5``). It ended with all nine configurations
+of releases 1.0 to 1.5 at SIGNOFF PASS and every own check passed, in 2 h 42 min. Every
+stream was rebuilt with its checksum, and every row of ``runs/signoff.csv`` was written
+again unchanged (`Clean sign-off of release 1.5 <../runs/signoff_clean_1_5.rst>`__).
 

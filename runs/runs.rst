@@ -75,7 +75,7 @@ fill_change          fill           --        --        --         --        -- 
 vsc_tile_fill        sign-off       +0.088    0.0       +0.080     --        0      tile 322,546 um2
 vsc_top_fill         sign-off       +0.347    0.0       +0.132     --        0      top 780,490 um2
 fill_timing          timing, fill   +0.067    --        +0.084     --        --     tile
-                                    +0.287    --        +0.132                          top
+                                    +0.287              +0.132                          top
 fill_flat_timing     flat timing    +0.258    --        +0.085     --        --     --
 eco3_stage_first     GDS (ECO 3)    --        --        --         --        0      --
 eco3_try4            sign-off       +0.254    0.0       +0.132     --        --     --
@@ -84,6 +84,15 @@ eco3_stage           GDS (ECO 3)    --        --        --         --        0  
 eco3_checks          checks         +0.316    0.0       +0.079     --        --     --
 vsc_top_eco3         sign-off       +0.347    0.0       +0.132     --        0      top 780,490 um2
 top_eco3_drc_extra   DRC            --        --        --         --        0      --
+signoff_clean_1_5    sign-off       +0.088    0.0       +0.078     --        0      tile 315,250 um2
+                                    +0.314    0.0       +0.123                          top 746,976 um2
+                                    +0.348    0.0       +0.132                          ECO 760,067 um2
+                                    +0.088    0.0       +0.080                          tile 322,546 um2
+                                    +0.347    0.0       +0.132                          top 780,490 um2
+                                    +0.347    0.0       +0.132                          ECO 2 780,490 um2
+                                    +0.088    0.0       +0.080                          filled tile 322,546 um2
+                                    +0.347    0.0       +0.132                          filled top 780,490 um2
+                                    +0.347    0.0       +0.132                          ECO 3 780,490 um2
 ===================  =============  ========  ========  =========  ========  =====  ===========
 
 Slacks are those of the repair after the clock tree, on placement parasitics, at both
@@ -131,5 +140,6 @@ eco3_try4 is a partial sign-off of the second stage, eco3_stage_fourth had its n
 as the top's worst, eco3_stage is the stage as it stands, eco3_checks the own checks of
 release 1.5 on it (flat timing slacks), and vsc_top_eco3 its whole sign-off (SIGNOFF PASS, 31
 checks, recorded). top_eco3_drc_extra is the top's DRC of release 1.5 with the kit's extra
-rules (``runs/top_eco3_drc_extra.rst``).
+rules (``runs/top_eco3_drc_extra.rst``). signoff_clean_1_5 is ``make signoff`` from a fresh
+clone of release 1.5 with all nine configurations (``runs/signoff_clean_1_5.rst``).
 
