@@ -398,8 +398,8 @@ the park queue is empty, so the block never loses a word. A stall costs far more
 its own length, because the write queue fills, every word in flight parks and dispatch
 stops until the park queue has drained. With ``NX = 368`` and every other transfer
 accepted at once, one cycle of ``vs_wr_ready`` low with a write waiting in every 400
-cycles costs 42 to 44 cycles of dispatch each and lowers the rate from 6.73 to about
-6.0 voxels a cycle. The park queue holds the 36 words that can be in flight when it starts to
+cycles costs about 40 to 46 cycles of dispatch each and lowers the rate by about a tenth
+(from 6.73 to about 6.0 voxels a cycle on 48 by 6 columns). The park queue holds the 36 words that can be in flight when it starts to
 fill, with room to spare.
 
 Memories
