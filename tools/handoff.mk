@@ -151,3 +151,25 @@ handoff-eco3:
 	$(MAKE) handoff-modes handoff-read HANDOFF=$(HANDOFF_ECO3) \
 	  VIEW_FINAL_vsc_tile=$(call SPARES_FINAL,vsc_tile) VIEW_FINAL_vsc_top=$(ECO3_FINAL)
 	ls -l $(HANDOFF_ECO3)/*
+
+# release 1.6: the filled top of ECO 4 with its own views and netlist beside the tile of
+# release 1.4, and the spare list that its connection list gives, which must equal the one kept
+HANDOFF_ECO4 = $(BUILD)/handoff_eco4
+ECO4_FINAL = $(BUILD)/eco4/flow/results/ihp-sg13g2/vsc_top/base/6_final
+.PHONY: handoff-eco4
+handoff-eco4:
+	$(MAKE) -f flow/Makefile OPENROAD_EXE=$(shell command -v $(LAYPNR)) NUM_CORES=$(THREADS) eco4-abstract
+	$(MAKE) -f flow/Makefile NUM_CORES=$(THREADS) fill-eco4
+	rm -rf $(HANDOFF_ECO4)
+	mkdir -p $(HANDOFF_ECO4)/vsc_top
+	cp -r $(HANDOFF_FILL)/vsc_tile $(HANDOFF_ECO4)/
+	cp $(BUILD)/eco4/fill/vsc_top.gds $(HANDOFF_ECO4)/vsc_top/vsc_top.gds
+	cp $(ECO4_FINAL).v $(HANDOFF_ECO4)/vsc_top/vsc_top.v
+	cp $(BUILD)/eco4/flow/vsc_top.lef $(foreach corner,slow typ fast,$(BUILD)/eco4/flow/vsc_top_$(corner).lib) \
+	  $(HANDOFF_ECO4)/vsc_top/
+	$(PYTHON) flow/scripts/eco4_spares.py doc/spares/vsc_top_spares_1_5.csv flow/vsc_top/eco4_connections.csv \
+	  >$(HANDOFF_ECO4)/vsc_top/vsc_top_spares.csv
+	cmp $(HANDOFF_ECO4)/vsc_top/vsc_top_spares.csv doc/spares/vsc_top_spares_1_6.csv
+	$(MAKE) handoff-modes handoff-read HANDOFF=$(HANDOFF_ECO4) \
+	  VIEW_FINAL_vsc_tile=$(call SPARES_FINAL,vsc_tile) VIEW_FINAL_vsc_top=$(ECO4_FINAL)
+	ls -l $(HANDOFF_ECO4)/*

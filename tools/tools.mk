@@ -170,6 +170,8 @@ layout: $(TILE_NETLIST) $(TOP_NETLIST)
 	$(MAKE) -f flow/Makefile fill NUM_CORES=$(THREADS)
 	$(MAKE) layout-eco3
 	$(MAKE) -f flow/Makefile fill-eco3 NUM_CORES=$(THREADS)
+	$(MAKE) layout-eco4
+	$(MAKE) -f flow/Makefile fill-eco4 NUM_CORES=$(THREADS)
 
 # release 1.2: the spares stages on the released tile and the ECO 1 top, the tile's views
 # between them
