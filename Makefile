@@ -26,6 +26,11 @@ include tools/eco3_mutants.mk
 include tests/eco3_mutants.mk
 include tests/eco3_checks.mk
 include tools/eco3_checks.mk
+include eco/eco4.mk
+include tools/eco4_synth.mk
+include tests/eco4_checks.mk
+include tools/eco4_checks.mk
+include tests/resets/resets.mk
 include flow/density.mk
 
 SIGNOFF ?= signoff
@@ -67,17 +72,17 @@ layout-checks:
 	$(PYTHON) flow/scripts/check_stage.py vsc_tile $(call STAGE_DIRS,vsc_tile) signoff/pending
 	$(PYTHON) flow/scripts/check_stage.py vsc_top $(call STAGE_DIRS,vsc_top) signoff/pending
 
-# what CI runs on every landing: every level to the gds with the fills of releases 1.4 and 1.5,
+# what CI runs on every landing: every level to the gds with the fills of releases 1.4 to 1.6,
 # then the checks of the current release's design and layouts (the filled tile of release 1.4
-# and the filled top of release 1.5). The checks of the older releases run in make signoff alone. Independent
+# and the filled top of release 1.6). The checks of the older releases run in make signoff alone. Independent
 # steps run side by side in four groups, with their output kept together per step; the groups
 # stop at the first failure and the last line counts them
 CI_JOBS ?= 4
 CI_GROUP_layout = layout model-selftest sram-checks
-CI_GROUP_function = bench-eco3 eco3-mutants early layout-checks spares-list-check
-CI_GROUP_structure = scan-sim-top-eco3 xcheck-eco3 xcheck-eco3-resets floorplan-check-eco3 fill-check-eco3 \
-                     fill-check-eco3-bad
-CI_GROUP_proofs = equivalence-spares-tile equivalence-eco3 flat-timing-eco3
+CI_GROUP_function = bench-eco4 early layout-checks spares-list-check
+CI_GROUP_structure = scan-sim-top-eco4 xcheck-eco4 xcheck-eco4-resets floorplan-check-eco4 fill-check-eco4 \
+                     fill-check-eco4-bad reset-paths-eco4 reset-paths-eco3-bad
+CI_GROUP_proofs = equivalence-spares-tile equivalence-eco4 flat-timing-eco4
 CI_STEPS = layout function structure proofs
 test ci:
 	@passed=0; \
@@ -109,6 +114,12 @@ bench-eco2: $(ECO2_SRC)/design.json
 bench-eco3: $(ECO3_SRC)/design.json
 	$(SIGNOFF) run signoff/vsc_top_eco3.toml --only lock,design,bench,coverage,mutants -j $(JOBS) \
 	  --out $(BUILD)/signoff/bench_eco3
+
+# function checks of release 1.6: the patched copy's bench, coverage and mutants
+.PHONY: bench-eco4
+bench-eco4: $(ECO4_SRC)/design.json
+	$(SIGNOFF) run signoff/vsc_top_eco4.toml --only lock,design,bench,coverage,mutants -j $(JOBS) \
+	  --out $(BUILD)/signoff/bench_eco4
 
 scan-sim-placed:
 	$(MAKE) scan-sim SCAN_DB=$(BUILD)/flow/vsc_tile/results/ihp-sg13g2/vsc_tile/base/3_place.odb
@@ -148,9 +159,10 @@ handoff: layout
 	$(MAKE) handoff-eco2
 	$(MAKE) handoff-fill
 	$(MAKE) handoff-eco3
+	$(MAKE) handoff-eco4
 
-# every level from the committed files, the sign-off command on the nine configurations of
-# releases 1.0 to 1.5, and the project's own checks; a level that does not pass does not stop the others, and the target
+# every level from the committed files, the sign-off command on the ten configurations of
+# releases 1.0 to 1.6, and the project's own checks; a level that does not pass does not stop the others, and the target
 # fails at the end if any did. The command exits 0 on SIGNOFF OPEN, so each level's verdict is
 # read from its log.
 SIGNOFF_ARGS ?=
@@ -160,7 +172,9 @@ OWN_CHECKS = sram-checks layout-checks scan-sim-routed scan-sim-top flat-timing 
              equivalence-spares-top floorplan-check-spares commit-done-mutants scan-sim-top-eco2 flat-timing-eco2 \
              xcheck-eco2 xcheck-eco2-resets equivalence-eco2 floorplan-check-eco2 fill-check fill-netlists \
              fill-timing fill-flat-timing eco3-mutants scan-sim-top-eco3 flat-timing-eco3 xcheck-eco3 \
-             xcheck-eco3-resets equivalence-eco3 floorplan-check-eco3 fill-check-eco3
+             xcheck-eco3-resets equivalence-eco3 floorplan-check-eco3 fill-check-eco3 scan-sim-top-eco4 \
+             flat-timing-eco4 xcheck-eco4 xcheck-eco4-resets equivalence-eco4 floorplan-check-eco4 fill-check-eco4 \
+             reset-paths-eco2 reset-paths-eco4 reset-paths-eco3-bad
 signoff_level = $(SIGNOFF) run signoff/$(1).toml -j $(JOBS) --out $(BUILD)/signoff/$(1) $(SIGNOFF_ARGS) \
 	  >$(BUILD)/signoff/$(1).log 2>&1; tail -n 3 $(BUILD)/signoff/$(1).log
 signoff: handoff
@@ -174,16 +188,17 @@ signoff: handoff
 	$(call signoff_level,vsc_tile_fill); \
 	$(call signoff_level,vsc_top_fill); \
 	$(call signoff_level,vsc_top_eco3); \
+	$(call signoff_level,vsc_top_eco4); \
 	failed=""; \
 	$(MAKE) --no-print-directory signoff-verdicts || failed="$$failed levels"; \
 	for check in $(OWN_CHECKS); do $(MAKE) $$check || failed="$$failed $$check"; done; \
 	if [ -n "$$failed" ]; then echo "signoff: not passed:$$failed"; exit 1; fi; \
-	echo "signoff: the nine configurations of releases 1.0 to 1.5 SIGNOFF PASS and every own check passed"
+	echo "signoff: the ten configurations of releases 1.0 to 1.6 SIGNOFF PASS and every own check passed"
 
 # the verdict of each level's last whole run, from its log; a missing log or verdict fails
 signoff-verdicts:
 	@failed=""; \
-	for level in vsc_tile vsc_top vsc_top_eco1 vsc_tile_spares vsc_top_spares vsc_top_eco2 vsc_tile_fill vsc_top_fill vsc_top_eco3; do \
+	for level in vsc_tile vsc_top vsc_top_eco1 vsc_tile_spares vsc_top_spares vsc_top_eco2 vsc_tile_fill vsc_top_fill vsc_top_eco3 vsc_top_eco4; do \
 	  verdict=$$(grep -s '^SIGNOFF [A-Z]* ' $(BUILD)/signoff/$$level.log | tail -n 1); \
 	  echo "$$level: $${verdict:-no verdict in $(BUILD)/signoff/$$level.log}"; \
 	  case "$$verdict" in "SIGNOFF PASS "*) ;; *) failed="$$failed $$level";; esac; \

@@ -3,6 +3,7 @@ PROJECT_DIR := $(abspath $(dir $(FLOW_MAKEFILE))/..)
 include $(PROJECT_DIR)/tools/pnr.mk
 include $(PROJECT_DIR)/tools/eco2_pnr.mk
 include $(PROJECT_DIR)/tools/eco3_pnr.mk
+include $(PROJECT_DIR)/tools/eco4_pnr.mk
 
 export PROJECT_DIR
 export FLOW_BUILD ?= $(PROJECT_DIR)/build/flow
@@ -34,10 +35,11 @@ STAMPS = $(FLOW_BUILD)/stamps
 OTHER_LEVEL = $(if $(filter vsc_tile,$(1)),top,tile)
 LEVEL_INPUTS = $(PROJECT_DIR)/flow/$(1)/config.mk $(PROJECT_DIR)/flow/constraints/$(1).sdc \
                $(filter-out $(PROJECT_DIR)/flow/scripts/$(OTHER_LEVEL)_% $(PROJECT_DIR)/flow/scripts/flat_timing% \
-                   $(PROJECT_DIR)/flow/scripts/spares% $(PROJECT_DIR)/flow/scripts/eco2% $(PROJECT_DIR)/flow/scripts/eco3% $(PROJECT_DIR)/flow/scripts/fill% \
+                   $(PROJECT_DIR)/flow/scripts/spares% $(PROJECT_DIR)/flow/scripts/eco2% $(PROJECT_DIR)/flow/scripts/eco3% $(PROJECT_DIR)/flow/scripts/eco4% \
+                   $(PROJECT_DIR)/flow/scripts/fill% \
                    $(PROJECT_DIR)/flow/scripts/read_% $(PROJECT_DIR)/flow/scripts/write_mode_sdc.tcl, \
                  $(wildcard $(PROJECT_DIR)/flow/scripts/*.tcl)) \
-               $(filter-out $(PROJECT_DIR)/tools/eco2_% $(PROJECT_DIR)/tools/eco3_%,$(wildcard $(PROJECT_DIR)/tools/*.tcl)) $(PROJECT_DIR)/tools/pnr.mk
+               $(filter-out $(PROJECT_DIR)/tools/eco2_% $(PROJECT_DIR)/tools/eco3_% $(PROJECT_DIR)/tools/eco4_%,$(wildcard $(PROJECT_DIR)/tools/*.tcl)) $(PROJECT_DIR)/tools/pnr.mk
 TILE_RESULTS = $(call RESULTS,vsc_tile)
 TOP_RESULTS = $(call RESULTS,vsc_top)
 TILE_VIEWS = $(foreach corner,slow typ fast,$(FLOW_BUILD)/vsc_tile/vsc_tile_$(corner).lib) $(FLOW_BUILD)/vsc_tile/vsc_tile.lef
@@ -556,6 +558,80 @@ $(STAMPS)/fill.eco3: $(ECO3_RESULTS)/6_final.gds $(FILL_TILE) FORCE
 $(FILL_ECO3): $(STAMPS)/fill.eco3
 	mkdir -p $(@D)
 	$(GDS_PYTHON) $(FILL_SCRIPT) --gds $(ECO3_RESULTS)/6_final.gds --def $(ECO3_RESULTS)/6_final.def --top vsc_top \
+	  --keep-out-cells vsc_tile --over-cells TopMetal2 --filled-child vsc_tile=$(FILL_TILE) --wide-nets $(FILL_TOP_CLOCKS) \
+	  $(FILL_SETTINGS) --jobs $(NUM_CORES) --out $@.tmp >$(@D)/fill.txt
+	mv $@.tmp $@
+	cat $(@D)/fill.txt
+
+# Release 1.6: ECO 4 in metal alone on the spare cells of the top of release 1.5, with the same
+# tile, and the fill of release 1.4 done again on the changed top. The connection list names
+# every pin that the change joins, and the names list the nets that take a register's name
+ECO4_WORK = $(PROJECT_DIR)/build/eco4/flow
+ECO4_RESULTS = $(ECO4_WORK)/results/ihp-sg13g2/vsc_top/base
+ECO4_CONNECTIONS = $(PROJECT_DIR)/flow/vsc_top/eco4_connections.csv
+ECO4_NAMES = $(PROJECT_DIR)/flow/vsc_top/eco4_names.csv
+# the changed nets keep to Metal2-Metal4 as in ECO 2 and ECO 3, so that Via4 and the layers
+# above stay as released
+ECO4_LAYERS = Metal2-Metal4
+ECO4_ORFS = $(MAKE) -j1 -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(PROJECT_DIR)/flow/vsc_top/config.mk \
+            WORK_HOME=$(ECO4_WORK) NUM_CORES=$(NUM_CORES) $(SPARES_TOP_ARGS)
+
+.PHONY: eco4 eco4-routed eco4-abstract eco4-image fill-eco4
+eco4-routed: $(ECO4_RESULTS)/6_final.gds
+
+$(STAMPS)/eco4.route: $(ECO3_RESULTS)/6_final.gds FORCE
+	@$(STAMP) $@ $(ECO3_RESULTS)/6_final.odb $(ECO3_RESULTS)/6_final.sdc \
+	  $(PROJECT_DIR)/flow/scripts/eco4.tcl $(PROJECT_DIR)/flow/scripts/eco_upper_nets.py $(ECO4_CONNECTIONS) $(ECO4_NAMES) \
+	  $(ECO3_RESULTS)/6_final.def $(call SPARES_RESULTS,vsc_tile)/6_final.gds \
+	  $(SPARES_TILE).lef $(foreach corner,slow typ fast,$(SPARES_TILE)_$(corner).lib) $(call LEVEL_INPUTS,vsc_top) \
+	  $(ECO4_ROUTE_SETTINGS) --value '$(ECO4_LAYERS) $(ECO4_ROUTE_SETTINGS)'
+$(ECO4_RESULTS)/6_final.gds: $(STAMPS)/eco4.route
+	$(MAKE) -f $(FLOW_MAKEFILE) eco4
+
+eco4:
+	rm -rf $(ECO4_WORK)
+	mkdir -p $(ECO4_RESULTS)
+	cp $(ECO3_RESULTS)/6_final.odb $(ECO4_RESULTS)/eco4_start.odb
+	cp $(ECO3_RESULTS)/6_final.sdc $(ECO4_RESULTS)/eco4_start.sdc
+	cp $(ECO3_RESULTS)/6_final.sdc $(ECO4_RESULTS)/5_route.sdc
+	$(GDS_PYTHON) $(PROJECT_DIR)/flow/scripts/eco_upper_nets.py $(ECO3_RESULTS)/6_final.def \
+	  --top-layer $(lastword $(subst -, ,$(ECO4_LAYERS))) >$(ECO4_WORK)/upper_nets.txt
+	$(ECO4_ORFS) ECO4_CONNECTIONS=$(ECO4_CONNECTIONS) ECO4_NAMES=$(ECO4_NAMES) ECO_LEAF_FANOUT=8 \
+	  ECO4_UPPER_NETS=$(ECO4_WORK)/upper_nets.txt \
+	  ECO4_RECORD=$(ECO4_WORK)/eco4_record.txt ECO4_LAYERS=$(ECO4_LAYERS) ECO4_ROUTE_SETTINGS=$(ECO4_ROUTE_SETTINGS) \
+	  RUN_SCRIPT=$(PROJECT_DIR)/flow/scripts/eco4.tcl RUN_LOG_NAME_STEM=5_eco4 run
+	$(ECO4_ORFS) do-finish
+	$(ECO4_ORFS) do-gds
+	$(GDS_PYTHON) $(PROJECT_DIR)/flow/scripts/gds_stable.py $(ECO4_RESULTS)/6_final.gds
+
+# the top of release 1.6's own views, one corner a session as for the released top
+eco4-abstract: $(ECO4_RESULTS)/6_final.gds
+	cp $(ECO4_RESULTS)/6_final.odb $(ECO4_RESULTS)/6_9_abstract.odb
+	grep -v -e '^set_driving_cell' -e '^set_case_analysis' $(ECO4_RESULTS)/6_final.sdc > $(ECO4_RESULTS)/6_9_abstract.sdc
+	cp $(ECO4_RESULTS)/6_final.spef $(ECO4_RESULTS)/6_9_abstract.spef
+	$(foreach corner,slow typ fast,$(ECO4_ORFS) ABSTRACT_SOURCE=6_9_abstract CORNERS=$(corner) do-generate_abstract \
+	  && cp $(ECO4_RESULTS)/vsc_top_$(corner).lib $(ECO4_WORK)/vsc_top_$(corner).lib &&) true
+	cp $(ECO4_RESULTS)/vsc_top.lef $(ECO4_WORK)/vsc_top.lef
+
+# the part of the top region that the change takes, with the cells that it joins and their
+# nets' wires
+ECO4_IMAGE_AREA ?= 100 50 650 620
+eco4-image:
+	QT_QPA_PLATFORM=offscreen DEF=$(ECO4_RESULTS)/6_final.def IMAGE=$(ECO4_WORK)/vsc_top_eco4.full.png \
+	  IMAGE_WIDTH=900 IMAGE_AREA="$(ECO4_IMAGE_AREA)" BLOCK_LEFS="$(SPARES_TILE).lef" ECO2_CONNECTIONS=$(ECO4_CONNECTIONS) \
+	  openroad -no_init -exit $(PROJECT_DIR)/flow/scripts/eco2_image.tcl
+	convert $(ECO4_WORK)/vsc_top_eco4.full.png -colors 32 PNG8:$(ECO4_WORK)/vsc_top_eco4.png
+
+# the changed top filled as release 1.4's, over the same filled tile
+FILL_ECO4 = $(PROJECT_DIR)/build/eco4/fill/vsc_top.gds
+fill-eco4: $(FILL_ECO4)
+
+$(STAMPS)/fill.eco4: $(ECO4_RESULTS)/6_final.gds $(FILL_TILE) FORCE
+	@$(STAMP) $@ $(ECO4_RESULTS)/6_final.gds $(ECO4_RESULTS)/6_final.def $(FILL_TILE) $(FILL_SCRIPT) \
+	  $(FILL_DATABASE) $(SPARES_TILE).lef --value '$(FILL_SETTINGS) $(FILL_TOP_CLOCKS)'
+$(FILL_ECO4): $(STAMPS)/fill.eco4
+	mkdir -p $(@D)
+	$(GDS_PYTHON) $(FILL_SCRIPT) --gds $(ECO4_RESULTS)/6_final.gds --def $(ECO4_RESULTS)/6_final.def --top vsc_top \
 	  --keep-out-cells vsc_tile --over-cells TopMetal2 --filled-child vsc_tile=$(FILL_TILE) --wide-nets $(FILL_TOP_CLOCKS) \
 	  $(FILL_SETTINGS) --jobs $(NUM_CORES) --out $@.tmp >$(@D)/fill.txt
 	mv $@.tmp $@
