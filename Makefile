@@ -221,3 +221,15 @@ drc-extra-eco3:
 	grep -qx 'extra_rules = true' $(DRC_EXTRA_CONFIG) && grep -qx 'patience = 6' $(DRC_EXTRA_CONFIG)
 	$(SIGNOFF) run $(DRC_EXTRA_CONFIG) --only drc -j $(JOBS) --out $(DRC_EXTRA) >$(DRC_EXTRA).log 2>&1; \
 	  grep -v '^ *note: scan_in' $(DRC_EXTRA).log; grep -q '^PASS  drc ' $(DRC_EXTRA).log
+
+# the same for the filled top of release 1.6
+DRC_EXTRA_ECO4 = $(BUILD)/signoff/top_eco4_drc_extra
+DRC_EXTRA_ECO4_CONFIG = $(BUILD)/tmp/vsc_top_eco4_extra.toml
+.PHONY: drc-extra-eco4
+drc-extra-eco4:
+	mkdir -p $(dir $(DRC_EXTRA_ECO4_CONFIG))
+	sed -e 's/^extra_rules = false$$/extra_rules = true/' -e 's/^design = .*/&\npatience = 6/' \
+	  signoff/vsc_top_eco4.toml >$(DRC_EXTRA_ECO4_CONFIG)
+	grep -qx 'extra_rules = true' $(DRC_EXTRA_ECO4_CONFIG) && grep -qx 'patience = 6' $(DRC_EXTRA_ECO4_CONFIG)
+	$(SIGNOFF) run $(DRC_EXTRA_ECO4_CONFIG) --only drc -j $(JOBS) --out $(DRC_EXTRA_ECO4) >$(DRC_EXTRA_ECO4).log 2>&1; \
+	  grep -v '^ *note: scan_in' $(DRC_EXTRA_ECO4).log; grep -q '^PASS  drc ' $(DRC_EXTRA_ECO4).log

@@ -777,11 +777,9 @@ extent of the change held.
        corner, so an edge within that window can let ``busy`` fall while ``req`` stays, set
        ``COMMIT_DONE`` while ``COMMIT_BUSY`` stays 1, or load part of ``TILT_DATA``, and any
        of those flops can go metastable.
-     - Open. The mend holds the acknowledge off at once, as the interface requires, and so
-       samples an asynchronous event in several flops. A mend would let one ``hclk`` flop
-       alone take the gated ``done`` and drive ``busy``, ``req`` and ``COMMIT_DONE`` from it,
-       which moves their fall by a cycle and needs a flop per handshake. The sign-off lists
-       the crossing for the copy's release only.
-     - Not covered. The RTL bench cannot show it; the windows come from the reviewer's
-       timing of the routed netlist. Their width at the fast corner and the rate were not
-       worked out.
+     - Mended in release 1.6 (:doc:`eco4`). The ``busy`` flop of each crossing alone takes
+       the gated end, in a single-flop synchronizer, and ``req`` falls on the acknowledge
+       without the copy. ``COMMIT_DONE`` and ``TILT_DATA`` act on the fall of ``busy``.
+     - ``make reset-paths-eco4`` finds no such path in the synthesized and routed top of
+       release 1.6, and ``reset-paths-eco3-bad`` finds these 37 paths in both netlists of
+       release 1.5. The RTL bench cannot show the fault.

@@ -156,7 +156,8 @@ The copy of the core reset cuts ``done`` as soon as ``rst_n`` falls, as the inte
 requires, so a fall in the one ``hclk`` cycle in which ``done`` is 1 reaches several
 ``hclk`` flops that ``ahb_hresetn`` alone resets, through no synchronizer. An ``hclk`` edge
 that comes 4.4 to 4.7 ns after the fall of ``rst_n`` (slow corner, commit side) can leave
-``busy`` and ``req`` in disagreement or metastable (:doc:`design_review`, E3-1). This is open.
+``busy`` and ``req`` in disagreement or metastable (:doc:`design_review`, E3-1). Release
+1.6 mends this (:doc:`eco4`).
 
 Ties
 ~~~~

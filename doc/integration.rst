@@ -515,6 +515,25 @@ as for every core register. They join the ``hclk`` chain ``scan_in[7]`` to ``sca
 which is four flops longer than in release 1.3; every other chain is as in release 1.3. The
 sign-off gives setup +0.347 ns and hold +0.132 ns at the top, the figures of release 1.3.
 
+Release 1.6
+~~~~~~~~~~~
+
+Release 1.6 is the top of release 1.5 with ECO 4 (:doc:`eco4`), made in metal alone and
+filled again as in release 1.4, beside the filled tile of release 1.4. Its base layers,
+ports, pins, outline, power grid, register map and port timing are those of release 1.5, and
+the masks that change are again Metal1 to Metal4 and Via1 to Via3, with the fill masks. In
+each handshake the ``busy`` flop alone takes the end of an access, which a fall of ``rst_n``
+can cut at any time, and every other flop acts on ``busy``. A driver needs no change, with two
+points of timing that the interface gives: ``TILT_DATA`` takes a read's entry one ``hclk``
+edge after ``TILT_BUSY`` falls, so it must be read after a read of ``TILT_BUSY`` = 0, and
+after a pulse of ``rst_n`` shorter than two ``hclk`` cycles the ``clk`` domain can take a
+waiting commit or tilt access twice with the same data. ``make handoff`` writes the views of
+release 1.6 into ``build/handoff_eco4``.
+
+The change uses six further spares (``doc/spares/vsc_top_spares_1_6.csv``). Its two new
+flops, ``busy_last`` of each handshake, are ``hclk`` registers reset by ``ahb_hresetn`` and
+join the ``hclk`` chain, which is two flops longer than in release 1.5.
+
 Views and corners
 -----------------
 

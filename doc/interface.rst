@@ -107,8 +107,10 @@ event                         effect
                               usual: status reads return the last snapshot with
                               ``CORE_RESET`` set, and a commit or tilt access waits
                               (``COMMIT_BUSY``, ``TILT_BUSY``) until the core is out of
-                              reset and then completes. Settings must be committed again
-                              after a core reset.
+                              reset and then completes. The ``clk`` domain can take such
+                              an access twice, with the same held data, after a pulse of
+                              ``rst_n`` shorter than two ``hclk`` cycles. Settings must be
+                              committed again after a core reset.
 ``ahb_hresetn`` low           The AHB-Lite side returns to reset: staging registers,
                               interrupt status and enable, and the request side of the
                               handshakes. The ``clk`` domain keeps running with the
@@ -206,8 +208,9 @@ A write to ``TILT_CTRL`` starts an access to entry ``INDEX`` of ``u_tilt_fwd``
 ``TILT_CTRL`` while busy is ignored. In the ``clk`` domain the access waits for a cycle
 in which the frame geometry does not read the tables. The access takes ``TILT_DATA``
 as it stands when ``TILT_CTRL`` is written. A read's data returns with the
-access's acknowledge, held stable until the ``hclk`` side has taken it, so
-``TILT_DATA`` holds the new entry once ``TILT_BUSY`` reads 0. A fan presented after the access
+access's acknowledge, held stable until the ``hclk`` side has taken it. ``TILT_DATA`` takes
+it at the ``hclk`` edge after the one at which ``TILT_BUSY`` falls, so every read that follows
+a read of ``TILT_BUSY`` = 0 returns the new entry. A fan presented after the access
 completed uses the new entry; a fan presented before it uses the old one.
 
 Snapshots and interrupt

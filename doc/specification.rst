@@ -302,6 +302,10 @@ ECO 3 (release 1.5, applied to the top of release 1.3 in metal alone) adds no fu
 makes the column unit, the scan front and the commit and tilt handshakes meet this
 specification and the interface where releases 1.0 to 1.4 did not (:doc:`eco3`).
 
+ECO 4 (release 1.6, applied to the top of release 1.5 in metal alone) adds no function. In
+each handshake the ``busy`` flop alone takes the end of an access, which the core reset can
+cut at any time, and every other flop that acts on the end takes ``busy`` (:doc:`eco4`).
+
 Units in the tile
 -----------------
 

@@ -1237,12 +1237,77 @@ Not checked in release 1.5:
   ``rst_n`` to the fall of ``COMMIT_BUSY`` and by 1 ns pulses of ``rst_n``; the specification
   gives neither a commit latency nor a least ``rst_n`` width.
 
+Release 1.6
+-----------
+
+Release 1.6 changes how each handshake ends in a core reset, in metal on spare cells of the
+top of release 1.5 (:doc:`eco4`). Its RTL keeps every port and register of release 1.5 at the
+same cycles in a zero-delay simulation, except that ``TILT_DATA`` loads one ``hclk`` edge
+later, so the bench of release 1.5 with ECO 3's six runs is its bench, and
+``commit_core_reset`` passes unchanged. The fault that ECO 4 mends cannot be seen in a
+zero-delay simulation, where every flop samples the same value. The reset-path check
+(``tests/resets/reset_paths.py``) shows it in the netlist instead. It reads a flat netlist with
+the kit's Liberty and the RTL's hierarchy, and fails if a register that the core reset clears
+reaches, through logic alone, the data pin of an ``hclk`` register that the core reset does
+not clear, unless that register is the first stage of a synchronizer wrapper
+(``vsc_sync``, ``vsc_reset_sync``, ``vsc_sync_single``).
+
+The checks of release 1.5 run on the routed top of release 1.6 beside the same tile
+(``tests/eco4_checks.mk``, ``tools/eco4_checks.mk``), with work folders under
+``build/eco4/checks``:
+
+====================================  ====================================================  ============================
+check                                 what it shows                                         bad input that fails it
+====================================  ====================================================  ============================
+``reset-paths-eco4``                  no path from a register that the core reset clears    both netlists of release 1.5
+                                      into an ``hclk`` register other than a                (``reset-paths-eco3-bad``:
+                                      synchronizer's first stage, in the synthesized and    exactly its 37 paths)
+                                      the routed top; release 1.4's top passes too
+                                      (``reset-paths-eco2``)
+``flat-timing-eco4``                  all 33 rows of flat timing, with the worst setup      the third tile without
+                                      and hold path through all six cells of the change     parasitics, and a cell of
+                                      in each session; two spare flops fewer tied           the change that matches
+                                                                                            nothing
+``scan-sim-top-eco4``                 every chain shifts and captures; chain 7 is that of   the commit flop behind the
+                                      release 1.5 with the commit flop after                flop that follows it, and
+                                      ``u_regfile.u_commit_crossing.data_held[53]`` and     the tilt flop moved to a
+                                      the tilt flop after                                   ``clk`` chain
+                                      ``u_regfile.u_snapshot_crossing.snapshot[30]``
+``xcheck-eco4``                       the four-state reset check on both routed netlists    ECO 2's two registers with
+                                                                                            their reset cut
+``xcheck-eco4-resets``                the same with ``ahb_hresetn`` alone and ``rst_n``     both new flops' reset pins
+                                      alone, each with a commit                             undriven
+``floorplan-check-eco4``              the floorplan figures equal to those of release 1.5   the top's pending row
+                                                                                            bounded at 0.730
+``equivalence-eco4``                  the patched RTL equals its synthesized netlist, and   the ``COMMIT_DONE`` gate
+                                      that netlist equals the routed top register by        with an input on a tie
+                                      register, the new flops and both busy flops paired
+                                      by name
+``fill-check-eco4``                   the filled stream of release 1.6 equals its routed    release 1.5's filled stream
+                                      stream in every cell but the fill                     in its place, and a fill box
+                                                                                            inside a cell
+====================================  ====================================================  ============================
+
+All eight and their ``-bad`` twins passed on the stage as it stands (run ``eco4_checks``).
+
+Not checked in release 1.6:
+
+* The reset-path check judges structure. It does not time how long the ``busy`` flop has to
+  resolve after it samples ``ending`` as it falls, which the flat timing bounds only as the
+  slack of the paths that start there.
+* On the routed top the check and the proof take the two busy flops under the names of the
+  synthesized registers (``u_busy_sync.q``); the layout keeps their names of release 1.5.
+* No simulation of a routed netlist makes a tilt access or places ``rst_n`` in the last
+  ``hclk`` cycle of a handshake.
+* The second take of an access after a short pulse of ``rst_n`` is allowed by the interface
+  and not checked for; the bench's 1 ns pulses pass with or without it.
+
 Where each check runs
 ~~~~~~~~~~~~~~~~~~~~~
 
 CI (``make test``) builds every level from the committed files, both fills included, and runs
 the checks of the current release's design and layouts. ``make signoff`` runs the sign-off
-command on all nine configurations and every own check of every release.
+command on all ten configurations and every own check of every release.
 
 .. list-table::
    :header-rows: 1
@@ -1254,22 +1319,25 @@ command on all nine configurations and every own check of every release.
    * - layout of every level and both fills, ``model-selftest``, ``sram-checks``
      - yes
      - yes
-   * - lock, design, bench, coverage and mutants of the current design (``bench-eco3``), ``eco3-mutants``
+   * - lock, design, bench, coverage and mutants of the current design (``bench-eco4``)
      - yes
-     - yes (the sign-off of ``vsc_top_eco3``)
+     - yes (the sign-off of ``vsc_top_eco4``)
    * - ``early`` on both placed levels, ``layout-checks``, ``spares-list-check``
      - yes
      - yes
-   * - ``scan-sim-top-eco3``, ``xcheck-eco3``, ``xcheck-eco3-resets``, ``floorplan-check-eco3``, ``fill-check-eco3`` with ``fill-check-eco3-bad``
+   * - ``scan-sim-top-eco4``, ``xcheck-eco4``, ``xcheck-eco4-resets``, ``floorplan-check-eco4``, ``fill-check-eco4`` with ``fill-check-eco4-bad``, ``reset-paths-eco4`` with ``reset-paths-eco3-bad``
      - yes
      - yes
-   * - ``equivalence-spares-tile`` (the tile's last netlist), ``equivalence-eco3`` (the top's), ``flat-timing-eco3``
+   * - ``equivalence-spares-tile`` (the tile's last netlist), ``equivalence-eco4`` (the top's), ``flat-timing-eco4``
      - yes
+     - yes
+   * - the checks of release 1.5 (``eco3-mutants``, the ``-eco3`` checks) and ``reset-paths-eco2``
+     - no
      - yes
    * - the checks of releases 1.3 and 1.4 (``commit-done-mutants``, the ``-eco2`` checks, ``fill-check``, ``fill-netlists``, ``fill-timing``, ``fill-flat-timing``)
      - no
      - yes
-   * - bench, coverage and mutants of releases 1.0, 1.1 and 1.3 (``bench``, ``bench-eco1``, ``bench-eco2``)
+   * - bench, coverage and mutants of releases 1.0, 1.1, 1.3 and 1.5 (``bench``, ``bench-eco1``, ``bench-eco2``, ``bench-eco3``)
      - no
      - yes (their sign-offs)
    * - the checks of releases 1.0 to 1.2 (``scan-sim-routed``, ``scan-sim-top``, ``flat-timing``, ``xcheck``, ``equivalence`` and their ``-eco1`` and ``-spares`` forms)
