@@ -54,7 +54,11 @@ EQ_ECO4_PAIRS ?= $(EQ_ECO2_PAIRS) \
                  spare_c22_sdfrbp_0=u_regfile.u_tilt_crossing.u_live_sync.stage1 \
                  spare_c22_sdfrbp_1=u_regfile.u_tilt_crossing.u_live_sync.stage2 \
                  spare_c02_sdfrbp_1=u_regfile.u_commit_crossing.busy_last \
-                 spare_c15_sdfrbp_0=u_regfile.u_tilt_crossing.busy_last
+                 spare_c15_sdfrbp_0=u_regfile.u_tilt_crossing.busy_last \
+                 spare_c01_sdfrbp_0=u_regfile.u_commit_crossing.u_live_seen_sync.stage1 \
+                 spare_c01_sdfrbp_1=u_regfile.u_commit_crossing.u_live_seen_sync.q \
+                 spare_c23_sdfrbp_1=u_regfile.u_tilt_crossing.u_live_seen_sync.stage1 \
+                 spare_c23_sdfrbp_0=u_regfile.u_tilt_crossing.u_live_seen_sync.q
 EQ_ECO4_MOVED ?= u_regfile.u_commit_crossing.busy=u_regfile.u_commit_crossing.u_busy_sync.q \
                  u_regfile.u_tilt_crossing.busy=u_regfile.u_tilt_crossing.u_busy_sync.q
 eco4_moved_names = perl -e 'my ($$synth, $$net, @pairs) = @ARGV; local $$/; \
