@@ -11,8 +11,10 @@ ECO4_RELEASED_TOP ?= $(ECO3_TOP_NETLIST)
 ECO4_RELEASED_TOP_DEF ?= $(ECO3_TOP_RESULTS)/6_final.def
 
 # cells of the change
-ECO4_USED_FLOPS = spare_c02_sdfrbp_1 spare_c15_sdfrbp_0
-ECO4_CELLS = spare_c10_a21oi_0 spare_c22_or2_0 spare_c22_inv_0 spare_c22_nand2_0 $(ECO4_USED_FLOPS)
+ECO4_USED_FLOPS = spare_c02_sdfrbp_1 spare_c15_sdfrbp_0 spare_c01_sdfrbp_0 spare_c01_sdfrbp_1 spare_c23_sdfrbp_1 \
+                  spare_c23_sdfrbp_0
+ECO4_CELLS = spare_c10_a21oi_0 spare_c22_or2_0 spare_c22_inv_0 spare_c22_nand2_0 spare_c08_or2_0 spare_c15_or2_0 \
+             $(ECO4_USED_FLOPS)
 
 .PHONY: flat-timing-eco4 flat-timing-eco4-bad scan-sim-top-eco4 scan-sim-top-eco4-bad \
         xcheck-eco4 xcheck-eco4-bad xcheck-eco4-resets xcheck-eco4-resets-bad \
@@ -24,7 +26,7 @@ ECO4_FLAT_ARGS = FLAT_BUILD=$(ECO4_FLAT) FLAT_TOP_RESULTS=$(ECO4_TOP_RESULTS) FL
                  FLAT_THROUGH="$(ECO4_CELLS)"
 ECO4_FLAT_REPORTS = $(patsubst $(FLAT_BUILD)/%,$(ECO4_FLAT)/%,$(FLAT_REPORTS))
 
-# two spare flops fewer than in release 1.5 are tied low, since two became registers
+# six spare flops fewer than in release 1.5 are tied low, since six became registers
 ECO4_TIED_TOP = $$(( $(ECO3_TIED_TOP) - $(words $(ECO4_USED_FLOPS)) ))
 ECO4_TIED_TILES = $$(( $(words $(FLAT_TILES)) * $(call spare_flops,$(ECO4_TILE_NETLIST)) ))
 
@@ -95,13 +97,15 @@ ECO4_SCAN_MODELS = $(patsubst $(SCAN_BUILD)/%,$(ECO4_SCAN)/%,$(SCAN_MODELS))
 ECO4_SCAN_ARGS = SCAN_BUILD=$(ECO4_SCAN)
 ECO4_SCAN_TRACE = --part $(ECO4_TILE_NETLIST) --scan-in scan_in
 
-# every chain must come back as in release 1.5, except that each new flop follows the flop that
-# the stage stitched it behind on the hclk chain
+# every chain must come back as in release 1.5, except that each crossing's three new flops
+# follow the flop that the stage stitched them behind on the hclk chain
 ECO4_SCAN_COMMIT_AFTER = u_regfile.u_commit_crossing.data_held[53]
 ECO4_SCAN_TILT_AFTER = u_regfile.u_snapshot_crossing.snapshot[30]
 ECO4_SCAN_COMMIT_FLOP = $(word 1,$(ECO4_USED_FLOPS))
 ECO4_SCAN_TILT_FLOP = $(word 2,$(ECO4_USED_FLOPS))
-ECO4_SCAN_INSERTS = $(ECO4_SCAN_COMMIT_AFTER):$(ECO4_SCAN_COMMIT_FLOP)=hclk $(ECO4_SCAN_TILT_AFTER):$(ECO4_SCAN_TILT_FLOP)=hclk
+ECO4_SCAN_COMMIT_FLOPS = $(ECO4_SCAN_COMMIT_FLOP),$(word 3,$(ECO4_USED_FLOPS)),$(word 4,$(ECO4_USED_FLOPS))
+ECO4_SCAN_TILT_FLOPS = $(ECO4_SCAN_TILT_FLOP),$(word 5,$(ECO4_USED_FLOPS)),$(word 6,$(ECO4_USED_FLOPS))
+ECO4_SCAN_INSERTS = $(ECO4_SCAN_COMMIT_AFTER):$(ECO4_SCAN_COMMIT_FLOPS)=hclk $(ECO4_SCAN_TILT_AFTER):$(ECO4_SCAN_TILT_FLOPS)=hclk
 eco4_chains = $(PYTHON) tests/scan/chain_growth.py $(ECO4_RELEASED_TOP) $(1) $(ECO4_SCAN_MODELS) $(ECO4_SCAN_TRACE) \
 	  $(foreach insert,$(ECO4_SCAN_INSERTS),--insert '$(insert)')
 
@@ -112,11 +116,12 @@ scan-sim-top-eco4:
 	$(call eco4_chains,$(ECO4_TOP_NETLIST)) >$(ECO4_SCAN)/top/chains.txt || (cat $(ECO4_SCAN)/top/chains.txt; exit 1)
 	cat $(ECO4_SCAN)/top/chains.txt
 
-# the commit flop moved behind the flop that follows it, and the tilt flop moved to a clk chain,
-# must each fail the comparison with the fault that was made, and not with another
-ECO4_SCAN_COMMIT_NEXT = u_regfile.u_commit_crossing.data_held[54]$$_DFFE_PP_
-ECO4_SCAN_SWAPPED = $(ECO4_SCAN_COMMIT_FLOP): not in this order right after $(ECO4_SCAN_COMMIT_AFTER)
-ECO4_SCAN_MOVED = $(ECO4_SCAN_TILT_FLOP) on a chain of clk, hclk, not hclk
+# the commit busy_last flop moved behind the flop that follows it, and the tilt busy_last flop
+# moved to a clk chain, must each fail the comparison with the fault that was made, and not
+# with another
+ECO4_SCAN_COMMIT_NEXT = $(word 3,$(ECO4_USED_FLOPS))
+ECO4_SCAN_SWAPPED = $(subst $(comma),$(comma)$(space),$(ECO4_SCAN_COMMIT_FLOPS)): not in this order right after $(ECO4_SCAN_COMMIT_AFTER)
+ECO4_SCAN_MOVED = $(subst $(comma),$(comma)$(space),$(ECO4_SCAN_TILT_FLOPS)) on a chain of clk, hclk, not hclk
 
 scan-sim-top-eco4-bad:
 	rm -rf $(ECO4_SCAN)/top_bad
@@ -186,7 +191,7 @@ xcheck-eco4-resets:
 	done; \
 	exit $$status
 
-# the two new flops with their reset pins on an undriven net must fail both single-reset cases
+# the two busy_last flops with their reset pins on an undriven net must fail both single-reset cases
 # at the first commit, where COMMIT_DONE reads the unknown busy_last. A reset pin held high or
 # moved to another reset net passes them; the proof of equivalence-eco4 compares the reset pins
 # and fails those

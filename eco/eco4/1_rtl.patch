@@ -32,7 +32,7 @@
 +endmodule
 --- a/rtl/top/vsc_commit_crossing.sv
 +++ b/rtl/top/vsc_commit_crossing.sv
-@@ -22,8 +22,11 @@
+@@ -22,8 +22,12 @@
    logic engaged_seen;
    logic ack;
    logic ack_seen;
@@ -42,10 +42,11 @@
 +  logic ending;
 +  logic busy_next;
 +  logic busy_last;
++  logic live_seen;
  
    // request side
    vsc_sync u_engaged_sync (
-@@ -41,37 +44,47 @@
+@@ -41,37 +45,55 @@
    );
  
    // the clk side's reset seen by hclk: low at once with rst_n, high two hclk edges after its
@@ -74,7 +75,15 @@
 -  assign done = req & ack_seen & engaged_seen & core_live;
 +  // engaged. The request falls on that at once. The access ends only with the clk side out of
 +  // reset and not just out of it, when it has dropped the request that they answer; otherwise
-+  // it waits, and its request rises again once engaged has fallen
++  // it waits, and its request rises again once engaged has fallen and the clk side has been
++  // out of reset for two more hclk edges, so that engaged_seen is no longer the reset's
++  vsc_sync u_live_seen_sync (
++    .clk   (hclk),
++    .rst_n (hresetn),
++    .d     (core_live),
++    .q     (live_seen)
++  );
++
 +  assign finished = req & ack_seen & engaged_seen;
 +  assign ending = finished & core_live;
 +
@@ -111,7 +120,7 @@
 -        if (busy & ~engaged_seen & settled) begin
 -          req <= 1'b1;
 -        end
-+      end else if (busy & ~engaged_seen & settled) begin
++      end else if (busy & ~engaged_seen & settled & live_seen) begin
 +        req <= 1'b1;
        end
      end

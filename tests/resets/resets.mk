@@ -23,6 +23,10 @@ RESET_PATHS_ECO4_NAMES ?= $(RESET_PATHS_ECO2_NAMES) \
                           spare_c22_sdfrbp_1=u_regfile.u_tilt_crossing.u_live_sync.stage2 \
                           spare_c02_sdfrbp_1=u_regfile.u_commit_crossing.busy_last \
                           spare_c15_sdfrbp_0=u_regfile.u_tilt_crossing.busy_last \
+                          spare_c01_sdfrbp_0=u_regfile.u_commit_crossing.u_live_seen_sync.stage1 \
+                          spare_c01_sdfrbp_1=u_regfile.u_commit_crossing.u_live_seen_sync.q \
+                          spare_c23_sdfrbp_1=u_regfile.u_tilt_crossing.u_live_seen_sync.stage1 \
+                          spare_c23_sdfrbp_0=u_regfile.u_tilt_crossing.u_live_seen_sync.q \
                           u_regfile.u_commit_crossing.busy$$_DFFE_PN0P_=u_regfile.u_commit_crossing.u_busy_sync.q \
                           u_regfile.u_tilt_crossing.busy$$_DFFE_PN0P_=u_regfile.u_tilt_crossing.u_busy_sync.q
 
