@@ -31,6 +31,8 @@ include tools/eco4_synth.mk
 include tests/eco4_checks.mk
 include tools/eco4_checks.mk
 include tests/resets/resets.mk
+include tools/crossing_sim.mk
+include tests/crossing/crossing.mk
 include flow/density.mk
 
 SIGNOFF ?= signoff
@@ -81,7 +83,8 @@ CI_JOBS ?= 4
 CI_GROUP_layout = layout model-selftest sram-checks
 CI_GROUP_function = bench-eco4 early layout-checks spares-list-check
 CI_GROUP_structure = scan-sim-top-eco4 xcheck-eco4 xcheck-eco4-resets floorplan-check-eco4 fill-check-eco4 \
-                     fill-check-eco4-bad reset-paths-eco4 reset-paths-eco3-bad
+                     fill-check-eco4-bad reset-paths-eco4 reset-paths-eco3-bad crossing-sim-eco4 \
+                     crossing-sim-eco4-bad
 CI_GROUP_proofs = equivalence-spares-tile equivalence-eco4 flat-timing-eco4
 CI_STEPS = layout function structure proofs
 test ci:
@@ -174,7 +177,7 @@ OWN_CHECKS = sram-checks layout-checks scan-sim-routed scan-sim-top flat-timing 
              fill-timing fill-flat-timing eco3-mutants scan-sim-top-eco3 flat-timing-eco3 xcheck-eco3 \
              xcheck-eco3-resets equivalence-eco3 floorplan-check-eco3 fill-check-eco3 scan-sim-top-eco4 \
              flat-timing-eco4 xcheck-eco4 xcheck-eco4-resets equivalence-eco4 floorplan-check-eco4 fill-check-eco4 \
-             reset-paths-eco2 reset-paths-eco4 reset-paths-eco3-bad
+             reset-paths-eco2 reset-paths-eco4 reset-paths-eco3-bad crossing-sim-eco3 crossing-sim-eco4
 signoff_level = $(SIGNOFF) run signoff/$(1).toml -j $(JOBS) --out $(BUILD)/signoff/$(1) $(SIGNOFF_ARGS) \
 	  >$(BUILD)/signoff/$(1).log 2>&1; tail -n 3 $(BUILD)/signoff/$(1).log
 signoff: handoff
