@@ -783,3 +783,64 @@ extent of the change held.
      - ``make reset-paths-eco4`` finds no such path in the synthesized and routed top of
        release 1.6, and ``reset-paths-eco3-bad`` finds these 37 paths in both netlists of
        release 1.5. The RTL bench cannot show the fault.
+
+Review of ECO 4
+---------------
+
+The patched RTL of ECO 4 (:doc:`eco4`), its connection list and stage, the routed netlists of
+releases 1.5 and 1.6 and the synthesized copy were given to a reviewer who had no part in
+them, with the interface. The reviewer walked each handshake's cases, traced the cones of
+``busy``, ``req``, ``busy_last``, ``irq_status[2]``, ``tilt_data_read``, the status read
+paths and ``ahb_irq`` in the routed netlist, timed the paths from the busy flops in OpenSTA on
+the routed parasitics at the slow corner, and ran a randomized simulation of the crossing with
+a model of the ``clk`` side and random ``rst_n`` pulses, on the RTL of releases 1.5 and 1.6.
+Only the two busy flops take ``core_live`` or ``ending`` on a data pin, the new flops' clock,
+reset and scan connections are right, normal completion, a commit written in the cycle
+before, at and after the edge at which ``busy`` falls, a W1C of ``COMMIT_DONE`` around its set
+and ``ahb_hresetn`` alone held. The busy flops had 6.62 ns (commit) and 6.78 ns (tilt) to
+resolve before the slowest path that starts at them, to ``ahb_hrdata`` against its budget.
+The review saw the stage before the mend of E4-1; the mend was checked with the reviewer's
+simulation and the project's own checks, not reviewed again.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 32 30 24
+
+   * - case
+     - severity
+     - failing case
+     - answer
+     - covered by
+   * - E4-1
+     - minor
+     - After a short ``rst_n`` pulse in a commit, ``req`` fell on the stale acknowledge and
+       rose again one cycle later on an ``engaged_seen`` that the reset had cleared for a
+       moment, while the ``clk`` side, out of reset, took the commit again on the old request.
+       That take ended the access, and the ``clk`` side then took the set a third time, 3 to
+       5 ns after ``COMMIT_BUSY`` fell.
+     - Mended: ``req`` rises again only with ``live_seen``, the copy of the core reset seen
+       high through two more flops.
+     - ``make crossing-sim-eco4``, the project's bench of the crossing after the reviewer's
+       method: no take after the end or stale end in 42 runs; ``crossing-sim-eco4-bad``, the
+       mend taken out, fails 12 of them.
+   * - E4-2
+     - minor
+     - A consequence of E4-1: a commit written in the first cycle after that fall could end on
+       the third take's acknowledge a few ns before the ``clk`` side took its set.
+     - Mended with E4-1.
+     - As E4-1.
+   * - E4-3
+     - none
+     - ``TILT_DATA`` loads one edge after ``TILT_BUSY`` falls, so a read in the first cycle
+       after the fall returns the old entry.
+     - The interface says so (Tilt table): every read that follows a read of ``TILT_BUSY`` = 0
+       returns the new entry.
+     - Not covered by a run.
+   * - E4-4
+     - minor
+     - ``ahb_irq`` might glitch low for a moment at the edge after ``COMMIT_DONE`` is set, where
+       ``busy_last`` falls at one input of ``spare_c10_a21oi_0`` and ``irq_status[2]`` rises at
+       another; at the slow corner the rise arrives 0.14 ns first.
+     - Open. It matters only to a receiver that samples ``ahb_irq`` without a clock; the fast
+       corner was not timed.
+     - Not covered.

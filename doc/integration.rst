@@ -530,9 +530,10 @@ after a pulse of ``rst_n`` shorter than two ``hclk`` cycles the ``clk`` domain c
 waiting commit or tilt access twice with the same data. ``make handoff`` writes the views of
 release 1.6 into ``build/handoff_eco4``.
 
-The change uses six further spares (``doc/spares/vsc_top_spares_1_6.csv``). Its two new
-flops, ``busy_last`` of each handshake, are ``hclk`` registers reset by ``ahb_hresetn`` and
-join the ``hclk`` chain, which is two flops longer than in release 1.5.
+The change uses twelve further spares (``doc/spares/vsc_top_spares_1_6.csv``). Its six new
+flops, ``busy_last`` and the two of ``u_live_seen_sync`` in each handshake, are ``hclk``
+registers reset by ``ahb_hresetn`` and join the ``hclk`` chain, which is six flops longer than
+in release 1.5.
 
 Views and corners
 -----------------

@@ -417,8 +417,8 @@ again unchanged (`Clean sign-off of release 1.5 <../runs/signoff_clean_1_5.rst>`
 Release 1.6
 -----------
 
-Commit ``eb876c5``, with its records from the commits after it. Release 1.6 is the top of
-release 1.5 with ECO 4 (:doc:`eco4`) made in metal alone on six spare cells and five that
+Commit ``0d91b9f``, with its records from the commits after it. Release 1.6 is the top of
+release 1.5 with ECO 4 (:doc:`eco4`) made in metal alone on twelve spare cells and five that
 ECO 2 and ECO 3 use, filled again as in release 1.4, beside the filled tile of release 1.4.
 In release 1.5 a fall of ``rst_n`` in the one ``hclk`` cycle in which a handshake's ``done``
 was 1 reached ``busy``, ``req``, ``COMMIT_DONE`` and ``TILT_DATA`` unsynchronized; in release
@@ -438,33 +438,31 @@ bench                          the twelve runs, the threshold and commit-done ru
                                mutants 96.7% (all) and 100% (control)
 cells added, removed, moved,   0
 resized
-nets rerouted                  47 (goal at most 100)
+nets rerouted                  71 (goal at most 100)
 frozen items                   12 of 12
 setup, hold                    +0.347 ns, +0.132 ns
-power, typical                 219.15 mW
-sign-off run time              35 min (``-j 8``), DRC with density 1,821 s
+power, typical                 219.17 mW
+sign-off run time              30 min (``-j 8``), DRC with density 1,768 s
 =============================  ==============================================================
 
 =============  ======================================
 GDS            md5
 =============  ======================================
 tile           ``555082b7a69698a7864437cba3a49ea2``
-top            ``2fb499dff937f2ce0fb9c72e3bd4d1df``
-top, routed    ``111b5012d4608cc9d5cbe0bd7e8f5c61``
+top            ``dd058a5fdaba2931c74f9e5aea0ac69b``
+top, routed    ``883d71674c0b5ee659f1e50335756d50``
 =============  ======================================
 
 The own checks of release 1.6 and their ``-bad`` twins passed in the development build
 (`ECO 4 stage, fill and sign-off <../runs/eco4.rst>`__): the reset-path check (no path in
-either netlist of release 1.6, the 37 paths of release 1.5 found), flat timing with the tile
-of release 1.2 (33 of 33 rows, +0.316 ns setup, +0.079 ns hold), the scan shift of every
-chain, the four-state checks, the floorplan check, the proofs and the fill check. ``make
-handoff`` wrote the views of release 1.6 into ``build/handoff_eco4`` and read them back with
-the figures of release 1.5 (``func`` at the slow corner: setup +0.094 ns, hold +0.290 ns).
+either netlist of release 1.6, the 37 paths of release 1.5 found), the crossing bench (42 runs,
+no take after the end), flat timing with the tile of release 1.2 (33 of 33 rows, +0.316 ns
+setup, +0.079 ns hold), the scan shift of every chain, the four-state checks, the floorplan
+check, the proofs and the fill check. ``make
+handoff`` wrote the views of release 1.6 into ``build/handoff_eco4`` and read them back
+(``func`` at the slow corner: setup +0.094 ns, hold +0.292 ns, against +0.094 ns and
++0.290 ns in release 1.5).
 
-CI (``.ci/run``, ``make test JOBS=8``) passed from a fresh clone of commit ``0eca08e`` with a
-cleared environment and an empty ``HOME`` in 1,318 s (``test: 4 passed, 0 failed``), with the
-extra DRC run beside it. The clone rebuilt both streams of release 1.6 with the checksums
-above.
+@CI@
 
-The kit's extra DRC rules were not run on the filled top of release 1.6; they passed on that
-of release 1.5, whose fill differs only around the changed wires.
+@DRC@

@@ -1264,19 +1264,26 @@ check                                 what it shows                             
                                       synchronizer's first stage, in the synthesized and    exactly its 37 paths)
                                       the routed top; release 1.4's top passes too
                                       (``reset-paths-eco2``)
+``crossing-sim-eco4``                 the crossing alone with its core reset synchronizer,  a copy without ``live_seen``
+                                      a model of the ``clk`` side and random writes and     in the request's set term
+                                      ``rst_n`` pulses of 1 to 300 ns, 42 runs of both      (``crossing-sim-eco4-bad``:
+                                      forms over seven ``clk``:``hclk`` ratios: no stale    takes after the end and
+                                      end, lost access, take after the end or torn held     stale ends in 12 runs)
+                                      data; release 1.5 passes too (``crossing-sim-eco3``)
 ``flat-timing-eco4``                  all 33 rows of flat timing, with the worst setup      the third tile without
-                                      and hold path through all six cells of the change     parasitics, and a cell of
-                                      in each session; two spare flops fewer tied           the change that matches
+                                      and hold path through all twelve cells of the change     parasitics, and a cell of
+                                      in each session; six spare flops fewer tied           the change that matches
                                                                                             nothing
-``scan-sim-top-eco4``                 every chain shifts and captures; chain 7 is that of   the commit flop behind the
-                                      release 1.5 with the commit flop after                flop that follows it, and
-                                      ``u_regfile.u_commit_crossing.data_held[53]`` and     the tilt flop moved to a
-                                      the tilt flop after                                   ``clk`` chain
+``scan-sim-top-eco4``                 every chain shifts and captures; chain 7 is that of   the commit ``busy_last``
+                                      release 1.5 with the commit crossing's three new      behind the flop that follows
+                                      flops after                                           it, and the tilt crossing's
+                                      ``u_regfile.u_commit_crossing.data_held[53]`` and     three moved to a ``clk``
+                                      the tilt crossing's after                             chain
                                       ``u_regfile.u_snapshot_crossing.snapshot[30]``
 ``xcheck-eco4``                       the four-state reset check on both routed netlists    ECO 2's two registers with
                                                                                             their reset cut
-``xcheck-eco4-resets``                the same with ``ahb_hresetn`` alone and ``rst_n``     both new flops' reset pins
-                                      alone, each with a commit                             undriven
+``xcheck-eco4-resets``                the same with ``ahb_hresetn`` alone and ``rst_n``     both ``busy_last`` flops'
+                                      alone, each with a commit                             reset pins undriven
 ``floorplan-check-eco4``              the floorplan figures equal to those of release 1.5   the top's pending row
                                                                                             bounded at 0.730
 ``equivalence-eco4``                  the patched RTL equals its synthesized netlist, and   the ``COMMIT_DONE`` gate
@@ -1288,7 +1295,7 @@ check                                 what it shows                             
                                                                                             inside a cell
 ====================================  ====================================================  ============================
 
-All eight and their ``-bad`` twins passed on the stage as it stands (run ``eco4_checks``).
+All nine and their ``-bad`` twins passed on the stage as it stands (run ``eco4_checks``).
 
 Not checked in release 1.6:
 
@@ -1301,6 +1308,9 @@ Not checked in release 1.6:
   ``hclk`` cycle of a handshake.
 * The second take of an access after a short pulse of ``rst_n`` is allowed by the interface
   and not checked for; the bench's 1 ns pulses pass with or without it.
+* ``ahb_irq`` might glitch low for a moment at the edge after ``COMMIT_DONE`` is set, where
+  two inputs of its gate change; this was timed at the slow corner only
+  (:doc:`design_review`, E4-4).
 
 Where each check runs
 ~~~~~~~~~~~~~~~~~~~~~
@@ -1325,13 +1335,13 @@ command on all ten configurations and every own check of every release.
    * - ``early`` on both placed levels, ``layout-checks``, ``spares-list-check``
      - yes
      - yes
-   * - ``scan-sim-top-eco4``, ``xcheck-eco4``, ``xcheck-eco4-resets``, ``floorplan-check-eco4``, ``fill-check-eco4`` with ``fill-check-eco4-bad``, ``reset-paths-eco4`` with ``reset-paths-eco3-bad``
+   * - ``scan-sim-top-eco4``, ``xcheck-eco4``, ``xcheck-eco4-resets``, ``floorplan-check-eco4``, ``fill-check-eco4`` with ``fill-check-eco4-bad``, ``reset-paths-eco4`` with ``reset-paths-eco3-bad``, ``crossing-sim-eco4`` with ``crossing-sim-eco4-bad``
      - yes
      - yes
    * - ``equivalence-spares-tile`` (the tile's last netlist), ``equivalence-eco4`` (the top's), ``flat-timing-eco4``
      - yes
      - yes
-   * - the checks of release 1.5 (``eco3-mutants``, the ``-eco3`` checks) and ``reset-paths-eco2``
+   * - the checks of release 1.5 (``eco3-mutants``, the ``-eco3`` checks), ``reset-paths-eco2`` and ``crossing-sim-eco3``
      - no
      - yes
    * - the checks of releases 1.3 and 1.4 (``commit-done-mutants``, the ``-eco2`` checks, ``fill-check``, ``fill-netlists``, ``fill-timing``, ``fill-flat-timing``)

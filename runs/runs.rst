@@ -94,7 +94,9 @@ signoff_clean_1_5    sign-off       +0.088    0.0       +0.078     --        0  
                                     +0.347    0.0       +0.132                          filled top 780,490 um2
                                     +0.347    0.0       +0.132                          ECO 3 780,490 um2
 eco4_stage_first     GDS (ECO 4)    --        --        --         --        0      --
+eco4_stage_second    GDS (ECO 4)    +0.347    0.0       +0.132     --        0      --
 eco4_stage           GDS (ECO 4)    --        --        --         --        0      --
+crossing_sim         simulation     --        --        --         --        --     --
 eco4_checks          checks         +0.316    0.0       +0.079     --        --     --
 signoff_eco4         sign-off       +0.347    0.0       +0.132     --        0      top 780,490 um2
 ===================  =============  ========  ========  =========  ========  =====  ===========
@@ -148,7 +150,9 @@ rules (``runs/top_eco3_drc_extra.rst``). signoff_clean_1_5 is ``make signoff`` f
 clone of release 1.5 with all nine configurations (``runs/signoff_clean_1_5.rst``).
 The eco4 runs are the ECO 4 stage, its checks and its sign-off (`ECO 4 stage, fill and
 sign-off <../runs/eco4.rst>`__): eco4_stage_first lost the Metal5 wires of the tilt
-crossing's ``busy`` net, eco4_stage is the stage as it stands, eco4_checks the own checks of
-release 1.6 on it (flat timing slacks), and signoff_eco4 its whole sign-off (SIGNOFF PASS, 31
-checks, recorded).
+crossing's ``busy`` net, eco4_stage_second was signed off before a review found takes after
+the end in a short core reset (its slacks are that sign-off's), eco4_stage is the stage as it
+stands, crossing_sim the bench of the crossing on releases 1.5 and 1.6, eco4_checks the own
+checks of release 1.6 on the stage (flat timing slacks), and signoff_eco4 its whole sign-off
+(SIGNOFF PASS, 31 checks, recorded).
 

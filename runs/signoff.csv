@@ -135,18 +135,18 @@ vsc_top_eco4,cell_area_um2,780490
 vsc_top_eco4,core_area_um2,5.83587e+06
 vsc_top_eco4,die_area_um2,6.25304e+06
 vsc_top_eco4,die_aspect,3.47257
-vsc_top_eco4,excepted_endpoints,4555
+vsc_top_eco4,excepted_endpoints,4563
 vsc_top_eco4,exceptions,12
-vsc_top_eco4,hold_slack_ns,0.131613
+vsc_top_eco4,hold_slack_ns,0.131611
 vsc_top_eco4,max_delays_ns,63.332
 vsc_top_eco4,period_ns,6.666
-vsc_top_eco4,power_mw,219.148
+vsc_top_eco4,power_mw,219.167
 vsc_top_eco4,round_trip_spread,0
-vsc_top_eco4,setup_slack_ns,0.347401
-vsc_top_eco4,synth_cells,33400
-vsc_top_eco4,timed_endpoints,35887
+vsc_top_eco4,setup_slack_ns,0.347382
+vsc_top_eco4,synth_cells,33346
+vsc_top_eco4,timed_endpoints,35915
 vsc_top_eco4,voxel_rate_margin,1465
-vsc_top_eco4,wire_length_um,2.46078e+06
+vsc_top_eco4,wire_length_um,2.46367e+06
 vsc_top_fill,bench_lanes,2
 vsc_top_fill,bench_round_trip_max_cycles,31
 vsc_top_fill,bench_round_trip_min_cycles,31
