@@ -57,10 +57,10 @@ The busy flop resolves within an ``hclk`` period less the paths that start at it
 slow corner the worst of them, from the commit ``busy`` to ``ahb_hrdata[2]`` against its
 output budget, has 6.3 ns of slack in the flat timing.
 
-Synthesis of the patched copy gives 6,241 registers: ``busy_last`` and the two flops of
-``u_live_seen_sync`` in each crossing are new,
-``u_live_sync.stage1`` and ``stage2`` are the registers of release 1.5's ``core_live_stage``
-and ``core_live``, and ``u_busy_sync.q`` is ``busy``.
+Synthesis of the patched copy gives 6,241 registers. ``busy_last`` and the two flops of
+``u_live_seen_sync`` in each crossing are new, ``u_live_sync.stage1`` and ``stage2`` are the
+registers of release 1.5's ``core_live_stage`` and ``core_live``, and ``u_busy_sync.q`` is
+``busy``.
 
 Logic
 -----

@@ -463,6 +463,11 @@ handoff`` wrote the views of release 1.6 into ``build/handoff_eco4`` and read th
 (``func`` at the slow corner: setup +0.094 ns, hold +0.292 ns, against +0.094 ns and
 +0.290 ns in release 1.5).
 
-@CI@
+CI (``.ci/run``, ``make test JOBS=8``) passed from a fresh clone of commit ``b85d354`` with a
+cleared environment and an empty ``HOME`` in 1,394 s (``test: 4 passed, 0 failed``), the
+reset-path and crossing checks included, with the extra DRC run beside it. The clone rebuilt
+both streams of release 1.6 with the checksums above.
 
-@DRC@
+``make drc-extra-eco4`` ran the kit's extra DRC rules on the filled top of release 1.6: PASS,
+862 rules and density, 0 violations, in 3,516 s (`Top DRC of release 1.6 with the kit's
+extra rules <../runs/top_eco4_drc_extra.rst>`__).
