@@ -466,7 +466,10 @@ handoff`` wrote the views of release 1.6 into ``build/handoff_eco4`` and read th
 CI (``.ci/run``, ``make test JOBS=8``) passed from a fresh clone of commit ``b85d354`` with a
 cleared environment and an empty ``HOME`` in 1,394 s (``test: 4 passed, 0 failed``), the
 reset-path and crossing checks included, with the extra DRC run beside it. The clone rebuilt
-both streams of release 1.6 with the checksums above.
+both streams of release 1.6 with the checksums above. The sign-off command then ran in that
+clone on ``vsc_tile_fill`` and ``vsc_top_eco4`` with ``--record``: both SIGNOFF PASS, and
+their rows of ``runs/signoff.csv`` were written again unchanged (`Clean sign-off of release
+1.6 <../runs/signoff_clean_1_6.rst>`__).
 
 ``make drc-extra-eco4`` ran the kit's extra DRC rules on the filled top of release 1.6: PASS,
 862 rules and density, 0 violations, in 3,516 s (`Top DRC of release 1.6 with the kit's

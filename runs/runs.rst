@@ -98,6 +98,8 @@ eco4_stage_second    GDS (ECO 4)    +0.347    0.0       +0.132     --        0  
 eco4_stage           GDS (ECO 4)    --        --        --         --        0      --
 crossing_sim         simulation     --        --        --         --        --     --
 top_eco4_drc_extra   DRC            --        --        --         --        0      --
+signoff_clean_1_6    sign-off       +0.088    0.0       +0.080     --        0      filled tile 322,546 um2
+                                    +0.347    0.0       +0.132                          ECO 4 780,490 um2
 eco4_checks          checks         +0.316    0.0       +0.079     --        --     --
 signoff_eco4         sign-off       +0.347    0.0       +0.132     --        0      top 780,490 um2
 ===================  =============  ========  ========  =========  ========  =====  ===========
@@ -156,5 +158,6 @@ the end in a short core reset (its slacks are that sign-off's), eco4_stage is th
 stands, crossing_sim the bench of the crossing on releases 1.5 and 1.6, eco4_checks the own
 checks of release 1.6 on the stage (flat timing slacks), and signoff_eco4 its whole sign-off
 (SIGNOFF PASS, 31 checks, recorded). top_eco4_drc_extra is the top's DRC of release 1.6 with
-the kit's extra rules (``runs/top_eco4_drc_extra.rst``).
+the kit's extra rules (``runs/top_eco4_drc_extra.rst``). signoff_clean_1_6 is release 1.6's
+two configurations from a fresh clone after CI (``runs/signoff_clean_1_6.rst``).
 
